@@ -1,0 +1,789 @@
+Sepiolite-FFE block specification
+=================================
+
+Sepiolite-FFE is the receive equalizer-calibrator of one lane of a PCIe 6.0
+retimer. The lane's 32-way time-interleaved ADC delivers 32 samples of 7 bits
+in every 1.0 GHz cycle (32 GBd PAM4). Each of the 32 interleaved
+sub-channels has its own feed-forward equalizer with ``TAPS`` taps: two
+pre-cursor taps, the main tap and ``TAPS - 3`` post-cursor taps. Every
+equalized sample is sliced to a PAM4 decision, and the 64 decision bits of a
+cycle leave the block together. The taps adapt by block sign-sign LMS from a
+256-cycle capture of sample signs and error signs, so one tap set absorbs the
+channel loss and the gain, skew and bandwidth mismatch of its sub-ADC.
+
+The block is a hard macro in ASAP7 with two levels of hierarchy: the top
+``ffe_lane`` and the tile ``ffe_tile``, which is hardened once and placed
+eight times. This document gives the bit-level and cycle-level behaviour
+that the RTL, the reference model (``model/ffe_model.py``) and the testbench
+share. What is seen at the ports and registers, and the outcome of requests
+that meet, is collected in ``doc/interface.rst``.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``TAPS``
+     - 10 (accepted 8 to 12)
+     - taps per equalizer, set in ``rtl/ffe_pkg.sv``
+   * - ``PRE``
+     - 2
+     - pre-cursor taps
+   * - ``WIN``
+     - ``TAPS + 3``
+     - samples in one tile's window
+   * - ``GROUP``
+     - ``ceil(TAPS / 5)``
+     - taps adapted in one pass
+   * - ``LC``
+     - 5
+     - cycles from the sample-sign capture to the error-sign capture of the same symbol
+
+Arithmetic is two's complement throughout and every result is exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Range
+   * - sample ``x``
+     - 7
+     - -64 to 63
+   * - tap ``c`` (integrator bits 13..6)
+     - 8
+     - -128 to 127
+   * - integrator ``w``
+     - 14
+     - -8192 to 8191, saturating
+   * - product ``c * x``
+     - 15
+     - -8128 to 8192
+   * - equalizer sum ``y``
+     - 18
+     - cannot overflow for ``TAPS`` up to 12
+   * - thresholds, levels
+     - 18
+     - any 18-bit value
+   * - error ``y - level``
+     - 19
+     - cannot overflow
+
+Clocks and the cycle timeline
+-----------------------------
+
+``clk`` is the 1.0 GHz compute clock and ``ring_clk`` the 125 MHz register
+ring clock. They are asynchronous. Every flop is clocked on the rising edge.
+
+Cycle-level statements below count ``clk`` rising edges. A symbol is named
+by the edge ``m`` at which its ADC sample is registered at the pins (stage
+A1). An input that is said to be "seen at edge ``e``" is the value on the
+port just before edge ``e``, and a register value "before edge ``e``" is the
+value that edge ``e`` reads.
+
+For verification only, the testbench runs ``ring_clk`` at exactly eight
+``clk`` periods with its rising edge half a ``clk`` period after a ``clk``
+rising edge: ring edge ``j`` falls between ``clk`` edges ``8j`` and
+``8j + 1``. A ring register that changes at ring edge ``j`` is seen by the
+``clk`` domain first at edge ``8j + 1``, and a ``clk`` register that changes
+at edge ``e`` is seen by the ring domain first at ring edge ``ceil(e / 8)``.
+The reference model uses exactly this relation, so that it predicts every
+output in every cycle. Nothing in the design depends on it.
+
+Modes
+~~~~~
+
+``func`` is the functional mode. ``shift`` is scan shift with both clocks at
+100 MHz and ``scan_en`` high. Scan is full and mux-based with one clock
+domain per chain. Clock gates take ``scan_en`` on their test enable, so every
+gated flop shifts.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - compute clock
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - compute-domain reset, active low, asynchronous at the pin
+   * - ``adc_valid``
+     - in
+     - 1
+     - south
+     - the 224 ADC bits of this cycle are samples
+   * - ``adc_data``
+     - in
+     - 224
+     - south
+     - slot ``s`` at bits ``7s+6..7s`` carries sub-channel ``bitrev5(s)``
+   * - ``dec_valid``
+     - out
+     - 1
+     - south
+     - ``dec_data`` holds the decisions of one cycle
+   * - ``dec_data``
+     - out
+     - 64
+     - south
+     - bits ``2k+1..2k`` are the decision of sub-channel ``k``
+   * - ``ring_clk``
+     - in
+     - 1
+     - west
+     - register ring clock
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - west
+     - ring-domain reset, active low, asynchronous at the pin
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 32
+     - west
+     - ring frame from the previous slice
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 32
+     - west
+     - ring frame to the next slice
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 19, 19
+     - west
+     - bits ``2t+1..2t`` are the chains of tile ``t``, bits 16 and 17 the
+       top's ``clk`` chains and bit 18 its ``ring_clk`` chain
+
+``bitrev5(s)`` reverses the five bits of ``s`` (slot 1 carries sub-channel
+16, slot 2 sub-channel 8). Sub-channel ``k`` holds symbol ``32n + k`` of the
+stream, so ``k`` is also the symbol's place in time within a cycle. A
+decision is the PAM4 level index, 0 for the lowest level and 3 for the
+highest.
+
+Tile ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - south, centre
+     - compute clock
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - synchronous reset, active low, from a register in the top
+   * - ``win_valid``, ``win_data``
+     - in
+     - 1, ``7 * WIN``
+     - south
+     - sample window, sample ``w`` at bits ``7w+6..7w``, oldest first
+   * - ``dec_valid``, ``dec_data``
+     - out
+     - 1, 8
+     - south
+     - decisions of the tile's four sub-channels, bits ``2s+1..2s`` for
+       local sub-channel ``s``
+   * - ``err_sign``
+     - out
+     - 4
+     - south
+     - error signs of the same symbols, bit ``s``
+   * - ``cfg_valid``, ``cfg_addr``, ``cfg_data``
+     - in
+     - 1, 4, 18
+     - north
+     - broadcast configuration write
+   * - ``upd_valid``, ``upd_tap``, ``upd_dir``
+     - in
+     - 1, 4, 8
+     - north
+     - one tap update beat, bits ``2s+1..2s`` of ``upd_dir`` for local
+       sub-channel ``s``
+   * - ``rb_data``
+     - out
+     - 14
+     - north
+     - the integrator chosen by the readback select
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 2, 2
+     - north
+     - two scan chains
+
+Tile ``t`` serves global sub-channels ``4t`` to ``4t + 3``. Its window
+sample ``w`` is stream position ``q = 4t - (TAPS - 3) + w`` of the window's
+cycle: position ``q < 0`` is sub-channel ``q + 32`` of the previous cycle
+and ``q > 31`` is sub-channel ``q - 32`` of the next cycle.
+
+Equalizer datapath
+------------------
+
+For the symbol of sub-channel ``k`` in cycle ``m`` the equalizer computes
+
+.. math::
+
+   y = \sum_{j=0}^{TAPS-1} c_{k,j} \, x(k + PRE - j)
+
+where tap ``j = 0`` is the earliest pre-cursor, ``j = PRE`` the main tap and
+``x(q)`` the sample at stream position ``q`` as defined for the window. In
+tile terms local sub-channel ``s`` takes window sample ``w = s + TAPS - 1 - j``
+for tap ``j``. ``c_{k,j}`` is zero when tap ``j`` is disabled. A sample from
+a neighbouring cycle that was not accepted (``adc_valid`` low, or the block
+not ready) is zero, so every symbol has the same latency.
+
+The decision is the number of thresholds that the sum reaches,
+
+.. math::
+
+   d = [y \ge th_0] + [y \ge th_1] + [y \ge th_2]
+
+which is defined for thresholds in any order. The error is ``e = y - lvl_d``
+in 19 bits and the error sign is 1 when ``e < 0``. The sample sign is bit 6
+of the sample.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Level
+     - Register
+   * - ``m``
+     - A1
+     - top
+     - ADC data and valid at the pins
+   * - ``m + 1``
+     - A2
+     - top
+     - reordered samples, one cycle of look-ahead; history of the previous cycle
+   * - ``m + 2``
+     - T0
+     - tile
+     - window
+   * - ``m + 3``
+     - M1
+     - tile
+     - products, one register per tap, taps and enables as held before this edge
+   * - ``m + 4``
+     - M2
+     - tile
+     - carry-save sum
+   * - ``m + 5``
+     - S1
+     - tile
+     - 18-bit sum
+   * - ``m + 6``
+     - D1
+     - tile
+     - decision and error sign, thresholds and levels as held before this edge
+   * - ``m + 7``
+     - G1
+     - top
+     - ``dec_data`` and ``dec_valid`` at the pins
+
+The window of cycle ``m`` (in A2) takes its look-ahead from A1 (cycle
+``m + 1``) and its history from a register that holds the last ``TAPS - 3``
+samples of cycle ``m - 1``. A1 accepts ``adc_valid`` only while the block is
+ready (see `Configuration crossing`_). Data registers load only when their
+stage is valid, so ``dec_data`` holds its last value while ``dec_valid`` is
+low.
+
+The decision of a symbol is on ``dec_data`` after edge ``m + 7`` and the
+gearbox samples it at edge ``m + 8``. The latency from the edge that
+registers the sample to the edge that samples the decision is 8 cycles,
+against a limit of 11. Three cycles are spare.
+
+Products use radix-4 Booth recoding of the tap, which changes only at
+updates, so the recoding sits off the sample path. A disabled tap or a tap
+of zero selects zero partial products. Its product register loads that zero
+once and is then clock-gated, so a gated product register always holds zero.
+A disabled tap also holds its sample operand at zero, so that its Booth
+selection inputs stay still (operand isolation, as in "Low Power High
+Performance Multiplier", section on spurious power suppression). The
+``TAPS`` products of one equalizer are reduced in one carry-save tree (M2)
+before a single 18-bit carry-propagate adder (S1).
+
+Tap integrators
+---------------
+
+Every tile holds ``4 x TAPS`` integrators of 14 bits. Tap ``j`` of local
+sub-channel ``s`` is bits 13..6 of its integrator. After reset the main tap
+(``j = PRE``) integrator is 4096 (tap 64) and every other is 0.
+
+An update beat seen by the tile at edge ``u`` (``upd_valid`` high) moves the
+integrators of tap ``upd_tap`` in all four local sub-channels at that edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``upd_dir`` bits of sub-channel ``s``
+     - Integrator
+   * - 01
+     - ``w + 2^step``, saturated at 8191
+   * - 10
+     - ``w - 2^step``, saturated at -8192
+   * - 00, 11
+     - held
+
+``step`` is the tile's step register before edge ``u``, 0 to 15. A beat for
+a tap that is disabled in the tile's enable register before edge ``u``, or
+for ``upd_tap >= TAPS``, leaves the integrators unchanged. Each sub-channel
+has its own saturating adder, so back-to-back beats in consecutive cycles
+all take effect. A moved integrator is used first by the M1 load at edge
+``u + 1``, that is by the symbol with ``m = u - 2``.
+
+Tile configuration
+------------------
+
+The tile registers a broadcast write seen at edge ``e`` (``cfg_valid``
+high) at that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cfg_addr``
+     - Register
+     - Bits of ``cfg_data``
+     - Reset value
+   * - 0, 1, 2
+     - thresholds ``th0`` to ``th2``
+     - 17..0
+     - -2048, 0, 2048
+   * - 3 to 6
+     - levels ``lvl0`` to ``lvl3``
+     - 17..0
+     - -3072, -1024, 1024, 3072
+   * - 7
+     - tap enables, bit ``j`` for tap ``j``
+     - ``TAPS - 1``..0
+     - all ones
+   * - 8
+     - step
+     - 3..0
+     - 6
+   * - 9
+     - readback select: local sub-channel in bits 5..4, tap in bits 3..0
+     - 5..0
+     - 0
+   * - 10 to 15
+     - none
+     -
+     -
+
+``rb_data`` is registered at every edge from the integrator that the
+readback select held before that edge, or 0 for a tap number of ``TAPS`` or
+more.
+
+Capture buffers and adaptation
+------------------------------
+
+Four ``fakeram7_256x32`` single-port memories hold a block of 256
+consecutive cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Row contents, bit ``k``
+     - Written at edge
+   * - 0, sample signs
+     - sign of sub-channel ``k``'s sample
+     - ``m + 3``
+   * - 1, error signs
+     - error sign of sub-channel ``k``
+     - ``m + 8``
+   * - 2, decisions low
+     - ``dec_data`` bits 31..0 (sub-channels 0 to 15)
+     - ``m + 8``
+   * - 3, decisions high
+     - ``dec_data`` bits 63..32 (sub-channels 16 to 31)
+     - ``m + 8``
+
+Sample signs are registered once more after A2 and the error signs and
+decisions once after D1, next to the memories, so both sides move by one
+cycle and the distance ``LC = 5`` between them is unchanged. Buffers 1 to 3
+are written with the same row, ``LC`` edges after buffer 0.
+
+Engine states
+~~~~~~~~~~~~~
+
+The engine is stopped when ``stop = reset or not ready or freeze`` holds
+before an edge, where ``freeze`` is the compute-side shadow. At every edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State before the edge
+     - Condition
+     - Action at the edge
+   * - any
+     - ``stop``
+     - state IDLE; the round is abandoned
+   * - IDLE
+     - not ``stop``
+     - state CAPTURE, row 0
+   * - CAPTURE
+     - the capture register holds an accepted symbol ``m = e - 3``
+     - buffer 0 row ``row`` is written with its sample signs; after row 255
+       the state is PASS with pass 0, read 0, otherwise ``row + 1``
+   * - CAPTURE
+     - the capture register holds no accepted symbol
+     - row 0 (a gap restarts the block)
+   * - PASS
+     - read ``i`` of pass ``p``
+     - after read 255 of pass 4 the state is CAPTURE with row 0 and the
+       round count increments
+
+A block is therefore 256 consecutive accepted cycles. Let ``n0`` be the
+symbol of row 0. Buffer 0 is written at edges ``n0 + 3`` to ``n0 + 258``
+and read in five passes at edges ``n0 + 259 + 256p + i``. While
+``adc_valid`` stays high the next round's row 0 is symbol ``n0 + 1536``, so
+a round takes exactly 1,536 cycles.
+
+Correlation and updates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For sub-channel ``k`` and tap ``j`` the correlation of a round is
+
+.. math::
+
+   C_{k,j} = \sum_{i=1}^{254} \sigma(E_{i,k}) \, \sigma(S_{i',k'})
+
+where ``E`` is the error-sign buffer, ``S`` the sample-sign buffer,
+``sigma(b) = +1`` for ``b = 0`` and ``-1`` for ``b = 1``, and the sample
+feeding tap ``j`` is at position ``q = k + PRE - j``:
+``i' = i + floor(q / 32)`` and ``k' = q mod 32``. Rows 0 and 255 only supply
+neighbours. The direction is 10 (decrease) for ``C > 0``, 01 (increase) for
+``C < 0`` and 00 for ``C = 0``.
+
+Pass ``p`` adapts taps ``GROUP * p`` to ``GROUP * p + GROUP - 1``, skipping
+numbers of ``TAPS`` or more. Tap ``j = GROUP * p + g`` of all 32
+sub-channels is updated by one beat, which the tiles see at edge
+
+.. math::
+
+   E_{p,g} = n_0 + 524 + 256 p + g .
+
+A beat is sent only if the engine has not stopped at any edge from the
+round's start up to edge ``E_{p,g} - 1``. Pass 4's beats land at
+``n0 + 1548 + g``, so rows 0 to ``9 + g`` of the next block are equalized
+with the taps from before that beat, and later rows with the updated taps.
+The model reproduces this.
+
+Freeze abandons the round at once and unfreeze starts a new round with a
+fresh capture, so a block never spans a freeze. A frozen engine makes no
+capture, no pass and no update. The round count (16 bits, wrapping) counts
+completed rounds since ``rst_n``.
+
+Register ring
+-------------
+
+Frames are 32 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31..27
+     - hop count
+   * - 26
+     - write
+   * - 25..20
+     - register address
+   * - 19..0
+     - data
+
+At every ``ring_clk`` edge the slice registers the incoming frame and
+forwards it with the hop count decremented modulo 32. ``ring_out_valid`` is
+``ring_in_valid`` one ring cycle later and ``ring_out_data`` holds its last
+value while ``ring_out_valid`` is low. A frame that arrives with hop count 0
+is consumed by this slice: a write is applied and forwarded unchanged apart
+from the hop count, a read is forwarded with its data field replaced by the
+register's value before the edge, zero-extended. No later slice of the 32
+sees a hop count of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Bits
+     - Reset value
+     - Access
+   * - 0, 1, 2
+     - thresholds ``th0`` to ``th2``
+     - 18, signed
+     - -2048, 0, 2048
+     - read, write
+   * - 3 to 6
+     - levels ``lvl0`` to ``lvl3``
+     - 18, signed
+     - -3072, -1024, 1024, 3072
+     - read, write
+   * - 7
+     - step
+     - 4
+     - 6
+     - read, write
+   * - 8
+     - tap enables
+     - ``TAPS``
+     - all ones
+     - read, write
+   * - 9
+     - freeze
+     - 1
+     - 0
+     - read, write
+   * - 10
+     - readback select
+     - 16
+     - 0
+     - read, write (a write starts a readback)
+   * - 11
+     - readback data
+     - 16
+     - 0
+     - read
+   * - 12
+     - status
+     - 5
+     -
+     - read
+   * - 13 to 63
+     - none (reads return 0, writes are dropped)
+     -
+     -
+     -
+
+Status bits: 0 configuration transfer in flight or pending, 1 readback in
+flight, 2 the last readback was refused, 3 a configuration transfer has
+completed since either reset, 4 the compute domain is in reset as the ring
+domain sees it.
+
+Readback select: bits 15..14 choose the source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Fields
+     - Readback data
+   * - 0, integrator
+     - sub-channel in bits 8..4, tap in bits 3..0
+     - the 14-bit integrator, zero-extended
+   * - 1, capture buffer
+     - buffer in bits 13..12, row in bits 11..4, half in bit 0
+     - bits 15..0 (half 0) or 31..16 (half 1) of the row
+   * - 2, round count
+     -
+     - the round count
+   * - 3
+     -
+     - 0
+
+Configuration crossing
+----------------------
+
+All configuration crosses from ``ring_clk`` to ``clk`` as held data with a
+request toggle, and every readback crosses back the same way. The toggles
+pass two-flop synchronizers, and nothing else crosses between the domains
+but the two reset states.
+
+Ring side, at every ring edge that is not in reset:
+
+- A write to registers 0 to 9 marks the set dirty.
+- When no transfer is in flight (or the one in flight completes at this
+  edge: its acknowledge, synchronized, equals the request) and the set is
+  dirty, the held copy takes every register as it was before this edge, the
+  request toggles and the set is clean unless a write arrives at this edge.
+- A completed transfer sets status bit 3.
+- An accepted write to register 10 toggles the readback request. The write
+  is dropped while a readback is in flight.
+- When the synchronized readback acknowledge equals the request, the
+  readback data and the refused bit are taken from the compute side's held
+  result.
+
+Compute side, at every ``clk`` edge ``e`` that is not in reset:
+
+- A transfer starts at edge ``s`` when none is in progress and the
+  synchronized request differs from the acknowledge. The shadows (freeze,
+  thresholds, levels, step, enables) load from the held copy at ``s``, and
+  the tiles are written one address per cycle: address ``a`` (0 to 8)
+  changes in every tile at edge ``s + 1 + a``. At edge ``s + 9`` the
+  acknowledge toggles and the block is ready.
+- A readback starts at edge ``b`` when no transfer is in progress or
+  starting, and the synchronized readback request differs from its
+  acknowledge. For an integrator the tile readback select is written at
+  ``b + 1`` and the value is the integrator before edge ``b + 2``. For a
+  capture buffer the read is served only when the engine has been idle for
+  at least 8 cycles before edge ``b``, and then reads the row at edge
+  ``b + 1``; otherwise the result is 0 with the refused bit. The round count
+  is taken before edge ``b + 3``. The result is held and the acknowledge
+  toggles at edge ``b + 3``.
+
+Resets
+------
+
+Each reset pin passes a two-flop synchronizer in its own domain, and each
+domain takes a two-flop synchronized copy of the other domain's reset
+state. Every flop but the synchronizers is reset synchronously, and every
+clock gate's enable includes its domain's reset, so gated flops take their
+reset values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Compute domain
+     - Ring domain
+   * - ``rst_n`` low
+     - all state to reset values; the tiles reset one edge later (reset
+       pipeline); not ready, so ``adc_valid`` is ignored and ``dec_valid``
+       stays low; the engine is stopped
+     - registers kept; frames still forwarded; any transfer or readback in
+       flight is abandoned, status bit 4 set
+   * - ``rst_n`` ends
+     - waits for the whole register set
+     - offers the whole register set once the release is seen
+   * - ``rst_ring_n`` low
+     - shadows, taps and traffic kept; any transfer or readback in flight is
+       abandoned
+     - all registers to reset values; frames dropped, ``ring_out_valid`` low
+   * - ``rst_ring_n`` ends
+     - loads the reset values that the ring then offers
+     - offers the whole register set
+
+After ``rst_n`` the compute domain accepts ``adc_valid`` only once the first
+transfer has been loaded and written to every tile.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` must stay low for at least 48 ``clk`` cycles. The compute domain
+needs 2 cycles of synchronizer, 1 of reset pipeline to the tiles and 1 for
+the clock gates' latches. The ring domain must see the compute reset state
+through two ``ring_clk`` flops, which at a ratio of 8 takes up to 3 ring
+cycles, or 24 ``clk`` cycles; 48 leaves a factor of two.
+
+``rst_ring_n`` must stay low for at least 4 ``ring_clk`` cycles: 2 for its
+synchronizer and 1 to reset the ring registers, while the compute domain
+sees the ring reset state within 3 ``clk`` cycles.
+
+Floorplan and clocking
+----------------------
+
+The outline is a 2:1 rectangle with the long edge south. The eight tiles
+stand in one row, ``u_tile_0`` to ``u_tile_7`` from west to east, in R0.
+The south channel under the tiles holds the A1 flops at the ADC pins, the
+reorder wiring, the window drivers and the G1 flops at the decision pins.
+The north channel carries the configuration, update, readback, scan and
+reset buses. The west band holds the ring slice, the configuration crossing
+and the reset synchronizers. The east column holds the four SRAMs in two
+columns of two with their pin edges facing the engine between them, the
+decision gather and the adaptation engine.
+
+The ADC bus enters on the west part of the south edge, slot 0 westmost, then
+``clk``, then the decision bus on the east part with bit 0 westmost. Ring,
+reset and scan pins are on the west edge. The tiles route on M1 to M6, the
+top on M1 to M7, and M8 and M9 carry the top's power mesh.
+
+The top clock tree is balanced to the registers inside the tiles: each tile
+clock pin is reached earlier by the tile's own insertion delay, as its
+timing view gives it, so top and tile registers see one mean arrival.
+
+Crossing detail
+---------------
+
+The reference model and the RTL follow these register equations exactly.
+All right-hand sides are values before the edge.
+
+Reset synchronizers, which have no reset of their own:
+
+.. code-block:: text
+
+   clk:      r1 <= rst_n;  r2 <= r1;   c_rst   = !r2
+             q1 <= rs2;    q2 <= q1;   c_rring = !q2      (ring reset state)
+   ring_clk: rs1 <= rst_ring_n; rs2 <= rs1; r_rst = !rs2
+             p1 <= r2;     p2 <= p1;   r_rclk  = !p2      (compute reset state)
+
+Ring side, at each ring edge:
+
+.. code-block:: text
+
+   if r_rst:
+       every ring register to its reset value, dirty <= 1,
+       out_valid <= 0, out_data <= 0
+   else:
+       out_valid <= in_valid
+       if in_valid: out_data <= frame with hop - 1 (and read data if consumed)
+       apply a consumed write (registers 0 to 9 also set wrote = 1)
+       if r_rclk:
+           req <= 0, ack1 <= 0, ack2 <= 0, busy <= 0, loaded <= 0, dirty <= 1
+           rreq <= 0, rack1 <= 0, rack2 <= 0, rbusy <= 0
+           (a write to register 10 is dropped)
+       else:
+           ack1 <= ack; ack2 <= ack1; rack1 <= rack; rack2 <= rack1
+           done = busy and ack2 == req
+           if done: loaded <= 1
+           if (not busy or done) and dirty:
+               held <= registers; req <= !req; busy <= 1; dirty <= wrote
+           else:
+               if done: busy <= 0
+               if wrote: dirty <= 1
+           if rbusy and rack2 == rreq:
+               rbusy <= 0; rb_data <= c_hold; rb_refused <= c_refused
+           if write to register 10 and not rbusy:
+               select <= data[15:0]; rreq <= !rreq; rbusy <= 1
+
+Compute side, at each ``clk`` edge:
+
+.. code-block:: text
+
+   if c_rst:
+       every compute register to its reset value (ready <= 0)
+   elif c_rring:
+       req1, req2, ack, rreq1, rreq2, rack <= 0; transfer and readback
+       sequences idle; cfg_valid <= 0; shadows, ready and traffic kept
+   else:
+       req1 <= req; req2 <= req1; rreq1 <= rreq; rreq2 <= rreq1
+       transfer start at s: idle and req2 != ack
+       readback start at b: transfer idle and not starting, readback idle,
+                            rreq2 != rack
+
+``status`` reads ``{r_rclk, loaded, rb_refused, rbusy, busy or dirty}`` in
+bits 4..0.
