@@ -98,7 +98,8 @@ Modes
 ~~~~~
 
 ``func`` is the functional mode. ``shift`` is scan shift with both clocks at
-100 MHz and ``scan_en`` high. Scan is full and mux-based with one clock
+100 MHz and ``scan_en`` high. Functional operation after a shift starts with
+both resets, and in ``func`` ``scan_in`` is ignored. Scan is full and mux-based with one clock
 domain per chain. Clock gates take ``scan_en`` on their test enable, so every
 gated flop shifts.
 
@@ -316,8 +317,10 @@ Pipeline
 
 The window of cycle ``m`` (in A2) takes its look-ahead from A1 (cycle
 ``m + 1``) and its history from a register that holds the last ``TAPS - 3``
-samples of cycle ``m - 1``. A1 accepts ``adc_valid`` only while the block is
-ready (see `Configuration crossing`_). Data registers load only when their
+samples of cycle ``m - 1``. A1 accepts ``adc_valid`` at edge ``e`` only if the
+block was ready before ``e`` (see `Configuration crossing`_), so after the
+transfer that makes the block ready the first accepted cycle is seen at edge
+``s + 10``. Data registers load only when their
 stage is valid, so ``dec_data`` holds its last value while ``dec_valid`` is
 low.
 
@@ -435,7 +438,8 @@ consecutive cycles.
 Sample signs are registered once more after A2 and the error signs and
 decisions once after D1, next to the memories, so both sides move by one
 cycle and the distance ``LC = 5`` between them is unchanged. Buffers 1 to 3
-are written with the same row, ``LC`` edges after buffer 0.
+are written with the same row, ``LC`` edges after every buffer-0 write, also
+when the engine stops in between. Only ``rst_n`` cancels these writes.
 
 Engine states
 ~~~~~~~~~~~~~
@@ -503,7 +507,9 @@ round's start up to edge ``E_{p,g} - 1``. Pass 4's beats land at
 with the taps from before that beat, and later rows with the updated taps.
 The model reproduces this.
 
-Freeze abandons the round at once and unfreeze starts a new round with a
+Freeze abandons the round at once: a freeze loaded into the shadow at
+transfer edge ``s`` stops the engine at edge ``s + 1``, and beats with
+``E <= s + 1`` still land. Unfreeze starts a new round with a
 fresh capture, so a block never spans a freeze. A frozen engine makes no
 capture, no pass and no update. The round count (16 bits, wrapping) counts
 completed rounds since ``rst_n``.
@@ -534,7 +540,10 @@ value while ``ring_out_valid`` is low. A frame that arrives with hop count 0
 is consumed by this slice: a write is applied and forwarded unchanged apart
 from the hop count, a read is forwarded with its data field replaced by the
 register's value before the edge, zero-extended. No later slice of the 32
-sees a hop count of 0.
+sees a hop count of 0. A write loads a register from the low bits of the
+data field and ignores the rest. Writes to registers 11 and 12 and to
+unmapped addresses are dropped, and the frame is forwarded as consumed.
+Registers without a stated reset value, in both domains, reset to 0.
 
 .. list-table::
    :header-rows: 1
@@ -643,15 +652,16 @@ Compute side, at every ``clk`` edge ``e`` that is not in reset:
 - A transfer starts at edge ``s`` when none is in progress and the
   synchronized request differs from the acknowledge. The shadows (freeze,
   thresholds, levels, step, enables) load from the held copy at ``s``, and
-  the tiles are written one address per cycle: address ``a`` (0 to 8)
-  changes in every tile at edge ``s + 1 + a``. At edge ``s + 9`` the
+  the tiles are written one address per cycle: tile address ``a`` (0 to
+  8 of the tile map, so the tap enables change at ``s + 8`` and the step at
+  ``s + 9``) changes in every tile at edge ``s + 1 + a``. At edge ``s + 9`` the
   acknowledge toggles and the block is ready.
 - A readback starts at edge ``b`` when no transfer is in progress or
   starting, and the synchronized readback request differs from its
   acknowledge. For an integrator the tile readback select is written at
   ``b + 1`` and the value is the integrator before edge ``b + 2``. For a
-  capture buffer the read is served only when the engine has been idle for
-  at least 8 cycles before edge ``b``, and then reads the row at edge
+  capture buffer the read is served only when the engine state was IDLE
+  before each of the edges ``b - 7`` to ``b``, and then reads the row at edge
   ``b + 1``; otherwise the result is 0 with the refused bit. The round count
   is taken before edge ``b + 3``. The result is held and the acknowledge
   toggles at edge ``b + 3``.
@@ -676,7 +686,10 @@ reset values.
        pipeline); not ready, so ``adc_valid`` is ignored and ``dec_valid``
        stays low; the engine is stopped
      - registers kept; frames still forwarded; any transfer or readback in
-       flight is abandoned, status bit 4 set
+       flight is abandoned once the ring domain sees the reset, status bit 4
+       set (a readback whose acknowledge is already on its way completes,
+       with data 0 and the refused bit clear if ``rst_n`` cleared the held
+       result first)
    * - ``rst_n`` ends
      - waits for the whole register set
      - offers the whole register set once the release is seen

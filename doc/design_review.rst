@@ -1,0 +1,209 @@
+Design review
+=============
+
+The plan of Sepiolite-FFE (the block specification with its floorplan and
+clocking) was reviewed against the requirements before design work began.
+The readers had no part in the plan and were given only the requirements and
+the plan. Each reader took one class of failure: ordinary operation, limits
+and mode changes, or budgets, which were read twice. Each worked concrete
+cases through the plan step by step and reported only faults that could be
+shown with a failing case. The plan was changed for every finding below.
+
+These budgets were recomputed and found without fault:
+
+- pin counts per edge
+- the footprint of the four SRAMs
+- the latency of 8 cycles against the limit of 11
+- the adaptation round of 1,536 cycles
+- per-stage timing at the slow corner with the tile clock latency
+- clock-gating coverage, about 96% of flops
+- idle power, about 5% of full load
+
+Bench runs are named by their plusarg. Flow runs are recorded under
+``runs/``. Flat timing across the hierarchy, signoff ir and the partial-load
+power ratio come from the routed design and have not run yet. The status
+column is filled in as each covering run lands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 25 22 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Covered by
+     - Status
+   * - R1
+     - With ``rst_n`` low the valid pipeline, update and load enables are
+       all low, so a clock gate without the reset in its enable gives the
+       integrators, shadows, product registers and engine counters no edge.
+       After a reset in mid-traffic they keep their power-up X or their old
+       taps.
+     - serious
+     - Every clock gate's enable includes its domain's reset. The minimum
+       reset length counts the gate's latch and the reset pipeline to the
+       tiles.
+     - ``+test=rst_compute`` (taps back at reset values),
+       ``+test=rst_min_cfg`` and ``+test=rst_min_rb`` (random start state),
+       four-state simulation after reset
+     - open
+   * - R2
+     - ``rst_n`` is pulsed with the ring programmed. The compute side
+       restarts at once but reloads its shadows only after the ring sees the
+       release and the transfer completes, so 20 to 38 cycles are sliced
+       against the reset thresholds and the first round is captured against
+       the wrong levels.
+     - serious
+     - After ``rst_n`` the compute domain ignores ``adc_valid`` and keeps the
+       engine stopped until the first transfer has been loaded and written
+       to every tile.
+     - ``+test=rst_compute`` (first ``dec_valid`` only after the transfer,
+       decisions as the model from the first one), ``+test=rst_min_cfg``
+     - open
+   * - R3
+     - A tap of value 3 whose last sample was -64 holds a product of -192.
+       The tap is disabled, or steps to zero, and the gate closes in the
+       cycle in which the selection goes to zero, so -192 stays in every
+       later sum.
+     - serious
+     - The product register loads zero once before its gate closes, so a
+       gated product register always holds zero.
+     - ``+test=partial``, ``+test=freeze`` (tap-enable changes in mid-round)
+     - open
+   * - R4
+     - Cycle 99 is valid and cycles 100 to 199 are idle. Sub-channels 30 and
+       31 of cycle 99 either take stale pre-cursor samples or wait 100
+       cycles for them and break the 11-cycle limit, and tile 0 takes cycle
+       99 as the history of cycle 200.
+     - serious
+     - A neighbour that falls in a gap is zero and the latency is unchanged.
+       A gap during capture restarts capture at row 0.
+     - ``+test=gaps``, latency figure of the bench
+     - open
+   * - R5
+     - The error buffers run 5 rows behind the sample-sign buffer. Stopping
+       all four memories in one cycle and resuming later pairs 5 error rows
+       from after the freeze with samples from before it.
+     - serious
+     - Freeze abandons the round and unfreeze starts a fresh capture at row
+       0. A capture buffer readback is served by whether the engine has
+       stopped, not by the freeze bit.
+     - ``+test=freeze`` (freeze and unfreeze in mid-capture and mid-pass),
+       ``+test=ring`` (capture readback refused while the engine runs)
+     - open
+   * - R6
+     - A write for the slice at place 3 reaches hop count 0 at slice 3. A
+       slice that forwards a consumed frame without decrementing lets slices
+       4 to 31 also see hop 0 and apply the write.
+     - serious
+     - Every slice decrements the hop count modulo 32, so only one slice
+       sees zero.
+     - ``+test=ring`` (frames for this slice and for hop counts 1 to 31, and
+       what is forwarded)
+     - open
+   * - R7
+     - Eight tiles of about 5,380 um² (24,000 cells of 0.13 um² at 58%), the
+       top's 3,500 um² (at 52%) and 1,404 um² of SRAMs make 47,938 um²,
+       against an outline of 56,448 um². The top's cells would fill only
+       about 15% of the area left to them, and a 2:1 outline of 47,938 um²
+       cannot hold a row of eight tiles with their channels.
+     - serious
+     - The outline is derived from the tile row and the channels. The top's
+       utilization is measured over its own placement area with the rest of
+       the channels blocked. The outline goal is set at RTL freeze from the
+       measured areas.
+     - tile and top floorplan runs, floorplan check script (utilization),
+       outline goal at RTL freeze
+     - open
+   * - R8
+     - The north channel cut next to tile 0 carries about 185 nets
+       (configuration, 98 readback bits, updates, scan and reset), and a
+       5 um channel offers about 145 usable tracks.
+     - serious
+     - North channel of 8 um, checked at global route together with the
+       south channel.
+     - top global-route run (congestion of both channels)
+     - open
+   * - R9
+     - With ``TAPS`` = 12, a sum of 98,304 and ``lvl3`` at -40,000, the
+       difference of 138,304 wraps in 18 bits and gives the wrong error
+       sign.
+     - minor
+     - 19-bit error subtract, in the model too.
+     - ``+test=extremes`` (extreme codes, out-of-order thresholds and levels)
+     - open
+   * - R10
+     - One update beat moves four sub-channels. A single shared adder does
+       one addition per cycle, so a beat in the next cycle is lost.
+     - minor
+     - One saturating adder per sub-channel.
+     - ``+test=freeze`` (back-to-back update beats), ``+test=workload``
+       (beats of one pass in consecutive cycles)
+     - open
+   * - R11
+     - With ``TAPS`` = 12 a sub-channel needs nine post-cursor samples, so
+       tile 0 needs sub-channels 23 to 31 of the previous cycle, where the
+       plan gave 25 to 31.
+     - minor
+     - Window and history are written in terms of ``TAPS``.
+     - every bench run at the chosen ``TAPS`` against the model
+     - open
+   * - R12
+     - Each sample feeds three or four tiles and the window wraps, so about
+       175 of the 224 ADC bits cross the middle of the south channel, about
+       250 nets with the decisions and the capture data.
+     - minor
+     - Figure corrected. The south channel is checked at global route.
+     - top global-route run (south channel congestion)
+     - open
+   * - R13
+     - A first estimate puts partial load at about 73% of full load against
+       the limit of 70%.
+     - minor
+     - A disabled tap also holds its sample operand at zero, so its Booth
+       selection inputs stay still.
+     - partial-load power ratio from the final netlist, with activity from
+       ``+test=partial``
+     - open
+   * - R14
+     - A ``cfg_data`` flop in the north channel drives a tile shadow flop a
+       few microns away. With the top tree balanced to the tile clock pins,
+       the tile flop is clocked the tile's insertion delay (85 ps or more)
+       after the top's, so hold misses by about 63 to 98 ps on about 300
+       inputs, and every D1 to G1 path loses the same delay in setup.
+     - serious
+     - The top tree is balanced to the tiles' internal registers. Each tile
+       clock pin is reached earlier by its insertion delay from the tile's
+       timing view.
+     - flat timing across the hierarchy at the fast and slow corners, with
+       the top clock report of arrivals at tile and top registers
+     - open
+   * - R15
+     - Error signs from tile 0 to an upper SRAM in the east column run about
+       376 um and the sample sign of slot 0 about 390 um, with SRAM clocking
+       and 50 ps of SRAM hold on top.
+     - minor
+     - Sample, error and decision signs are registered once more next to
+       the east column before the SRAM pins. Both sides move by one cycle,
+       so ``LC`` stays 5.
+     - top placement run (SRAM input paths at the slow corner)
+     - open
+   * - R16
+     - A block's own drop is typically about 0.2% and a top fed from bumps
+       sees 1.3% to 2.7%, so a split of 1.0% for the tile and 2.0% for the
+       top could fail the top while the tile leaves its share unused.
+     - minor
+     - 0.7% for the tile and 2.3% for the top, 3% together.
+     - signoff ir at both levels
+     - open
+   * - R17
+     - 151 um is 559.26 rows of 0.27 um and a 2 um gap is 37.04 sites of
+       0.054 um, so the tiles cannot sit on the top's rows and sites.
+     - minor
+     - Every origin and size is on the row and site grid, with an even row
+       count in the tiles (560 rows, 151.2 um) and channels of 38 sites
+       (2.052 um).
+     - floorplan check script (macro origins against rows and sites), tile
+       and top floorplan runs
+     - open
