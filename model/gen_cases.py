@@ -1,0 +1,816 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import multiprocessing
+import os
+import pathlib
+import sys
+
+# one thread per worker process
+for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(variable, "1")
+
+import numpy as np  # noqa: E402
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+from ffe_model import (  # noqa: E402
+    CAPTURE, PASS, REG_ENABLES, REG_FREEZE, REG_LVL0, REG_RB_DATA, REG_SELECT, REG_STATUS, REG_STEP, REG_TH0,
+    FfeLane, Inputs, bus_from_samples, frame, package_taps,
+)
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+ROUND = 1536
+RST_N_MIN = 48
+RST_RING_MIN = 32
+
+MARK_ROUND_COUNT = 1
+MARK_BURST = 2
+
+SOURCE_INTEGRATOR = 0
+SOURCE_CAPTURE = 1
+SOURCE_ROUND_COUNT = 2
+
+
+class Channel:
+    # pulse response at symbol spacing, main cursor at 0
+    PULSE = {-2: 0.02, -1: 0.08, 0: 1.0, 1: 0.16, 2: 0.07, 3: 0.035, 4: 0.015, 5: 0.008}
+    SPAN = range(-3, 9)
+
+    def __init__(self, rng, unit=11.0, noise=0.5):
+        self.rng = rng
+        self.unit = unit
+        self.noise = noise
+        self.gain = 1.0 + 0.04 * rng.standard_normal(32)
+        self.offset = 0.6 * rng.standard_normal(32)
+        self.skew = rng.uniform(-0.08, 0.08, 32)
+        self.bandwidth = rng.uniform(0.0, 0.12, 32)
+        span = list(self.SPAN)
+        self.response = np.array([[self._tap(k, i) for i in span] for k in range(32)])
+        self.ahead = -span[0]
+        self.depth = span[-1]
+        self.stream = rng.integers(0, 4, 32 + self.ahead + self.depth)
+
+    def _pulse(self, t):
+        # catmull-rom between the listed cursors
+        base = int(np.floor(t))
+        frac = t - base
+        p = [self.PULSE.get(base + d, 0.0) for d in (-1, 0, 1, 2)]
+        return 0.5 * ((2 * p[1]) + (-p[0] + p[2]) * frac + (2 * p[0] - 5 * p[1] + 4 * p[2] - p[3]) * frac ** 2
+                      + (-p[0] + 3 * p[1] - 3 * p[2] + p[3]) * frac ** 3)
+
+    def _tap(self, k, i):
+        # sub-ADC k samples late by its skew and sees its own first-order bandwidth loss
+        now = self._pulse(i + self.skew[k])
+        before = self._pulse(i - 1 + self.skew[k])
+        return (1.0 - self.bandwidth[k]) * now + self.bandwidth[k] * before
+
+    def row(self):
+        self.stream = np.concatenate([self.stream[32:], self.rng.integers(0, 4, 32)])
+        levels = 2 * self.stream - 3
+        # cursor i of sub-channel k reads the symbol at index depth + k - i
+        index = self.depth + np.arange(32)[:, None] - np.array(list(self.SPAN))[None, :]
+        isi = (self.response * levels[index]).sum(axis=1)
+        analog = self.gain * self.unit * isi + self.offset + self.noise * self.rng.standard_normal(32)
+        samples = np.clip(np.round(analog), -64, 63).astype(np.int64)
+        symbols = self.stream[self.depth:self.depth + 32]
+        return samples, symbols
+
+    def scale(self):
+        return 64.0 * self.unit
+
+
+class Frame:
+    def __init__(self, word):
+        self.word = word
+        self.answer = None
+        self.row = None
+
+
+class Bench:
+    def __init__(self, name, seed, taps, twin=True):
+        self.name = name
+        self.taps = taps
+        self.rng = np.random.default_rng(seed)
+        self.model = FfeLane(taps, seed=seed * 4 + 1)
+        self.twin = FfeLane(taps, seed=seed * 4 + 2) if twin else None
+        self.channel = Channel(np.random.default_rng(seed * 4 + 3))
+        self.rst_n = 0
+        self.rst_ring_n = 0
+        self.adc_bus = 0
+        self.ring_valid = 0
+        self.ring_data = 0
+        self.frames = collections.deque()
+        self.sent = {}
+        self.stim = []
+        self.expect = []
+        self.symbols = []
+        self.channel_row = []
+        self.adc_valid = []
+        self.accepted = []
+        self.marks = {}
+        self.pick = None
+
+    @property
+    def row(self):
+        return len(self.stim)
+
+    # one row
+
+    def _adc(self, mode, samples):
+        if mode == "on":
+            samples, symbols = self.channel.row()
+            self.adc_bus = bus_from_samples(samples)
+            return 1, symbols, True
+        if mode == "codes":
+            self.adc_bus = bus_from_samples(self.pick() if samples is None else samples)
+            return 1, None, False
+        if mode == "run":
+            samples, symbols = self.channel.row()
+            self.adc_bus = bus_from_samples(samples)
+            return 0, symbols, False
+        if mode == "junk":
+            self.adc_bus = int.from_bytes(self.rng.bytes(28), "little")
+            return 0, None, False
+        return 0, None, False
+
+    def tick(self, count=1, adc="off", samples=None):
+        for _ in range(count):
+            k = self.row
+            if k % 8 == 0:
+                if self.frames:
+                    item = self.frames.popleft()
+                    self.ring_valid = 1
+                    self.ring_data = item.word
+                    self.sent[k // 8] = item
+                else:
+                    self.ring_valid = 0
+            adc_valid, symbols, on_channel = self._adc(adc, samples)
+            inputs = Inputs(self.rst_n, self.rst_ring_n, adc_valid, self.ring_valid, self.ring_data, self.adc_bus)
+            out = self.model.step(inputs)
+            if self.twin is not None:
+                self._compare(k, out, self.twin.step(inputs))
+
+            self.stim.append((self.rst_n << 259) | (self.rst_ring_n << 258) | (adc_valid << 257)
+                             | (self.ring_valid << 256) | (self.ring_data << 224) | self.adc_bus)
+            dec = (out.dec_valid << 64 | out.dec_data) if out.check_dec else 0
+            ring = (out.ring_out_valid << 32 | out.ring_out_data) if out.check_ring else 0
+            self.expect.append((out.check_dec << 99) | (out.check_ring << 98) | ((dec >> 64) << 97)
+                               | ((ring >> 32) << 96) | ((dec & ((1 << 64) - 1)) << 32) | (ring & 0xFFFFFFFF))
+            packed = 0
+            if symbols is not None and adc_valid:
+                packed = int(sum(int(s) << (2 * c) for c, s in enumerate(symbols)))
+            self.symbols.append(packed)
+            self.channel_row.append(on_channel)
+            self.adc_valid.append(adc_valid)
+            self.accepted.append(bool(adc_valid and self.model.ready and self.model.r2))
+
+            if k % 8 == 1 and (k // 8) in self.sent:
+                item = self.sent.pop(k // 8)
+                item.answer = out.ring_out_data if out.ring_out_valid and out.check_ring else None
+                item.row = k
+
+    def _compare(self, k, out, twin):
+        same = (out.check_dec, out.check_ring) == (twin.check_dec, twin.check_ring)
+        if out.check_dec:
+            same = same and (out.dec_valid, out.dec_data) == (twin.dec_valid, twin.dec_data)
+        if out.check_ring:
+            same = same and (out.ring_out_valid, out.ring_out_data) == (twin.ring_out_valid, twin.ring_out_data)
+        if not same:
+            raise RuntimeError(f"{self.name}: row {k} depends on the power-up state")
+
+    def mark(self, code, row=None):
+        row = self.row if row is None else row
+        if self.marks.get(row, code) != code:
+            raise RuntimeError(f"{self.name}: two marks on row {row}")
+        self.marks[row] = code
+
+    # ring access
+
+    def send(self, word):
+        item = Frame(word)
+        self.frames.append(item)
+        return item
+
+    def write(self, addr, value, hop=0):
+        return self.send(frame(hop, 1, addr, value & 0xFFFFF))
+
+    def read(self, addr, hop=0):
+        return self.send(frame(hop, 0, addr, 0))
+
+    def wait(self, item, adc="off", limit=4000):
+        start = self.row
+        while item.row is None:
+            if self.row - start > limit:
+                raise RuntimeError(f"{self.name}: no answer to frame {item.word:08x}")
+            self.tick(adc=adc)
+        return item.answer
+
+    def status(self, adc="off"):
+        answer = self.wait(self.read(REG_STATUS), adc)
+        return None if answer is None else answer & 0xFFFFF
+
+    def wait_ready(self, adc="off", limit=4000):
+        start = self.row
+        while True:
+            value = self.status(adc)
+            if value is not None and value & 0x19 == 0x08:
+                return
+            if self.row - start > limit:
+                raise RuntimeError(f"{self.name}: configuration never completed")
+
+    def readback(self, select, adc="off"):
+        self.write(REG_SELECT, select)
+        while True:
+            value = self.status(adc)
+            if value is not None and not value & 2:
+                break
+        item = self.read(REG_RB_DATA)
+        self.wait(item, adc)
+        return item
+
+    def program(self, config, adc="off"):
+        for addr, value in config:
+            self.write(addr, value)
+        self.wait_ready(adc)
+
+    # run phases
+
+    def power_up(self, rst_n_rows=64, rst_ring_rows=48):
+        self.rst_n = 0
+        self.rst_ring_n = 0
+        for k in range(max(rst_n_rows, rst_ring_rows)):
+            self.rst_n = int(k >= rst_n_rows)
+            self.rst_ring_n = int(k >= rst_ring_rows)
+            self.tick()
+        self.rst_n = 1
+        self.rst_ring_n = 1
+        self.wait_ready()
+
+    def flush(self, adc="off"):
+        while self.frames or self.sent:
+            self.tick(adc=adc)
+
+    def align(self, adc="off"):
+        while self.row % 8:
+            self.tick(adc=adc)
+
+    def drain(self, rows=24):
+        self.tick(rows)
+
+    # results
+
+    def converged(self):
+        n = self.row
+        good = []
+        for k in range(n - 9):
+            if not (self.accepted[k] and self.channel_row[k]):
+                continue
+            word = self.expect[k + 9]
+            ok = (word >> 99) & 1 and (word >> 97) & 1 and ((word >> 32) & ((1 << 64) - 1)) == self.symbols[k]
+            good.append((k, bool(ok)))
+        first = 0
+        for index, (k, ok) in enumerate(good):
+            if not ok:
+                first = index + 1
+        tail = [k for k, _ in good[first:]]
+        if len(tail) < ROUND:
+            return set()
+        return set(tail)
+
+    def burst_marks(self):
+        n = self.row
+        for k in range(16, n - 9):
+            if not self.accepted[k] or any(self.adc_valid[k - 16:k]):
+                continue
+            window = self.expect[k + 1:k + 10]
+            drained = all((w >> 99) & 1 and not (w >> 97) & 1 for w in window[:-1])
+            arrives = (window[-1] >> 99) & 1 and (window[-1] >> 97) & 1
+            if drained and arrives:
+                self.mark(MARK_BURST, k)
+
+    def files(self):
+        self.burst_marks()
+        converged = self.converged()
+        n = self.row
+        tx = [((1 << 64) if k in converged else 0) | self.symbols[k] for k in range(n)]
+        return {
+            "rows.hex": f"{n:08x}\n",
+            "stim.hex": "".join(f"{w:065x}\n" for w in self.stim),
+            "expect.hex": "".join(f"{w:025x}\n" for w in self.expect),
+            "tx.hex": "".join(f"{w:017x}\n" for w in tx),
+            "marks.hex": "".join(f"{self.marks.get(k, 0):02x}\n" for k in range(n)),
+        }, {"rows": n, "converged": len(converged), "first_converged": min(converged) if converged else None}
+
+
+# configuration words
+
+def channel_config(bench, step, enables=None, freeze=0):
+    scale = bench.channel.scale()
+    level = int(round(scale))
+    config = [(REG_TH0, -2 * level), (REG_TH0 + 1, 0), (REG_TH0 + 2, 2 * level)]
+    config += [(REG_LVL0 + i, value * level) for i, value in enumerate((-3, -1, 1, 3))]
+    config += [(REG_STEP, step), (REG_ENABLES, (1 << bench.taps) - 1 if enables is None else enables)]
+    config += [(REG_FREEZE, freeze)]
+    return config
+
+
+def integrator_select(sub, tap):
+    return (SOURCE_INTEGRATOR << 14) | (sub << 4) | tap
+
+
+def capture_select(buffer, row, half):
+    return (SOURCE_CAPTURE << 14) | (buffer << 12) | (row << 4) | half
+
+
+def round_count_select():
+    return SOURCE_ROUND_COUNT << 14
+
+
+def wait_state(bench, state, rows_from=0, pass_index=None, adc="on", limit=4000):
+    start = bench.row
+    model = bench.model
+    while True:
+        position = model.eng_row if state == CAPTURE else model.eng_read
+        if model.eng_state == state and position >= rows_from and (pass_index is None or model.eng_pass == pass_index):
+            return
+        if bench.row - start > limit:
+            raise RuntimeError(f"{bench.name}: engine never reached state {state}")
+        bench.tick(adc=adc)
+
+
+def round_count_readback(bench, adc="on"):
+    bench.align(adc)
+    item = bench.readback(round_count_select(), adc)
+    bench.mark(MARK_ROUND_COUNT, item.row)
+    return item
+
+
+# runs
+
+def run_workload(bench):
+    bench.power_up()
+    bench.program(channel_config(bench, step=7))
+    bench.align()
+    start = bench.row
+    bench.tick(6 * ROUND, adc="on")
+
+    # finer step once the taps have been acquired
+    bench.program([(REG_STEP, 6)], adc="on")
+    bench.tick(start + 9 * ROUND - bench.row, adc="on")
+
+    # two round-count readbacks with identical timing, fifteen rounds apart
+    first_start = bench.row
+    first = round_count_readback(bench)
+    bench.tick(first_start + 15 * ROUND - bench.row, adc="on")
+    second = round_count_readback(bench)
+    if second.row - first.row != 15 * ROUND:
+        raise RuntimeError(f"workload: round-count answers are {second.row - first.row} rows apart")
+
+    bench.tick(start + 25 * ROUND - bench.row, adc="on")
+    bench.drain()
+    return {"round_counts": (first.answer & 0xFFFF, second.answer & 0xFFFF)}
+
+
+def start_traffic(bench, step=7, rounds=0):
+    bench.power_up()
+    bench.program(channel_config(bench, step=step))
+    bench.align()
+    bench.tick(rounds * ROUND, adc="on")
+
+
+def run_idle(bench):
+    start_traffic(bench, rounds=4)
+
+    # stop only once the last pass's beats have landed
+    wait_state(bench, CAPTURE, rows_from=16)
+    idle_start = bench.row
+    bench.tick(200)
+    selects = [integrator_select(sub, tap) for sub, tap in ((0, 2), (5, 3), (13, 1), (22, 4), (31, 9), (16, 0))]
+    first = [bench.readback(select).answer for select in selects]
+    bench.tick(idle_start + 2400 - bench.row)
+    second = [bench.readback(select).answer for select in selects]
+    if first != second:
+        raise RuntimeError("idle: taps moved while adc_valid was low")
+    bench.align()
+    bench.tick(idle_start + 3200 - bench.row)
+    bench.tick(ROUND, adc="on")
+    bench.drain()
+    return {"idle_rows": 3200}
+
+
+def run_partial(bench):
+    start_traffic(bench, rounds=3)
+    wait_state(bench, CAPTURE, rows_from=16)
+    enables = ((1 << bench.taps) - 1) & ~(1 | (7 << (bench.taps - 3)))
+    bench.program([(REG_ENABLES, enables), (REG_FREEZE, 1)], adc="on")
+    bench.tick(4 * ROUND, adc="on")
+    bench.drain()
+    return {"enables": f"{enables:03x}"}
+
+
+def compute_reset_in_traffic(bench, release_frame, low_rows=61):
+    bench.flush("on")
+    bench.align("on")
+    bench.tick(8 * int(bench.rng.integers(4, 12)) + 3, adc="on")
+    bench.rst_n = 0
+    bench.tick(low_rows, adc="on")
+
+    # release on a ring row, so that the frame and adc_valid both meet the first cycle out of reset
+    bench.rst_n = 1
+    release = bench.row
+    bench.wait(bench.send(release_frame), "on")
+    if release % 8 or (bench.stim[release] >> 224) & 0x1FFFFFFFF != (1 << 32) | release_frame:
+        raise RuntimeError(f"{bench.name}: release frame missed row {release}")
+    bench.wait_ready("on")
+
+
+def run_rst_compute(bench):
+    start_traffic(bench, rounds=2)
+    compute_reset_in_traffic(bench, frame(0, 0, REG_STATUS, 0))
+    reset_taps = [bench.readback(integrator_select(sub, tap), "on").answer for sub, tap in ((3, 2), (3, 3), (30, 0))]
+    bench.tick(ROUND, adc="on")
+    compute_reset_in_traffic(bench, frame(0, 1, REG_TH0 + 1, 32))
+    bench.readback(integrator_select(12, 2), "on")
+    bench.tick(ROUND, adc="on")
+    bench.drain()
+    return {"taps_after_reset": [f"{value & 0xFFFF:04x}" for value in reset_taps]}
+
+
+def run_rst_ring(bench):
+    start_traffic(bench, rounds=2)
+    bench.align("on")
+    bench.tick(8 * 3 + 5, adc="on")
+    bench.rst_ring_n = 0
+    bench.tick(20, adc="on")
+
+    # dropped while the ring domain is in reset
+    bench.read(REG_STATUS)
+    bench.tick(28, adc="on")
+    bench.align("on")
+
+    # a status read in every ring cycle from the release on
+    bench.rst_ring_n = 1
+    items = [bench.read(REG_STATUS) for _ in range(4)]
+    bench.flush("on")
+    bench.wait_ready("on")
+    bench.tick(ROUND // 2, adc="on")
+    bench.program(channel_config(bench, step=7), adc="on")
+    bench.tick(ROUND, adc="on")
+    bench.drain()
+    return {"release_answers": [None if i.answer is None else f"{i.answer:08x}" for i in items]}
+
+
+def random_register_write(bench):
+    addr = int(bench.rng.integers(0, 10))
+    if addr < 7:
+        value = int(bench.rng.integers(-1 << 17, 1 << 17))
+    elif addr == REG_STEP:
+        value = int(bench.rng.integers(0, 16))
+    elif addr == REG_ENABLES:
+        value = int(bench.rng.integers(0, 1 << bench.taps))
+    else:
+        value = int(bench.rng.integers(0, 2))
+    return addr, value
+
+
+def pulse_reset(bench, kind):
+    rows = RST_N_MIN if kind != "ring" else RST_RING_MIN
+    for k in range(rows):
+        if kind in ("n", "both"):
+            bench.rst_n = 0
+        if kind in ("ring", "both"):
+            bench.rst_ring_n = int(k >= RST_RING_MIN)
+        bench.tick(adc="on")
+    bench.rst_n = 1
+    bench.rst_ring_n = 1
+
+
+def sweep(kind):
+    return range(0, 48, 4) if kind == "ring" else range(48)
+
+
+def run_rst_min_cfg(bench):
+    start_traffic(bench, rounds=1)
+    count = 0
+    for kind in ("n", "both", "ring"):
+        for offset in sweep(kind):
+            bench.align("on")
+            bench.write(*random_register_write(bench))
+            bench.tick(offset, adc="on")
+            pulse_reset(bench, kind)
+            bench.wait_ready("on")
+            count += 1
+    bench.tick(64, adc="on")
+    bench.drain()
+    return {"resets": count}
+
+
+def random_select(bench, served):
+    source = int(bench.rng.integers(0, 3))
+    if source == SOURCE_INTEGRATOR:
+        return integrator_select(int(bench.rng.integers(0, 32)), int(bench.rng.integers(0, 16)))
+    if source == SOURCE_CAPTURE or served:
+        return capture_select(int(bench.rng.integers(0, 4)), int(bench.rng.integers(0, 256)),
+                              int(bench.rng.integers(0, 2)))
+    return round_count_select()
+
+
+def run_rst_min_rb(bench):
+    start_traffic(bench, rounds=1)
+    wait_state(bench, CAPTURE, rows_from=16)
+    count = 0
+    for frozen in (False, True):
+        for kind in ("n", "both", "ring"):
+            offsets = range(0, 40, 4) if kind == "ring" or frozen else range(40)
+            for offset in offsets:
+                if frozen and not bench.model.reg_freeze:
+                    bench.program([(REG_FREEZE, 1)], "on")
+                bench.align("on")
+                bench.write(REG_SELECT, random_select(bench, frozen))
+                bench.tick(offset, adc="on")
+                pulse_reset(bench, kind)
+                bench.wait_ready("on")
+                bench.read(REG_RB_DATA)
+                bench.wait(bench.read(REG_STATUS), "on")
+                count += 1
+    bench.drain()
+    return {"resets": count}
+
+
+def run_ring(bench):
+    bench.power_up()
+
+    # every register written, then read back
+    patterns = [(REG_TH0, 0x2AAAA), (REG_TH0 + 1, 0x15555), (REG_TH0 + 2, -1), (REG_LVL0, -(1 << 17)),
+                (REG_LVL0 + 1, (1 << 17) - 1), (REG_LVL0 + 2, 0), (REG_LVL0 + 3, -5), (REG_STEP, 0xF),
+                (REG_ENABLES, 0x2AA), (REG_FREEZE, 1), (REG_SELECT, integrator_select(5, 3))]
+    for addr, value in patterns:
+        bench.write(addr, value | (0x3 << 18 if value >= 0 else 0))
+    bench.wait_ready()
+    for addr in list(range(16)) + [20, 33, 63]:
+        bench.read(addr)
+    bench.flush()
+
+    # read-only and unused addresses drop writes
+    for addr in (REG_RB_DATA, REG_STATUS, 13, 40, 63):
+        bench.write(addr, 0xFFFFF)
+    for addr in (REG_RB_DATA, REG_STATUS, 13, 40, 63):
+        bench.read(addr)
+    bench.flush()
+
+    # frames for the other slices pass with their hop count decremented
+    for hop in range(1, 32):
+        if hop % 2:
+            bench.send(frame(hop, 1, REG_TH0, 0x12345 + hop))
+        else:
+            bench.send(frame(hop, 0, REG_STATUS, 0xABCDE))
+    bench.read(REG_TH0)
+    bench.read(REG_STATUS)
+    bench.flush()
+
+    # writes while a transfer is in flight
+    bench.program(channel_config(bench, step=7))
+    bench.write(REG_TH0, -1500)
+    bench.tick(8 * 2)
+    bench.write(REG_TH0 + 1, 8)
+    bench.tick(8)
+    bench.write(REG_TH0 + 1, 0)
+    bench.wait_ready()
+    bench.write(REG_TH0, -2 * int(round(bench.channel.scale())))
+    bench.wait_ready()
+
+    # readbacks with traffic and the engine running
+    bench.tick(2 * ROUND, adc="on")
+    for sub, tap in ((0, 2), (31, 9), (17, 0), (9, 12), (9, 15), (4, 5)):
+        bench.readback(integrator_select(sub, tap), "on")
+    bench.readback(3 << 14, "on")
+    bench.readback(capture_select(0, 10, 0), "on")
+    bench.readback(capture_select(2, 200, 1), "on")
+    round_count_readback(bench)
+
+    # a second select while one readback is in flight is dropped
+    bench.align("on")
+    bench.write(REG_SELECT, integrator_select(6, 2))
+    bench.write(REG_SELECT, integrator_select(7, 3))
+    bench.read(REG_SELECT)
+    bench.read(REG_STATUS)
+    bench.tick(8 * 4, adc="on")
+    bench.read(REG_RB_DATA)
+    bench.flush("on")
+
+    # capture buffers with the engine stopped
+    bench.program([(REG_FREEZE, 1)], "on")
+    bench.tick(ROUND // 4, adc="on")
+    for buffer in range(4):
+        for row in (0, 1, 128, 255):
+            bench.readback(capture_select(buffer, row, row & 1), "on")
+    bench.readback(capture_select(1, 77, 0), "on")
+    bench.readback(capture_select(1, 77, 1), "on")
+    bench.tick(64, adc="on")
+    bench.drain()
+    return {}
+
+
+def run_freeze(bench):
+    start_traffic(bench, rounds=1)
+
+    # freeze in mid-capture, then in mid-pass
+    wait_state(bench, CAPTURE, rows_from=100)
+    bench.program([(REG_FREEZE, 1)], "on")
+    bench.tick(300, adc="on")
+    bench.program([(REG_FREEZE, 0)], "on")
+    wait_state(bench, PASS, rows_from=60, pass_index=2)
+    bench.program([(REG_FREEZE, 1)], "on")
+    bench.tick(300, adc="on")
+    bench.program([(REG_FREEZE, 0)], "on")
+
+    # tap enable and step changes in mid-round
+    enables = (1 << bench.taps) - 1
+    wait_state(bench, CAPTURE, rows_from=128)
+    bench.program([(REG_ENABLES, enables & ~(1 << 4))], "on")
+    wait_state(bench, PASS, rows_from=128, pass_index=2)
+    bench.program([(REG_ENABLES, enables), (REG_STEP, 8)], "on")
+    wait_state(bench, PASS, rows_from=200, pass_index=4)
+    bench.program([(REG_STEP, 6)], "on")
+
+    # freeze landing between two back-to-back beats, then just before both
+    cut = [freeze_at_beat(bench, 1, phase=0), freeze_at_beat(bench, 3, phase=1)]
+    bench.tick(ROUND, adc="on")
+    bench.drain()
+    return {"beats_around_freeze": cut}
+
+
+def freeze_at_beat(bench, pass_index, phase):
+    # a gap sets the phase of the next block, and a write at ring edge j loads the freeze shadow at edge 8j + 11
+    wait_state(bench, CAPTURE, rows_from=20)
+    gap = 4
+    while (bench.row + gap + 1) % 8 != phase:
+        gap += 1
+    bench.tick(gap)
+    n0 = bench.row + 1
+    beat = n0 + 524 + 256 * pass_index
+    ring_edge = (beat - 12 - phase) // 8
+    if 8 * ring_edge + 12 + phase != beat:
+        raise RuntimeError("freeze: beat edge off the ring grid")
+    while bench.row < 8 * ring_edge:
+        bench.tick(adc="on")
+    bench.write(REG_FREEZE, 1)
+    bench.tick(adc="on")
+    if bench.model.n0 != n0:
+        raise RuntimeError("freeze: block did not start where expected")
+    bench.wait_ready("on")
+    bench.tick(200, adc="on")
+    taps = [tap for edge, tap in bench.model.beat_log if beat - 2 <= edge <= beat + 2]
+    bench.program([(REG_FREEZE, 0)], "on")
+    return taps
+
+
+def run_gaps(bench):
+    start_traffic(bench, rounds=1)
+    modes = ("run", "junk", "off")
+
+    # gaps in capture restart the block
+    wait_state(bench, CAPTURE, rows_from=40)
+    for index, length in enumerate((1, 2, 3, 100)):
+        bench.tick(length, adc=modes[index % 3])
+        bench.tick(40, adc="on")
+
+    # gaps in the passes leave the round running
+    wait_state(bench, PASS, rows_from=30, pass_index=1)
+    for index, length in enumerate((1, 2, 3, 200)):
+        bench.tick(length, adc=modes[index % 3])
+        bench.tick(50, adc="on")
+    wait_state(bench, PASS, rows_from=240, pass_index=4)
+    bench.tick(3, adc="run")
+    bench.tick(30, adc="on")
+
+    # alternate valid and gap rows for a while, then sustained traffic
+    for _ in range(64):
+        bench.tick(adc="on")
+        bench.tick(adc="run")
+    bench.tick(2 * ROUND, adc="on")
+    bench.drain()
+    return {}
+
+
+def run_extremes(bench):
+    bench.power_up()
+    top = (1 << 17) - 1
+    bottom = -(1 << 17)
+
+    def codes(rows, pick):
+        bench.pick = pick
+        bench.tick(rows, adc="codes")
+
+    def mixed():
+        samples = bench.rng.integers(-64, 64, 32)
+        ends = bench.rng.random(32) < 0.3
+        return np.where(ends, np.where(bench.rng.random(32) < 0.5, -64, 63), samples)
+
+    # out-of-order thresholds and levels on full-range codes
+    bench.program([(REG_TH0, 3000), (REG_TH0 + 1, -3000), (REG_TH0 + 2, 0), (REG_LVL0, 5000),
+                   (REG_LVL0 + 1, bottom), (REG_LVL0 + 2, top), (REG_LVL0 + 3, -7), (REG_STEP, 13)])
+    bench.align()
+    codes(ROUND + 64, mixed)
+    bench.pick = lambda: np.full(32, 63)
+
+    # with every level at the bottom, positive codes drive every integrator to its low limit
+    bench.program([(REG_TH0, -40000), (REG_TH0 + 1, 0), (REG_TH0 + 2, 40000)]
+                  + [(REG_LVL0 + i, bottom) for i in range(4)] + [(REG_STEP, 15)], "codes")
+    wait_state(bench, CAPTURE, rows_from=16, adc="codes")
+    codes(ROUND + 32, lambda: np.full(32, 63))
+    codes(64, lambda: np.full(32, -64))
+
+    # the largest sum against the lowest level, then saturation at the top
+    codes(ROUND + 32, lambda: np.full(32, -64))
+    codes(64, lambda: np.full(32, 63))
+    codes(64, lambda: np.full(32, -64))
+
+    # every level at the top
+    bench.program([(REG_LVL0 + i, top) for i in range(4)], "codes")
+    codes(ROUND + 32, lambda: np.full(32, -64))
+    codes(ROUND // 2, mixed)
+    bench.drain()
+    return {"integrators": [int(bench.model.integ.min()), int(bench.model.integ.max())]}
+
+
+RUNS = {
+    "workload": (run_workload, 11),
+    "idle": (run_idle, 12),
+    "partial": (run_partial, 13),
+    "rst_compute": (run_rst_compute, 14),
+    "rst_ring": (run_rst_ring, 15),
+    "rst_min_cfg": (run_rst_min_cfg, 16),
+    "rst_min_rb": (run_rst_min_rb, 17),
+    "ring": (run_ring, 18),
+    "freeze": (run_freeze, 19),
+    "gaps": (run_gaps, 20),
+    "extremes": (run_extremes, 21),
+}
+
+
+def generate(job):
+    name, taps, twin = job
+    function, seed = RUNS[name]
+    bench = Bench(name, seed, taps, twin)
+    info = function(bench)
+    files, summary = bench.files()
+    summary.update(info)
+    return name, files, summary
+
+
+def write_case(name, files, check):
+    folder = CASES / name
+    changed = []
+    for file_name, text in files.items():
+        path = folder / file_name
+        if path.exists() and path.read_text() == text:
+            continue
+        changed.append(file_name)
+        if not check:
+            folder.mkdir(parents=True, exist_ok=True)
+            path.write_text(text)
+    return changed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the testbench cases from the reference model.")
+    parser.add_argument("names", nargs="*", help="runs to generate (default: all)")
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--no-twin", action="store_true",
+                        help="skip the second model started from another power-up state")
+    parser.add_argument("--check", action="store_true", help="write nothing and fail if a file is out of date")
+    args = parser.parse_args()
+
+    names = args.names or list(RUNS)
+    unknown = [name for name in names if name not in RUNS]
+    if unknown:
+        parser.error(f"unknown runs: {', '.join(unknown)}")
+    taps = package_taps()
+    jobs = [(name, taps, not args.no_twin) for name in names]
+
+    with multiprocessing.Pool(args.jobs) as pool:
+        results = pool.map(generate, jobs, chunksize=1)
+
+    total = 0
+    stale = 0
+    for name, files, summary in results:
+        changed = write_case(name, files, args.check)
+        total += summary["rows"]
+        stale += len(changed)
+        if not changed:
+            state = "unchanged"
+        else:
+            state = ("out of date: " if args.check else "written: ") + " ".join(changed)
+        extra = {key: value for key, value in summary.items() if key != "rows"}
+        print(f"{name:12s} {summary['rows']:7d} rows  {state}  {extra}")
+    print(f"{'total':12s} {total:7d} rows")
+    if args.check and stale:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
