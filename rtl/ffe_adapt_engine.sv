@@ -1,0 +1,355 @@
+module ffe_adapt_engine
+  import ffe_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  c_rst,
+  input  logic                  scan_en,
+  input  logic                  ready,
+  input  logic                  freeze,
+  input  logic                  capture_valid,
+  input  logic [LANES-1:0]      sample_data,
+  input  logic [LANES-1:0]      error_data,
+  output logic                  capture_write,
+  output logic                  sample_read,
+  output logic [7:0]            sample_row,
+  output logic                  error_read,
+  output logic [7:0]            error_row,
+  output logic                  upd_valid,
+  output logic [3:0]            upd_tap,
+  output logic [TILES-1:0][7:0] upd_dir,
+  output logic [15:0]           round_count,
+  output logic                  capture_idle
+);
+
+  localparam int PASSES = 5;
+  localparam int ROWS = 256;
+  localparam int LAST_READ = PASSES * ROWS - 1;
+  // error rows trail their sample rows by six edges, the only lag that fits:
+  // five keep pass 0 off the late writes of buffer 1, six keep the next pass
+  // off the correlators until this pass's beats have read them, and more would
+  // run pass 4 into the next block's first write to buffer 1
+  localparam int ERROR_LAG = 6;
+  localparam int LAG_END = PASSES * ROWS + GROUP + 1;
+  localparam int DEPTH = GROUP + ERROR_LAG;
+  localparam int WINDOW = LANES + GROUP - 1;
+  localparam int STREAM_LOW = LANES + PRE + 1 - PASSES * GROUP;
+  localparam int STREAM_HIGH = 2 * LANES + PRE - 1;
+  localparam int IDLE_CYCLES = 8;
+  localparam logic [1:0] IDLE = 2'd0;
+  localparam logic [1:0] CAPTURE = 2'd1;
+  localparam logic [1:0] PASS = 2'd2;
+
+  logic                               stop;
+  logic [1:0]                         state;
+  logic [10:0]                        position;
+  logic                               round_done;
+  logic                               round_clk;
+  logic                               lag_active;
+  logic [10:0]                        lag;
+  logic [GROUP-1:0]                   token_valid;
+  logic [GROUP-1:0]                   token_first;
+  logic [GROUP-2:0][2:0]              token_pass;
+  logic [GROUP-2:0][LANES-1:0]        error_rows;
+  logic                               chain_run;
+  logic                               chain_clk;
+  logic [DEPTH-3:0][LANES-1:0]        sample_rows;
+  logic [POST-1:0]                    sample_tail;
+  logic [STREAM_HIGH:STREAM_LOW]      stream;
+  logic [PASSES-1:0][WINDOW-1:0]      pass_window;
+  logic [2:0]                         window_pass;
+  logic [WINDOW-1:0]                  window_next;
+  logic [WINDOW-1:0]                  window;
+  logic                               accumulate_valid;
+  logic                               accumulate_first;
+  logic [LANES-1:0]                   accumulate_error;
+  logic [LANES-1:0][GROUP-1:0]        mismatch;
+  logic                               correlate_clk;
+  logic [LANES-1:0][GROUP-1:0][7:0]   disagreement;
+  logic [LANES-1:0][GROUP-1:0]        decrease;
+  logic [LANES-1:0][GROUP-1:0]        increase;
+  logic                               beat_slot;
+  logic [1:0]                         beat_group;
+  logic [3:0]                         beat_tap;
+  logic                               beat_send;
+  logic                               beat_clk;
+  logic [LANES-1:0][1:0]              beat_dir;
+  logic [3:0]                         idle_count;
+
+  assign stop = c_rst || !ready || freeze;
+
+  // round state
+  always_ff @(posedge clk) begin
+    if (stop) begin
+      state <= IDLE;
+      position <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          state <= CAPTURE;
+          position <= '0;
+        end
+        CAPTURE: begin
+          if (!capture_valid) begin
+            position <= '0;
+          end else if (position[7:0] == 8'd255) begin
+            state <= PASS;
+            position <= '0;
+          end else begin
+            position <= position + 11'd1;
+          end
+        end
+        default: begin
+          if (position == 11'(LAST_READ)) begin
+            state <= CAPTURE;
+            position <= '0;
+          end else begin
+            position <= position + 11'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign capture_write = !stop && state == CAPTURE && capture_valid;
+  assign sample_read = !stop && state == PASS;
+  assign sample_row = position[7:0];
+
+  // round count
+  assign round_done = !stop && state == PASS && position == 11'(LAST_READ);
+
+  ffe_clock_gate u_round_gate (
+    .clk        (clk),
+    .enable     (round_done || c_rst),
+    .test_enable(scan_en),
+    .gated_clk  (round_clk)
+  );
+
+  always_ff @(posedge round_clk) begin
+    if (c_rst) begin
+      round_count <= '0;
+    end else begin
+      round_count <= round_count + 16'd1;
+    end
+  end
+
+  // error reads and beats run on a second counter that trails the reads and
+  // outlives the pass state by the last pass's drain
+  always_ff @(posedge clk) begin
+    if (stop) begin
+      lag_active <= 1'b0;
+      lag <= '0;
+    end else if (state == PASS && position == 11'(ERROR_LAG - 1)) begin
+      lag_active <= 1'b1;
+      lag <= '0;
+    end else if (lag_active) begin
+      if (lag == 11'(LAG_END)) begin
+        lag_active <= 1'b0;
+        lag <= '0;
+      end else begin
+        lag <= lag + 11'd1;
+      end
+    end
+  end
+
+  // rows 0 and 255 only supply neighbours, and row 255 of pass 4 would meet
+  // the next block's first write to buffer 1
+  assign error_read = lag_active && lag < 11'(PASSES * ROWS) && lag[7:0] != 8'd0 && lag[7:0] != 8'd255;
+  assign error_row = lag[7:0];
+
+  // accumulation tokens
+  always_ff @(posedge clk) begin
+    if (stop) begin
+      token_valid <= '0;
+    end else begin
+      token_valid <= {token_valid[GROUP-2:0], error_read};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_rst) begin
+      token_first <= '0;
+      token_pass <= '0;
+    end else begin
+      token_first <= {token_first[GROUP-2:0], lag[7:0] == 8'd1};
+      token_pass[0] <= lag[10:8];
+      for (int stage = 1; stage < GROUP - 1; stage++) begin
+        token_pass[stage] <= token_pass[stage-1];
+      end
+    end
+  end
+
+  assign accumulate_valid = token_valid[GROUP-1];
+  assign accumulate_first = token_first[GROUP-1];
+  assign window_pass = token_pass[GROUP-2];
+
+  // error rows
+  for (genvar stage = 0; stage < GROUP - 1; stage++) begin : g_error
+    logic             error_clk;
+    logic [LANES-1:0] error_in;
+    logic [LANES-1:0] error_row_held;
+
+    ffe_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (token_valid[stage] || c_rst),
+      .test_enable(scan_en),
+      .gated_clk  (error_clk)
+    );
+
+    if (stage == 0) begin : g_first
+      assign error_in = error_data;
+    end else begin : g_later
+      assign error_in = error_rows[stage-1];
+    end
+
+    always_ff @(posedge error_clk) begin
+      if (c_rst) begin
+        error_row_held <= '0;
+      end else begin
+        error_row_held <= error_in;
+      end
+    end
+
+    assign error_rows[stage] = error_row_held;
+  end
+
+  assign accumulate_error = error_rows[GROUP-2];
+
+  // sample rows shift at every edge of the passes and the drain, so a row's
+  // neighbours are still held when its error row arrives
+  assign chain_run = state == PASS || lag_active;
+
+  ffe_clock_gate u_chain_gate (
+    .clk        (clk),
+    .enable     (chain_run || c_rst),
+    .test_enable(scan_en),
+    .gated_clk  (chain_clk)
+  );
+
+  always_ff @(posedge chain_clk) begin
+    if (c_rst) begin
+      sample_rows <= '0;
+      sample_tail <= '0;
+      window <= '0;
+    end else begin
+      sample_rows <= {sample_rows[DEPTH-4:0], sample_data};
+      sample_tail <= sample_rows[DEPTH-3][LANES-1 -: POST];
+      window <= window_next;
+    end
+  end
+
+  // sample stream around the next accumulated row, row r at LANES to 2*LANES-1
+  for (genvar index = STREAM_LOW; index <= STREAM_HIGH; index++) begin : g_stream
+    if (index >= 2 * LANES) begin : g_next
+      assign stream[index] = sample_rows[DEPTH-4][index - 2*LANES];
+    end else if (index >= LANES) begin : g_current
+      assign stream[index] = sample_rows[DEPTH-3][index - LANES];
+    end else if (index >= LANES - POST) begin : g_previous
+      assign stream[index] = sample_tail[index - LANES + POST];
+    end else begin : g_none
+      assign stream[index] = 1'b0;
+    end
+  end
+
+  // correlator (k, g) takes window bit k + GROUP - 1 - g
+  for (genvar pass = 0; pass < PASSES; pass++) begin : g_pass
+    for (genvar bit_index = 0; bit_index < WINDOW; bit_index++) begin : g_bit
+      assign pass_window[pass][bit_index] = stream[LANES + bit_index + PRE - GROUP*pass - GROUP + 1];
+    end
+  end
+
+  // the window is registered one edge ahead of the accumulation, from one row further back
+  always_comb begin
+    window_next = pass_window[0];
+    for (int pass = 1; pass < PASSES; pass++) begin
+      if (window_pass == 3'(pass)) begin
+        window_next = pass_window[pass];
+      end
+    end
+  end
+
+  // correlators count disagreements, so C = 254 - 2 * count
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    for (genvar group = 0; group < GROUP; group++) begin : g_tap
+      assign mismatch[lane][group] = accumulate_error[lane] ^ window[lane + GROUP - 1 - group];
+      assign decrease[lane][group] = !disagreement[lane][group][7] && disagreement[lane][group][6:0] != 7'h7f;
+      assign increase[lane][group] = disagreement[lane][group][7];
+    end
+  end
+
+  ffe_clock_gate u_correlate_gate (
+    .clk        (clk),
+    .enable     (accumulate_valid || c_rst),
+    .test_enable(scan_en),
+    .gated_clk  (correlate_clk)
+  );
+
+  always_ff @(posedge correlate_clk) begin
+    if (c_rst) begin
+      disagreement <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int group = 0; group < GROUP; group++) begin
+          if (accumulate_first) begin
+            disagreement[lane][group] <= 8'(mismatch[lane][group]);
+          end else begin
+            disagreement[lane][group] <= disagreement[lane][group] + 8'(mismatch[lane][group]);
+          end
+        end
+      end
+    end
+  end
+
+  // beat for tap GROUP*p + g of pass p at lag 256*(p+1) + g + 2
+  assign beat_slot = lag_active && lag[10:8] != 3'd0 && lag[7:0] >= 8'd2 && lag[7:0] < 8'(GROUP + 2);
+  assign beat_group = lag[1:0] - 2'd2;
+  assign beat_tap = 4'(GROUP * (int'(lag[10:8]) - 1) + int'(beat_group));
+  assign beat_send = !stop && beat_slot && beat_tap < 4'(TAPS);
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      beat_dir[lane] = '0;
+      for (int group = 0; group < GROUP; group++) begin
+        if (beat_group == 2'(group)) begin
+          beat_dir[lane] = {decrease[lane][group], increase[lane][group]};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_rst) begin
+      upd_valid <= 1'b0;
+    end else begin
+      upd_valid <= beat_send;
+    end
+  end
+
+  ffe_clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (beat_send || c_rst),
+    .test_enable(scan_en),
+    .gated_clk  (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    if (c_rst) begin
+      upd_tap <= '0;
+      upd_dir <= '0;
+    end else begin
+      upd_tap <= beat_tap;
+      upd_dir <= beat_dir;
+    end
+  end
+
+  // cycles in IDLE, saturating, for capture readback
+  always_ff @(posedge clk) begin
+    if (c_rst || !stop) begin
+      idle_count <= '0;
+    end else if (idle_count != 4'(IDLE_CYCLES)) begin
+      idle_count <= idle_count + 4'd1;
+    end
+  end
+
+  assign capture_idle = idle_count == 4'(IDLE_CYCLES);
+
+endmodule

@@ -1,0 +1,146 @@
+module ffe_tile
+  import ffe_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    win_valid,
+  input  logic [SAMPLE_W*WIN-1:0] win_data,
+  output logic                    dec_valid,
+  output logic [7:0]              dec_data,
+  output logic [3:0]              err_sign,
+  input  logic                    cfg_valid,
+  input  logic [3:0]              cfg_addr,
+  input  logic [CFG_W-1:0]        cfg_data,
+  input  logic                    upd_valid,
+  input  logic [3:0]              upd_tap,
+  input  logic [7:0]              upd_dir,
+  output logic [INTEG_W-1:0]      rb_data,
+  input  logic                    scan_en,
+  input  logic [1:0]              scan_in,
+  output logic [1:0]              scan_out
+);
+
+  // scan is inserted and stitched after synthesis
+  logic scan_unused;
+
+  assign scan_unused = ^scan_in;
+  assign scan_out = '0;
+
+  // valid pipeline
+  logic t0_valid;
+  logic m1_valid;
+  logic m2_valid;
+  logic s1_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      t0_valid <= 1'b0;
+      m1_valid <= 1'b0;
+      m2_valid <= 1'b0;
+      s1_valid <= 1'b0;
+      dec_valid <= 1'b0;
+    end else begin
+      t0_valid <= win_valid;
+      m1_valid <= t0_valid;
+      m2_valid <= m1_valid;
+      s1_valid <= m2_valid;
+      dec_valid <= s1_valid;
+    end
+  end
+
+  // window (T0)
+  logic [WIN-1:0][SAMPLE_W-1:0] window;
+  logic window_clk;
+
+  ffe_clock_gate u_window_gate (
+    .clk        (clk),
+    .enable     (~rst_n | win_valid),
+    .test_enable(scan_en),
+    .gated_clk  (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    if (!rst_n) begin
+      window <= '0;
+    end else begin
+      window <= win_data;
+    end
+  end
+
+  // configuration
+  logic [2:0][CFG_W-1:0] thresholds;
+  logic [3:0][CFG_W-1:0] levels;
+  logic [TAPS-1:0] tap_enable;
+  logic [STEP_W-1:0] step;
+  logic [5:0] rb_select;
+
+  ffe_tile_config u_config (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .cfg_valid (cfg_valid),
+    .cfg_addr  (cfg_addr),
+    .cfg_data  (cfg_data),
+    .thresholds(thresholds),
+    .levels    (levels),
+    .tap_enable(tap_enable),
+    .step      (step),
+    .rb_select (rb_select)
+  );
+
+  // tap integrators
+  logic [3:0][TAPS-1:0][TAP_W-1:0] taps;
+
+  ffe_tap_integrators u_integrators (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .upd_valid (upd_valid),
+    .upd_tap   (upd_tap),
+    .upd_dir   (upd_dir),
+    .tap_enable(tap_enable),
+    .step      (step),
+    .rb_select (rb_select),
+    .taps      (taps),
+    .rb_data   (rb_data)
+  );
+
+  // equalizers
+  logic [3:0][SUM_W-1:0] sums;
+
+  for (genvar sub = 0; sub < 4; sub++) begin : g_sub
+    logic [TAPS-1:0][SAMPLE_W-1:0] samples;
+
+    // newest sample of the span on tap 0
+    for (genvar tap = 0; tap < TAPS; tap++) begin : g_sample
+      assign samples[tap] = window[sub+TAPS-1-tap];
+    end
+
+    ffe_equalizer u_equalizer (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .t0_valid  (t0_valid),
+      .m1_valid  (m1_valid),
+      .m2_valid  (m2_valid),
+      .tap_enable(tap_enable),
+      .taps      (taps[sub]),
+      .samples   (samples),
+      .sum       (sums[sub])
+    );
+  end
+
+  // decisions and error signs (D1)
+  ffe_slicer u_slicer (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .s1_valid  (s1_valid),
+    .sums      (sums),
+    .thresholds(thresholds),
+    .levels    (levels),
+    .dec_data  (dec_data),
+    .err_sign  (err_sign)
+  );
+
+endmodule
