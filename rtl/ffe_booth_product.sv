@@ -40,9 +40,9 @@ module ffe_booth_product
     assign high = padded[2*digit+2];
     assign middle = padded[2*digit+1];
     assign low = padded[2*digit];
-    assign one[digit] = active & (middle ^ low);
-    assign two[digit] = active & ((high & ~middle & ~low) | (~high & middle & low));
-    assign negative[digit] = active & high & ~(middle & low);
+    assign one[digit] = tap_enable & (middle ^ low);
+    assign two[digit] = tap_enable & ((high & ~middle & ~low) | (~high & middle & low));
+    assign negative[digit] = tap_enable & high & ~(middle & low);
   end
 
   // partial products, one's complement with the increment in a later row

@@ -1,16 +1,16 @@
 module ffe_equalizer
   import ffe_pkg::*;
 (
-  input  logic                               clk,
-  input  logic                               rst_n,
-  input  logic                               scan_en,
-  input  logic                               t0_valid,
-  input  logic                               m1_valid,
-  input  logic                               m2_valid,
-  input  logic [TAPS-1:0]                    tap_enable,
-  input  logic [TAPS-1:0][TAP_W-1:0]         taps,
-  input  logic [TAPS-1:0][SAMPLE_W-1:0]      samples,
-  output logic [SUM_W-1:0]                   sum
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+  input  logic                          t0_valid,
+  input  logic                          m1_valid,
+  input  logic                          m2_valid,
+  input  logic [TAPS-1:0]               tap_enable,
+  input  logic [TAPS-1:0][TAP_W-1:0]    taps,
+  input  logic [TAPS-1:0][SAMPLE_W-1:0] samples,
+  output logic [SUM_W-1:0]              sum
 );
 
   // products (M1)

@@ -1,15 +1,15 @@
 module ffe_slicer
   import ffe_pkg::*;
 (
-  input  logic                    clk,
-  input  logic                    rst_n,
-  input  logic                    scan_en,
-  input  logic                    s1_valid,
-  input  logic [3:0][SUM_W-1:0]   sums,
-  input  logic [2:0][CFG_W-1:0]   thresholds,
-  input  logic [3:0][CFG_W-1:0]   levels,
-  output logic [7:0]              dec_data,
-  output logic [3:0]              err_sign
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  s1_valid,
+  input  logic [3:0][SUM_W-1:0] sums,
+  input  logic [2:0][CFG_W-1:0] thresholds,
+  input  logic [3:0][CFG_W-1:0] levels,
+  output logic [7:0]            dec_data,
+  output logic [3:0]            err_sign
 );
 
   logic [7:0] decision;

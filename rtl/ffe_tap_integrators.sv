@@ -1,17 +1,17 @@
 module ffe_tap_integrators
   import ffe_pkg::*;
 (
-  input  logic                              clk,
-  input  logic                              rst_n,
-  input  logic                              scan_en,
-  input  logic                              upd_valid,
-  input  logic [3:0]                        upd_tap,
-  input  logic [7:0]                        upd_dir,
-  input  logic [TAPS-1:0]                   tap_enable,
-  input  logic [STEP_W-1:0]                 step,
-  input  logic [5:0]                        rb_select,
-  output logic [3:0][TAPS-1:0][TAP_W-1:0]   taps,
-  output logic [INTEG_W-1:0]                rb_data
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            scan_en,
+  input  logic                            upd_valid,
+  input  logic [3:0]                      upd_tap,
+  input  logic [7:0]                      upd_dir,
+  input  logic [TAPS-1:0]                 tap_enable,
+  input  logic [STEP_W-1:0]               step,
+  input  logic [5:0]                      rb_select,
+  output logic [3:0][TAPS-1:0][TAP_W-1:0] taps,
+  output logic [INTEG_W-1:0]              rb_data
 );
 
   localparam logic [INTEG_W-1:0] MAXIMUM = {1'b0, {(INTEG_W-1){1'b1}}};
@@ -26,9 +26,10 @@ module ffe_tap_integrators
     assign hit[tap] = upd_tap == 4'(tap);
   end
 
-  // step size and saturation limits, static between writes
-  // the limits let the saturation compares run beside the adder instead of
-  // after it, which keeps the path from the update ports short
+  // step size and saturation limits
+  // the limits change only with the step, so the range compares run beside
+  // the adder rather than after it. this keeps the path from the update
+  // ports to the integrators short.
   logic large_step;
   logic [INTEG_W-1:0] increment;
   logic [INTEG_W-1:0] decrement;

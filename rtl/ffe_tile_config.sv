@@ -1,17 +1,17 @@
 module ffe_tile_config
   import ffe_pkg::*;
 (
-  input  logic                        clk,
-  input  logic                        rst_n,
-  input  logic                        scan_en,
-  input  logic                        cfg_valid,
-  input  logic [3:0]                  cfg_addr,
-  input  logic [CFG_W-1:0]            cfg_data,
-  output logic [2:0][CFG_W-1:0]       thresholds,
-  output logic [3:0][CFG_W-1:0]       levels,
-  output logic [TAPS-1:0]             tap_enable,
-  output logic [STEP_W-1:0]           step,
-  output logic [5:0]                  rb_select
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  cfg_valid,
+  input  logic [3:0]            cfg_addr,
+  input  logic [CFG_W-1:0]      cfg_data,
+  output logic [2:0][CFG_W-1:0] thresholds,
+  output logic [3:0][CFG_W-1:0] levels,
+  output logic [TAPS-1:0]       tap_enable,
+  output logic [STEP_W-1:0]     step,
+  output logic [5:0]            rb_select
 );
 
   localparam logic [2:0][CFG_W-1:0] TH_RESET = {TH2_RESET, TH1_RESET, TH0_RESET};
