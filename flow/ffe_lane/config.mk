@@ -1,0 +1,42 @@
+export DESIGN_NAME = ffe_lane
+export DESIGN_NICKNAME = ffe_lane
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+LANE_DIR := $(PROJECT_ROOT)/flow/ffe_lane
+TILE_VIEWS ?= $(PROJECT_ROOT)/build/ffe_tile/views
+
+include $(PROJECT_ROOT)/flow/common/asap7.mk
+
+# synthesis
+# the whole RTL, with the tile as a black box that becomes a macro from the
+# floorplan on
+include $(PROJECT_ROOT)/flow/ffe_tile/rtl.mk
+include $(LANE_DIR)/rtl.mk
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/,$(ffe_tile_rtl) $(ffe_lane_rtl))
+export SYNTH_BLACKBOXES = ffe_tile
+export SYNTH_CANONICALIZE_TCL = $(LANE_DIR)/synth_blackbox.tcl
+export SDC_FILE = $(PROJECT_ROOT)/constraints/ffe_lane.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(TILE_VIEWS)/ffe_tile.lef
+export POST_SYNTH_TCL = $(LANE_DIR)/synth.tcl
+
+# corners
+export SLOW_LIB_FILES += $(ADDITIONAL_LIBS) $(TILE_VIEWS)/ffe_tile_slow.lib
+export FAST_LIB_FILES += $(ADDITIONAL_LIBS) $(TILE_VIEWS)/ffe_tile_fast.lib
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(LANE_DIR)/floorplan.tcl
+export PIN_ORDER = $(PROJECT_ROOT)/build/ffe_lane/pin_order.txt
+export IO_CONSTRAINTS = $(LANE_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LANE_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(LANE_DIR)/rows.tcl
+export PDN_TCL = $(LANE_DIR)/pdn.tcl
+
+# placement
+# the channels are fixed by the floorplan, so the placer's routability loop
+# only spends time; congestion is judged at global routing
+export PLACE_DENSITY = 0.62
+export GPL_ROUTABILITY_DRIVEN = 0
+export MAX_ROUTING_LAYER = M7

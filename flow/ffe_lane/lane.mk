@@ -1,0 +1,63 @@
+# top level: the tile enters as a macro through its views
+include flow/ffe_lane/rtl.mk
+lane_config := flow/ffe_lane/config.mk flow/common/asap7.mk flow/ffe_tile/rtl.mk flow/ffe_lane/rtl.mk
+lane_sdc := constraints/ffe_lane.sdc flow/common/derates.tcl
+lane_views := $(addprefix $(tile_views)/,ffe_tile.lef ffe_tile_slow.lib ffe_tile_fast.lib)
+
+# the netlist holds the tile as an instance, and the database needs its LEF
+build/ffe_lane/stamps/synth: build/ffe_tile/stamps/views.done
+
+$(eval $(call stage,ffe_lane,synth,, \
+  $(addprefix rtl/,$(sort $(ffe_tile_rtl) $(ffe_lane_rtl))) $(lane_config) $(lane_sdc) $(lane_views) \
+  $(addprefix flow/ffe_lane/,synth_blackbox.tcl synth.tcl synth_sdc.tcl) flow/common/scan.tcl, \
+  do-yosys-canonicalize do-yosys do-1_synth run RUN_SCRIPT=$(CURDIR)/flow/ffe_lane/synth_sdc.tcl RUN_LOG_NAME_STEM=1_3_synth_sdc, \
+  1_2_yosys.v 1_synth.odb 1_synth.sdc 1_synth.v))
+
+# pin order, written afresh each time; the floorplan follows its content
+.PHONY: lane-pin-order
+lane-pin-order build/ffe_lane/pin_order.txt: FORCE
+	@mkdir -p build/ffe_lane
+	tclsh scripts/pin_order.tcl build/ffe_lane/pin_order.txt
+
+build/ffe_lane/stamps/floorplan: build/ffe_lane/pin_order.txt
+
+$(eval $(call stage,ffe_lane,floorplan,synth, \
+  $(lane_config) build/ffe_lane/pin_order.txt scripts/pin_order.tcl \
+  $(addprefix flow/ffe_lane/,plan.tcl floorplan.tcl pins.tcl macros.tcl rows.tcl pdn.tcl), \
+  do-floorplan, \
+  2_*.odb 2_floorplan.sdc))
+
+$(eval $(call stage,ffe_lane,place,floorplan, \
+  $(lane_config), \
+  do-place, \
+  3_*.odb 3_place.sdc))
+
+# global route of the placed top for channel congestion, with timing on its
+# parasitics; no clock tree yet
+$(eval $(call stage,ffe_lane,grt,place, \
+  $(lane_config) flow/ffe_lane/plan.tcl flow/ffe_lane/grt.tcl, \
+  run RUN_SCRIPT=$(CURDIR)/flow/ffe_lane/grt.tcl RUN_LOG_NAME_STEM=3_6_grt, \
+  3_6_grt.odb 3_6_grt.guide))
+
+# floorplan targets of the placed top
+.PHONY: lane-check
+lane-check: build/ffe_lane/stamps/place.done build/ffe_lane/pin_order.txt
+	$(call orfs,ffe_lane) run RUN_SCRIPT=$(CURDIR)/flow/ffe_lane/check.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(CURDIR)/build/ffe_lane/place/3_place.odb
+
+# cells, area and timing of every stage that has run
+lane_reported := synth/1_synth floorplan/2_floorplan place/3_3_place_gp place/3_place
+
+.PHONY: lane-report
+lane-report:
+	@mkdir -p build/ffe_lane/reports
+	for database in $(lane_reported); do \
+	  if [[ -f build/ffe_lane/$$database.odb ]]; then \
+	    $(call orfs,ffe_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/report_database.tcl RUN_LOG_NAME_STEM=report \
+	      REPORT_DATABASE=$(CURDIR)/build/ffe_lane/$$database.odb >build/ffe_lane/reports/$$(basename $$database).txt; \
+	  fi; \
+	done
+
+.PHONY: lane-clean
+lane-clean:
+	rm -rf build/ffe_lane

@@ -1,0 +1,81 @@
+# floorplan geometry of ffe_lane in database units, from the tile and memory
+# masters; sourced by the floorplan, macro, row and pin steps and the check
+set db [ord::get_db]
+set tech [$db getTech]
+set dbu [$tech getDbUnitsPerMicron]
+
+# grid
+foreach lib [$db getLibs] {
+  set found [$lib findSite asap7sc7p5t]
+  if {$found ne "NULL"} {
+    set site $found
+  }
+}
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+
+# masters
+set tile_master [$db findMaster ffe_tile]
+set sram_master [$db findMaster fakeram7_256x32]
+set tile_width [$tile_master getWidth]
+set tile_height [$tile_master getHeight]
+set sram_width [$sram_master getWidth]
+set sram_height [$sram_master getHeight]
+if {$tile_width % $site_width != 0 || $tile_height % (2 * $row_height) != 0} {
+  error "ffe_tile is [expr {$tile_width / double($dbu)}] x [expr {$tile_height / double($dbu)}] um, off the site or the even-row grid"
+}
+
+# channels
+# the north channel is 8 um rounded up to an even number of rows, so that the
+# tiles start on an even row and their rails continue the top's
+set south_rows 44
+set north_rows [expr {2 * int(ceil(8.0 * $dbu / $row_height / 2))}]
+set channel [expr {38 * $site_width}]
+set west_band [expr {round(6.0 * $dbu / $site_width) * $site_width}]
+set south_height [expr {$south_rows * $row_height}]
+set north_height [expr {$north_rows * $row_height}]
+
+# a band of 4 rows along the tiles' north edges takes the repeaters of the
+# north channel's buses and the registers that sit at each tile
+set north_band [expr {4 * $row_height}]
+
+# outline
+# the core is inset by two rows and ten sites so that the edge rails get their
+# vias; the die is 2:1, and the east column takes what the tile row leaves
+set margin_x [expr {10 * $site_width}]
+set margin_y [expr {2 * $row_height}]
+set core_height [expr {$south_height + $tile_height + $north_height}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set die_width [expr {2 * $die_height}]
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$die_width - $margin_x}]
+set core_y1 [expr {$die_height - $margin_y}]
+set south_top [expr {$core_y0 + $south_height}]
+set west_x [expr {$core_x0 + $west_band}]
+set east_x [expr {$west_x + 8 * $tile_width + 9 * $channel}]
+set east_column [expr {$core_x1 - $east_x}]
+
+# tiles
+set tile_x {}
+for {set index 0} {$index < 8} {incr index} {
+  lappend tile_x [expr {$west_x + $channel + $index * ($tile_width + $channel)}]
+}
+set tile_y $south_top
+set north_y [expr {$tile_y + $tile_height}]
+
+# memories
+# two columns of two, the west one mirrored so that both pin edges face the
+# engine between them, with a keep-out of 4 rows and 20 sites
+set sram_rows [expr {int(ceil(double($sram_height) / $row_height))}]
+set keepout_x [expr {20 * $site_width}]
+set keepout_y [expr {4 * $row_height}]
+set sram_west_x $east_x
+set sram_east_x [expr {$core_x0 + ($core_x1 - $sram_width - $core_x0) / $site_width * $site_width}]
+set sram_low_y [expr {$south_top + $keepout_y}]
+set sram_high_y [expr {$sram_low_y + $sram_rows * $row_height + $keepout_y}]
+set sram_top [expr {$sram_high_y + $sram_height}]
+set engine_width [expr {$sram_east_x - $sram_west_x - $sram_width - 2 * $keepout_x}]
+if {$engine_width < 5 * $dbu} {
+  error "east column of [expr {$east_column / double($dbu)}] um leaves [expr {$engine_width / double($dbu)}] um between the memories"
+}
