@@ -23,3 +23,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into two chains after synthesis"
+
+# port budgets of the tile, shared with the top's floorplan: the window and
+# decision buses cross the south channel, control and scan come from top
+# registers over the north channel, readback goes to the west band
+[[timing.port]]
+name = ["win_*"]
+input_pct = [0, 65]
+
+[[timing.port]]
+name = ["dec_*", "err_sign*"]
+output_pct = [0, 65]
+
+[[timing.port]]
+name = ["rst_n", "cfg_*", "upd_*", "scan_en", "scan_in*"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = ["rb_data*"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

@@ -1,0 +1,109 @@
+# Each stage saves its databases under build/LEVEL/STAGE and reruns when the
+# content of one of its inputs, or of an earlier stage's, changes
+# (scripts/stamp.sh), never for a date alone.
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := tile-place
+
+# cells no stage may use: the platform's own list, and DFFHQx4, which has no
+# scan twin; the platform sets the list again, so only make's command line wins
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# orfs LEVEL: the flow's make for one level, followed by its targets
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/build/$(1)/orfs \
+  FLOW_VARIANT=base \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+results = $(CURDIR)/build/$(1)/orfs/results/asap7/$(1)/base
+
+# stage LEVEL,STAGE,EARLIER STAGE,INPUTS,FLOW TARGETS,SAVED FILES
+define stage
+build/$(1)/stamps/$(2): $(if $(3),build/$(1)/stamps/$(3).done) FORCE
+	@scripts/stamp.sh $$@ '$$(DONT_USE_CELLS)' $(4) $(if $(3),build/$(1)/stamps/$(3))
+
+build/$(1)/stamps/$(2).done: build/$(1)/stamps/$(2)
+	@mkdir -p build/$(1)/$(2)
+	$$(call orfs,$(1)) $(5)
+	cd build/$(1)/$(2) && ln -f $(addprefix $(call results,$(1))/,$(6)) .
+	touch $$@
+
+$(subst ffe_,,$(1))-$(2): build/$(1)/stamps/$(2).done
+.PHONY: $(subst ffe_,,$(1))-$(2)
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# tile
+include flow/ffe_tile/rtl.mk
+tile_config := flow/ffe_tile/config.mk flow/common/asap7.mk flow/ffe_tile/rtl.mk
+tile_sdc := constraints/ffe_tile.sdc flow/common/derates.tcl
+
+$(eval $(call stage,ffe_tile,synth,, \
+  $(addprefix rtl/,$(ffe_tile_rtl)) $(tile_config) $(tile_sdc) flow/ffe_tile/synth.tcl flow/common/scan.tcl, \
+  do-yosys-canonicalize do-yosys do-1_synth, \
+  1_2_yosys.v 1_synth.odb 1_synth.sdc 1_synth.v))
+
+$(eval $(call stage,ffe_tile,floorplan,synth, \
+  $(tile_config) flow/ffe_tile/floorplan.tcl flow/ffe_tile/pdn.tcl flow/ffe_tile/pins.tcl, \
+  do-floorplan, \
+  2_*.odb 2_floorplan.sdc))
+
+$(eval $(call stage,ffe_tile,place,floorplan, \
+  $(tile_config) flow/ffe_tile/global_place.tcl flow/ffe_tile/place.tcl flow/common/scan.tcl, \
+  do-place, \
+  3_*.odb 3_place.sdc))
+
+# timing views and abstract of the placed tile for the top, one corner a session
+tile_views := build/ffe_tile/views
+
+build/ffe_tile/stamps/views: build/ffe_tile/stamps/place.done FORCE
+	@scripts/stamp.sh $@ '$(DONT_USE_CELLS)' $(tile_sdc) flow/common/views.tcl build/ffe_tile/stamps/place
+
+build/ffe_tile/stamps/views.done: build/ffe_tile/stamps/views
+	@mkdir -p $(tile_views)
+	for corner in slow fast; do \
+	  $(call orfs,ffe_tile) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEW_SOURCE=$(CURDIR)/build/ffe_tile/place/3_place.odb VIEW_DIR=$(CURDIR)/$(tile_views); \
+	done
+	touch $@
+
+.PHONY: tile-views
+tile-views: build/ffe_tile/stamps/views.done
+
+# floorplan targets of the placed tile
+.PHONY: tile-check
+tile-check: build/ffe_tile/stamps/place.done
+	$(call orfs,ffe_tile) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(CURDIR)/build/ffe_tile/place/3_place.odb
+
+# cells, area, utilization and timing of every stage that has run
+tile_reported := synth/1_synth floorplan/2_floorplan place/3_3_place_gp place/3_place
+
+.PHONY: tile-report
+tile-report:
+	@mkdir -p build/ffe_tile/reports
+	for database in $(tile_reported); do \
+	  if [[ -f build/ffe_tile/$$database.odb ]]; then \
+	    $(call orfs,ffe_tile) run RUN_SCRIPT=$(CURDIR)/flow/common/report_database.tcl RUN_LOG_NAME_STEM=report \
+	      REPORT_DATABASE=$(CURDIR)/build/ffe_tile/$$database.odb >build/ffe_tile/reports/$$(basename $$database).txt; \
+	  fi; \
+	done
+
+.PHONY: tile-clean
+tile-clean:
+	rm -rf build/ffe_tile
+
+# top level
+-include flow/ffe_lane/lane.mk
+
+.PHONY: test
+test:
+	scripts/run_checks.sh

@@ -1,0 +1,24 @@
+# Timing view and abstract of a saved database. Each session loads one corner,
+# since with several loaded every view takes the slow clock-to-output.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(VIEW_SOURCE)
+
+# the SDC leaves the clock's driving cell out of a view, so that the top does
+# not count it into every arc
+set ::env(TIMING_VIEW) 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# from the clock tree stage (4_cts) on, the tree is timed as built, and its
+# source latency stays with the top
+if {[regexp {^(\d)_} [file tail $::env(VIEW_SOURCE)] -> stage] && $stage >= 4} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+set corner $::env(CORNERS)
+set design $::env(DESIGN_NAME)
+write_timing_model -scene $corner -library_name ${design}_$corner $::env(VIEW_DIR)/${design}_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
