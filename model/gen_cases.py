@@ -15,8 +15,8 @@ import numpy as np  # noqa: E402
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from ffe_model import (  # noqa: E402
-    CAPTURE, PASS, REG_ENABLES, REG_FREEZE, REG_LVL0, REG_RB_DATA, REG_SELECT, REG_STATUS, REG_STEP, REG_TH0,
-    FfeLane, Inputs, bus_from_samples, frame, package_taps,
+    CAPTURE, INTEG_MAX, INTEG_MIN, PASS, PRE, REG_ENABLES, REG_FREEZE, REG_LVL0, REG_RB_DATA, REG_SELECT,
+    REG_STATUS, REG_STEP, REG_TH0, FfeLane, Inputs, bus_from_samples, frame, package_taps,
 )
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -705,10 +705,10 @@ def run_extremes(bench):
         bench.pick = pick
         bench.tick(rows, adc="codes")
 
-    def mixed():
+    def mixed(ends=0.3):
         samples = bench.rng.integers(-64, 64, 32)
-        ends = bench.rng.random(32) < 0.3
-        return np.where(ends, np.where(bench.rng.random(32) < 0.5, -64, 63), samples)
+        extreme = bench.rng.random(32) < ends
+        return np.where(extreme, np.where(bench.rng.random(32) < 0.5, -64, 63), samples)
 
     # out-of-order thresholds and levels on full-range codes
     bench.program([(REG_TH0, 3000), (REG_TH0 + 1, -3000), (REG_TH0 + 2, 0), (REG_LVL0, 5000),
@@ -733,8 +733,71 @@ def run_extremes(bench):
     bench.program([(REG_LVL0 + i, top) for i in range(4)], "codes")
     codes(ROUND + 32, lambda: np.full(32, -64))
     codes(ROUND // 2, mixed)
+
+    rounds = sweep_taps(bench, lambda: mixed(0.1))
     bench.drain()
-    return {"integrators": [int(bench.model.integ.min()), int(bench.model.integ.max())]}
+    return {"integrators": [int(bench.model.integ.min()), int(bench.model.integ.max())], "sweep_rounds": rounds}
+
+
+# step and move of each sweep round for taps fed by an even sub-channel (the others move the other way),
+# which takes every tap through -128, 127 and values holding each Booth digit value in each position
+SWEEP = ((14, -1), (9, 1), (11, 1), (7, -1), (6, -1), (13, 1), (9, -1), (13, 1))
+
+
+def wait_block(bench, n0, adc="codes", limit=2 * ROUND):
+    # capture row 16 of the block starting at symbol n0, after the last beat of the round before
+    start = bench.row
+    model = bench.model
+    while not (model.eng_state == CAPTURE and model.n0 == n0 and model.eng_row >= 16):
+        if bench.row - start > limit:
+            raise RuntimeError(f"{bench.name}: block {n0} never started")
+        bench.tick(adc=adc)
+
+
+def sweep_taps(bench, full_range):
+    top = (1 << 17) - 1
+    sub = np.arange(32)
+    feed_odd = (sub[:, None] + PRE - np.arange(bench.taps)[None, :]) % 2 == 1
+    first = None
+
+    # with every level at the top every error is negative, so a tap moves up when the samples feeding it
+    # are mostly positive in the block, and the capture rows lean 7:1 to the sign of the planned move
+    def pick():
+        if first is not None:
+            symbol = bench.row + 1
+            block, phase = divmod(symbol - first + 4, ROUND)
+            if block < len(SWEEP) and phase < 256 + 8:
+                up = np.where(sub % 2 == 0, SWEEP[block][1], -SWEEP[block][1]) > 0
+                agree = bench.rng.random(32) < 0.875
+                magnitude = bench.rng.integers(0, 64, 32)
+                return np.where(up == agree, magnitude, -1 - magnitude)
+        return full_range()
+
+    bench.pick = pick
+    bench.program([(REG_TH0, 4096), (REG_TH0 + 1, -4096), (REG_TH0 + 2, 0)]
+                  + [(REG_LVL0 + i, top) for i in range(4)], "codes")
+    wait_state(bench, PASS, pass_index=4, adc="codes")
+    first = bench.model.n0 + ROUND
+
+    # every round moves each integrator by one step, checked against the plan
+    plan = None
+    for index, (step, move) in enumerate(SWEEP):
+        wait_block(bench, first + index * ROUND)
+        if plan is None:
+            plan = bench.model.integ.copy()
+        elif not (bench.model.integ == plan).all():
+            raise RuntimeError(f"{bench.name}: taps off the sweep plan before round {index}")
+        bench.program([(REG_STEP, step)], "codes")
+        plan = np.clip(plan + np.where(feed_odd, -move, move) * (1 << step), INTEG_MIN, INTEG_MAX)
+
+    # a round of ordinary adaptation with spread levels, so that error signs vary at every decision
+    wait_block(bench, first + len(SWEEP) * ROUND)
+    if not (bench.model.integ == plan).all():
+        raise RuntimeError(f"{bench.name}: taps off the sweep plan after the last round")
+    bench.program([(REG_LVL0, -8192), (REG_LVL0 + 1, -2048), (REG_LVL0 + 2, 2048), (REG_LVL0 + 3, 8192),
+                   (REG_STEP, 6)], "codes")
+    wait_block(bench, first + (len(SWEEP) + 1) * ROUND)
+    return len(SWEEP) + 1
 
 
 RUNS = {
