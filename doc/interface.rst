@@ -192,12 +192,14 @@ Tile ports
      - north
      - two scan chains
 
-Tile ``t`` serves sub-channels ``4t`` to ``4t + 3``. With ``TAPS`` = 10 its
-window has 13 samples, stream positions ``4t - 7`` to ``4t + 5``, where a
+Tile ``t`` serves sub-channels ``4t`` to ``4t + 3``. With ``TAPS`` = 11 its
+window has 14 samples, stream positions ``4t - 8`` to ``4t + 5``, where a
 position below 0 is a sub-channel of the previous cycle and a position above
 31 one of the next cycle. A window seen at tile edge ``e`` gives its
-decisions and error signs after edge ``e + 4``. A configuration write or an
-update beat seen at edge ``e`` takes effect at that edge. A moved integrator
+decisions and error signs after edge ``e + 4``. A configuration write seen
+at edge ``e`` takes effect at that edge. An update beat seen at edge ``e`` is
+registered at the tile's north edge and moves the integrators at edge
+``e + 1``. A moved integrator
 is first used by the product registers at edge ``e + 1``. ``rb_data`` is
 registered at every edge from the integrator that the readback select held
 before that edge, and it is 0 for a tap number of ``TAPS`` or more.
@@ -291,8 +293,8 @@ decisions of row ``k`` are checked in row ``k + 9``.
 The equalizer of sub-channel ``k`` uses samples from stream positions
 ``k + 2`` down to ``k + 3 - TAPS``. A position that falls in a cycle that was
 not accepted (``adc_valid`` low, or the block not ready) contributes a zero
-sample, and the symbol keeps its latency. With ``TAPS`` = 10 this touches
-sub-channels 30 and 31 of the last cycle before a gap and sub-channels 0 to 6
+sample, and the symbol keeps its latency. With ``TAPS`` = 11 this touches
+sub-channels 30 and 31 of the last cycle before a gap and sub-channels 0 to 7
 of the first cycle after it. A disabled tap contributes zero.
 
 Register ring
@@ -533,10 +535,10 @@ is ready. The new values reach the datapath at these edges:
      - symbols ``m >= s - 1`` to ``m >= s + 2``
    * - tap enables
      - ``s + 8``
-     - symbols ``m >= s + 6``, and update beats seen at ``s + 9`` or later
+     - symbols ``m >= s + 6``, and update beats seen at ``s + 8`` or later
    * - step
      - ``s + 9``
-     - update beats seen at ``s + 10`` or later
+     - update beats seen at ``s + 9`` or later
    * - freeze set
      - (shadow at ``s``)
      - engine idle after edge ``s + 1``, no update beat after edge ``s + 1``
@@ -766,11 +768,11 @@ Readback
        its transfer has not landed
      - refused when the engine still runs
    * - integrator read while an update beat moves it
-     - the value before edge ``b + 2``. A beat seen at ``b + 1`` or earlier
-       is included, a beat at ``b + 2`` or later is not
+     - the value before edge ``b + 2``. A beat seen at ``b`` or earlier
+       is included, a beat seen at ``b + 1`` or later is not
    * - round-count read as a round completes
-     - the count before edge ``b + 3``. The count increments after the
-       last read of pass 4, 10 cycles before that pass's first update beat
+     - the count before edge ``b + 3``. The count increments at the edge
+       of the last read of pass 4
 
 Adaptation and samples
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -779,7 +781,8 @@ A round captures 256 consecutive accepted cycles into the buffers, then
 reads them in five passes of 256 cycles, and takes 1,536 cycles while
 ``adc_valid`` stays high. With row 0 at cycle ``n0``, the update beat
 of tap ``GROUP * p + g`` in pass ``p`` is seen by the tiles at edge
-``n0 + 524 + 256p + g``, unless the engine has stopped before it.
+``n0 + 524 + 256p + g`` and moves the integrators one edge later, unless the
+engine has stopped at or before edge ``n0 + 523 + 256p + g``.
 
 .. list-table::
    :header-rows: 1
@@ -788,14 +791,15 @@ of tap ``GROUP * p + g`` in pass ``p`` is seen by the tiles at edge
      - Outcome
    * - update beat and tap-enable change at the same tile edge
        (``s + 8``)
-     - the enables before the edge decide, so a beat for a tap that the
-       change disables still lands and a beat for a tap that it enables
-       does not
+     - the beat moves the integrators one edge later, with the new
+       enables, so a beat for a tap that the change disables does not land
+       and a beat for a tap that it enables does. A beat seen at ``s + 7``
+       moves them at ``s + 8`` with the old enables
    * - update beat for a disabled tap
      - integrators unchanged. The tap's product is zero while it is
        disabled, and on re-enable the held integrator applies again
    * - update beat and step change at the same tile edge (``s + 9``)
-     - the old step
+     - the new step, since the beat moves the integrators at ``s + 10``
    * - freeze in mid-capture
      - the engine is idle after edge ``s + 1`` and the block is abandoned.
        No update beat of that round is sent

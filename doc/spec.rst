@@ -28,7 +28,7 @@ Parameters
      - Value
      - Meaning
    * - ``TAPS``
-     - 10 (accepted 8 to 12)
+     - 11 (accepted 8 to 12)
      - taps per equalizer, set in ``rtl/ffe_pkg.sv``
    * - ``PRE``
      - 2
@@ -346,8 +346,9 @@ Every tile holds ``4 x TAPS`` integrators of 14 bits. Tap ``j`` of local
 sub-channel ``s`` is bits 13..6 of its integrator. After reset the main tap
 (``j = PRE``) integrator is 4096 (tap 64) and every other is 0.
 
-An update beat seen by the tile at edge ``u`` (``upd_valid`` high) moves the
-integrators of tap ``upd_tap`` in all four local sub-channels at that edge:
+An update beat seen by the tile at edge ``u`` (``upd_valid`` high) is
+registered at the tile's north edge and moves the integrators of tap
+``upd_tap`` in all four local sub-channels at edge ``u + 1``:
 
 .. list-table::
    :header-rows: 1
@@ -361,12 +362,12 @@ integrators of tap ``upd_tap`` in all four local sub-channels at that edge:
    * - 00, 11
      - held
 
-``step`` is the tile's step register before edge ``u``, 0 to 15. A beat for
-a tap that is disabled in the tile's enable register before edge ``u``, or
-for ``upd_tap >= TAPS``, leaves the integrators unchanged. Each sub-channel
+``step`` is the tile's step register before edge ``u + 1``, 0 to 15. A beat
+for a tap that is disabled in the tile's enable register before edge
+``u + 1``, or for ``upd_tap >= TAPS``, leaves the integrators unchanged. Each sub-channel
 has its own saturating adder, so back-to-back beats in consecutive cycles
-all take effect. A moved integrator is used first by the M1 load at edge
-``u + 1``, that is by the symbol with ``m = u - 2``.
+all take effect. An integrator moved at edge ``v = u + 1`` is used first by
+the M1 load at edge ``v + 1``, that is by the symbol with ``m = v - 2``.
 
 Tile configuration
 ------------------
@@ -496,20 +497,24 @@ neighbours. The direction is 10 (decrease) for ``C > 0``, 01 (increase) for
 Pass ``p`` adapts taps ``GROUP * p`` to ``GROUP * p + GROUP - 1``, skipping
 numbers of ``TAPS`` or more. Tap ``j = GROUP * p + g`` of all 32
 sub-channels is updated by one beat, which the tiles see at edge
+``E_{p,g} - 1`` and which moves the integrators at edge
 
 .. math::
 
-   E_{p,g} = n_0 + 524 + 256 p + g .
+   E_{p,g} = n_0 + 525 + 256 p + g .
 
 A beat is sent only if the engine has not stopped at any edge from the
-round's start up to edge ``E_{p,g} - 1``. Pass 4's beats land at
-``n0 + 1548 + g``, so rows 0 to ``9 + g`` of the next block are equalized
-with the taps from before that beat, and later rows with the updated taps.
+round's start up to edge ``E_{p,g} - 2``. With ``TAPS = 11`` (``GROUP =
+3``) pass 3 adapts taps 9 and 10 and pass 4 adapts none, so the last beats
+of a round land at ``n0 + 1293 + g`` and every row of the next block is
+equalized with the updated taps. For ``TAPS`` of 9 or 10, pass 4's beats
+land at ``n0 + 1549 + g``, and rows 0 to ``10 + g`` of the next block see
+the taps from before that beat.
 The model reproduces this.
 
 Freeze abandons the round at once: a freeze loaded into the shadow at
 transfer edge ``s`` stops the engine at edge ``s + 1``, and beats with
-``E <= s + 1`` still land. Unfreeze starts a new round with a
+``E <= s + 2`` still land. Unfreeze starts a new round with a
 fresh capture, so a block never spans a freeze. A frozen engine makes no
 capture, no pass and no update. The round count (16 bits, wrapping) counts
 completed rounds since ``rst_n``.

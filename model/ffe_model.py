@@ -198,6 +198,9 @@ class FfeLane:
         self.upd_valid = bit()
         self.upd_tap = word(4)
         self.upd_dir = rng.integers(0, 4, LANES)
+        self.beat_valid = bit()
+        self.beat_tap = word(4)
+        self.beat_dir = rng.integers(0, 4, LANES)
 
         # gather
         self.dec_valid = bit()
@@ -328,6 +331,9 @@ class FfeLane:
             self.tile_lvl = np.array(LVL_RESET)
             self.tile_enables = self.enable_mask
             self.tile_step = STEP_RESET
+            self.beat_valid = 0
+            self.beat_tap = 0
+            self.beat_dir = np.zeros(LANES, dtype=np.int64)
             self.tile_rbsel = 0
             self.rb_data = np.zeros(TILES, dtype=np.int64)
             return
@@ -371,16 +377,20 @@ class FfeLane:
             self.win_data = self._window()
         self.win_valid = win_valid
 
-        # update beat
-        if self.upd_valid:
-            self.beat_log.append((self.edge, self.upd_tap))
-        if self.upd_valid and self.upd_tap < self.taps and (self.tile_enables >> self.upd_tap) & 1:
+        # update beat, registered at the tile's north edge and applied one edge later
+        if self.beat_valid:
+            self.beat_log.append((self.edge, self.beat_tap))
+        if self.beat_valid and self.beat_tap < self.taps and (self.tile_enables >> self.beat_tap) & 1:
             delta = 1 << self.tile_step
-            column = self.integ[:, self.upd_tap]
-            moved = np.where(self.upd_dir == 1, np.minimum(column + delta, INTEG_MAX),
-                             np.where(self.upd_dir == 2, np.maximum(column - delta, INTEG_MIN), column))
+            column = self.integ[:, self.beat_tap]
+            moved = np.where(self.beat_dir == 1, np.minimum(column + delta, INTEG_MAX),
+                             np.where(self.beat_dir == 2, np.maximum(column - delta, INTEG_MIN), column))
             self.integ = self.integ.copy()
-            self.integ[:, self.upd_tap] = moved
+            self.integ[:, self.beat_tap] = moved
+        self.beat_valid = self.upd_valid
+        if self.upd_valid:
+            self.beat_tap = self.upd_tap
+            self.beat_dir = self.upd_dir
 
         # configuration write
         if self.cfg_valid:

@@ -107,7 +107,7 @@ def test_beat_edges():
             n0 = driver.model.n0
     driver.step(1300, traffic=True)
     group = (TAPS + 4) // 5
-    expected = [(n0 + 524 + 256 * p + g, group * p + g) for p in range(5) for g in range(group)
+    expected = [(n0 + 525 + 256 * p + g, group * p + g) for p in range(5) for g in range(group)
                 if group * p + g < TAPS]
     beats = [beat for beat in driver.model.beat_log if beat[0] > n0]
     assert beats[:len(expected)] == expected
@@ -152,6 +152,7 @@ def test_integrator_saturates_at_both_ends():
     model.upd_tap = 3
     model.upd_dir = np.where(np.arange(32) % 2 == 0, 1, 2)
     driver.step()
+    driver.step()
     assert all(model.integ[0::2, 3] == INTEG_MAX)
     assert all(model.integ[1::2, 3] == INTEG_MIN)
 
@@ -165,6 +166,7 @@ def test_disabled_tap_ignores_beats():
     model.upd_valid = 1
     model.upd_tap = 4
     model.upd_dir = np.ones(32, dtype=np.int64)
+    driver.step()
     driver.step()
     assert (model.integ[:, 4] == before).all()
 

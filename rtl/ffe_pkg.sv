@@ -1,7 +1,7 @@
 package ffe_pkg;
 
   // sizing
-  localparam int TAPS = 10;
+  localparam int TAPS = 11;
   localparam int PRE = 2;
   localparam int POST = TAPS - PRE - 1;
   localparam int WIN = TAPS + 3;

@@ -88,6 +88,38 @@ module ffe_tile
     .rb_select (rb_select)
   );
 
+  // update beat, registered at the north edge so that the integrator adders
+  // have the whole cycle after it
+  logic beat_valid;
+  logic [3:0] beat_tap;
+  logic [7:0] beat_dir;
+  logic beat_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= upd_valid;
+    end
+  end
+
+  ffe_clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (~rst_n | upd_valid),
+    .test_enable(scan_en),
+    .gated_clk  (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    if (!rst_n) begin
+      beat_tap <= '0;
+      beat_dir <= '0;
+    end else begin
+      beat_tap <= upd_tap;
+      beat_dir <= upd_dir;
+    end
+  end
+
   // tap integrators
   logic [3:0][TAPS-1:0][TAP_W-1:0] taps;
 
@@ -95,9 +127,9 @@ module ffe_tile
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .upd_valid (upd_valid),
-    .upd_tap   (upd_tap),
-    .upd_dir   (upd_dir),
+    .upd_valid (beat_valid),
+    .upd_tap   (beat_tap),
+    .upd_dir   (beat_dir),
     .tap_enable(tap_enable),
     .step      (step),
     .rb_select (rb_select),
