@@ -47,7 +47,7 @@ column is filled in as each covering run lands.
      - ``+test=rst_compute`` (taps back at reset values),
        ``+test=rst_min_cfg`` and ``+test=rst_min_rb`` (random start state),
        four-state simulation after reset
-     - open
+     - bench runs pass; four-state simulation open
    * - R2
      - ``rst_n`` is pulsed with the ring programmed. The compute side
        restarts at once but reloads its shadows only after the ring sees the
@@ -60,7 +60,7 @@ column is filled in as each covering run lands.
        to every tile.
      - ``+test=rst_compute`` (first ``dec_valid`` only after the transfer,
        decisions as the model from the first one), ``+test=rst_min_cfg``
-     - open
+     - passes (bench)
    * - R3
      - A tap of value 3 whose last sample was -64 holds a product of -192.
        The tap is disabled, or steps to zero, and the gate closes in the
@@ -70,7 +70,7 @@ column is filled in as each covering run lands.
      - The product register loads zero once before its gate closes, so a
        gated product register always holds zero.
      - ``+test=partial``, ``+test=freeze`` (tap-enable changes in mid-round)
-     - open
+     - passes (bench); assertion open
    * - R4
      - Cycle 99 is valid and cycles 100 to 199 are idle. Sub-channels 30 and
        31 of cycle 99 either take stale pre-cursor samples or wait 100
@@ -80,7 +80,7 @@ column is filled in as each covering run lands.
      - A neighbour that falls in a gap is zero and the latency is unchanged.
        A gap during capture restarts capture at row 0.
      - ``+test=gaps``, latency figure of the bench
-     - open
+     - passes (bench)
    * - R5
      - The error buffers run 5 rows behind the sample-sign buffer. Stopping
        all four memories in one cycle and resuming later pairs 5 error rows
@@ -91,7 +91,7 @@ column is filled in as each covering run lands.
        stopped, not by the freeze bit.
      - ``+test=freeze`` (freeze and unfreeze in mid-capture and mid-pass),
        ``+test=ring`` (capture readback refused while the engine runs)
-     - open
+     - passes (bench)
    * - R6
      - A write for the slice at place 3 reaches hop count 0 at slice 3. A
        slice that forwards a consumed frame without decrementing lets slices
@@ -101,7 +101,7 @@ column is filled in as each covering run lands.
        sees zero.
      - ``+test=ring`` (frames for this slice and for hop counts 1 to 31, and
        what is forwarded)
-     - open
+     - passes (bench)
    * - R7
      - Eight tiles of about 5,380 um² (24,000 cells of 0.13 um² at 58%), the
        top's 3,500 um² (at 52%) and 1,404 um² of SRAMs make 47,938 um²,
@@ -115,7 +115,7 @@ column is filled in as each covering run lands.
        measured areas.
      - tile and top floorplan runs, floorplan check script (utilization),
        outline goal at RTL freeze
-     - open
+     - outline derived (run lane_grt_3); top utilization 26.7%, open
    * - R8
      - The north channel cut next to tile 0 carries about 185 nets
        (configuration, 98 readback bits, updates, scan and reset), and a
@@ -124,7 +124,7 @@ column is filled in as each covering run lands.
      - North channel of 8 um, checked at global route together with the
        south channel.
      - top global-route run (congestion of both channels)
-     - open
+     - no overflow, 110 nets at the worst cut (run lane_grt_3)
    * - R9
      - With ``TAPS`` = 12, a sum of 98,304 and ``lvl3`` at -40,000, the
        difference of 138,304 wraps in 18 bits and gives the wrong error
@@ -132,7 +132,7 @@ column is filled in as each covering run lands.
      - minor
      - 19-bit error subtract, in the model too.
      - ``+test=extremes`` (extreme codes, out-of-order thresholds and levels)
-     - open
+     - passes (bench)
    * - R10
      - One update beat moves four sub-channels. A single shared adder does
        one addition per cycle, so a beat in the next cycle is lost.
@@ -140,7 +140,7 @@ column is filled in as each covering run lands.
      - One saturating adder per sub-channel.
      - ``+test=freeze`` (back-to-back update beats), ``+test=workload``
        (beats of one pass in consecutive cycles)
-     - open
+     - passes (bench)
    * - R11
      - With ``TAPS`` = 12 a sub-channel needs nine post-cursor samples, so
        tile 0 needs sub-channels 23 to 31 of the previous cycle, where the
@@ -148,7 +148,7 @@ column is filled in as each covering run lands.
      - minor
      - Window and history are written in terms of ``TAPS``.
      - every bench run at the chosen ``TAPS`` against the model
-     - open
+     - passes (bench, TAPS 11)
    * - R12
      - Each sample feeds three or four tiles and the window wraps, so about
        175 of the 224 ADC bits cross the middle of the south channel, about
@@ -156,7 +156,7 @@ column is filled in as each covering run lands.
      - minor
      - Figure corrected. The south channel is checked at global route.
      - top global-route run (south channel congestion)
-     - open
+     - no overflow, 364 nets at the worst cut (run lane_grt_3)
    * - R13
      - A first estimate puts partial load at about 73% of full load against
        the limit of 70%.
@@ -188,7 +188,7 @@ column is filled in as each covering run lands.
        the east column before the SRAM pins. Both sides move by one cycle,
        so ``LC`` stays 5.
      - top placement run (SRAM input paths at the slow corner)
-     - open
+     - met at global route, estimate (run lane_grt_3)
    * - R16
      - A block's own drop is typically about 0.2% and a top fed from bumps
        sees 1.3% to 2.7%, so a split of 1.0% for the tile and 2.0% for the
@@ -206,4 +206,4 @@ column is filled in as each covering run lands.
        (2.052 um).
      - floorplan check script (macro origins against rows and sites), tile
        and top floorplan runs
-     - open
+     - passes (floorplan checks of both levels)

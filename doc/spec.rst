@@ -740,6 +740,38 @@ The ADC bus enters on the west part of the south edge, slot 0 westmost, then
 reset and scan pins are on the west edge. The tiles route on M1 to M6, the
 top on M1 to M7, and M8 and M9 carry the top's power mesh.
 
+Sizes at ``TAPS = 11``, from the first synthesis and placement of both
+levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - tile cells, synthesis and placement
+     - 23,724 and 23,001 (mean cell area 0.13 um2)
+   * - tile core at 58% start
+     - 5,378 um2; die 36.234 x 151.2 um (560 rows), supply pins on M6
+   * - top's own cells, synthesis and placement
+     - 9,332 and 10,105
+   * - placed cells, eight tiles and the top
+     - 194,113 before the clock tree and hold repair
+   * - outline
+     - 344.52 x 172.26 um, core inset 0.54 um
+   * - south channel, north channel
+     - 44 rows (11.88 um); 30 rows (8.10 um), of which 4 hold repeaters
+   * - west band, east column
+     - 5.994 um; 29.106 um, 10.216 um between the memory columns
+   * - channels between tiles
+     - 38 sites (2.052 um)
+
+The outline is set by the tile row and the 2:1 ratio. The top's own logic
+fills 26.7% of its placement area, not the 52% planned, because it came out
+at about 10,000 cells instead of 14,000. ``TAPS = 11`` was chosen because
+eight tiles and the top come nearest 206,000 cells once the clock tree and
+hold repair are in (about 8% at this kit); ``TAPS = 12`` would place about
+212,000 before them.
+
 The top clock tree is balanced to the registers inside the tiles: each tile
 clock pin is reached earlier by the tile's own insertion delay, as its
 timing view gives it, so top and tile registers see one mean arrival.

@@ -1,0 +1,7 @@
+run,level,stage reached,TAPS,cells,cell area um2,utilization %,WNS ps,TNS ps,hold ps,overflow,DRC,record
+tile_place_1,ffe_tile,detailed placement,10,"22,900",2987,58.7,-86.6,-39876,-8.2,,,tile_place_1.rst
+tile_place_2,ffe_tile,detailed placement,10,"22,076",2906,58.5,-82.9,-32616,-4.0,,,tile_place_1.rst
+lane_grt_1,ffe_lane,global route,10,"7,961 own",1308 own,20.7 own,-1067,-24933,,0,,lane_grt_1.rst
+lane_grt_2,ffe_lane,global route,10,"7,961 own",1308 own,20.7 own,-49.75,-1650,-8.2,0,,lane_grt_1.rst
+tile_place_3,ffe_tile,detailed placement,11,"23,001",3056,57.6,0.0,0,-3.9,,,tile_place_2.rst
+lane_grt_3,ffe_lane,global route,11,"10,105 own",1674 own,26.7 own,-17.6,-31.7,-6.7,0,,tile_place_2.rst
