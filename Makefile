@@ -69,8 +69,9 @@ build/ffe_tile/stamps/views: build/ffe_tile/stamps/place.done FORCE
 
 build/ffe_tile/stamps/views.done: build/ffe_tile/stamps/views
 	@mkdir -p $(tile_views)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(call orfs,ffe_tile) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' \
 	    CORNERS=$$corner VIEW_SOURCE=$(CURDIR)/build/ffe_tile/place/3_place.odb VIEW_DIR=$(CURDIR)/$(tile_views); \
 	done
 	touch $@

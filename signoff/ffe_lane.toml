@@ -21,7 +21,7 @@ name = "fakeram7_256x32"
 name = "ffe_tile"
 lef = "build/ffe_tile/views/ffe_tile.lef"
 gds = "build/ffe_tile/final/6_final.gds"
-lib = { slow = "build/ffe_tile/views/ffe_tile_slow.lib", fast = "build/ffe_tile/views/ffe_tile_fast.lib" }
+lib = { slow = "build/ffe_tile/views/ffe_tile_slow.lib", typical = "build/ffe_tile/views/ffe_tile_typical.lib", fast = "build/ffe_tile/views/ffe_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
