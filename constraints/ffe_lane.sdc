@@ -108,15 +108,25 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[18]}]
 set_output_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] [get_ports {scan_out[18]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[18]}]
 
+# the tiles' chains pass through the top without a register, and a tile's
+# timing view times its scan pins in every mode. In the functional mode
+# scan_en is held low, so every scan flop takes D and the tiles' scan pins,
+# which reach only the SI pins of the chains' end flops, change no register;
+# their setup is timed in the shift mode alone, and hold stays timed in both
+if {$mode ne "shift"} {
+  set_false_path -setup -from [get_ports [lrange $clk_chains_in 0 15]] -to [get_pins u_tile_*/scan_in*]
+  set_false_path -setup -through [get_pins u_tile_*/scan_out*] -to [get_ports [lrange $clk_chains_out 0 15]]
+}
+
 # crossings
 # ring_clk to clk: the request toggles and the ring side's reset state enter
 # two-flop synchronizers, and the held configuration and readback select
 # stay still from their request toggle until its acknowledge returns
 set ring_to_clk [get_cells {u_ring.req$* u_ring.rreq$* u_ring.held_* u_ring.readback_select* u_reset.u_ring_sync.sync_out$*}]
 # clk to ring_clk: the acknowledge toggles and the compute side's reset
-# state enter two-flop synchronizers, and the readback result stays still
+# state enter two-flop synchronizers, and the readback result and its flags stay still
 # from its acknowledge toggle until the next request
-set clk_to_ring [get_cells {u_crossing.ack$* u_crossing.rack$* u_crossing.readback_result* u_crossing.readback_refused$* u_reset.u_compute_sync.sync_out$*}]
+set clk_to_ring [get_cells {u_crossing.ack$* u_crossing.rack$* u_crossing.readback_result* u_crossing.readback_refused$* u_crossing.readback_complete$* u_reset.u_compute_sync.sync_out$*}]
 # each crossing is bounded to one clk period so that a synchronizer input or
 # a held bus settles well within the handshake's two-flop margin
 set_max_delay 1000 -ignore_clock_latency -from $ring_to_clk -to [get_clocks clk]

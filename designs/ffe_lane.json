@@ -48,7 +48,8 @@
       "+test=ring",
       "+test=freeze",
       "+test=gaps",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=tap_hold"
     ]
   },
   "spec": "doc/spec.rst",

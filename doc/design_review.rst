@@ -46,8 +46,8 @@ it.
      - ``+test=rst_compute`` (taps back at reset values),
        ``+test=rst_min_cfg`` and ``+test=rst_min_rb`` (random start state),
        four-state simulation after reset
-     - bench runs pass; the four-state simulation fails to compile four RTL
-       files in Icarus (``signoff/pending``, ``four_state``)
+     - bench runs pass; four-state simulation passes all three reset
+       cases (``scripts/four_state.sh``)
    * - R2
      - ``rst_n`` is pulsed with the ring programmed. The compute side
        restarts at once but reloads its shadows only after the ring sees the
@@ -217,3 +217,63 @@ it.
      - passes (floorplan checks of both levels); tile origins also on the M5
        tracks, so channels of 41 sites (2.214 um), and memory origins on the
        M4 tracks (run lane_route_1)
+
+A second reading of the plan against the requirements worked four more cases
+through it. The first two were already answered by the plan and gained
+directed runs. The last two changed the specification, the model and the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 25 22 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Covered by
+     - Status
+   * - R18
+     - With every integrator at 0 after reset, every symbol gets the same
+       decision and error sign, so the main tap can step negative and lock
+       its sub-channel on inverted symbols, or a neighbouring tap can take
+       over one symbol off.
+     - serious
+     - None needed. The main-tap integrator resets to 4096 (tap 64) and the
+       others to 0, so adaptation starts from a positive main tap.
+     - ``+test=workload`` (decisions equal to the transmitted symbols in
+       all 32 sub-channels after convergence from reset),
+       ``+test=rst_compute`` (integrators back at 4096 and 0)
+     - passes (bench on RTL: decisions equal the transmitted symbols from row 9,894 of the workload, and the reset taps read back as 4096 and 0)
+   * - R19
+     - A disabled tap on a channel with ISI keeps a non-zero correlation.
+       If its integrator still moved, it would run to saturation and come
+       back at +127 or -128 when enabled again.
+     - serious
+     - None needed. A beat for a disabled tap leaves its integrators
+       unchanged, so the tap holds its value until it is enabled again.
+     - ``+test=tap_hold``
+     - passes (bench on RTL: the held integrators read 0x3F80 before and after three rounds at step 12, and decisions are correct again after the tap is enabled)
+   * - R20
+     - ``rst_n`` takes effect in the compute domain as the ring samples the
+       held readback word. The held result clears while it is sampled, and
+       the ring sees the reset only after the handshake has completed, so
+       a mix of old and cleared bits is reported as a good read.
+     - serious
+     - The ring passes a sampled word on only after three further ring
+       edges without the compute reset state. Otherwise the readback is
+       abandoned with data 0 and the refused bit set.
+     - ``+test=rst_min_rb`` and ``+test=rb_reset``
+     - fixed in the RTL; passes (bench on RTL: 140 resets against readbacks, of which 19 arrivals of an already cleared result were abandoned)
+   * - R21
+     - A freeze during capture leaves rows of the new block up to the last
+       one written and rows of the previous block after it. Each row lines
+       up with its samples, but nothing tells the reader that the block is
+       not whole.
+     - minor
+     - A block flag is cleared by the write of row 0 and set by the last
+       error and decision write of row 255. A capture buffer read returns
+       it in status bit 5.
+     - ``+test=freeze`` (freezes after rows 99, 250, 254 and 255 and in
+       mid-pass, capture reads of status bit 5)
+     - fixed in the RTL; passes (bench on RTL)

@@ -394,7 +394,7 @@ Registers
      - read
    * - 12
      - status
-     - 5
+     - 6
      - see below
      - read
    * - 13 to 63
@@ -429,12 +429,15 @@ Status
    * - 1
      - a readback is in flight
    * - 2
-     - the last readback was refused
+     - the last readback was refused, or abandoned by a compute reset
    * - 3
      - a configuration transfer has completed since the last reset of either
        domain
    * - 4
      - the compute domain is in reset, as the ring domain sees it
+   * - 5
+     - the last readback was a capture buffer read, served while the
+       buffers held one complete block
 
 After ``rst_ring_n`` bit 0 reads 1 and bits 1 to 3 read 0, while bit 4
 follows the compute domain. Bit 0 falls once the reset values have
@@ -507,7 +510,9 @@ domain and written to every tile.
 
 To read a value, the master reads status until bit 1 reads 0, writes the
 select to register 10, reads status until bit 1 reads 0 again and then reads
-register 11. For a capture buffer, bit 2 tells whether the read was refused.
+register 11. Bit 2 reading 1 means that the read was refused or abandoned
+and register 11 holds 0. For a capture buffer, bit 5 reading 1 means that
+every row of the four buffers comes from one block of 256 cycles.
 A capture buffer read is served only after the engine has stopped, so the
 master first writes freeze = 1 and waits for bit 0 to read 0. The freeze bit
 in the ring register is not enough on its own.
@@ -571,8 +576,8 @@ acknowledge at edge ``b + 3``.
        integrator before edge ``b + 2``
    * - capture buffer
      - served when the engine has been idle for at least 8 cycles before
-       edge ``b``, and then the row read at edge ``b + 1``, otherwise 0 with
-       the refused bit
+       edge ``b``, and then the row read at edge ``b + 1`` with the block
+       flag before that edge, otherwise 0 with the refused bit
    * - round count
      - the count before edge ``b + 3``
 
@@ -603,12 +608,15 @@ the receiving clock, so a master polls status rather than counting.
    * - acknowledge toggles at ``clk`` edge
      - ``8j + 20``
      - ``8j + 6``
-   * - ring side completes at ring edge
+   * - acknowledge arrives at ring edge
      - ``j + 5``
      - ``j + 3``
+   * - ring side completes at ring edge
+     - ``j + 5``
+     - ``j + 6``
    * - reads see the result from ring edge
      - ``j + 6``
-     - ``j + 4``
+     - ``j + 7``
 
 Resets
 ------
@@ -762,8 +770,9 @@ Readback
    * - capture buffer read after freeze has stopped the engine
      - served. The rows hold the block as last written. After a stop in
        mid-capture the rows up to the last one written hold the new block
-       and later rows the previous one, and buffers 1 to 3 are written 5
-       edges after buffer 0 also when the stop falls in between
+       and later rows the previous one, and status bit 5 reads 0. Buffers
+       1 to 3 are written 5 edges after buffer 0 also when the stop falls
+       in between, so each row still lines up with its samples
    * - capture buffer read while freeze is set in the ring register but
        its transfer has not landed
      - refused when the engine still runs
@@ -842,15 +851,17 @@ Resets against traffic and transfers
        it as complete when the acknowledge had left before the reset. The
        whole set is sent again after the release in both cases
    * - ``rst_n`` with a readback in flight
-     - register 11 may end with the result, with 0 and bit 2 clear, or with
-       its previous value, depending on the phase of the clocks. The 0 comes
-       from the compute side's held result, which the reset clears while the
-       ring is still taking the acknowledge. In the testbench, with the
-       select written at ring edge ``j``, ``rst_n`` first seen low at edge
-       ``8j + 1`` to ``8j + 7`` leaves the previous value, at ``8j + 8`` to
-       ``8j + 22`` leaves 0, and at ``8j + 23`` or later lets the result
-       through. The master repeats the readback once bit 4 has read 1 and
-       then 0
+     - abandoned once the ring sees the reset, also when the result has
+       already arrived. Register 11 then reads 0 with bit 2 set and bit 5
+       clear. A result is passed on only if the ring sees no reset for three
+       ring edges after its arrival, so a result that the reset cleared on
+       the compute side never reaches register 11 with bit 2 clear. In the
+       testbench, with the select accepted at ring edge ``j``, ``rst_n``
+       first seen low at ``clk`` edge ``8j + 31`` or earlier leaves 0 with
+       bit 2 set, and at ``8j + 32`` or later lets the result through,
+       because the ring then sees the reset after the completion at ring
+       edge ``j + 6``. The master repeats an abandoned readback once bit 4
+       has read 1 and then 0
    * - ``rst_ring_n`` alone in mid-traffic
      - the ring registers return to reset values and frames are dropped.
        Traffic, adaptation and taps go on with the old configuration until

@@ -442,6 +442,12 @@ cycle and the distance ``LC = 5`` between them is unchanged. Buffers 1 to 3
 are written with the same row, ``LC`` edges after every buffer-0 write, also
 when the engine stops in between. Only ``rst_n`` cancels these writes.
 
+A block flag tells whether the buffers hold one complete block. It is
+cleared by every buffer-0 write of row 0 and set by every buffer 1 to 3 write
+of row 255, and ``rst_n`` clears it. A freeze during capture therefore leaves
+it clear, and a capture buffer read returns it in status bit 5 (see
+`Configuration crossing`_).
+
 Engine states
 ~~~~~~~~~~~~~
 
@@ -595,7 +601,7 @@ Registers without a stated reset value, in both domains, reset to 0.
      - read
    * - 12
      - status
-     - 5
+     - 6
      -
      - read
    * - 13 to 63
@@ -605,9 +611,10 @@ Registers without a stated reset value, in both domains, reset to 0.
      -
 
 Status bits: 0 configuration transfer in flight or pending, 1 readback in
-flight, 2 the last readback was refused, 3 a configuration transfer has
-completed since either reset, 4 the compute domain is in reset as the ring
-domain sees it.
+flight, 2 the last readback was refused or abandoned, 3 a configuration
+transfer has completed since either reset, 4 the compute domain is in reset
+as the ring domain sees it, 5 the last readback was a capture buffer read
+served from a complete block.
 
 Readback select: bits 15..14 choose the source.
 
@@ -648,9 +655,17 @@ Ring side, at every ring edge that is not in reset:
 - A completed transfer sets status bit 3.
 - An accepted write to register 10 toggles the readback request. The write
   is dropped while a readback is in flight.
-- When the synchronized readback acknowledge equals the request, the
-  readback data and the refused bit are taken from the compute side's held
-  result.
+- When the synchronized readback acknowledge equals the request at ring
+  edge ``r`` (the arrival), the compute side's held result is sampled. The
+  readback completes at edge ``r + 3`` if the compute reset state was
+  inactive before each of the edges ``r + 1``, ``r + 2`` and ``r + 3``: the
+  readback data, the refused bit and the complete bit then take the sample
+  and status bit 1 clears. A compute reset can clear the held result while
+  the ring samples it, and the ring sees that reset up to three ring edges
+  later, so a word that arrives with a reset is never passed on.
+- A readback in flight, arrived or not, is abandoned at the first ring edge
+  at which the ring sees the compute reset state: the readback data become
+  0, the refused bit is set and the complete bit is cleared.
 
 Compute side, at every ``clk`` edge ``e`` that is not in reset:
 
@@ -692,9 +707,8 @@ reset values.
        stays low; the engine is stopped
      - registers kept; frames still forwarded; any transfer or readback in
        flight is abandoned once the ring domain sees the reset, status bit 4
-       set (a readback whose acknowledge is already on its way completes,
-       with data 0 and the refused bit clear if ``rst_n`` cleared the held
-       result first)
+       set (an abandoned readback leaves data 0 with the refused bit set,
+       also when its acknowledge arrived up to three ring edges before)
    * - ``rst_n`` ends
      - waits for the whole register set
      - offers the whole register set once the release is seen
@@ -780,12 +794,16 @@ hold repair are in (about 8% at this kit); ``TAPS = 12`` would place about
 212,000 before them.
 
 The top clock tree is built for the top's own registers. The tiles are fed
-by a trunk of their own from the ``clk`` port, one driver at the port and a
-buffer at each tile's clock pin, which reaches the tile pins ahead of the
-top's registers by about the tile's own insertion delay (180 to 215 ps at
-the slow corner in the tile's timing view), so top and tile registers see
-one mean arrival. The memories join a leaf of the top's tree that no clock
-gate drives.
+by a trunk of their own from the ``clk`` port: a driver at the port, a
+buffer at the middle of the tile row, one buffer for each half of the row
+and one at each tile's clock pin. Every tile sees the same buffers and
+nearly the same wire, and the trunk reaches the tile pins ahead of the
+top's registers by about the tile's own insertion delay (about 280 ps at
+the slow corner), so top and tile registers see one mean arrival. Each
+memory is clocked by two buffers of its own, one beside a leaf buffer of
+the top's tree that no clock gate drives and one at the memory's clock pin.
+The beat registers that drive the tiles' update ports have one clock gate
+per tile, because they sit along the whole row.
 
 Crossing detail
 ---------------
@@ -815,7 +833,8 @@ Ring side, at each ring edge:
        apply a consumed write (registers 0 to 9 also set wrote = 1)
        if r_rclk:
            req <= 0, ack1 <= 0, ack2 <= 0, busy <= 0, loaded <= 0, dirty <= 1
-           rreq <= 0, rack1 <= 0, rack2 <= 0, rbusy <= 0
+           rreq <= 0, rack1 <= 0, rack2 <= 0, rbusy <= 0, rsettle <= 0
+           if rbusy: rb_data <= 0, rb_refused <= 1, rb_complete <= 0
            (a write to register 10 is dropped)
        else:
            ack1 <= ack; ack2 <= ack1; rack1 <= rack; rack2 <= rack1
@@ -826,8 +845,11 @@ Ring side, at each ring edge:
            else:
                if done: busy <= 0
                if wrote: dirty <= 1
-           if rbusy and rack2 == rreq:
-               rbusy <= 0; rb_data <= c_hold; rb_refused <= c_refused
+           if rbusy and rsettle == 0 and rack2 == rreq:
+               rsettle <= 3; rb_sample <= {c_hold, c_refused, c_complete}
+           if rsettle == 1:
+               rbusy <= 0; {rb_data, rb_refused, rb_complete} <= rb_sample
+           if rsettle != 0: rsettle <= rsettle - 1
            if write to register 10 and not rbusy:
                select <= data[15:0]; rreq <= !rreq; rbusy <= 1
 
@@ -846,5 +868,8 @@ Compute side, at each ``clk`` edge:
        readback start at b: transfer idle and not starting, readback idle,
                             rreq2 != rack
 
-``status`` reads ``{r_rclk, loaded, rb_refused, rbusy, busy or dirty}`` in
-bits 4..0.
+``status`` reads ``{rb_complete, r_rclk, loaded, rb_refused, rbusy, busy or
+dirty}`` in bits 5..0. ``rb_sample`` and ``rsettle`` are reset only by
+``r_rst``, like ``rb_data``. ``c_complete`` is held with ``c_hold`` at edge
+``b + 3``: the capture block flag before edge ``b + 1`` for a served capture
+buffer read, and 0 otherwise.

@@ -185,6 +185,7 @@ class FfeLane:
         self.lc_row = [word(8) for _ in range(LC)]
         self.mem = [[word(32) for _ in range(ROWS)] for _ in range(4)]
         self.mem_known = [[False] * ROWS for _ in range(4)]
+        self.block_flag = bit()
 
         # engine
         self.eng_state = int(rng.integers(0, 3))
@@ -227,6 +228,8 @@ class FfeLane:
         self.c_hold = word(16)
         self.c_hold_known = False
         self.c_refused = bit()
+        self.c_complete = bit()
+        self.rb_flag = bit()
 
         # ring side
         self.rs1, self.rs2, self.p1, self.p2 = bit(), bit(), bit(), bit()
@@ -239,6 +242,9 @@ class FfeLane:
         self.reg_rb_data = word(16)
         self.reg_rb_known = False
         self.rb_refused = bit()
+        self.rb_complete = bit()
+        self.rsettle = int(rng.integers(0, 4))
+        self.rb_sample = (word(16), False, bit(), bit())
         self.held = self._ring_registers()
         self.dirty, self.req, self.ack1, self.ack2 = bit(), bit(), bit(), bit()
         self.busy, self.loaded = bit(), bit()
@@ -254,7 +260,8 @@ class FfeLane:
 
     def status(self):
         r_rclk = 1 - self.p2
-        return (r_rclk << 4) | (self.loaded << 3) | (self.rb_refused << 2) | (self.rbusy << 1) | (self.busy | self.dirty)
+        return ((self.rb_complete << 5) | (r_rclk << 4) | (self.loaded << 3) | (self.rb_refused << 2)
+                | (self.rbusy << 1) | (self.busy | self.dirty))
 
     def tap_values(self):
         return self.integ >> 6
@@ -283,6 +290,7 @@ class FfeLane:
         c_rring = not self.q2
         tile_reset = not self.tile_rst_n
         stop = c_rst or not self.ready or self.sh_freeze
+        block_flag = self.block_flag
 
         tile_out = (self.d1_valid, self.d1_dec, self.d1_err, self.rb_data)
         self._tile_edge(tile_reset)
@@ -298,7 +306,7 @@ class FfeLane:
             self._compute_reset()
             self.dec_defined = self.dec_defined or self.r2_known
         else:
-            self._top_edge(e, pins, stop, c_rring, tile_out)
+            self._top_edge(e, pins, stop, c_rring, tile_out, block_flag)
 
         self.idle_cycles = min(self.idle_cycles + 1, 8) if self.eng_state == IDLE else 0
         self.r1, self.r2, self.q1, self.q2 = r1, r2, q1, q2
@@ -419,6 +427,8 @@ class FfeLane:
                 self.mem[buffer][row] = value
                 # a write at a reset edge is left undefined rather than guessed
                 self.mem_known[buffer][row] = not c_rst
+            if row == ROWS - 1:
+                self.block_flag = 1
 
     def _compute_reset(self):
         self.a1_valid = 0
@@ -465,6 +475,9 @@ class FfeLane:
         self.c_hold = 0
         self.c_hold_known = True
         self.c_refused = 0
+        self.c_complete = 0
+        self.rb_flag = 0
+        self.block_flag = 0
 
     def _shadow_word(self, addr):
         if addr < 3:
@@ -475,7 +488,7 @@ class FfeLane:
             return self.sh_enables
         return self.sh_step
 
-    def _top_edge(self, e, pins, stop, c_rring, tile_out):
+    def _top_edge(self, e, pins, stop, c_rring, tile_out, block_flag):
         d1_valid, d1_dec, d1_err, rb_data = tile_out
         round_count = self.round_count
 
@@ -512,7 +525,7 @@ class FfeLane:
         self.a1_valid = accept
 
         self._engine_edge(e, stop, cap_valid_before, cap_sign_before)
-        self._crossing_edge(c_rring, rb_data, round_count)
+        self._crossing_edge(c_rring, rb_data, round_count, block_flag)
 
     def _engine_edge(self, e, stop, cap_valid, cap_sign):
         write_row = None
@@ -553,6 +566,8 @@ class FfeLane:
             self.mem[0][write_row] = cap_sign
             self.mem_known[0][write_row] = True
             lc_in = (1, write_row)
+            if write_row == 0:
+                self.block_flag = 0
         self.lc_valid = [lc_in[0]] + self.lc_valid[:-1]
         self.lc_row = [lc_in[1]] + self.lc_row[:-1]
 
@@ -587,7 +602,7 @@ class FfeLane:
             direction = np.where(c > 0, 2, np.where(c < 0, 1, 0))
             self.pending_beats.append((self.n0 + 524 + 256 * p + g, tap, direction))
 
-    def _crossing_edge(self, c_rring, rb_data, round_count):
+    def _crossing_edge(self, c_rring, rb_data, round_count, block_flag):
         if c_rring:
             self.req1 = self.req2 = self.ack = 0
             self.rreq1 = self.rreq2 = self.rack = 0
@@ -639,18 +654,20 @@ class FfeLane:
                 row = (self.rb_select >> 4) & 255
                 self.rb_word = self.mem[buffer][row]
                 self.rb_word_known = self.mem_known[buffer][row]
+                self.rb_flag = block_flag
             self.rb_seq = 2
         elif rb_seq == 2:
             self.rb_seq = 3
         elif rb_seq == 3:
             source = self.rb_select >> 14
-            hold, known, refused = 0, True, 0
+            hold, known, refused, complete = 0, True, 0, 0
             if source == 0:
                 hold = int(rb_data[((self.rb_select >> 4) & 31) >> 2])
             elif source == 1:
                 if self.rb_served:
                     hold = (self.rb_word >> (16 * (self.rb_select & 1))) & 0xFFFF
                     known = self.rb_word_known
+                    complete = self.rb_flag
                 else:
                     refused = 1
             elif source == 2:
@@ -658,6 +675,7 @@ class FfeLane:
             self.c_hold = hold
             self.c_hold_known = known
             self.c_refused = refused
+            self.c_complete = complete
             self.rack ^= 1
             self.rb_seq = 0
 
@@ -698,6 +716,9 @@ class FfeLane:
         self.reg_rb_data = 0
         self.reg_rb_known = True
         self.rb_refused = 0
+        self.rb_complete = 0
+        self.rsettle = 0
+        self.rb_sample = (0, True, 0, 0)
         self.held = self._ring_registers()
         self.dirty = 1
         self.req = self.ack1 = self.ack2 = self.busy = self.loaded = 0
@@ -754,7 +775,14 @@ class FfeLane:
         if r_rclk:
             self.req = self.ack1 = self.ack2 = self.busy = self.loaded = 0
             self.dirty = 1
+            # a readback in flight is abandoned, also after its arrival
+            if self.rbusy:
+                self.reg_rb_data = 0
+                self.reg_rb_known = True
+                self.rb_refused = 1
+                self.rb_complete = 0
             self.rreq = self.rack1 = self.rack2 = self.rbusy = 0
+            self.rsettle = 0
             return
 
         req, ack2, busy, dirty = self.req, self.ack2, self.busy, self.dirty
@@ -778,11 +806,16 @@ class FfeLane:
             if wrote:
                 self.dirty = 1
 
-        if rbusy and rack2 == rreq:
+        # the held result is sampled at the arrival and passed on three ring edges later
+        rsettle, rb_sample = self.rsettle, self.rb_sample
+        if rbusy and rsettle == 0 and rack2 == rreq:
+            self.rsettle = 3
+            self.rb_sample = (self.c_hold, self.c_hold_known, self.c_refused, self.c_complete)
+        if rsettle == 1:
             self.rbusy = 0
-            self.reg_rb_data = self.c_hold
-            self.reg_rb_known = self.c_hold_known
-            self.rb_refused = self.c_refused
+            self.reg_rb_data, self.reg_rb_known, self.rb_refused, self.rb_complete = rb_sample
+        if rsettle != 0:
+            self.rsettle = rsettle - 1
         if write_select and not rbusy:
             self.reg_select = data & 0xFFFF
             self.rreq = 1 - rreq

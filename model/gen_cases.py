@@ -16,7 +16,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from ffe_model import (  # noqa: E402
     CAPTURE, INTEG_MAX, INTEG_MIN, PASS, PRE, REG_ENABLES, REG_FREEZE, REG_LVL0, REG_RB_DATA, REG_SELECT,
-    REG_STATUS, REG_STEP, REG_TH0, FfeLane, Inputs, bus_from_samples, frame, package_taps,
+    REG_STATUS, REG_STEP, REG_TH0, ROWS, SLOT_OF_SUB, FfeLane, Inputs, bus_from_samples, frame, package_taps,
+    slots_from_bus,
 )
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -113,6 +114,13 @@ class Bench:
         self.marks = {}
         self.pick = None
 
+        # what the model did, for the generator's own checks
+        self.row_symbol = {}
+        self.error_signs = {}
+        self.held_results = []
+        self.ring_endings = []
+        self.watch = None
+
     @property
     def row(self):
         return len(self.stim)
@@ -137,6 +145,8 @@ class Bench:
         return 0, None, False
 
     def tick(self, count=1, adc="off", samples=None):
+        if count < 0:
+            raise RuntimeError(f"{self.name}: row {self.row} is already past the planned row {self.row + count}")
         for _ in range(count):
             k = self.row
             if k % 8 == 0:
@@ -149,9 +159,11 @@ class Bench:
                     self.ring_valid = 0
             adc_valid, symbols, on_channel = self._adc(adc, samples)
             inputs = Inputs(self.rst_n, self.rst_ring_n, adc_valid, self.ring_valid, self.ring_data, self.adc_bus)
+            before = self._observe()
             out = self.model.step(inputs)
             if self.twin is not None:
                 self._compare(k, out, self.twin.step(inputs))
+            self._note(k, before)
 
             self.stim.append((self.rst_n << 259) | (self.rst_ring_n << 258) | (adc_valid << 257)
                              | (self.ring_valid << 256) | (self.ring_data << 224) | self.adc_bus)
@@ -171,6 +183,26 @@ class Bench:
                 item = self.sent.pop(k // 8)
                 item.answer = out.ring_out_data if out.ring_out_valid and out.check_ring else None
                 item.row = k
+
+    def _observe(self):
+        model = self.model
+        return model.rb_seq, model.rack, model.rbusy, model.rsettle, not model.p2
+
+    def _note(self, k, before):
+        # row k drove the model through clk edge k
+        model = self.model
+        rb_seq, rack, rbusy, rsettle, r_rclk = before
+        if model.lc_valid[0]:
+            self.row_symbol[model.lc_row[0]] = k - 3
+        if model.ecap_valid:
+            self.error_signs[k - 7] = model.ecap_err
+        if rb_seq == 3 and model.rack != rack:
+            self.held_results.append((k, model.c_hold, model.c_refused, model.c_complete))
+        if rbusy and not model.rbusy:
+            ending = "completed" if rsettle == 1 and not r_rclk else "abandoned"
+            self.ring_endings.append((k, ending, rsettle != 0, model.rb_sample))
+        if self.watch is not None:
+            self.watch(k)
 
     def _compare(self, k, out, twin):
         same = (out.check_dec, out.check_ring) == (twin.check_dec, twin.check_ring)
@@ -229,6 +261,7 @@ class Bench:
                 break
         item = self.read(REG_RB_DATA)
         self.wait(item, adc)
+        item.status = value
         return item
 
     def program(self, config, adc="off"):
@@ -522,22 +555,69 @@ def run_rst_min_rb(bench):
     start_traffic(bench, rounds=1)
     wait_state(bench, CAPTURE, rows_from=16)
     count = 0
+    outcomes = collections.Counter()
     for frozen in (False, True):
         for kind in ("n", "both", "ring"):
-            offsets = range(0, 40, 4) if kind == "ring" or frozen else range(40)
+            if kind == "n":
+                offsets = range(0, 56, 4) if frozen else range(56)
+            else:
+                offsets = range(0, 40, 4) if kind == "ring" or frozen else range(40)
             for offset in offsets:
                 if frozen and not bench.model.reg_freeze:
                     bench.program([(REG_FREEZE, 1)], "on")
                 bench.align("on")
-                bench.write(REG_SELECT, random_select(bench, frozen))
+                start = bench.row
+                if kind != "n":
+                    select = random_select(bench, frozen)
+                elif frozen:
+                    select = capture_select(int(bench.rng.integers(0, 4)), int(bench.rng.integers(0, 256)),
+                                            int(bench.rng.integers(0, 2)))
+                else:
+                    select = integrator_select(int(bench.rng.integers(0, 32)), PRE)
+                bench.write(REG_SELECT, select)
                 bench.tick(offset, adc="on")
                 pulse_reset(bench, kind)
                 bench.wait_ready("on")
-                bench.read(REG_RB_DATA)
-                bench.wait(bench.read(REG_STATUS), "on")
+                data = bench.read(REG_RB_DATA)
+                status = bench.wait(bench.read(REG_STATUS), "on")
+                outcome = readback_after_reset(bench, kind, start, data.answer, status)
+                outcomes[outcome] += 1
                 count += 1
     bench.drain()
-    return {"resets": count}
+    return {"resets": count, "outcomes": dict(sorted(outcomes.items()))}
+
+
+def readback_after_reset(bench, kind, start, answer, status):
+    # a word that leaves bit 2 clear is exactly what the compute side read, and anything else reads 0
+    if answer is None or status is None:
+        raise RuntimeError(f"{bench.name}: unchecked answer after the reset from row {start}")
+    data = answer & 0xFFFF
+    refused = (status >> 2) & 1
+    complete = (status >> 5) & 1
+    held = [result for result in bench.held_results if result[0] > start]
+    endings = [ending for ending in bench.ring_endings if ending[0] >= start]
+    if status & 2:
+        raise RuntimeError(f"{bench.name}: readback from row {start} still in flight after the reset")
+    if kind != "n":
+        if (data, refused, complete) != (0, 0, 0):
+            raise RuntimeError(f"{bench.name}: ring reset left readback data {data:04x}, status {status:02x}")
+        return "ring reset"
+    if not endings:
+        raise RuntimeError(f"{bench.name}: readback from row {start} neither completed nor was abandoned")
+    ending = endings[0]
+    if not refused:
+        if not held or (data, complete) != (held[0][1], held[0][3]) or held[0][2]:
+            raise RuntimeError(f"{bench.name}: readback from row {start} passed {data:04x}, which was not read")
+        return "completed"
+    if data or complete:
+        raise RuntimeError(f"{bench.name}: refused readback from row {start} left {data:04x}, status {status:02x}")
+    if ending[1] == "completed":
+        return "refused"
+    if not ending[2]:
+        return "abandoned before arrival"
+    if held and ending[3][0] == held[0][1] and ending[3][2] == held[0][2]:
+        return "abandoned after arrival"
+    return "abandoned after a cleared arrival"
 
 
 def run_ring(bench):
@@ -589,17 +669,23 @@ def run_ring(bench):
     bench.readback(3 << 14, "on")
     bench.readback(capture_select(0, 10, 0), "on")
     bench.readback(capture_select(2, 200, 1), "on")
-    round_count_readback(bench)
+    previous = round_count_readback(bench)
 
-    # a second select while one readback is in flight is dropped
+    # a second select while one readback is in flight is dropped, and register 11 keeps the previous
+    # result until the first one completes
     bench.align("on")
     bench.write(REG_SELECT, integrator_select(6, 2))
     bench.write(REG_SELECT, integrator_select(7, 3))
     bench.read(REG_SELECT)
     bench.read(REG_STATUS)
     bench.tick(8 * 4, adc="on")
-    bench.read(REG_RB_DATA)
+    early = bench.read(REG_RB_DATA)
     bench.flush("on")
+    while bench.status("on") & 2:
+        pass
+    late = bench.wait(bench.read(REG_RB_DATA), "on")
+    if early.answer != previous.answer or late == previous.answer:
+        raise RuntimeError("ring: register 11 changed before the readback completed, or not after")
 
     # capture buffers with the engine stopped
     bench.program([(REG_FREEZE, 1)], "on")
@@ -639,6 +725,9 @@ def run_freeze(bench):
     # freeze landing between two back-to-back beats, then just before both
     cut = [freeze_at_beat(bench, 1, phase=0), freeze_at_beat(bench, 3, phase=1)]
     bench.tick(ROUND, adc="on")
+
+    # complete-block flag
+    block_flag_checks(bench)
     bench.drain()
     return {"beats_around_freeze": cut}
 
@@ -803,6 +892,8 @@ def sweep_taps(bench, full_range):
         if 0 <= tap < bench.taps:
             for local in range(4):
                 bench.readback(integrator_select(4 * ((tap + local) % 8) + local, tap), "codes")
+            if bench.held_results[-1][0] > first + index * ROUND + 526:
+                raise RuntimeError(f"{bench.name}: readbacks of round {index} end after its first beat")
 
     # a round of ordinary adaptation with spread levels, so that error signs vary at every decision
     wait_block(bench, first + len(SWEEP) * ROUND)
@@ -812,6 +903,174 @@ def sweep_taps(bench, full_range):
                    (REG_STEP, 6)], "codes")
     wait_block(bench, first + (len(SWEEP) + 1) * ROUND)
     return len(SWEEP) + 1
+
+
+def captured_word(bench, buffer, row, half):
+    # the half row that buffer `buffer` holds for the symbol last written to buffer 0 at that row
+    symbol = bench.row_symbol[row]
+    if buffer == 0:
+        samples = slots_from_bus(bench.stim[symbol - 1])[SLOT_OF_SUB]
+        word = sum(1 << k for k in range(32) if samples[k] < 0)
+    elif buffer == 1:
+        word = bench.error_signs[symbol]
+    else:
+        expect = bench.expect[symbol + 8]
+        if not (expect >> 99) & 1 or not (expect >> 97) & 1:
+            raise RuntimeError(f"{bench.name}: no checked decision for symbol {symbol}")
+        word = (expect >> (32 if buffer == 2 else 64)) & 0xFFFFFFFF
+    return (word >> (16 * half)) & 0xFFFF
+
+
+def check_capture(bench, n0, last, complete, reads):
+    for buffer, row, half in reads:
+        item = bench.readback(capture_select(buffer, row, half), "on")
+        status = item.status
+        symbol = bench.row_symbol.get(row)
+        if status & 4 or (status >> 5) & 1 != complete:
+            raise RuntimeError(f"{bench.name}: capture read of row {row} gave status {status:02x}")
+        if symbol is None or (symbol == n0 + row) != (row <= last):
+            raise RuntimeError(f"{bench.name}: row {row} holds symbol {symbol}, block {n0} ends at row {last}")
+        if item.answer & 0xFFFF != captured_word(bench, buffer, row, half):
+            raise RuntimeError(f"{bench.name}: buffer {buffer} row {row} does not line up with symbol {symbol}")
+
+
+def boundary_reads(last):
+    reads = [(0, last, 0), (1, last, 1), (2 + last % 2, last, last % 2)]
+    if last < ROWS - 1:
+        reads += [(0, last + 1, 1), (1, last + 1, 0), (3 - last % 2, last + 1, 1)]
+    return reads
+
+
+def freeze_after_row(bench, last):
+    # a gap sets the phase of the block, and a freeze written at ring edge j stops the engine at edge 8j + 12,
+    # so buffer 0 takes rows up to 8j + 8 - n0
+    wait_state(bench, CAPTURE, rows_from=2)
+    gap = 4
+    while (bench.row + gap + 1 + last) % 8:
+        gap += 1
+    bench.tick(gap)
+    n0 = bench.row + 1
+    bench.tick(n0 + last - 8 - bench.row, adc="on")
+    bench.write(REG_FREEZE, 1)
+    bench.tick(adc="on")
+    bench.wait_ready("on")
+    if bench.model.n0 != n0 or bench.row_symbol[last] != n0 + last:
+        raise RuntimeError(f"{bench.name}: freeze did not land after row {last} of block {n0}")
+    return n0
+
+
+def block_flag_checks(bench):
+    integrator = integrator_select(9, PRE + 1)
+
+    # freeze in mid-capture, once after the last row of buffer 0 and before that of buffers 1 to 3
+    for last in (99, 250, 254, 255):
+        n0 = freeze_after_row(bench, last)
+        check_capture(bench, n0, last, int(last == ROWS - 1), boundary_reads(last))
+        bench.program([(REG_FREEZE, 0)], "on")
+
+    # freeze in mid-pass, then reads of other sources
+    wait_state(bench, PASS, rows_from=60, pass_index=2)
+    bench.program([(REG_FREEZE, 1)], "on")
+    n0 = bench.model.n0
+    check_capture(bench, n0, ROWS - 1, 1, [(0, 0, 1), (1, 0, 0), (2, 128, 1), (3, 255, 0)])
+    for select in (integrator, round_count_select()):
+        if bench.readback(select, "on").status & 0x24:
+            raise RuntimeError(f"{bench.name}: read of {select:04x} reported a complete block")
+
+    # rst_n clears the flag and keeps the rows
+    pulse_reset(bench, "n")
+    bench.wait_ready("on")
+    check_capture(bench, n0, ROWS - 1, 0, [(0, 200, 0), (2, 200, 1)])
+
+    # refused while the engine captures, then a block started and completed after the reset
+    bench.program([(REG_FREEZE, 0)], "on")
+    status = bench.readback(capture_select(1, 3, 0), "on").status
+    if status & 0x24 != 0x04:
+        raise RuntimeError(f"{bench.name}: capture read while the engine runs gave status {status:02x}")
+    n0 = freeze_after_row(bench, 60)
+    check_capture(bench, n0, 60, 0, boundary_reads(60))
+    bench.program([(REG_FREEZE, 0)], "on")
+    wait_state(bench, PASS, rows_from=10, pass_index=0)
+    bench.program([(REG_FREEZE, 1)], "on")
+    check_capture(bench, bench.model.n0, ROWS - 1, 1, [(0, 255, 1), (1, 255, 0)])
+    bench.program([(REG_FREEZE, 0)], "on")
+    bench.tick(64, adc="on")
+
+
+def decision_errors(bench, first, last):
+    count = 0
+    for k in range(first, min(last, bench.row - 9)):
+        if bench.accepted[k] and bench.channel_row[k]:
+            word = bench.expect[k + 9]
+            count += ((word >> 32) & ((1 << 64) - 1)) != bench.symbols[k] or not (word >> 97) & 1
+    return count
+
+
+def run_tap_hold(bench):
+    held_tap = 5
+    big_step = 12
+    selects = [integrator_select(sub, held_tap) for sub in (0, 9, 18, 27)]
+    every = (1 << bench.taps) - 1
+    beats = []
+
+    def note_beat(k):
+        model = bench.model
+        if model.beat_valid:
+            enabled = (model.tile_enables >> model.beat_tap) & 1
+            beats.append((k + 1, model.beat_tap, model.tile_step, enabled, model.beat_dir.copy()))
+
+    bench.watch = note_beat
+    start_traffic(bench, step=7, rounds=7)
+    if decision_errors(bench, bench.row - ROUND, bench.row):
+        raise RuntimeError("tap_hold: decisions not converged before the tap is disabled")
+    bench.program([(REG_STEP, 6), (REG_ENABLES, every & ~(1 << held_tap))], "on")
+    before = [bench.readback(select, "on").answer for select in selects]
+
+    # the step change must land between the beats of taps 4 and 5, at edge n0 + 782, so a gap sets n0 to
+    # 6 modulo 8 and every write of the large step is sent at ring edge (n0 + 762) / 8 of its round
+    wait_state(bench, CAPTURE, rows_from=2)
+    gap = 4
+    while (bench.row + gap + 1 + 762) % 8:
+        gap += 1
+    bench.tick(gap)
+    n0 = bench.row + 1
+    for index in range(3):
+        bench.tick(n0 + index * ROUND + 762 - bench.row, adc="on")
+        bench.write(REG_STEP, big_step)
+        bench.tick(adc="on")
+        if bench.model.n0 != n0 + index * ROUND:
+            raise RuntimeError(f"tap_hold: round {index} did not start at symbol {n0 + index * ROUND}")
+        bench.wait_ready("on")
+        bench.program([(REG_STEP, 6)], "on")
+    wait_state(bench, PASS, rows_from=10, pass_index=2)
+    after = [bench.readback(select, "on").answer for select in selects]
+    if after != before:
+        raise RuntimeError("tap_hold: a disabled tap's integrator moved")
+
+    # every beat of the held tap met the large step, and its neighbours did not
+    held = [beat for beat in beats if beat[1] == held_tap and beat[0] > n0]
+    moving = np.zeros(32, dtype=bool)
+    for index in range(3):
+        edge = n0 + index * ROUND + 525 + 256 + 2
+        found = [beat for beat in held if beat[0] == edge]
+        if len(found) != 1 or found[0][2] != big_step or found[0][3]:
+            raise RuntimeError(f"tap_hold: beat of tap {held_tap} at edge {edge} missing or not at step {big_step}")
+        moving |= found[0][4] != 0
+        others = [beat for beat in beats if beat[1] != held_tap and abs(beat[0] - edge) < 300]
+        if any(beat[2] == big_step for beat in others):
+            raise RuntimeError(f"tap_hold: another tap took step {big_step} near edge {edge}")
+    if not all(moving[(select >> 4) & 31] for select in selects):
+        raise RuntimeError("tap_hold: a read sub-channel had no update direction to drop")
+
+    # re-enabled, the held integrator applies again and decisions return to the transmitted symbols
+    bench.program([(REG_ENABLES, every)], "on")
+    enabled = bench.row
+    bench.tick(ROUND, adc="on")
+    bench.drain()
+    tail = bench.converged()
+    if not tail or min(tail) > enabled:
+        raise RuntimeError("tap_hold: decisions not equal to the symbols after the tap is enabled again")
+    return {"held": [f"{value & 0xFFFF:04x}" for value in before], "moving_subchannels": int(moving.sum())}
 
 
 RUNS = {
@@ -826,14 +1085,57 @@ RUNS = {
     "freeze": (run_freeze, 19),
     "gaps": (run_gaps, 20),
     "extremes": (run_extremes, 21),
+    "tap_hold": (run_tap_hold, 24),
 }
 
 
+def damage(fault):
+    # faults put into the model of one process, each of which one generator check must catch
+    if fault == "settle":
+        ring_edge = FfeLane.ring_edge
+
+        def passed_at_arrival(self, pins):
+            ring_edge(self, pins)
+            if self.rsettle == 3:
+                self.rsettle = 0
+                self.rbusy = 0
+                self.reg_rb_data, self.reg_rb_known, self.rb_refused, self.rb_complete = self.rb_sample
+
+        FfeLane.ring_edge = passed_at_arrival
+    elif fault == "enables":
+        tile_edge = FfeLane._tile_edge
+
+        def lands_when_disabled(self, tile_reset):
+            enables = self.tile_enables
+            forced = self.beat_valid and self.beat_tap < self.taps and not (enables >> self.beat_tap) & 1
+            if forced:
+                self.tile_enables = enables | (1 << self.beat_tap)
+            tile_edge(self, tile_reset)
+            if forced and self.tile_enables == enables | (1 << self.beat_tap):
+                self.tile_enables = enables
+
+        FfeLane._tile_edge = lands_when_disabled
+    elif fault == "flag":
+        engine_edge = FfeLane._engine_edge
+
+        def kept_at_row_0(self, *args):
+            flag = self.block_flag
+            engine_edge(self, *args)
+            self.block_flag |= flag
+
+        FfeLane._engine_edge = kept_at_row_0
+
+
 def generate(job):
-    name, taps, twin = job
+    name, taps, twin, fault = job
+    if fault:
+        damage(fault)
     function, seed = RUNS[name]
     bench = Bench(name, seed, taps, twin)
-    info = function(bench)
+    try:
+        info = function(bench)
+    except RuntimeError as error:
+        return name, None, {"rows": bench.row, "failed": str(error)}
     files, summary = bench.files()
     summary.update(info)
     return name, files, summary
@@ -860,6 +1162,8 @@ def main():
     parser.add_argument("--no-twin", action="store_true",
                         help="skip the second model started from another power-up state")
     parser.add_argument("--check", action="store_true", help="write nothing and fail if a file is out of date")
+    parser.add_argument("--fault", choices=("settle", "enables", "flag"),
+                        help="run a damaged model, write nothing and fail where a generator check catches it")
     args = parser.parse_args()
 
     names = args.names or list(RUNS)
@@ -867,15 +1171,22 @@ def main():
     if unknown:
         parser.error(f"unknown runs: {', '.join(unknown)}")
     taps = package_taps()
-    jobs = [(name, taps, not args.no_twin) for name in names]
+    jobs = [(name, taps, not args.no_twin, args.fault) for name in names]
 
     with multiprocessing.Pool(args.jobs) as pool:
         results = pool.map(generate, jobs, chunksize=1)
 
+    # a failed check anywhere leaves every case as it was
+    failed = [(name, summary) for name, files, summary in results if files is None]
+    for name, summary in failed:
+        print(f"{name:12s} {summary['rows']:7d} rows  FAILED: {summary['failed']}")
+    if failed:
+        sys.exit(1)
+
     total = 0
     stale = 0
     for name, files, summary in results:
-        changed = write_case(name, files, args.check)
+        changed = write_case(name, files, args.check or args.fault is not None)
         total += summary["rows"]
         stale += len(changed)
         if not changed:

@@ -6,7 +6,7 @@ import numpy as np
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from ffe_model import (  # noqa: E402
-    CAPTURE, INTEG_MAX, INTEG_MIN, PASS, REG_FREEZE, REG_RB_DATA, REG_SELECT, REG_STATUS, REG_TH0,
+    CAPTURE, INTEG_MAX, INTEG_MIN, PASS, PRE, REG_FREEZE, REG_RB_DATA, REG_SELECT, REG_STATUS, REG_TH0,
     FfeLane, Inputs, bus_from_samples, frame, frame_fields,
 )
 
@@ -170,6 +170,84 @@ def test_disabled_tap_ignores_beats():
     driver.step()
     assert (model.integ[:, 4] == before).all()
 
+
+def select_then_reset(offset, select=PRE):
+    # select written at ring edge j, rst_n low from row 8j + offset for 48 rows
+    driver = Driver()
+    driver.start()
+    while driver.row % 8:
+        driver.step()
+    start = driver.row
+    driver.queue.append(frame(0, 1, REG_SELECT, select))
+    settled = False
+    while driver.row < start + 200:
+        low = offset is not None and start + offset <= driver.row < start + offset + 48
+        driver.step(rst_n=int(not low))
+        settled = settled or driver.model.rsettle != 0
+    model = driver.model
+    return model.reg_rb_data, model.rb_refused, model.rb_complete, settled
+
+
+def test_readback_completes_three_ring_edges_after_arrival():
+    driver = Driver()
+    driver.start()
+    while driver.row % 8:
+        driver.step()
+    j = driver.row // 8
+    driver.queue.append(frame(0, 1, REG_SELECT, PRE))
+    edges = {}
+    for _ in range(80):
+        before = (driver.model.rsettle, driver.model.rbusy)
+        driver.step()
+        after = (driver.model.rsettle, driver.model.rbusy)
+        if before != after:
+            edges[after] = (driver.row - 1) // 8 - j
+    assert edges[(3, 1)] == 3 and edges[(0, 0)] == 6
+    assert driver.model.reg_rb_data == 4096 and not driver.model.rb_refused
+
+
+def test_compute_reset_after_arrival_abandons_the_readback():
+    assert select_then_reset(None) == (4096, 0, 0, True)
+    # the ring has sampled a result that the reset then cleared, or a good one, and sees the reset in time
+    assert select_then_reset(12) == (0, 1, 0, True)
+    assert select_then_reset(30) == (0, 1, 0, True)
+    # the reset reaches the ring one edge after the completion
+    assert select_then_reset(31) == (4096, 0, 0, True)
+
+
+def test_block_flag_in_status_bit_5():
+    driver = Driver()
+    driver.start()
+    capture = (1 << 14) | (2 << 12) | (40 << 4)
+    model = driver.model
+    while model.eng_state != PASS:
+        driver.step(traffic=True)
+    driver.step(40, traffic=True)
+    driver.transact(frame(0, 1, REG_FREEZE, 1), traffic=True)
+    driver.step(200, traffic=True)
+    data, status = driver.readback(capture, traffic=True)
+    assert status & 0x24 == 0x20 and data == model.mem[2][40] & 0xFFFF
+    assert not driver.readback(PRE, traffic=True)[1] & 0x20
+
+    # a freeze in mid-capture leaves the flag clear
+    driver.transact(frame(0, 1, REG_FREEZE, 0), traffic=True)
+    while not (model.eng_state == CAPTURE and model.eng_row > 50):
+        driver.step(traffic=True)
+    driver.transact(frame(0, 1, REG_FREEZE, 1), traffic=True)
+    driver.step(200, traffic=True)
+    assert driver.readback(capture, traffic=True)[1] & 0x24 == 0
+
+    # rst_n clears it and keeps the memories
+    driver.transact(frame(0, 1, REG_FREEZE, 0), traffic=True)
+    while model.eng_state != PASS:
+        driver.step(traffic=True)
+    driver.transact(frame(0, 1, REG_FREEZE, 1), traffic=True)
+    driver.step(200, traffic=True)
+    word = model.mem[2][40]
+    driver.step(48, rst_n=0)
+    driver.step(300, rst_n=1)
+    data, status = driver.readback(capture)
+    assert status & 0x24 == 0 and data == word & 0xFFFF
 
 if __name__ == "__main__":
     failed = 0

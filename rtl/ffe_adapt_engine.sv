@@ -62,17 +62,18 @@ module ffe_adapt_engine
   logic                               accumulate_valid;
   logic                               accumulate_first;
   logic [LANES-1:0]                   accumulate_error;
-  logic [LANES-1:0][GROUP-1:0]        mismatch;
+  logic                               mismatch [LANES][GROUP];
   logic                               correlate_clk;
-  logic [LANES-1:0][GROUP-1:0][7:0]   disagreement;
-  logic [LANES-1:0][GROUP-1:0]        decrease;
-  logic [LANES-1:0][GROUP-1:0]        increase;
+  logic [7:0]                         disagreement [LANES][GROUP];
+  logic                               decrease [LANES][GROUP];
+  logic                               increase [LANES][GROUP];
   logic                               beat_slot;
   logic [1:0]                         beat_group;
   logic [3:0]                         beat_tap;
   logic                               beat_send;
   logic                               beat_clk;
   logic [LANES-1:0][1:0]              beat_dir;
+  logic [2*LANES-1:0]                 beat_bits;
   logic [3:0]                         idle_count;
 
   assign stop = c_rst || !ready || freeze;
@@ -285,7 +286,11 @@ module ffe_adapt_engine
 
   always_ff @(posedge correlate_clk) begin
     if (c_rst) begin
-      disagreement <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int group = 0; group < GROUP; group++) begin
+          disagreement[lane][group] <= '0;
+        end
+      end
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         for (int group = 0; group < GROUP; group++) begin
@@ -324,6 +329,9 @@ module ffe_adapt_engine
     end
   end
 
+  // beat registers, one clock gate per tile
+  // the registers sit at their tiles along the whole row, and a single gate
+  // for all of them left them about 300 ps behind the rest of the tree
   ffe_clock_gate u_beat_gate (
     .clk        (clk),
     .enable     (beat_send || c_rst),
@@ -334,10 +342,30 @@ module ffe_adapt_engine
   always_ff @(posedge beat_clk) begin
     if (c_rst) begin
       upd_tap <= '0;
-      upd_dir <= '0;
     end else begin
       upd_tap <= beat_tap;
-      upd_dir <= beat_dir;
+    end
+  end
+
+  assign beat_bits = beat_dir;
+
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_beat
+    logic tile_clk;
+
+    (* keep *)
+    ffe_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (beat_send || c_rst),
+      .test_enable(scan_en),
+      .gated_clk  (tile_clk)
+    );
+
+    always_ff @(posedge tile_clk) begin
+      if (c_rst) begin
+        upd_dir[tile] <= '0;
+      end else begin
+        upd_dir[tile] <= beat_bits[8*tile +: 8];
+      end
     end
   end
 

@@ -21,7 +21,8 @@ module ffe_capture_buffers
   input  logic [1:0]            readback_buffer,
   input  logic [7:0]            readback_row,
   input  logic                  readback_half,
-  output logic [15:0]           readback_word
+  output logic [15:0]           readback_word,
+  output logic                  readback_block
 );
 
   localparam int BUFFERS = 4;
@@ -30,12 +31,14 @@ module ffe_capture_buffers
   logic                           sign_clk;
   logic                           result_clk;
   logic                           readback_clk;
+  logic                           block_clk;
   logic [LANES-1:0]               sign_capture;
   logic [TILES-1:0][3:0]          error_capture;
   logic [TILES-1:0][7:0]          decision_capture;
   logic [LC-1:0]                  late_write;
   logic [7:0]                     late_row;
   logic                           readback_pending;
+  logic                           block_complete;
   logic [BUFFERS-1:0]             ram_ce;
   logic [BUFFERS-1:0]             ram_we;
   logic [BUFFERS-1:0][7:0]        ram_addr;
@@ -97,6 +100,19 @@ module ffe_capture_buffers
     end
   end
 
+  // complete-block flag
+  // a freeze in mid-capture leaves rows of two blocks in the buffers, and
+  // this flag is the only record of it
+  always_ff @(posedge clk) begin
+    if (c_rst) begin
+      block_complete <= 1'b0;
+    end else if (capture_write && sample_row == 8'd0) begin
+      block_complete <= 1'b0;
+    end else if (late_write[LC-1] && late_row == 8'd255) begin
+      block_complete <= 1'b1;
+    end
+  end
+
   // memory ports
   for (genvar buffer = 0; buffer < BUFFERS; buffer++) begin : g_hit
     assign readback_hit[buffer] = readback_read && readback_buffer == 2'(buffer);
@@ -142,6 +158,21 @@ module ffe_capture_buffers
     .test_enable(scan_en),
     .gated_clk  (readback_clk)
   );
+
+  ffe_clock_gate u_block_gate (
+    .clk        (clk),
+    .enable     (readback_read || c_rst),
+    .test_enable(scan_en),
+    .gated_clk  (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    if (c_rst) begin
+      readback_block <= 1'b0;
+    end else begin
+      readback_block <= block_complete;
+    end
+  end
 
   always_ff @(posedge readback_clk) begin
     if (c_rst) begin

@@ -16,6 +16,7 @@ module ffe_config_crossing
   output logic                          rack,
   output logic [15:0]                   readback_result,
   output logic                          readback_refused,
+  output logic                          readback_complete,
   output logic                          ready,
   output logic                          freeze,
   output logic                          cfg_valid,
@@ -28,7 +29,8 @@ module ffe_config_crossing
   output logic [1:0]                    capture_buffer,
   output logic [7:0]                    capture_row,
   output logic                          capture_half,
-  input  logic [15:0]                   capture_word
+  input  logic [15:0]                   capture_word,
+  input  logic                          capture_block
 );
 
   localparam logic [3:0] LAST_ADDRESS = CFG_STEP;
@@ -244,7 +246,9 @@ module ffe_config_crossing
   always_ff @(posedge result_clk) begin
     if (c_rst) begin
       readback_result <= '0;
+      readback_complete <= 1'b0;
     end else begin
+      readback_complete <= source == SOURCE_CAPTURE && !readback_refused && capture_block;
       case (source)
         SOURCE_INTEGRATOR: readback_result <= 16'(tile_rb_data[selected[8:6]]);
         SOURCE_CAPTURE: readback_result <= readback_refused ? 16'd0 : capture_word;

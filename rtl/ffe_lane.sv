@@ -34,6 +34,7 @@ module ffe_lane
   logic                                rack;
   logic [15:0]                         readback_result;
   logic                                readback_refused;
+  logic                                readback_complete;
   logic                                ready;
   logic                                freeze;
   logic                                cfg_valid;
@@ -65,6 +66,7 @@ module ffe_lane
   logic [7:0]                          capture_row;
   logic                                capture_half;
   logic [15:0]                         capture_word;
+  logic                                capture_block;
 
   ffe_reset_ctrl u_reset (
     .clk       (clk),
@@ -97,7 +99,8 @@ module ffe_lane
     .readback_select (readback_select),
     .rack            (rack),
     .readback_result (readback_result),
-    .readback_refused(readback_refused)
+    .readback_refused (readback_refused),
+    .readback_complete(readback_complete)
   );
 
   ffe_config_crossing u_crossing (
@@ -116,6 +119,7 @@ module ffe_lane
     .rack            (rack),
     .readback_result (readback_result),
     .readback_refused(readback_refused),
+    .readback_complete(readback_complete),
     .ready           (ready),
     .freeze          (freeze),
     .cfg_valid       (cfg_valid),
@@ -128,7 +132,8 @@ module ffe_lane
     .capture_buffer  (capture_buffer),
     .capture_row     (capture_row),
     .capture_half    (capture_half),
-    .capture_word    (capture_word)
+    .capture_word    (capture_word),
+    .capture_block   (capture_block)
   );
 
   ffe_sample_feeder u_feeder (
@@ -338,7 +343,8 @@ module ffe_lane
     .readback_buffer(capture_buffer),
     .readback_row   (capture_row),
     .readback_half  (capture_half),
-    .readback_word  (capture_word)
+    .readback_word  (capture_word),
+    .readback_block (capture_block)
   );
 
   ffe_adapt_engine u_engine (

@@ -19,7 +19,8 @@ module ffe_ring_slice
   output logic [15:0]           readback_select,
   input  logic                  rack,
   input  logic [15:0]           readback_result,
-  input  logic                  readback_refused
+  input  logic                  readback_refused,
+  input  logic                  readback_complete
 );
 
   localparam logic [5:0] ADDRESS_STEP = 6'd7;
@@ -28,7 +29,7 @@ module ffe_ring_slice
   localparam logic [5:0] ADDRESS_SELECT = 6'd10;
   localparam logic [5:0] ADDRESS_DATA = 6'd11;
   localparam logic [5:0] ADDRESS_STATUS = 6'd12;
-  localparam logic [6:0][CFG_W-1:0] SETTING_RESET = {LVL3_RESET, LVL2_RESET, LVL1_RESET, LVL0_RESET, TH2_RESET, TH1_RESET, TH0_RESET};
+  localparam logic [7*CFG_W-1:0] SETTING_RESET = {LVL3_RESET, LVL2_RESET, LVL1_RESET, LVL0_RESET, TH2_RESET, TH1_RESET, TH0_RESET};
 
   logic [4:0]              hop;
   logic [5:0]              address;
@@ -58,9 +59,16 @@ module ffe_ring_slice
   logic                    select_load;
   logic                    select_clk;
   logic                    return_clk;
+  logic                    readback_arrive;
+  logic [1:0]              settle;
+  logic                    sample_clk;
+  logic [15:0]             sample_data;
+  logic                    sample_refused;
+  logic                    sample_complete;
   logic [15:0]             readback_data;
   logic                    refused;
-  logic [4:0]              status;
+  logic                    complete;
+  logic [5:0]              status;
 
   // frame fields
   assign hop = ring_in_data[31:27];
@@ -71,7 +79,7 @@ module ffe_ring_slice
   assign wrote = write_strobe && address <= ADDRESS_FREEZE;
 
   // register read
-  assign status = {r_rclk, loaded, refused, rbusy, busy || dirty};
+  assign status = {complete, r_rclk, loaded, refused, rbusy, busy || dirty};
 
   always_comb begin
     read_value = '0;
@@ -132,7 +140,7 @@ module ffe_ring_slice
 
     always_ff @(posedge setting_clk) begin
       if (r_rst) begin
-        value <= SETTING_RESET[index];
+        value <= SETTING_RESET[index*CFG_W +: CFG_W];
       end else begin
         value <= payload[CFG_W-1:0];
       end
@@ -198,7 +206,8 @@ module ffe_ring_slice
   // configuration offer
   assign done = busy && ack_seen == req;
   assign offer = !r_rclk && (!busy || done) && dirty;
-  assign readback_return = !r_rclk && rbusy && rack_seen == rreq;
+  assign readback_arrive = !r_rclk && rbusy && settle == 2'd0 && rack_seen == rreq;
+  assign readback_return = !r_rclk && settle == 2'd1;
   assign select_load = !r_rclk && write_strobe && address == ADDRESS_SELECT && !rbusy;
 
   always_ff @(posedge ring_clk) begin
@@ -209,6 +218,7 @@ module ffe_ring_slice
       dirty <= 1'b1;
       rreq <= 1'b0;
       rbusy <= 1'b0;
+      settle <= '0;
     end else begin
       if (done) begin
         loaded <= 1'b1;
@@ -224,6 +234,11 @@ module ffe_ring_slice
         if (wrote) begin
           dirty <= 1'b1;
         end
+      end
+      if (readback_arrive) begin
+        settle <= 2'd3;
+      end else if (settle != 2'd0) begin
+        settle <= settle - 2'd1;
       end
       if (readback_return) begin
         rbusy <= 1'b0;
@@ -272,9 +287,32 @@ module ffe_ring_slice
     end
   end
 
+  // the held result is sampled when the acknowledge arrives and passed on
+  // three ring edges later, because a compute reset can clear it while it
+  // is sampled and the ring sees that reset up to three edges later
+  ffe_clock_gate u_sample_gate (
+    .clk        (ring_clk),
+    .enable     (readback_arrive || r_rst),
+    .test_enable(scan_en),
+    .gated_clk  (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    if (r_rst) begin
+      sample_data <= '0;
+      sample_refused <= 1'b0;
+      sample_complete <= 1'b0;
+    end else begin
+      sample_data <= readback_result;
+      sample_refused <= readback_refused;
+      sample_complete <= readback_complete;
+    end
+  end
+
+  // an abandoned readback leaves 0 with the refused bit
   ffe_clock_gate u_return_gate (
     .clk        (ring_clk),
-    .enable     (readback_return || r_rst),
+    .enable     (readback_return || (r_rclk && rbusy) || r_rst),
     .test_enable(scan_en),
     .gated_clk  (return_clk)
   );
@@ -283,9 +321,15 @@ module ffe_ring_slice
     if (r_rst) begin
       readback_data <= '0;
       refused <= 1'b0;
+      complete <= 1'b0;
+    end else if (r_rclk) begin
+      readback_data <= '0;
+      refused <= 1'b1;
+      complete <= 1'b0;
     end else begin
-      readback_data <= readback_result;
-      refused <= readback_refused;
+      readback_data <= sample_data;
+      refused <= sample_refused;
+      complete <= sample_complete;
     end
   end
 

@@ -5,7 +5,7 @@ module ffe_tap_integrators
   input  logic                            rst_n,
   input  logic                            scan_en,
   input  logic                            upd_valid,
-  input  logic [3:0]                      upd_tap,
+  input  logic [TAPS-1:0]                 upd_hit,
   input  logic [7:0]                      upd_dir,
   input  logic [TAPS-1:0]                 tap_enable,
   input  logic [STEP_W-1:0]               step,
@@ -17,14 +17,7 @@ module ffe_tap_integrators
   localparam logic [INTEG_W-1:0] MAXIMUM = {1'b0, {(INTEG_W-1){1'b1}}};
   localparam logic [INTEG_W-1:0] MINIMUM = {1'b1, {(INTEG_W-1){1'b0}}};
 
-  logic [3:0][TAPS-1:0][INTEG_W-1:0] integrators;
-
-  // tap decode
-  logic [TAPS-1:0] hit;
-
-  for (genvar tap = 0; tap < TAPS; tap++) begin : g_hit
-    assign hit[tap] = upd_tap == 4'(tap);
-  end
+  logic [INTEG_W-1:0] integrators [4][TAPS];
 
   // step size and saturation limits
   // the limits change only with the step, so the range compares run beside
@@ -56,7 +49,7 @@ module ffe_tap_integrators
     always_comb begin
       current = '0;
       for (int tap = 0; tap < TAPS; tap++) begin
-        current |= integrators[sub][tap] & {INTEG_W{hit[tap]}};
+        current |= integrators[sub][tap] & {INTEG_W{upd_hit[tap]}};
       end
     end
 
@@ -93,7 +86,7 @@ module ffe_tap_integrators
     logic gated_clk;
     logic [3:0][INTEG_W-1:0] value;
 
-    assign update = upd_valid & hit[tap] & tap_enable[tap];
+    assign update = upd_valid & upd_hit[tap] & tap_enable[tap];
 
     ffe_clock_gate u_gate (
       .clk        (clk),

@@ -89,9 +89,11 @@ module ffe_tile
   );
 
   // update beat, registered at the north edge so that the integrator adders
-  // have the whole cycle after it
+  // have the whole cycle after it; the tap number is decoded ahead of the
+  // register, which takes the decoder off the integrator path
   logic beat_valid;
-  logic [3:0] beat_tap;
+  logic [TAPS-1:0] upd_hit;
+  logic [TAPS-1:0] beat_hit;
   logic [7:0] beat_dir;
   logic beat_clk;
 
@@ -103,6 +105,10 @@ module ffe_tile
     end
   end
 
+  for (genvar tap = 0; tap < TAPS; tap++) begin : g_hit
+    assign upd_hit[tap] = upd_tap == 4'(tap);
+  end
+
   ffe_clock_gate u_beat_gate (
     .clk        (clk),
     .enable     (~rst_n | upd_valid),
@@ -112,10 +118,10 @@ module ffe_tile
 
   always_ff @(posedge beat_clk) begin
     if (!rst_n) begin
-      beat_tap <= '0;
+      beat_hit <= '0;
       beat_dir <= '0;
     end else begin
-      beat_tap <= upd_tap;
+      beat_hit <= upd_hit;
       beat_dir <= upd_dir;
     end
   end
@@ -128,7 +134,7 @@ module ffe_tile
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .upd_valid (beat_valid),
-    .upd_tap   (beat_tap),
+    .upd_hit   (beat_hit),
     .upd_dir   (beat_dir),
     .tap_enable(tap_enable),
     .step      (step),

@@ -14,8 +14,8 @@ module ffe_tile_config
   output logic [5:0]            rb_select
 );
 
-  localparam logic [2:0][CFG_W-1:0] TH_RESET = {TH2_RESET, TH1_RESET, TH0_RESET};
-  localparam logic [3:0][CFG_W-1:0] LVL_RESET = {LVL3_RESET, LVL2_RESET, LVL1_RESET, LVL0_RESET};
+  localparam logic [3*CFG_W-1:0] TH_RESET = {TH2_RESET, TH1_RESET, TH0_RESET};
+  localparam logic [4*CFG_W-1:0] LVL_RESET = {LVL3_RESET, LVL2_RESET, LVL1_RESET, LVL0_RESET};
 
   // thresholds
   for (genvar index = 0; index < 3; index++) begin : g_threshold
@@ -34,7 +34,7 @@ module ffe_tile_config
 
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
-        value <= TH_RESET[index];
+        value <= TH_RESET[index*CFG_W +: CFG_W];
       end else begin
         value <= cfg_data;
       end
@@ -60,7 +60,7 @@ module ffe_tile_config
 
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
-        value <= LVL_RESET[index];
+        value <= LVL_RESET[index*CFG_W +: CFG_W];
       end else begin
         value <= cfg_data;
       end

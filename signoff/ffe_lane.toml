@@ -74,5 +74,5 @@ reason = "readback select held in the ring slice while the readback request is o
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_crossing.readback_refused", "u_crossing.readback_result"]
-reason = "readback result and refused bit held on the compute side once taken; the ring slice loads them only when the synchronized readback acknowledge equals its request"
+from = ["u_crossing.readback_refused", "u_crossing.readback_result", "u_crossing.readback_complete"]
+reason = "readback result, refused bit and complete-block bit held on the compute side once taken; the ring slice samples them only when the synchronized readback acknowledge equals its request, and passes them on only after three further ring edges without a compute reset"
