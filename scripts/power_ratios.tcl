@@ -42,18 +42,57 @@ foreach {path spef} $parasitics {
     read_spef -path $path $spef
   }
 }
+# the clock tree's dummy loads drive nothing, so their outputs have no
+# parasitics to annotate and are not counted
 if {[llength $parasitics] > 0} {
-  report_parasitic_annotation > $out/parasitics.txt
+  report_parasitic_annotation -report_unannotated > $out/parasitics.txt
   set file [open $out/parasitics.txt]
   set text [read $file]
   close $file
-  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+  if {![regexp {Found (\d+) unannotated drivers} $text -> listed]} {
     fail "no parasitic annotation summary in $out/parasitics.txt"
   }
-  if {$unannotated > 0 && !$estimate} {
-    fail "$unannotated drivers have no parasitics"
+  set unannotated 0
+  set unloaded 0
+  set listing 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+      set listing 1
+      continue
+    }
+    if {[string match Found* $line]} {
+      set listing 0
+    }
+    set name [string trim $line]
+    if {!$listing || $name eq ""} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin] == 0} {
+      fail "unannotated driver $name is neither a pin nor a port"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set loads 0
+    if {[llength $net] > 0} {
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$loads > 0} {
+      incr unannotated
+    } else {
+      incr unloaded
+    }
   }
-  puts "parasitics: $unannotated drivers without them"
+  if {$unannotated + $unloaded != $listed} {
+    fail "$listed unannotated drivers reported, [expr {$unannotated + $unloaded}] listed in $out/parasitics.txt"
+  }
+  if {$unannotated > 0 && !$estimate} {
+    fail "$unannotated drivers with loads have no parasitics"
+  }
+  puts "parasitics: $unannotated drivers with loads without them, $unloaded without loads"
 } elseif {!$estimate} {
   fail "no parasitics"
 }

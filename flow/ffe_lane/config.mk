@@ -49,6 +49,13 @@ export PRE_CTS_TCL = $(LANE_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(LANE_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# gated nets such as the update beat registers span the tile row, so leaves
+# are kept small and long tree wires get repeaters
+export CTS_CLUSTER_DIAMETER = 30
+export CTS_BUF_DISTANCE = 60
+# buffers ahead of the tile trunk, so that the tiles' registers are clocked
+# with the top's (flow/ffe_lane/post_cts.tcl)
+export TILE_TRUNK_DELAY ?= 0
 
 # repair margins
 export HOLD_SLACK_MARGIN = 10

@@ -1,6 +1,6 @@
 # memories on the register tree
-# each memory clock pin joins the leaf net of the nearest clock buffer whose
-# loads are flops alone, so that it is clocked with the capture registers
+# each memory is clocked beside the nearest clock buffer whose loads are
+# flops alone, so that it sees the capture registers' clock edge
 set block [ord::get_db_block]
 
 # a buffer that the clk port reaches through buffers alone, with no clock
@@ -50,6 +50,11 @@ foreach inst [$block getInsts] {
 if {![llength $leaves]} {
   error "cts: no leaf clock net for the memories"
 }
+# each memory gets two buffers of its own: one beside that leaf's buffer, on
+# the same input net, and one at the memory's clock pin, so that the memory
+# is clocked with the leaf's flops and the leaf net carries no long wire
+set memory_offset [[[lindex [$block getRows] 0] getSite] getHeight]
+set index 0
 foreach pin $::memory_clock_pins {
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -64,42 +69,88 @@ foreach pin $::memory_clock_pins {
       set best_distance $distance
     }
   }
-  $pin connect [lindex $best 1]
-  puts "cts: [[$pin getInst] getName]/clk on [[lindex $best 1] getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its buffer"
+  set leaf_buffer [lindex $best 0]
+  set wire [odb::dbNet_create $block clk_memory_${index}_wire]
+  $wire setSigType CLOCK
+  set source [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clk_memory_${index}_source]
+  [$source findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$source findITerm Y] connect $wire
+  lassign [$leaf_buffer getLocation] bx by
+  $source setLocation $bx [expr {$by + $memory_offset}]
+  $source setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clk_memory_$index]
+  $net setSigType CLOCK
+  set sink [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clk_memory_${index}_sink]
+  [$sink findITerm A] connect $wire
+  [$sink findITerm Y] connect $net
+  $pin connect $net
+  $sink setLocation [expr {[$box xMin] - 2 * [[$sink getMaster] getWidth]}] [expr {$y / $memory_offset * $memory_offset}]
+  $sink setPlacementStatus PLACED
+  puts "cts: [[$pin getInst] getName]/clk from [$source getName] beside [$leaf_buffer getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  incr index
 }
 
 # tile clock trunk
-# a tile's registers are clocked its insertion delay (about 180 to 215 ps at
-# the slow corner) after its clock pin, so the tiles are fed from the clock
-# port ahead of the top's tree: one driver at the port and a buffer at each
-# tile's pin, which reaches the pins about that much before the top's
-# registers (design review finding R14)
+# a tile's registers are clocked its insertion delay (about 280 ps at the
+# slow corner) after its clock pin, so the tiles are fed from the clock port
+# ahead of the top's tree (design review finding R14). The trunk is centred
+# on the tile row, with one buffer for each half of the row and one at each
+# tile pin, so that every tile sees the same buffers and nearly the same
+# wire. TILE_TRUNK_DELAY buffers at the port can delay it further.
 set port_net [[$block findBTerm clk] getNet]
 set port_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set tile_y [[[[lindex $::tile_clock_pins 0] getInst] getBBox] yMin]
+set trunk_y [expr {[$core yMin] + $row_height}]
+set branch_y [expr {$tile_y - 4 * $row_height}]
 
-set trunk [odb::dbNet_create $block clk_tile_trunk]
-$trunk setSigType CLOCK
-set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clk_tile_trunk_driver]
-[$driver findITerm A] connect $port_net
-[$driver findITerm Y] connect $trunk
-$driver setLocation [expr {[$port_box xMin] - [[$driver getMaster] getWidth] / 2}] [expr {[$core yMin] + $row_height}]
-$driver setPlacementStatus PLACED
-
-foreach pin $::tile_clock_pins {
-  set tile [$pin getInst]
-  set name [$tile getName]
-  set label [regsub -all {\W+} $name _]
-  set net [odb::dbNet_create $block clk_${label}]
+proc trunk_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clk_${label}_buffer]
-  [$buffer findITerm A] connect $trunk
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
-  $pin connect $net
-  set box [$pin getBBox]
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 2 * $row_height}]
+  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
   $buffer setPlacementStatus PLACED
+  return $net
+}
+
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set net [trunk_buffer clk_tile_trunk_driver BUFx16f_ASAP7_75t_L $port_x $trunk_y $port_net]
+for {set stage 0} {$stage < $::env(TILE_TRUNK_DELAY)} {incr stage} {
+  set net [trunk_buffer clk_tile_trunk_delay_$stage BUFx4_ASAP7_75t_L $port_x [expr {$trunk_y + ($stage + 1) * $row_height}] $net]
+}
+
+set tiles {}
+foreach pin $::tile_clock_pins {
+  set box [$pin getBBox]
+  lappend tiles [list [expr {([$box xMin] + [$box xMax]) / 2}] $pin]
+}
+set tiles [lsort -integer -index 0 $tiles]
+if {[llength $tiles] != 8} {
+  error "cts: [llength $tiles] tile clock pins, the trunk is built for 8"
+}
+
+proc centre {entries} {
+  set sum 0
+  foreach entry $entries {
+    incr sum [lindex $entry 0]
+  }
+  return [expr {$sum / [llength $entries]}]
+}
+
+set root [trunk_buffer clk_tile_trunk_root BUFx16f_ASAP7_75t_L [centre $tiles] $branch_y $net]
+foreach half {0 1} {
+  set half_tiles [lrange $tiles [expr {4 * $half}] [expr {4 * $half + 3}]]
+  set half_net [trunk_buffer clk_tile_trunk_half_$half BUFx12f_ASAP7_75t_L [centre $half_tiles] $branch_y $root]
+  foreach entry $half_tiles {
+    lassign $entry x pin
+    set label [regsub -all {\W+} [[$pin getInst] getName] _]
+    set tile_net [trunk_buffer clk_${label}_buffer BUFx12f_ASAP7_75t_L $x [expr {$tile_y - 2 * $row_height}] $half_net]
+    $pin connect $tile_net
+  }
 }
 
 # hold repair budget

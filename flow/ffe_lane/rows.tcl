@@ -5,10 +5,13 @@ set block [ord::get_db_block]
 # rows stay in the south channel, the west band, the north band and the east
 # column, less the memories' keep-outs; the tiles' channels and the rest of
 # the north channel carry wires only
+# the rows along the tiles' south and north edges stop one row short of them:
+# a rail centred on the tile's edge overlapped the tile's obstruction and,
+# cut off there from the straps, left its cells without a supply
 set areas [list \
-  [list $core_x0 $core_y0 $core_x1 $south_top] \
+  [list $core_x0 $core_y0 $core_x1 [expr {$south_top - $row_height}]] \
   [list $core_x0 $south_top $west_x $core_y1] \
-  [list $west_x $north_y $east_x [expr {$north_y + $north_band}]] \
+  [list $west_x [expr {$north_y + $row_height}] $east_x [expr {$north_y + $north_band}]] \
   [list $east_x $south_top $core_x1 $core_y1]]
 set keepouts {}
 foreach inst [$block getInsts] {

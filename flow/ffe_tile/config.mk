@@ -32,11 +32,21 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# the ungated registers are few and spread over the tile's height, and with
+# the stock settings one leaf net ran 90 um and broke the 60 ps clock slew
+# limit at TT, so leaves are kept small and long tree wires get repeaters
+export CTS_CLUSTER_DIAMETER = 25
+export CTS_BUF_DISTANCE = 40
 
 # repair margins
 # flat timing across the hierarchy reads hold inside a block 4 to 6 ps worse
 # than the block alone, so the tile keeps 12 ps of hold in hand
 export HOLD_SLACK_MARGIN = 12
+# extracted wires come out slightly slower than the flow's estimates: setup
+# is repaired with 15 ps in hand and slew with 10%, which the routed tile's
+# update paths and fast-corner slews were missing by 9 ps and 3%
+export SETUP_SLACK_MARGIN = 15
+export SLEW_MARGIN = 10
 
 # routing
 export SKIP_REPORT_METRICS = 1
