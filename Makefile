@@ -62,7 +62,7 @@ $(eval $(call stage,ffe_tile,place,floorplan, \
   3_*.odb 3_place.sdc))
 
 $(eval $(call stage,ffe_tile,cts,place, \
-  $(tile_config) $(tile_sdc) flow/common/pre_cts.tcl flow/common/post_cts.tcl, \
+  $(tile_config) $(tile_sdc) flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/clock_leaves.tcl, \
   do-cts, \
   4_*.odb 4_cts.sdc))
 

@@ -113,9 +113,11 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[18]}]
 # scan_en is held low, so every scan flop takes D and the tiles' scan pins,
 # which reach only the SI pins of the chains' end flops, change no register;
 # their setup is timed in the shift mode alone, and hold stays timed in both
+# the scan outputs are read only while shifting, so their setup is likewise
+# timed in the shift mode alone
 if {$mode ne "shift"} {
   set_false_path -setup -from [get_ports [lrange $clk_chains_in 0 15]] -to [get_pins u_tile_*/scan_in*]
-  set_false_path -setup -through [get_pins u_tile_*/scan_out*] -to [get_ports [lrange $clk_chains_out 0 15]]
+  set_false_path -setup -to [get_ports $clk_chains_out]
 }
 
 # crossings

@@ -261,7 +261,8 @@ Modes
      - high
 
 ``scan_en`` is held low in ``func``, where ``scan_in`` is ignored and
-``scan_out`` shows the last flop of each chain. While ``scan_en`` is high,
+``scan_out`` shows the last flop of each chain, with its output delay
+guaranteed only in ``shift``. While ``scan_en`` is high,
 every clock gate is open and every flop loads from its scan input, so chain
 ``c`` shifts one bit from ``scan_in[c]`` towards ``scan_out[c]`` at each
 rising edge of its clock.

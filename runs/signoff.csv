@@ -8,15 +8,15 @@ ffe_tile,bench_partial_to_ns,11155
 ffe_tile,bench_symbols_per_cycle,32
 ffe_tile,bench_traffic_from_ns,298
 ffe_tile,bench_traffic_to_ns,38697
-ffe_tile,cell_area_um2,3232.31
-ffe_tile,core_area_um2,5377.66
-ffe_tile,die_area_um2,5478.58
+ffe_tile,cell_area_um2,3281.89
+ffe_tile,core_area_um2,5424.4
+ffe_tile,die_area_um2,5525.94
 ffe_tile,excepted_endpoints,0
 ffe_tile,exceptions,2
-ffe_tile,hold_slack_ns,0.000174
+ffe_tile,hold_slack_ns,0.011044
 ffe_tile,period_ns,1
-ffe_tile,power_mw,8.40766
-ffe_tile,setup_slack_ns,-0.008557
-ffe_tile,synth_cells,23724
-ffe_tile,timed_endpoints,7478
-ffe_tile,wire_length_um,128853
+ffe_tile,power_mw,8.46464
+ffe_tile,setup_slack_ns,0.000913
+ffe_tile,synth_cells,23877
+ffe_tile,timed_endpoints,7506
+ffe_tile,wire_length_um,129436

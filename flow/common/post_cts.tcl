@@ -36,6 +36,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] clock_leaves.tcl]
+buffer_far_clock_loads 35 BUFx4_ASAP7_75t_L
+estimate_parasitics -placement
+
 repair_design_helper
 detailed_placement
 estimate_parasitics -placement

@@ -46,7 +46,7 @@ $(eval $(call stage,ffe_lane,congestion,place, \
   3_6_grt.odb 3_6_grt.guide))
 
 $(eval $(call stage,ffe_lane,cts,place, \
-  $(lane_config) $(lane_sdc) flow/common/pre_cts.tcl flow/common/post_cts.tcl \
+  $(lane_config) $(lane_sdc) flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/clock_leaves.tcl \
   flow/ffe_lane/pre_cts.tcl flow/ffe_lane/post_cts.tcl, \
   do-cts, \
   4_*.odb 4_cts.sdc))
