@@ -115,8 +115,8 @@ it.
        measured areas.
      - tile and top floorplan runs, floorplan check script (utilization),
        outline goal at RTL freeze
-     - outline derived; top utilization 34.8% routed and 26.8% placed (run
-       lane_route_1), open
+     - outline of 344.52 x 172.26 um reached at RTL freeze, with 28,240 um²
+       of cells; top utilization 32.8% routed (run lane_route_2), open
    * - R8
      - The north channel cut next to tile 0 carries about 185 nets
        (configuration, 98 readback bits, updates, scan and reset), and a
@@ -125,8 +125,8 @@ it.
      - North channel of 8 um, checked at global route together with the
        south channel.
      - top global-route run (congestion of both channels)
-     - no overflow at global route and no violation after detailed route (run
-       lane_route_1)
+     - no overflow at global route and no violation after detailed route (runs
+       lane_route_1, lane_route_2)
    * - R9
      - With ``TAPS`` = 12, a sum of 98,304 and ``lvl3`` at -40,000, the
        difference of 138,304 wraps in 18 bits and gives the wrong error
@@ -158,8 +158,8 @@ it.
      - minor
      - Figure corrected. The south channel is checked at global route.
      - top global-route run (south channel congestion)
-     - no overflow at global route and no violation after detailed route (run
-       lane_route_1)
+     - no overflow at global route and no violation after detailed route (runs
+       lane_route_1, lane_route_2)
    * - R13
      - A first estimate puts partial load at about 73% of full load against
        the limit of 70%.
@@ -168,8 +168,10 @@ it.
        selection inputs stay still.
      - partial-load power ratio from the final netlist, with activity from
        ``+test=partial``
-     - missed: partial load at 92.6% of full load (``scripts/power_ratios.sh``,
-       routed tile and synthesized top, an estimate), open
+     - missed: partial load at 91.3% of full load on both final netlists
+       with parasitics (``scripts/power_ratios.sh``, runs tile_route_3 and
+       lane_route_2); further isolation and gating are estimated to reach
+       about 83.5% (``runs/own_checks_2.rst``), open
    * - R14
      - A ``cfg_data`` flop in the north channel drives a tile shadow flop a
        few microns away. With the top tree balanced to the tile clock pins,
@@ -182,10 +184,11 @@ it.
        timing view.
      - flat timing across the hierarchy at the fast and slow corners, with
        the top clock report of arrivals at tile and top registers
-     - tiles fed by their own trunk ahead of the top tree (run lane_route_1);
-       flat timing gives the tiles' registers a mean arrival 9 ps before the
-       top's at SS, but 357 to 559 ps from tile to tile, and hold misses by
-       41 ps into tile 0 at FF (``runs/own_checks_1.rst``), open
+     - tiles fed by a balanced trunk of their own ahead of the top tree
+       (run lane_route_2); flat timing gives the eight tiles mean arrivals
+       within 15 ps of each other but 60 ps ahead of the top's registers at
+       SS, and setup misses by 176 ps on the tile reset into the tiles'
+       clock-gate enables (``runs/own_checks_2.rst``), open
    * - R15
      - Error signs from tile 0 to an upper SRAM in the east column run about
        376 um and the sample sign of slot 0 about 390 um, with SRAM clocking
@@ -203,8 +206,7 @@ it.
      - minor
      - 0.7% for the tile and 2.3% for the top, 3% together.
      - signoff ir at both levels
-     - tile 0.31% (run tile_route_2); top VSS 37.7% where its rails meet the
-       tiles (run lane_route_1), open
+     - passes: tile 0.33% (run tile_route_3), top 1.22% (run lane_route_2)
    * - R17
      - 151 um is 559.26 rows of 0.27 um and a 2 um gap is 37.04 sites of
        0.054 um, so the tiles cannot sit on the top's rows and sites.

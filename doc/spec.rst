@@ -736,6 +736,12 @@ cycles, or 24 ``clk`` cycles; 48 leaves a factor of two.
 synchronizer and 1 to reset the ring registers, while the compute domain
 sees the ring reset state within 3 ``clk`` cycles.
 
+RTL freeze
+----------
+
+The RTL of commit ``31aef09`` is frozen. A later RTL change names the
+report, review finding or failing test that calls for it.
+
 Floorplan and clocking
 ----------------------
 
@@ -769,10 +775,10 @@ levels:
    * - top's own cells, synthesis and placement
      - 9,332 and 10,105
    * - placed cells, eight tiles and the top
-     - 194,113 before the clock tree and hold repair; 211,015 routed
-       (8 x 24,479 + 15,183)
+     - 194,113 before the clock tree and hold repair; 212,626 routed
+       (8 x 24,854 + 13,794, runs tile_route_3 and lane_route_2)
    * - cell area, routed
-     - tile 3,232 um2 (60.9% of its core); top's own 2,092 um2 (34.8% of
+     - tile 3,282 um2 (61.3% of its core); top's own 1,984 um2 (32.8% of
        its rows)
    * - outline
      - 344.52 x 172.26 um, core inset 0.54 um
@@ -787,7 +793,7 @@ levels:
        2.16 um grid (rows and M4 tracks)
 
 The outline is set by the tile row and the 2:1 ratio. The top's own logic
-fills 26.7% of its placement area, not the 52% planned, because it came out
+fills 32.8% of its placement area, not the 52% planned, because it came out
 at about 10,000 cells instead of 14,000. ``TAPS = 11`` was chosen because
 eight tiles and the top come nearest 206,000 cells once the clock tree and
 hold repair are in (about 8% at this kit); ``TAPS = 12`` would place about

@@ -63,6 +63,13 @@ from = ["u_reset.u_compute_sync.sync_out", "u_reset.u_ring_sync.sync_out"]
 reason = "each domain takes a two-flop synchronized copy of the other domain's synchronized reset"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile_*.scan_in"]
+modes = ["func"]
+reason = "the tiles' scan inputs pass through the top without a register and reach only the SI pins of the chains' end flops, which the functional mode's scan_en of 0 deselects, so they change no register in that mode; their setup is timed in the shift mode"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring.held_step", "u_ring.held_enable", "u_ring.held_freeze", "u_ring.held_setting"]
 reason = "configuration held in the ring slice while its request is outstanding; the compute side loads it only once the synchronized request differs from its acknowledge"

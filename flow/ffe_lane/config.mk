@@ -54,8 +54,10 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_BUF_DISTANCE = 60
 # buffers ahead of the tile trunk, so that the tiles' registers are clocked
-# with the top's (flow/ffe_lane/post_cts.tcl)
-export TILE_TRUNK_DELAY ?= 0
+# with the top's (flow/ffe_lane/post_cts.tcl); without them the routed tiles
+# were clocked 60 ps ahead of the top at SS in flat timing (lane_route_2),
+# and each buffer adds about 31 ps
+export TILE_TRUNK_DELAY ?= 2
 
 # repair margins
 export HOLD_SLACK_MARGIN = 10
