@@ -16,42 +16,59 @@ once and placed eight times.
 
 ![ffe_lane routed: eight tiles in a row, the memories in the east column, the top's logic in the south channel, the north band and the east column](doc/pictures/ffe_lane_routed.png)
 
-The picture is the routed top of run `lane_route_1`; the routed tile of run
-`tile_route_2` is in `doc/pictures/ffe_tile_routed.png`.
+The picture is the routed top of run `lane_route_2`; the routed tile of run
+`tile_route_3` is in `doc/pictures/ffe_tile_routed.png`.
 
-**Status: not signed off.** Both levels have been taken to GDS and through a
-whole `signoff run` in both modes at every corner. The tile's run ends
-`SIGNOFF OPEN` (24 checks passed; 8.6 ps of setup, one gated clock's slew and
-17 data slews open). The top's run ends `SIGNOFF FAIL` (21 checks passed,
-DRC and LVS among them); it fails on its clock tree, its tile clock trunk,
-shorts and IR drop where its rails meet the tiles, its crossing list, which
-was missing from that run, and its link to the tile's run. Every miss is
-listed in `signoff/pending` and described in `runs/`. The RTL is not frozen
-yet: the four-state simulation and the partial-load power call for RTL
-changes (see Open). Figures below come from runs `tile_route_2` and
-`lane_route_1`, made with the flow as committed at `cd6685b` (the RTL is
-unchanged since `958131c`); figures of the top rest on the memory's
-typical-only timing view and are estimates.
+**Status: not signed off.** The RTL is frozen at commit `31aef09` (see
+below). The tile's run `tile_route_3` ends `SIGNOFF OPEN`: 25 checks pass,
+DRC, LVS, setup, hold and IR drop among them, and only the clock slew of 8
+ungated flops at the typical corner is open. The top's run `lane_route_2` ends
+`SIGNOFF OPEN` (repeated with the pending rows brought up to date): 26
+checks pass, DRC, LVS, IR drop, routing, crossings, equivalence, gate-level
+simulation and the record among them, while setup, hold, data and clock
+slew and port skew miss, and its link to the tile stays open on the tile's
+clock slew. Every miss is
+listed in `signoff/pending` and described in `runs/`. Tile figures come from
+`tile_route_3`, built from commit `31aef09`; top figures from `lane_route_2`, built from commit `5bdb8a4` (the flow of
+`3e3015e`; `flow/common/clock_leaves.tcl` and `TILE_TRUNK_DELAY = 2` take
+part only from the next run). Figures of the top
+rest on the memory's typical-only timing view and are estimates.
+
+## RTL freeze
+
+The RTL of commit `31aef09` is frozen. Its last changes came from the
+four-state simulation (Icarus-compatible tables and selects), review
+findings R20 and R21 (readback settling and the complete-block flag), the
+tile's update-beat timing and the top's clock tree report (one clock gate
+per tile for the beat registers). A later RTL change names the report,
+review finding or failing test that calls for it in its commit message. The
+one planned is for partial-load power (see Open).
+
+The outline reached is 344.52 x 172.26 um (2:1), set by the row of eight
+tiles and the channels. Measured cell areas: tile 3,282 um2 in a core of
+5,424 um2 (61.3%, run `tile_route_3`); the top's own logic 1,984 um2 in rows of 6,259 um2 (32.8%,
+run `lane_route_2`), and 8 x 3,282 + 1,984 = 28,240 um2 of cells with four
+memories in a core of 59,533 um2.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | tile setup -8.6 ps on 7 endpoints, hold +0.2 ps; top setup -22.2 ps on 5 endpoints, hold -30.2 ps on 10 (fast corner) | `tile_route_2`, `lane_route_1` |
-| throughput | 32 symbols per cycle | 32 | bench `workload` in `tile_route_2`, `lane_route_1` |
-| ADC to decision latency | at most 11 cycles | 8 | bench `workload` in `lane_route_1` (`scripts/latency.sh`, `own_checks_1`) |
-| adaptation round | at most 1,536 cycles | 1,536 | bench `workload` in `tile_route_2`, `lane_route_1` |
-| size | about 206,000 placed cells | 211,015 (8 x 24,479 + 15,183) | `tile_route_2`, `lane_route_1` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | tile setup +0.9 ps, hold +11.0 ps; top setup -63.3 ps on 5 clock-gate enables, hold -10.6 ps on 50 endpoints (FF) | `tile_route_3`, `lane_route_2` |
+| throughput | 32 symbols per cycle | 32 | bench `workload` in `tile_route_3`, `lane_route_2` |
+| ADC to decision latency | at most 11 cycles | 8 | bench `workload` in `lane_route_2` (`scripts/latency.sh`, `own_checks_2`) |
+| adaptation round | at most 1,536 cycles | 1,536 | bench `workload` in `tile_route_3`, `lane_route_2` |
+| size | about 206,000 placed cells | 212,626 (8 x 24,854 + 13,794) | `tile_route_3`, `lane_route_2` |
 | taps per equalizer | 8 to 12 | 11 | `runs/taps_choice.rst` |
-| tile utilization | starts at 58% | 60.9% routed (57.6% placed) | `tile_route_2` |
-| top utilization | starts at 52% | 34.8% routed, 26.8% placed (missed, see Open) | `lane_route_1` |
-| SLVT share | at most 32% of cells | 22.0% of the macro (tile 23.1%, top 6.8%) | `tile_route_2`, `lane_route_1` |
-| flops behind clock gates | at least 90% | 98.5% of the macro (tile 98.9%, top 96.0%) | `tile_route_2`, `lane_route_1` |
-| idle power | at most 15% of full load | 5.8% (estimate: routed tile of `tile_route_2`, top synthesized without parasitics) | `own_checks_1` |
-| partial-load power | at most 70% of full load | 92.6% (estimate as above, missed, see Open) | `own_checks_1` |
-| static IR drop | 0.7% tile, 2.3% top | tile 0.31%; top VSS 37.7% (missed, see Open) | `tile_route_2`, `lane_route_1` |
-| bench coverage | 90% of lines and branches | 100% and 100% on both levels | `tile_route_2`, `lane_route_1` |
-| bench mutants | 85% of 30, 70% of 20 in control | top 93% (28 of 30), 75% (15 of 20); tile 97% (29 of 30), 75% (15 of 20) | `tile_route_2`, `lane_route_1` |
+| tile utilization | starts at 58% | 61.3% routed | `tile_route_3` |
+| top utilization | starts at 52% | 32.8% routed (missed, see Open) | `lane_route_2` |
+| SLVT share | at most 32% of cells | 21.3% of the macro (tile 22.2%, top 8.5%) | `own_checks_2` |
+| flops behind clock gates | at least 90% | 98.5% of the macro (tile 98.9%, top 95.9%) | `own_checks_2` |
+| idle power | at most 15% of full load | 7.0% | `own_checks_2` |
+| partial-load power | at most 70% of full load | 91.3% (missed, see Open) | `own_checks_2` |
+| static IR drop | 0.7% tile, 2.3% top | tile 0.33%, top 1.22% | `tile_route_3`, `lane_route_2` |
+| bench coverage | 90% of lines and branches | 100% and 100% on both levels | `tile_route_3`, `lane_route_2` |
+| bench mutants | 85% of 30, 70% of 20 in control | top 90% (27 of 30), 75% (15 of 20); tile 93% (28 of 30), 75% (15 of 20) | `tile_route_3`, `lane_route_2` |
 
 ## Using the repository
 
@@ -106,53 +123,60 @@ the pin order to `build/ffe_lane/pin_order.txt`, and the constraints are
 
 ## Closed
 
-- Specification, interface and design review documents; reference model and
-  eleven bench cases; full-size RTL of both levels; self-checking testbench
-  passing all eleven runs with the three locked bench goals met.
+- Specification, interface and design review documents (review findings
+  R1 to R21); reference model and twelve bench cases; full-size RTL of both
+  levels, frozen at `31aef09`; self-checking testbench passing all twelve
+  runs with the three locked bench goals met.
 - Line and branch coverage at 100% on both levels, run in CI; mutants above
   both bars at both levels.
 - Scan: two chains in each tile, two `clk` chains and one `ring_clk` chain
   at the top, stitched by placement; the scan shift simulation passes every
   chain of the final tile and all 19 chains of the final top with its eight
-  tiles (17,052 flops), and fails on a cut chain.
+  tiles (17,132 flops), and fails on a cut chain.
+- Four-state simulation: no control output unknown after each reset.
 - ADC-to-decision latency of 8 cycles from the bench (`scripts/latency.sh`).
 - Both levels taken to GDS and through a whole `signoff run` in both modes
-  at every corner. The tile passes DRC, LVS, routing, IR drop (0.31%),
-  power, equivalence, crossings, gate-level simulation and the bench.
+  at every corner, both ending `SIGNOFF OPEN`. The tile passes every check
+  but its clock slew at TT. The top passes DRC, LVS, routing, IR drop (1.22%), crossings, macros,
+  equivalence, gate-level simulation, power, the bench, coverage and
+  mutants.
 - SLVT share and flops behind clock gates, for each level and the macro.
 
 ## Open
 
-- Tile (run `tile_route_2`): setup at SS misses by 8.6 ps on 7 paths from the
-  update beat to the integrators; the slicer's gated clock reaches 7 flops
-  with 95.8 ps of slew against 60 ps; 17 data pins reach 0.328 ns of slew at
-  the fast corner against 0.32 ns.
-- Top (run `lane_route_1`): the top's own registers spread over about 400 ps
-  of clock arrival, so 3,738 hold buffers were needed and hold still misses
-  by 30 ps on scan links; the tile clock trunk has 0.57 ns of slew (one
-  driver for eight tiles); the memories hang on one leaf net and give 127
-  flops 364 ps of clock slew; the top's M1 and M2 rails overlap each tile's
-  obstruction by 5 nm at its south edge (8 shorts), and VSS drops 37.7%
-  there; the top was built against the first routed tile's LEF, whose
-  obstructions differ from the current one; the crossing list was added
-  after that run (a `--only crossings` run then passed 9 of 9).
-- Partial-load power at 92.6% of full load against 70% (estimate, design
-  review finding R13): the disabled taps are the least active at full load,
-  and their sample registers keep toggling. This needs an RTL or
-  architecture change.
-- Four-state simulation: Icarus cannot compile four RTL files (packed-array
-  parameters and loop-indexed selects of packed arrays); the RTL change that
-  fixes it was tried on a copy and passes. The RTL freeze follows these RTL
-  changes.
-- Flat timing across the hierarchy fails: hold by 41 ps at the fast corner
-  on 339 paths from the top's configuration registers into tile 0, and
-  setup by 73 ps at SS on scan inputs into tile 7, because the tile trunk
-  reaches the tiles between 357 and 559 ps (`runs/own_checks_1.rst`).
-- The power ratios on both final netlists had not finished when this was
-  written; the figures above come from the routed tile and the synthesized
-  top.
-- Top utilization: 34.8% routed against the starting target of 52%; the top's
-  own logic is about 10,000 cells against an estimate of 14,000, and the
-  outline is fixed by the tile row (`signoff/pending`).
+- Tile (run `tile_route_3`): 8 ungated flops see up to 92.3 ps of clock
+  slew at TT against 60 ps, on two leaf nets of about 90 um.
+  `flow/common/clock_leaves.tcl` buffers such loads after the tree in the
+  next run (39 ps on a trial).
+- Top (run `lane_route_2`): setup misses by 63 ps at SS on 5 clock-gate
+  enables, whose reset term is launched behind the tree's 250 ps of delay
+  buffers while the large gates are clocked early; hold misses by 10.6 ps at
+  FF on 50 paths inside the engine; 71 data pins exceed the slew limit
+  (worst 0.55 ns on the beat direction nets along the tile row); 122 clock
+  pins exceed 60 ps at TT and 17 port registers exceed the port skew, on
+  the beat registers' long leaf nets. `runs/lane_route_2.rst` gives the
+  causes; the next run takes `clock_leaves.tcl` and two delay buffers ahead
+  of the tile trunk, and a repair on the routed database is still to be
+  written.
+- Flat timing across the hierarchy fails: setup by 176 ps at SS from the
+  top's tile reset registers into each tile's clock-gate enables, hold by
+  43 ps at SS and 34 ps at FF, and the tiles' registers are clocked 60 ps
+  ahead of the top's (`runs/own_checks_2.rst`).
+- Partial-load power at 91.3% of full load against 70% (design
+  review finding R13). At full load the far taps are zero about half the
+  time and already cost little, and 84% of the partial-load power is in
+  units that run alike in both cases. Keeping the operand isolation through
+  synthesis, gating the window slots of disabled taps, holding the error
+  path while frozen and loading the capture registers only for written
+  rows are estimated to reach about 83.5%; the limit looks out of reach
+  with this architecture, workload and partial case.
+- Top utilization: 32.8% routed against the starting target of 52%; the
+  top's own logic is about 10,000 cells against an estimate of 14,000, and
+  the outline is fixed by the tile row (`signoff/pending`).
 - The locked limits plan 48,000 cells for the tile and 28,000 for the top,
   twice the requirement's figures (`signoff/pending`).
+- Surviving mutants: the top's survivors are a stuck reset in a tile's step
+  register, the compute reset synchronizer in the correlator clear and the
+  readback acknowledge synchronizer's reset, and the control survivors are
+  clock-gate enables of product registers (a gate that stays open changes
+  only power). No test kills them yet.
