@@ -6,14 +6,16 @@ The top was rebuilt from synthesis with the frozen RTL, against the views of
 (tile trunk centred on the tile row, two buffers for each memory), rows
 that stop one row short of the tiles, and the scan setup exceptions of the
 functional mode. On 8 threads it took 99 minutes, 50 of them in detailed
-routing, which converged from 5,909 violations to none in six iterations.
+routing, which converged from 5,909 violations to none in five passes.
 
 ``signoff run signoff/ffe_lane.toml --record`` passed 24 checks, DRC, LVS,
 IR drop, routing, macros, crossings, equivalence, gate-level simulation,
 power, the bench, coverage and mutants among them. It failed three checks
 on pending rows that no longer had a miss under them (IR drop, shorts,
 record) or that lacked one (port skew at TT and FF); the rows were brought
-up to date and the run was repeated without ``--record``.
+up to date and the run was repeated without ``--record``. The repeat ended
+``SIGNOFF OPEN`` with 26 checks passed, the record check among them, and
+slack, clocks, electrical and levels open on their pending rows.
 
 .. list-table::
    :header-rows: 1

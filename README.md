@@ -27,11 +27,13 @@ ungated flops at the typical corner is open. The top's run `lane_route_2` ends
 checks pass, DRC, LVS, IR drop, routing, crossings, equivalence, gate-level
 simulation and the record among them, while setup, hold, data and clock
 slew and port skew miss, and its link to the tile stays open on the tile's
-clock slew. Every miss is
-listed in `signoff/pending` and described in `runs/`. Tile figures come from
-`tile_route_3`, built from commit `31aef09`; top figures from `lane_route_2`, built from commit `5bdb8a4` (the flow of
-`3e3015e`; `flow/common/clock_leaves.tcl` and `TILE_TRUNK_DELAY = 2` take
-part only from the next run). Figures of the top
+clock slew. Every miss is listed in `signoff/pending` and described in
+`runs/`. Tile figures come from `tile_route_3`, built with the RTL of
+`31aef09` and the flow of `3e3015e`. Top figures come from `lane_route_2`,
+built with the same RTL and flow and judged with the constraints of
+`5bdb8a4` and the sign-off configuration of `0c891c9`; the own checks ran on
+both runs' outputs. `flow/common/clock_leaves.tcl` and
+`TILE_TRUNK_DELAY = 2` are committed but take part only from the next run. Figures of the top
 rest on the memory's typical-only timing view and are estimates.
 
 ## RTL freeze
