@@ -76,3 +76,9 @@ max = 11
 [[goal]]
 figure = "bench_adapt_round_cycles"
 max = 1536
+
+# outline from the starting utilizations (tiles 58%, the top's own logic 52%),
+# the memories with their keep-outs and plain channels of at most 12 um, at 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 58000

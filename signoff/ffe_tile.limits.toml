@@ -20,3 +20,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline from the starting utilization of 58%
+[[goal]]
+figure = "die_area_um2"
+max = 5700
