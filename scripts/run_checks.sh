@@ -40,15 +40,15 @@ step_bg() {
 
 step_bg lane_function signoff run signoff/ffe_lane.toml -j 4 --only lock,design,bench,mutants,coverage --out "$out/lane_function"
 step_bg tile_function signoff run signoff/ffe_tile.toml -j 2 --only lock,design,bench,mutants,coverage --out "$out/tile_function"
-step tile_place make NUM_CORES=6 tile-place
-step tile_floorplan_check make NUM_CORES=6 tile-check
-step tile_early signoff run signoff/ffe_tile.toml -j 4 --early build/ffe_tile/place/3_3_place_gp.odb --out "$out/tile_early"
+step tile_place make NUM_CORES=8 tile-place
+step tile_floorplan_check make NUM_CORES=8 tile-check
+step_bg tile_early signoff run signoff/ffe_tile.toml -j 2 --early build/ffe_tile/place/3_3_place_gp.odb --out "$out/tile_early"
 step lane_synth make NUM_CORES=6 TILE_VIEW_SOURCE=placed lane-synth
-step lane_early signoff run signoff/ffe_lane.toml -j 4 -D tile_views=views_placed --early build/ffe_lane/synth/1_synth.v --out "$out/lane_early"
+step_bg lane_early signoff run signoff/ffe_lane.toml -j 2 -D tile_views=views_placed --early build/ffe_lane/synth/1_synth.v --out "$out/lane_early"
 step lane_floorplan_check make NUM_CORES=6 TILE_VIEW_SOURCE=placed lane-check
 wait
 
-for name in lane_function tile_function; do
+for name in lane_function tile_function tile_early lane_early; do
   rc=$(cat "$out/$name.rc" 2>/dev/null || echo 1)
   if [ "$rc" = 0 ]; then
     passed=$((passed + 1))

@@ -15,6 +15,12 @@ regexp {^(\d)_} [file tail $::env(VIEW_SOURCE)] -> stage
 if {$stage >= 5} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+  # extraction alone annotates no net for the timer: the SPEF is written and
+  # read back, or the view is timed without wire parasitics
+  set spef $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$::env(CORNERS).spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
