@@ -131,6 +131,7 @@ tile-clean:
 
 # top level
 -include flow/ffe_lane/lane.mk
+include flow/handoff.mk
 
 .PHONY: test
 test:

@@ -1,0 +1,444 @@
+Sepiolite-FFE lane integration
+==============================
+
+``ffe_lane`` is a hard macro with eight placed copies of the tile
+``ffe_tile`` and four ``fakeram7_256x32`` memories inside it. Lane
+integration receives it as the views that ``make -j 3 handoff`` writes to
+``build/handoff/`` from the final databases of both levels. The manifest
+there names every file with the run that made its database and the commit
+of the checkout that wrote the views. ``scripts/check_handoff.sh`` reads the
+views back (see `Read-back checks`_).
+
+The macro is not signed off. The figures below name their run:
+``tile_route_3`` for the tile, ``lane_route_2`` for the top and
+``own_checks_2`` for the project's own checks. A figure that rests on the
+memory's typical-only timing view or on a timing abstract of the tile is
+marked as an estimate.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - layout; the top's GDS holds the tile's layout merged in
+   * - ``LEVEL.v``
+     - routed netlist; the top holds ``u_tile_0`` to ``u_tile_7`` as
+       instances of ``ffe_tile``
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - parasitics of each extraction corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the committed constraints of each mode, written out with the port
+       budgets referred to the register nearest the routed tree's mean
+       arrival
+   * - ``LEVEL.lef``
+     - abstract: signal pins, supply pins and obstructions
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model of the functional mode, one corner a file
+   * - ``pin_order.txt``
+     - the top's pin order, written by ``scripts/pin_order.tcl``
+
+Each timing model is written in an OpenROAD session that has only its own
+corner loaded, from the functional constraints with every
+``set_driving_cell`` removed, so that no arc counts an input driver. The
+top's models are written against the tile's hand-off models. The kit has one
+set of extraction rules, so the three SPEF files of a level carry the same
+values. The flow's own ``6_final.sdc`` is not handed off, because it holds a
+false path on ``scan_en`` that only its timing repair uses.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``ffe_lane``
+     - ``ffe_tile``
+   * - outline (LEF ``SIZE``)
+     - 346.68 x 173.34 um, long edge south
+     - 36.288 x 152.28 um
+   * - signal pins
+     - 291 on the south edge (M5), 108 on the west edge (M4)
+     - 113 south, 56 north (M5)
+   * - pin shape
+     - 0.024 x 0.240 um
+     - M5 width, four M5 pitches long
+   * - supply pins
+     - ``VDD`` and ``VSS`` on M8 (horizontal) and M9 (vertical)
+     - ``VDD`` and ``VSS`` on M6
+   * - obstructions
+     - M1 to M7 over the whole outline
+     - M1 to M6 over the whole outline
+
+The south edge carries, from west to east, ``adc_data[0]`` to
+``adc_data[223]``, ``adc_valid``, ``clk``, ``dec_data[0]`` to
+``dec_data[63]`` and ``dec_valid``, spread evenly and centred on the edge.
+``adc_data`` keeps the front end's slot order: slot ``s`` is bits
+``7s+6..7s`` and carries sub-channel ``bitrev5(s)``, slot 0 westmost and
+bit 0 of each slot at its west end. The west edge carries, from south to
+north, ``rst_n``, ``ring_clk``, ``rst_ring_n``, ``ring_in_valid``,
+``ring_in_data[0..31]``, ``ring_out_valid``, ``ring_out_data[0..31]``,
+``scan_en``, ``scan_in[0..18]`` and ``scan_out[0..18]``. ``pin_order.txt``
+lists the same order one ``edge pin`` pair a line, and it is generated from
+that rule, never edited.
+
+Port timing budgets
+-------------------
+
+Budgets are input and output delays outside the macro, counted from the
+mean clock arrival at the macro's registers. The constraints assume that a
+``BUFx2_ASAP7_75t_R`` drives every input and that outputs drive 10 fF on
+``dec_*`` and ``ring_out_*`` and 4 fF elsewhere. The Liberty models carry
+no driver, so the integrator's own driver and load apply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` (``clk`` 1.0 GHz, ``ring_clk`` 125 MHz)
+     - ``shift`` (both 100 MHz)
+   * - ``adc_valid``, ``adc_data``
+     - ``clk``
+     - input 400 ps max, 0 min
+     - 40% of the period
+   * - ``dec_valid``, ``dec_data``
+     - ``clk``
+     - output 500 ps max, 0 min
+     - 40%
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``ring_clk``
+     - input 3.6 ns (45%) max, 0 min
+     - 40%
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     - output 3.6 ns (45%) max, 0 min
+     - 40%
+   * - ``scan_en``, ``scan_in[17:0]``, ``scan_out[17:0]``
+     - ``clk``
+     - 40%; setup of ``scan_in[15:0]`` into the tiles and of every
+       ``scan_out`` is timed in ``shift`` only
+     - 40%
+   * - ``scan_in[18]``, ``scan_out[18]``
+     - ``ring_clk``
+     - 40%
+     - 40%
+   * - ``rst_n``, ``rst_ring_n``
+     - none
+     - 400 ps to the synchronizer, bounded to 1,000 ps in all, no hold
+     - same
+
+Every port register is within the specification's port skew of the mean
+arrival except 17 beat registers (up to 80.5 ps late at the slow corner,
+``lane_route_2``); those drive tiles, not ports of the macro.
+
+Clocks
+------
+
+``clk`` enters at the middle of the south edge, between ``adc_valid`` and
+``dec_data[0]``. ``ring_clk`` enters on the west edge. Neither is divided or
+forwarded. The Liberty models count the insertion delay into every arc, so
+the integrator balances the lane's clock to the macro's pin only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean arrival at the registers, flat (estimate)
+     - slow
+     - typical
+     - fast
+   * - ``clk``, every register of top and tiles
+     - 416.5 ps
+     - 318.8 ps
+     - 262.2 ps
+   * - ``ring_clk``
+     - 201.3 ps
+     - 148.2 ps
+     - 118.0 ps
+
+These come from ``scripts/check_handoff.sh`` on the hand-off netlists and
+SPEF files of ``tile_route_3`` and ``lane_route_2``, with no driver at the
+clock pin. They are estimates, because the memories' clock pins load the
+tree through their typical-only model. Sign-off's own parasitics and a
+``BUFx2_ASAP7_75t_R`` at the pin gave a mean of 435.9 ps for the tiles'
+registers and 495.7 ps for the top's at the slow corner (``own_checks_2``),
+so the tiles are clocked 60 ps ahead of the top's registers.
+
+``ring_clk`` is asynchronous to ``clk`` and runs at 125 MHz. Configuration
+crosses from ``ring_clk`` to ``clk`` as held data with a request toggle, and
+readback crosses back as a held result with an acknowledge toggle. Both
+toggles and both reset states pass two-flop synchronizers. The constraints
+bound every crossing path to 1,000 ps with ``set_max_delay
+-ignore_clock_latency`` and remove its hold check. The lane needs no
+relation between the two clocks.
+
+Resets
+------
+
+Both reset pins are active low and may change at any time, because each
+enters only a two-flop synchronizer in its own domain. The figures of this
+section are the RTL's at commit ``31aef09``, from the block specification's
+register equations. Edges are ``clk`` edges, and ``e0`` is the first edge
+that sees ``rst_n`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``rst_n``
+     - ``rst_ring_n``
+   * - minimum low time
+     - 48 ``clk`` cycles
+     - 4 ``ring_clk`` cycles
+   * - synchronizer
+     - 2 ``clk`` edges
+     - 2 ``ring_clk`` edges
+   * - top's compute state leaves reset
+     - at edge ``e0 + 2``
+     - kept throughout
+   * - tiles' state leaves reset
+     - at edge ``e0 + 3``, 1 edge after the top's compute reset
+     - kept throughout
+   * - ring slice leaves reset
+     - kept throughout; sees the compute release within 3 ``ring_clk``
+       cycles
+     - at the third ``ring_clk`` edge that sees the pin high
+   * - first cycle of service
+     - the first ``adc_valid`` accepted is at edge ``s + 10``, where ``s``
+       is the start of the first configuration transfer after the ring sees
+       the release; status bit 3 reads 1 from then on
+     - the first ring frame is registered at the third ``ring_clk`` edge
+       that sees the pin high; ``clk`` traffic continues throughout
+
+A revision of the RTL that resets the tiles' state 3 edges after the top's
+compute reset is in progress. It changes only the tiles' row of the table
+above, to edge ``e0 + 5``; the minimum lengths stay at 48 ``clk`` and 4
+``ring_clk`` cycles.
+
+While ``rst_n`` is low ``adc_valid`` is ignored and ``dec_valid`` stays
+low. A reset of either domain abandons a configuration transfer or readback
+in flight, which the master sees in the status register.
+
+Scan
+----
+
+``scan_en`` is held low in ``func`` and high in ``shift``. It selects the
+scan input of every flop and opens every clock gate. The chains invert,
+because the scan flop has only an inverted output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+   * - two in each tile ``t``
+     - ``scan_in[2t+1:2t]``, ``scan_out[2t+1:2t]``
+     - ``clk``
+     - 1,824 a tile, about 912 a chain (``tile_route_3``)
+   * - top, two chains
+     - ``scan_in[17:16]``, ``scan_out[17:16]``
+     - ``clk``
+     - together with the ring chain 2,540 (``lane_route_2``);
+       1,076 each in ``lane_route_1``
+   * - top, ring chain
+     - ``scan_in[18]``, ``scan_out[18]``
+     - ``ring_clk``
+     - 364 in ``lane_route_1``
+
+The scan shift simulation of ``own_checks_2`` flushed all 19 chains of the
+final top with its eight tiles, 17,132 flops. The chain lengths of
+``lane_route_2`` were not recorded separately.
+
+Power grid
+----------
+
+The top's mesh carries ``VDD`` and ``VSS`` on M9 straps of 1.6 um, 32 a
+net, running north to south, and on M8 straps of 1.6 um, 16 a net, running
+west to east, both on a 10.8 um pitch. The lane grid connects to the M9
+straps from above. The LEF draws the straps of both layers as supply pins,
+so that lane wiring keeps clear of them. M7 straps join the tiles' M6 pins.
+
+The specification's static drop of 3% per rail is shared between the
+levels, because their drops add: 2.3% for the top's grid from its M9 pins to
+the tiles and memories, and 0.7% for a tile's own grid. The lane's grid
+above the M9 pins is outside that budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - Worst static drop
+     - Run
+   * - ``ffe_tile``
+     - 0.7%
+     - 0.33%
+     - ``tile_route_3``
+   * - ``ffe_lane``
+     - 2.3%
+     - 1.22%, with 2 mW a memory (estimate)
+     - ``lane_route_2``
+
+Routing over the macro
+----------------------
+
+M1 to M7 are blocked over the whole outline. M8 and M9 carry only the
+macro's mesh, and the abstract draws every strap as a supply pin, so lane
+signals may use the tracks between the straps on those two layers. A lane
+wire over the macro couples into the mesh only, since the macro has no
+signal wire above M7.
+
+Power
+-----
+
+Standard-cell power of the whole macro from three runs of the same
+testbench on the final netlists of ``tile_route_3`` and ``lane_route_2``
+with each level's parasitics (``own_checks_2``). The memories' power comes
+from their typical-only model and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Typical corner
+     - Share of full load
+     - Slow corner
+   * - workload (full load)
+     - 78.481 mW, memories 4.654 mW
+     - 100%
+     - not yet run
+   * - idle (ADC valid low, state kept)
+     - 5.463 mW, memories 0
+     - 7.0% (limit 15%)
+     - not yet run
+   * - partial (four taps disabled, adaptation frozen)
+     - 71.654 mW, memories 0
+     - 91.3% (limit 70%, missed)
+     - not yet run
+
+Estimates and abstractions
+--------------------------
+
+- The memories have a typical view only. Every top path through a memory
+  is timed with 10% derates either way and is an estimate, as are the
+  memories' power and their share of the IR drop.
+- The top's flow and sign-off time the tiles through their timing models,
+  so the top's own slack leaves out paths inside the tiles. Only flat timing
+  (``scripts/flat_timing.sh``) sees them.
+- The top's hand-off models are written against the tile's hand-off
+  models, not the tile's netlist.
+- The three SPEF files of a level come from the kit's one set of extraction
+  rules.
+
+Open items
+----------
+
+Every item but the last two is listed as pending in ``signoff/pending``;
+the last two were found by the hand-off checks. The top's timing figures rest on the
+memory's typical-only view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - top setup, slow corner
+     - -63.3 ps on 5 clock-gate enables (reset term behind the tree's delay
+       buffers)
+     - ``lane_route_2``
+   * - top hold, fast corner
+     - -10.6 ps on 50 endpoints inside the adaptation engine
+     - ``lane_route_2``
+   * - top data slew
+     - 71 pins over the limit at SS, worst 0.546 ns on the beat direction
+       nets
+     - ``lane_route_2``
+   * - top clock slew, typical corner
+     - 122 clock pins up to 182 ps against 60 ps
+     - ``lane_route_2``
+   * - top port skew
+     - 17 beat registers up to 80.5 ps from the mean at SS
+     - ``lane_route_2``
+   * - tile clock slew, typical corner
+     - 8 ungated flops up to 92.3 ps against 60 ps
+     - ``tile_route_3``
+   * - flat timing
+     - setup -176.2 ps at SS into the tiles' clock-gate enables, hold -43.4
+       ps at SS and -33.6 ps at FF; tiles clocked 60 ps ahead of the top
+     - ``own_checks_2``
+   * - partial-load power
+     - 91.3% of full load against 70%
+     - ``own_checks_2``
+   * - top utilization and outline
+     - 32.8% of its rows against 52%; die 60,093.5 um2 against 58,000
+     - ``lane_route_2``
+   * - setup arcs of the top's models
+     - the model's setup arc of ``adc_data[0]`` is 29.5 ps shorter than
+       flat timing with the 5% derates at the slow corner; the models hold
+       no derates in their constraint arcs, so the lane must add its own
+       margin on the macro's inputs
+     - ``lane_route_2``, hand-off check
+   * - tile timing models of the top's flow
+     - written without wire parasitics, so the tile's clock-to-output read
+       about 94 ps short at the slow corner (see `Read-back checks`_)
+     - ``tile_route_3``
+
+Read-back checks
+----------------
+
+``make handoff-check`` (``scripts/check_handoff.sh``) reads the views as a
+user would, and fails when a check fails or cannot run:
+
+- The LEF's signal pins, sorted by edge and position, equal
+  ``pin_order.txt`` line by line, and every pin's layer and rectangle
+  equals the routed DEF's. Supply pins are on M8 and M9 and obstructions on
+  M1 to M7 (the tile: M6, and M1 to M6).
+- The pins of each Liberty model, less ``VDD`` and ``VSS``, equal the
+  netlist's ports bit by bit, with their directions.
+- The setup arc of ``adc_data[0]`` and the clock-to-output arc of
+  ``dec_data[0]`` in the top's model of each corner agree with flat timing
+  of both netlists and SPEF files within 5 ps. Both sides are timed with
+  no input transition, 10 fF on the output and no uncertainty, and the
+  flat side with the 5% derates of the committed constraints, as sign-off
+  times the macro.
+
+On the views of ``tile_route_3`` and ``lane_route_2`` the pin and port
+checks pass and the arc checks fail at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Corner
+     - Liberty
+     - Flat
+     - Difference
+   * - setup, ``adc_data[0]``
+     - slow, typical, fast
+     - -314.86, -248.02, -207.69 ps
+     - -285.33, -226.42, -190.46 ps
+     - -29.5, -21.6, -17.2 ps
+   * - clock to output, ``dec_data[0]``
+     - slow, typical, fast
+     - 697.36, 509.28, 402.37 ps
+     - 704.05, 516.33, 409.38 ps
+     - -6.7, -7.1, -7.0 ps
+
+Without derates the flat setup arc at the slow corner is -314.86 ps, equal
+to the model's, and the clock-to-output arc 670.52 ps. The models therefore
+hold no derate in their setup arcs and most of the late derate in their
+clock-to-output arcs, and both read optimistic against sign-off's flat
+timing. Until the views carry the derates, the lane keeps 30 ps of margin on
+the macro's input setup and 8 ps on its clock-to-output arcs.
+
+Each check was seen to fail on a damaged copy of the views: two ADC pins
+swapped in the top's LEF (order and DEF check), ``dec_data[5]`` removed from
+the top's typical model (port check), and the setup arc of ``adc_data[0]``
+moved by 40 ps in the slow model (arc check).

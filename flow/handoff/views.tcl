@@ -1,0 +1,26 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(HANDOFF_SOURCE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set corner $::env(CORNERS)
+set design $::env(DESIGN_NAME)
+set folder $::env(HANDOFF_DIR)
+
+# parasitics
+# the kit has one set of extraction rules, so each corner's SPEF is
+# extracted with it; the timer sees them only once read back
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $folder/${design}_$corner.spef
+read_spef $folder/${design}_$corner.spef
+
+# timing view
+# the SDC is the functional mode's without set_driving_cell, since
+# write_timing_model would count an input's driver into each of its arcs
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+report_parasitic_annotation
+write_timing_model -scene $corner -library_name ${design}_$corner $folder/${design}_$corner.lib
