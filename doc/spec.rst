@@ -810,6 +810,9 @@ memory is clocked by two buffers of its own, one beside a leaf buffer of
 the top's tree that no clock gate drives and one at the memory's clock pin.
 The beat registers that drive the tiles' update ports have one clock gate
 per tile, because they sit along the whole row.
+At both levels every clock gate is placed at the centre of its registers
+before the tree is built, so that it is clocked close to them, and ungated
+registers left on a long leaf get a buffer of their own after the tree.
 
 Crossing detail
 ---------------

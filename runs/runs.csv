@@ -11,3 +11,5 @@ lane_route_1,ffe_lane,sign-off run,11,"15,183 own",2092 own,34.8 own,-22.2,-82.4
 tile_route_3,ffe_tile,sign-off run,11,"24,854",3282,61.3,0.9,0,11.0,0,0,tile_route_3.rst
 lane_cts_trial,ffe_lane,clock tree (trial on lane_route_1 placement),11,,,,-70.0,-70.0,,,,lane_cts_trial.rst
 lane_route_2,ffe_lane,sign-off run,11,"13,794 own",1984 own,32.8 own,-63.3,-88.1,-10.6,0,0,lane_route_2.rst
+clock_tree_3,ffe_tile,clock tree,11,,,,36.5,0,12.0,,,clock_tree_3.rst
+clock_tree_3,ffe_lane,clock tree,11,,,,-28.3,-28.3,8.1,,,clock_tree_3.rst

@@ -1,8 +1,11 @@
 # long clock leaves
-# a level's ungated registers are few and spread over it, and the tree
-# builder can leave some of them on a leaf net that runs 90 um from its
-# buffer, which breaks the clock slew limit; each group of such loads gets a
-# buffer of its own beside it, on the same leaf net
+# the tree builder splits a net of ungated registers only down to 15 sinks a
+# leaf (CTS-0032) and does not cluster a net that small by diameter, so the
+# tile's 20 ungated registers, spread over its height, end on two leaf nets
+# that run about 90 um; a smaller cluster size or diameter, a fanout limit of
+# 8 and a clock-path slew limit left that leaf as it was. Each group of loads
+# beyond the reach of its clock buffer therefore gets a buffer of its own
+# beside it, on the same leaf net, after the tree
 proc buffer_far_clock_loads {reach master} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
