@@ -76,9 +76,16 @@ $(eval $(call stage,ffe_tile,route,grt, \
   do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc, \
   5_2_route.odb 5_route.odb 5_route.sdc))
 
-$(eval $(call stage,ffe_tile,final,route, \
+# repair round on the routed tile; it writes the finish step's input
+# (6_1_fill), so the final stage starts at its report
+$(eval $(call stage,ffe_tile,eco,route, \
+  $(tile_config) flow/ffe_tile/eco.tcl flow/common/eco.tcl, \
+  run RUN_SCRIPT=$(CURDIR)/flow/ffe_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco, \
+  6_1_fill.odb 6_1_fill.sdc))
+
+$(eval $(call stage,ffe_tile,final,eco, \
   $(tile_config), \
-  do-finish do-gds, \
+  do-6_final.sdc do-6_report elapsed do-gds, \
   6_final.odb 6_final.sdc 6_final.v 6_final.spef 6_final.gds 6_final.def))
 
 # timing views and abstract of the tile for the top, one corner a session:

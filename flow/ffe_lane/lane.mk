@@ -61,6 +61,15 @@ $(eval $(call stage,ffe_lane,route,grt, \
   do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc, \
   5_2_route.odb 5_route.odb 5_route.sdc))
 
+# repair round on the routed top, run by hand until its detailed route keeps
+# the database's wires: in its own session the router routed every net again
+# from the guides and had not converged after 24 minutes (runs/eco_1.rst), so
+# the final stage still reads the route stage
+$(eval $(call stage,ffe_lane,eco,route, \
+  $(lane_config) flow/ffe_lane/eco.tcl flow/common/eco.tcl, \
+  run RUN_SCRIPT=$(CURDIR)/flow/ffe_lane/eco.tcl RUN_LOG_NAME_STEM=5_4_eco, \
+  6_1_fill.odb 6_1_fill.sdc))
+
 # the tiles' layout is merged from the routed tile's GDS
 $(eval $(call stage,ffe_lane,final,route, \
   $(lane_config) flow/ffe_lane/final.tcl build/ffe_tile/final/6_final.gds, \
