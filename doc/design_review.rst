@@ -279,3 +279,90 @@ RTL.
      - ``+test=freeze`` (freezes after rows 99, 250, 254 and 255 and in
        mid-pass, capture reads of status bit 5)
      - fixed in the RTL; passes (bench on RTL)
+
+Compact top floorplan
+---------------------
+
+The compact floorplan of the top (regions of rows sized from the cells,
+memories against the east edge with the engine above them, repeater islands
+along the tiles' north edges) changes the architecture, so its plan was
+reviewed in the same way before it was built: one reader with no part in it,
+given the requirements and the plan, counted the nets at each cut from the
+routed database of ``lane_route_2`` and recomputed the budgets. The outline
+(55,684.5 um2, or 57,868 um2 with a tile grown to 572 rows), the south
+channel (at least 240 nets against 421 adjusted tracks), the pins on both
+edges, the memory read wires and the power grid over the channels held.
+The plan's first trial (``lane_floorplan_3``) ran before the findings were
+in and overflowed at global route, so every fix below is still to be made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 25 22 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Covered by
+     - Status
+   * - R22
+     - Between ``u_tile_0`` and ``u_tile_1`` the north channel carries 214
+       nets (23 configuration, 98 readback, 29 scan, 5 update, 8
+       ``upd_dir``, 2 beat-gate, 1 reset and 48 between the crossing and the
+       engine or capture logic) against 188 adjusted tracks of a 14-row
+       channel, 114%. The plan counted 146.
+     - serious
+     - Chain the readback select along the islands (14 bits and a tile
+       select, about 130 nets), or widen the north channel to about 20 rows
+       within the 54 rows that both channels may take.
+     - ``make lane-check`` and the congestion stage of the next trial
+     - open (``lane_floorplan_3`` overflowed by 598 at global route)
+   * - R23
+     - With the reset synchronizers in the west band and the engine above
+       the memories, the compute reset runs about 314 um to the engine's
+       clock-gate enables, 100 um more than in ``lane_route_2``, where it
+       missed by 63.3 ps (about -80 ps expected).
+     - serious
+     - Place the compute reset synchronizer near the middle of its loads
+       in the south band, and feed the engine from its own registered copy
+       of the reset (RTL revision).
+     - setup at the congestion stage of the next trial
+     - open
+   * - R24
+     - Synthesis merges ``u_reset.tile_rst_n`` into one register, which
+       drives all eight tiles' ``rst_n`` pins, so the plan's eight island
+       registers do not exist.
+     - serious
+     - Keep the eight registers through synthesis
+       (``flow/ffe_lane/synth_blackbox.tcl`` sets keep on them).
+     - count of ``tile_rst_n`` registers in the synthesized netlist
+     - open
+   * - R25
+     - Only ``upd_dir`` gets repeaters. ``upd_valid``, ``upd_tap`` and the
+       shared beat-gate enable are single nets to all eight tiles, about
+       270 um after their last buffer, as long as the ``upd_dir`` net that
+       reached 0.546 ns of slew.
+     - minor
+     - Repeat these six nets in the same islands (18 more BUFx4) and count
+       them in the islands' area.
+     - slew at the congestion stage of the next trial
+     - open
+   * - R26
+     - Island 5 holds 40 fixed repeaters, tile 5's beat registers and its
+       reset register, 10.1 um2 on 14.04 um2 of rows (72%), and island 3
+       61%. The average of 51.8% hides both, and the readback logic (25.7
+       um2) has no region.
+     - minor
+     - At most 16 repeaters an island, islands sized for the readback
+       logic, each island checked on its own.
+     - ``make lane-check`` (utilization per region)
+     - open
+   * - R27
+     - Rows sized for 52% of the synthesized cells end at about 66%
+       routed (growth 1.28), over the own check's ceiling of 60%, so the
+       plan starts at 39.8%. The conflict is not stated.
+     - minor
+     - State in the specification that the regions are sized for 52% of
+       the projected routed area, with the growth that sets it.
+     - ``scripts/measure_cells.sh`` on the routed top
+     - open
