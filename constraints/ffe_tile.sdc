@@ -49,11 +49,17 @@ set decisions [get_ports {dec_valid dec_data[*] err_sign[*]}]
 set_output_delay {*}$outside -max [expr {0.65 * $period}] $decisions
 set_output_delay {*}$outside -min 0 $decisions
 
-# configuration, tap updates and reset, from top registers over the north channel
+# configuration and tap updates, from top registers over the north channel
 # the tile needs most of the cycle here: an update reaches every integrator adder
-set control [get_ports {rst_n cfg_valid cfg_addr[*] cfg_data[*] upd_valid upd_tap[*] upd_dir[*]}]
+set control [get_ports {cfg_valid cfg_addr[*] cfg_data[*] upd_valid upd_tap[*] upd_dir[*]}]
 set_input_delay {*}$outside -max [expr {0.4 * $period}] $control
 set_input_delay {*}$outside -min 0 $control
+
+# reset, from the top's register placed at the tile, with no logic on the way
+# the pin feeds one register at the north edge, so the top gets most of the
+# cycle for the clock skew between the two trees and the wire to the pin
+set_input_delay {*}$outside -max [expr {0.7 * $period}] [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # readback, to the holding register in the west band
 set readback [get_ports {rb_data[*]}]

@@ -6,6 +6,7 @@
     "rtl/ffe_sync.sv",
     "rtl/ffe_reset_sync.sv",
     "rtl/ffe_csa_tree.sv",
+    "rtl/ffe_isolation.sv",
     "rtl/ffe_booth_product.sv",
     "rtl/ffe_equalizer.sv",
     "rtl/ffe_slicer.sv",

@@ -4,6 +4,7 @@
     "rtl/ffe_pkg.sv",
     "rtl/ffe_clock_gate.sv",
     "rtl/ffe_csa_tree.sv",
+    "rtl/ffe_isolation.sv",
     "rtl/ffe_booth_product.sv",
     "rtl/ffe_equalizer.sv",
     "rtl/ffe_slicer.sv",

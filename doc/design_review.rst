@@ -69,8 +69,10 @@ it.
      - serious
      - The product register loads zero once before its gate closes, so a
        gated product register always holds zero.
-     - ``+test=partial``, ``+test=freeze`` (tap-enable changes in mid-round)
-     - passes (bench); assertion open
+     - ``+test=partial``, ``+test=freeze`` (tap-enable changes in mid-round),
+       clock checks of ``scripts/rtl_checks.sh`` (a disabled tap's product
+       register takes at most the one edge that loads its zero)
+     - passes (bench, and the RTL checks on all 12 runs)
    * - R4
      - Cycle 99 is valid and cycles 100 to 199 are idle. Sub-channels 30 and
        31 of cycle 99 either take stale pre-cursor samples or wait 100
@@ -336,7 +338,9 @@ in and overflowed at global route, so every fix below is still to be made.
      - Keep the eight registers through synthesis
        (``flow/ffe_lane/synth_blackbox.tcl`` sets keep on them).
      - count of ``tile_rst_n`` registers in the synthesized netlist
-     - open
+     - fixed in synthesis (eight ``u_reset.tile_rst_n`` registers and four
+       engine reset copies in the lane's synthesized netlist); placement
+       at the tiles still open
    * - R25
      - Only ``upd_dir`` gets repeaters. ``upd_valid``, ``upd_tap`` and the
        shared beat-gate enable are single nets to all eight tiles, about

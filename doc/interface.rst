@@ -154,7 +154,9 @@ Tile ports
      - in
      - 1
      - north
-     - synchronous reset, active low, from a register in the top
+     - synchronous reset, active low, from a register in the top,
+       registered at the pin, so the tile state resets at edge ``x`` when
+       the pin was low before edge ``x - 2``
    * - ``win_valid``, ``win_data``
      - in
      - 1, ``7 * WIN``
@@ -231,10 +233,20 @@ before that edge, and it is 0 for a tap number of ``TAPS`` or more.
      - readback select, local sub-channel in bits 5..4, tap in bits 3..0
      - 5..0
      - written by an integrator readback
-   * - 10 to 15
+   * - 10
+     - freeze, bit 0
+     - 0
+     - 9, written from the freeze shadow by every transfer
+   * - 11 to 15
      - none
      -
      -
+
+While the tile's freeze bit is 1 its error-sign path is held and
+``err_sign`` keeps its last value. The top writes no error sign to the
+capture buffers while frozen, so this is not seen at the block's ports.
+No tile is written, sent a window or sent an update beat while its state is
+in reset (see `Resets`_).
 
 Note that step and tap enables have swapped addresses between the tile and
 the ring. Reset values are those of the ring registers. After a tile reset
@@ -522,10 +534,11 @@ Transfer timing
 ~~~~~~~~~~~~~~~
 
 A transfer starts at ``clk`` edge ``s``. At ``s`` the compute side loads its
-shadows of freeze, thresholds, levels, step and tap enables from the held
-copy. Tile address ``a`` (0 to 8) then changes in every tile at edge
-``s + 1 + a``, and at edge ``s + 9`` the acknowledge toggles and the block
-is ready. The new values reach the datapath at these edges:
+shadows of thresholds, levels, step and tap enables from the held copy, and
+at ``s + 7`` its freeze shadow. Tile address ``a`` (0 to 8) then changes in
+every tile at edge ``s + 1 + a``, and at edge ``s + 9`` the acknowledge
+toggles and the block is ready. The tile freeze bit (address 10) follows at
+``s + 10``. The new values reach the datapath at these edges:
 
 .. list-table::
    :header-rows: 1
@@ -546,20 +559,25 @@ is ready. The new values reach the datapath at these edges:
      - ``s + 9``
      - update beats seen at ``s + 9`` or later
    * - freeze set
-     - (shadow at ``s``)
-     - engine idle after edge ``s + 1``, no update beat after edge ``s + 1``
+     - (shadow at ``s + 7``)
+     - engine idle after edge ``s + 8``, no update beat after edge ``s + 8``
    * - freeze cleared
-     - (shadow at ``s``)
-     - capture starts after edge ``s + 1``, row 0 is the first accepted
-       cycle ``m >= s - 1``
+     - (shadow at ``s + 7``)
+     - capture starts after edge ``s + 8``, row 0 is the first accepted
+       cycle ``m >= s + 6``
+   * - tile freeze bit
+     - ``s + 10``
+     - error signs of symbols ``m >= s + 5`` held (freeze) or live again
+       (unfreeze); the last symbol written to the buffers before a freeze
+       is ``s + 4``, and the first after an unfreeze ``s + 6``
    * - ready, first transfer after ``rst_n``
      - ``s + 9``
      - cycles accepted from edge ``s + 10``
 
 A threshold or level applies to a symbol at its decision edge ``m + 6``, and
-the tap enables at its product edge ``m + 3``. The registers of one transfer
-therefore change over nine cycles, and symbols ``s - 4`` to ``s + 5`` can be
-sliced with a mix of old and new values.
+the tap enables at its product edge ``m + 3``. The tile registers of one
+transfer therefore change over ten cycles, and symbols ``s - 4`` to
+``s + 5`` can be sliced with a mix of old and new values.
 
 Readback timing
 ~~~~~~~~~~~~~~~
@@ -635,15 +653,17 @@ that.
      - At the compute ports
      - At the ring ports
    * - ``rst_n`` seen low at ``clk`` edge ``e0``
-     - compute registers reset from edge ``e0 + 2``, tiles from ``e0 + 3``,
-       ``dec_valid`` low after ``e0 + 2``, samples ignored, engine stopped,
-       taps, round count and shadows at reset values
+     - compute registers reset from edge ``e0 + 2``, the adaptation engine
+       from ``e0 + 3`` and the tile state from ``e0 + 5``, ``dec_valid`` low
+       after ``e0 + 2``, samples ignored, engine stopped, taps, round count
+       and shadows at reset values
      - frames forwarded and served, registers kept, status bit 4 reads 1
        and any transfer or readback in flight is abandoned once the ring
        sees the reset
    * - ``rst_n`` seen high at ``clk`` edge ``e1``
-     - compute domain out of reset from edge ``e1 + 2``, tiles from
-       ``e1 + 3``, samples still ignored until ready
+     - compute domain out of reset from edge ``e1 + 2``, the engine from
+       ``e1 + 3`` and the tile state from ``e1 + 5``, samples still ignored
+       until ready
      - once the ring sees the release (status bit 4 reads 0), the whole
        register set is sent
    * - ``rst_ring_n`` seen low at ring edge ``j0``
@@ -811,10 +831,10 @@ engine has stopped at or before edge ``n0 + 523 + 256p + g``.
    * - update beat and step change at the same tile edge (``s + 9``)
      - the new step, since the beat moves the integrators at ``s + 10``
    * - freeze in mid-capture
-     - the engine is idle after edge ``s + 1`` and the block is abandoned.
+     - the engine is idle after edge ``s + 8`` and the block is abandoned.
        No update beat of that round is sent
    * - freeze in mid-pass
-     - beats seen up to edge ``s + 1`` land, later beats of the round are
+     - beats seen up to edge ``s + 8`` land, later beats of the round are
        not sent, and the taps keep their values
    * - unfreeze
      - a fresh capture at row 0, so a block never spans a freeze

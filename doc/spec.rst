@@ -331,13 +331,47 @@ against a limit of 11. Three cycles are spare.
 
 Products use radix-4 Booth recoding of the tap, which changes only at
 updates, so the recoding sits off the sample path. A disabled tap or a tap
-of zero selects zero partial products. Its product register loads that zero
-once and is then clock-gated, so a gated product register always holds zero.
-A disabled tap also holds its sample operand at zero, so that its Booth
-selection inputs stay still (operand isolation, as in "Low Power High
-Performance Multiplier", section on spurious power suppression). The
-``TAPS`` products of one equalizer are reduced in one carry-save tree (M2)
+of zero gives a zero product. The ``TAPS`` products of one equalizer are reduced in one carry-save tree (M2)
 before a single 18-bit carry-propagate adder (S1).
+
+Power features
+~~~~~~~~~~~~~~
+
+The features below save power and change no result. Every output stays
+bit-exact to the model in every case, including enable writes that meet a
+window load or a product load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feature
+     - Behaviour
+   * - operand isolation
+     - A disabled tap holds its sample operand at zero through isolation
+       gates that synthesis keeps ahead of the Booth selection, so that its
+       selection inputs stay still (as in "Low Power High Performance
+       Multiplier", section on spurious power suppression).
+   * - per-tap product gating
+     - Each tap's product register has a clock gate of its own, which opens
+       for a valid stage while the tap is enabled and non-zero, and once
+       more to load zero after the tap turns inactive. A disabled tap's
+       product register therefore takes at most one edge while the tap
+       stays disabled, and holds zero.
+   * - held window slots
+     - Local sub-channel ``s`` reads window slot ``w = s + TAPS - 1 - j`` for
+       tap ``j``, so slot ``w`` is read by the taps ``j = s + TAPS - 1 - w``
+       of ``s`` = 0 to 3 that exist. A slot whose every reader tap is
+       disabled is not loaded. With taps 7 to 10 disabled, slots 0 to 3
+       hold.
+   * - frozen error path
+     - While the tile's freeze bit is 1 (see `Tile configuration`_), the
+       error subtractors see a zero sum and the ``err_sign`` register is
+       clock-gated, so ``err_sign`` keeps its last value.
+
+A slot load at edge ``e`` feeds the product load at ``e + 1``, which uses
+the enables held before ``e + 1``. An enable write that lands at edge ``e``
+therefore already decides the slot load at ``e``: a slot loads at ``e`` when
+one of its reader taps is enabled before ``e`` or by the write at ``e``.
 
 Tap integrators
 ---------------
@@ -402,7 +436,11 @@ high) at that edge.
      - readback select: local sub-channel in bits 5..4, tap in bits 3..0
      - 5..0
      - 0
-   * - 10 to 15
+   * - 10
+     - freeze (``CFG_FREEZE``), adaptation frozen
+     - 0
+     - 0
+   * - 11 to 15
      - none
      -
      -
@@ -410,6 +448,14 @@ high) at that edge.
 ``rb_data`` is registered at every edge from the integrator that the
 readback select held before that edge, or 0 for a tap number of ``TAPS`` or
 more.
+
+The freeze bit is written by every configuration transfer from the
+compute-side freeze shadow. While it is 1 the error-sign path is held (see
+`Power features`_). The capture buffers write no error sign while the engine
+is frozen, so the held path is not seen at the top's ports. The transfer
+writes the bit after the engine has stopped and before it captures again
+(see `Configuration crossing`_), so every error sign that is written to a
+buffer is live.
 
 Capture buffers and adaptation
 ------------------------------
@@ -441,6 +487,8 @@ decisions once after D1, next to the memories, so both sides move by one
 cycle and the distance ``LC = 5`` between them is unchanged. Buffers 1 to 3
 are written with the same row, ``LC`` edges after every buffer-0 write, also
 when the engine stops in between. Only ``rst_n`` cancels these writes.
+These capture registers load only for rows that are then written, which
+saves power and changes no row.
 
 A block flag tells whether the buffers hold one complete block. It is
 cleared by every buffer-0 write of row 0 and set by every buffer 1 to 3 write
@@ -452,7 +500,8 @@ Engine states
 ~~~~~~~~~~~~~
 
 The engine is stopped when ``stop = reset or not ready or freeze`` holds
-before an edge, where ``freeze`` is the compute-side shadow. At every edge:
+before an edge, where ``reset`` is the engine's own registered copy of the
+compute reset (see `Resets`_) and ``freeze`` is the compute-side shadow. At every edge:
 
 .. list-table::
    :header-rows: 1
@@ -518,9 +567,9 @@ land at ``n0 + 1549 + g``, and rows 0 to ``10 + g`` of the next block see
 the taps from before that beat.
 The model reproduces this.
 
-Freeze abandons the round at once: a freeze loaded into the shadow at
-transfer edge ``s`` stops the engine at edge ``s + 1``, and beats with
-``E <= s + 2`` still land. Unfreeze starts a new round with a
+Freeze abandons the round at once: the freeze shadow loads at edge
+``s + 7`` of a transfer, a freeze stops the engine at edge ``s + 8``, and
+beats with ``E <= s + 9`` still land. Unfreeze starts a new round with a
 fresh capture, so a block never spans a freeze. A frozen engine makes no
 capture, no pass and no update. The round count (16 bits, wrapping) counts
 completed rounds since ``rst_n``.
@@ -670,12 +719,21 @@ Ring side, at every ring edge that is not in reset:
 Compute side, at every ``clk`` edge ``e`` that is not in reset:
 
 - A transfer starts at edge ``s`` when none is in progress and the
-  synchronized request differs from the acknowledge. The shadows (freeze,
-  thresholds, levels, step, enables) load from the held copy at ``s``, and
+  synchronized request differs from the acknowledge. The shadows of the
+  thresholds, levels, step and enables load from the held copy at ``s``, and
   the tiles are written one address per cycle: tile address ``a`` (0 to
   8 of the tile map, so the tap enables change at ``s + 8`` and the step at
   ``s + 9``) changes in every tile at edge ``s + 1 + a``. At edge ``s + 9`` the
   acknowledge toggles and the block is ready.
+- The freeze shadow loads from the held copy at ``s + 7``, and the tile
+  freeze bit (address 10) changes in every tile at ``s + 10``. A freeze then
+  stops the engine at ``s + 8``, and its last buffer-0 write (edge ``s + 7``,
+  symbol ``s + 4``) takes the error sign of D1 edge ``s + 10``, before the
+  bit holds the error path. An unfreeze starts the capture at ``s + 8`` with
+  row 0 at symbol ``s + 6``, whose error sign is registered at edge
+  ``s + 12``, after the bit has cleared. A transfer abandoned before
+  ``s + 7`` changes neither the freeze shadow nor the tile bit, and once the
+  shadow has loaded only ``rst_n`` cancels the tile write.
 - A readback starts at edge ``b`` when no transfer is in progress or
   starting, and the synchronized readback request differs from its
   acknowledge. For an integrator the tile readback select is written at
@@ -702,9 +760,9 @@ reset values.
      - Compute domain
      - Ring domain
    * - ``rst_n`` low
-     - all state to reset values; the tiles reset one edge later (reset
-       pipeline); not ready, so ``adc_valid`` is ignored and ``dec_valid``
-       stays low; the engine is stopped
+     - all state to reset values through the reset pipeline (see
+       `Reset pipeline`_); not ready, so ``adc_valid`` is ignored and
+       ``dec_valid`` stays low; the engine is stopped
      - registers kept; frames still forwarded; any transfer or readback in
        flight is abandoned once the ring domain sees the reset, status bit 4
        set (an abandoned readback leaves data 0 with the refused bit set,
@@ -723,24 +781,109 @@ reset values.
 After ``rst_n`` the compute domain accepts ``adc_valid`` only once the first
 transfer has been loaded and written to every tile.
 
+Reset pipeline
+~~~~~~~~~~~~~~
+
+The synchronized compute reset ``c_rst`` resets the top's units directly,
+apart from the adaptation engine, which takes its reset from registered
+copies of ``c_rst`` placed at its clock-gate groups. Each tile gets its
+reset from its own register in the top (``u_reset.tile_rst_n[t]``, placed at
+the tile). In the tile the ``rst_n`` pin is registered once at the pin and
+then once more for each large clock-gate group, and every tile register and
+every clock gate's reset term takes its group's copy. No reset path crosses
+the tile row or a tile's depth in one cycle.
+
+With ``rst_n`` seen low at edge ``e0`` and seen high again at edge ``e1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - First reset edge
+     - Last reset edge
+     - First edge out of reset
+   * - top units on ``c_rst`` (crossing, feeder, gather, capture buffers,
+       tile reset registers)
+     - ``e0 + 2``
+     - ``e1 + 1``
+     - ``e1 + 2``
+   * - adaptation engine
+     - ``e0 + 3``
+     - ``e1 + 2``
+     - ``e1 + 3``
+   * - tile state
+     - ``e0 + 5``
+     - ``e1 + 4``
+     - ``e1 + 5``
+
+``dec_valid`` is low after edge ``e0 + 2``. At edge ``e0 + 2`` the engine
+still acts on its state (``ready`` is still 1 before that edge), so it can
+write buffer 0 and send an update beat, which the tiles apply at
+``e0 + 4`` and then reset. The tile state is in reset at edge ``x`` exactly
+when the tile's ``rst_n`` pin was low before edge ``x - 2``.
+
+No tile is written or fed while its state is in reset: ``cfg_valid``,
+``upd_valid`` and ``win_valid`` are low at every tile edge from ``e0 + 5`` to
+``e1 + 4``. On entry the top's configuration and window valids are low from
+edge ``e0 + 3`` and the update valid from ``e0 + 4``. After the release the
+first tile write is edge ``s + 1`` of the first transfer. The release must
+pass two ``ring_clk`` flops before the ring sends its request, and the
+request two ``clk`` flops, so ``s + 1`` comes at least 15 edges after
+``e1 + 5`` (16 in the testbench relation).
+
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` must stay low for at least 48 ``clk`` cycles. The compute domain
-needs 2 cycles of synchronizer, 1 of reset pipeline to the tiles and 1 for
-the clock gates' latches. The ring domain must see the compute reset state
-through two ``ring_clk`` flops, which at a ratio of 8 takes up to 3 ring
-cycles, or 24 ``clk`` cycles; 48 leaves a factor of two.
+needs 6: 2 cycles of synchronizer, 3 of reset pipeline to the tile state
+and 1 for the clock gates' latches. The ring domain must see the compute
+reset state through two ``ring_clk`` flops, which at a ratio of 8 takes up
+to 3 ring cycles, or 24 ``clk`` cycles, and 48 leaves a factor of two.
 
 ``rst_ring_n`` must stay low for at least 4 ``ring_clk`` cycles: 2 for its
 synchronizer and 1 to reset the ring registers, while the compute domain
 sees the ring reset state within 3 ``clk`` cycles.
 
+Load cases
+----------
+
+Power and throughput come from three runs of the testbench, each checked
+against the model in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Traffic and configuration
+   * - full load (``workload``)
+     - ``adc_valid`` high in every cycle, all taps enabled, adaptation
+       running. The channel has intersymbol interference at every cursor
+       that the equalizer reaches (pre-cursors -2 and -1, post-cursors 1 to
+       8), so every tap of every sub-channel adapts to a non-zero value and
+       stays non-zero, and every decision after convergence equals the
+       transmitted symbol.
+   * - idle (``idle``)
+     - ``adc_valid`` low, state kept, after adaptation on the same channel
+   * - partial load (``partial``)
+     - ``adc_valid`` high in every cycle, taps 7 to 10 disabled in every tile
+       and adaptation frozen
+
+On a short channel the interference ends within the first post-cursors, so
+the four farthest post-cursor taps (7 to 10) are the ones that a short reach
+turns off. They are also the only readers of window slots 0 to 3, which then
+hold. The partial case therefore runs on a short channel, whose decisions
+stay correct with those taps disabled.
+
 RTL freeze
 ----------
 
 The RTL of commit ``31aef09`` is frozen. A later RTL change names the
-report, review finding or failing test that calls for it.
+report, review finding or failing test that calls for it. The reset
+pipeline, the tile freeze bit, the held window slots, the per-tap product
+gating and the capture registers that load only for written rows are one
+such change, called for by the flat timing and the partial-load power of
+run own_checks_2 and the top setup timing of run lane_route_2. The freeze is
+declared again at its commit.
 
 Floorplan and clocking
 ----------------------
@@ -826,6 +969,9 @@ Reset synchronizers, which have no reset of their own:
 
    clk:      r1 <= rst_n;  r2 <= r1;   c_rst   = !r2
              q1 <= rs2;    q2 <= q1;   c_rring = !q2      (ring reset state)
+             engine_rst <= c_rst                          (engine, one copy per group)
+             tile_rst_n[t] <= r2                          (top, one per tile)
+             tile: pin <= rst_n; copy <= pin; state reset = !copy
    ring_clk: rs1 <= rst_ring_n; rs2 <= rs1; r_rst = !rs2
              p1 <= r2;     p2 <= p1;   r_rclk  = !p2      (compute reset state)
 
@@ -874,6 +1020,8 @@ Compute side, at each ``clk`` edge:
    else:
        req1 <= req; req2 <= req1; rreq1 <= rreq; rreq2 <= rreq1
        transfer start at s: idle and req2 != ack
+       freeze shadow and tile freeze write: s + 7 and s + 10, cancelled
+                            by c_rst only once the shadow has loaded
        readback start at b: transfer idle and not starting, readback idle,
                             rreq2 != rack
 

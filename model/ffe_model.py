@@ -33,6 +33,12 @@ REG_STATUS = 12
 TILE_ENABLES = 7
 TILE_STEP = 8
 TILE_RBSEL = 9
+TILE_FREEZE = 10
+
+# transfer edges after its start s: freeze shadow, acknowledge, and the tile freeze write after the shadow
+FREEZE_SHADOW_SEQ = 7
+LAST_SEQ = 9
+FREEZE_WRITE_DELAY = 2
 
 
 def package_taps(root=None):
@@ -146,6 +152,9 @@ class FfeLane:
         # compute synchronizers and reset pipeline
         self.r1, self.r2, self.q1, self.q2 = bit(), bit(), bit(), bit()
         self.tile_rst_n = bit()
+        self.tile_boundary = bit()
+        self.tile_copy = bit()
+        self.engine_reset = bit()
 
         # feeder
         self.a1_valid = bit()
@@ -167,6 +176,8 @@ class FfeLane:
         self.d1_valid = bit()
         self.d1_dec = rng.integers(0, 4, LANES)
         self.d1_err = rng.integers(0, 2, LANES)
+        self.d1_live = self.d1_err.copy()
+        self.tile_freeze = bit()
         self.integ = rng.integers(INTEG_MIN, INTEG_MAX + 1, (LANES, self.taps))
         self.tile_th = np.array([sword(18) for _ in range(3)])
         self.tile_lvl = np.array([sword(18) for _ in range(4)])
@@ -180,7 +191,10 @@ class FfeLane:
         self.cap_sign = word(32)
         self.ecap_valid = bit()
         self.ecap_err = word(32)
+        self.ecap_live = self.ecap_err
         self.ecap_dec = word(64)
+        self.stale_errors = []
+        self.reset_inputs = []
         self.lc_valid = [bit() for _ in range(LC)]
         self.lc_row = [word(8) for _ in range(LC)]
         self.mem = [[word(32) for _ in range(ROWS)] for _ in range(4)]
@@ -217,6 +231,7 @@ class FfeLane:
         self.req1, self.req2, self.ack = bit(), bit(), bit()
         self.rreq1, self.rreq2, self.rack = bit(), bit(), bit()
         self.xfer_seq = int(rng.integers(0, 10))
+        self.freeze_write = bit()
         self.cfg_valid = bit()
         self.cfg_addr = word(4)
         self.cfg_data = word(18)
@@ -288,11 +303,13 @@ class FfeLane:
         e = self.edge
         c_rst = not self.r2
         c_rring = not self.q2
-        tile_reset = not self.tile_rst_n
-        stop = c_rst or not self.ready or self.sh_freeze
+        engine_reset = self.engine_reset
+        tile_reset = not self.tile_copy
+        stop = engine_reset or not self.ready or self.sh_freeze
         block_flag = self.block_flag
+        round_count = self.round_count
 
-        tile_out = (self.d1_valid, self.d1_dec, self.d1_err, self.rb_data)
+        tile_out = (self.d1_valid, self.d1_dec, self.d1_err, self.d1_live, self.rb_data)
         self._tile_edge(tile_reset)
         self._memory_edge(c_rst)
 
@@ -300,17 +317,30 @@ class FfeLane:
         r2 = self.r1
         q1 = self.rs2
         q2 = self.q1
-        tile_rst_n = self.r2
 
+        # reset pipeline: a register per tile in the top, the tile's boundary register, its group copies
+        tile_rst_n = self.r2
+        tile_boundary = self.tile_rst_n
+        tile_copy = self.tile_boundary
+
+        # the engine resets from its own copy of c_rst, one edge after the top
+        if engine_reset:
+            self._engine_reset()
+        else:
+            self._engine_edge(e, stop, self.cap_valid, self.cap_sign)
         if c_rst:
             self._compute_reset()
             self.dec_defined = self.dec_defined or self.r2_known
         else:
-            self._top_edge(e, pins, stop, c_rring, tile_out, block_flag)
+            self._top_edge(pins, c_rring, tile_out, block_flag, round_count)
 
-        self.idle_cycles = min(self.idle_cycles + 1, 8) if self.eng_state == IDLE else 0
+        if engine_reset:
+            self.idle_cycles = 0
+        else:
+            self.idle_cycles = min(self.idle_cycles + 1, 8) if stop else 0
         self.r1, self.r2, self.q1, self.q2 = r1, r2, q1, q2
-        self.tile_rst_n = tile_rst_n
+        self.tile_rst_n, self.tile_boundary, self.tile_copy = tile_rst_n, tile_boundary, tile_copy
+        self.engine_reset = c_rst
         self.r2_known = self.r1_known
         self.r1_known = self.pins_known
 
@@ -322,6 +352,8 @@ class FfeLane:
 
     def _tile_edge(self, tile_reset):
         if tile_reset:
+            if self.dec_defined and (self.cfg_valid or self.upd_valid or self.a2_valid):
+                self.reset_inputs.append(self.edge)
             self.win_valid = 0
             self.win_data = np.zeros((TILES, self.win), dtype=np.int64)
             self.prod_valid = 0
@@ -333,6 +365,8 @@ class FfeLane:
             self.d1_valid = 0
             self.d1_dec = np.zeros(LANES, dtype=np.int64)
             self.d1_err = np.zeros(LANES, dtype=np.int64)
+            self.d1_live = np.zeros(LANES, dtype=np.int64)
+            self.tile_freeze = 0
             self.integ = np.zeros((LANES, self.taps), dtype=np.int64)
             self.integ[:, PRE] = MAIN_INTEG_RESET
             self.tile_th = np.array(TH_RESET)
@@ -358,9 +392,12 @@ class FfeLane:
         d1_valid = self.sum_valid
         if d1_valid:
             dec = (self.sum[:, None] >= self.tile_th[None, :]).sum(axis=1)
-            err = (self.sum - self.tile_lvl[dec]) < 0
+            err = ((self.sum - self.tile_lvl[dec]) < 0).astype(np.int64)
             self.d1_dec = dec
-            self.d1_err = err.astype(np.int64)
+            self.d1_live = err
+            # frozen, the error-sign path is held and err_sign keeps its value
+            if not self.tile_freeze:
+                self.d1_err = err
         self.d1_valid = d1_valid
 
         sum_valid = self.csa_valid
@@ -415,6 +452,8 @@ class FfeLane:
                 self.tile_step = data & 15
             elif addr == TILE_RBSEL:
                 self.tile_rbsel = data & 63
+            elif addr == TILE_FREEZE:
+                self.tile_freeze = data & 1
 
         self.rb_data = rb_data
 
@@ -423,6 +462,8 @@ class FfeLane:
         if self.lc_valid[-1]:
             row = self.lc_row[-1]
             words = (self.ecap_err, self.ecap_dec & 0xFFFFFFFF, self.ecap_dec >> 32)
+            if self.ecap_err != self.ecap_live and not c_rst:
+                self.stale_errors.append((self.edge, row))
             for buffer, value in zip((1, 2, 3), words):
                 self.mem[buffer][row] = value
                 # a write at a reset edge is left undefined rather than guessed
@@ -444,15 +485,6 @@ class FfeLane:
         self.ecap_dec = 0
         self.lc_valid = [0] * LC
         self.lc_row = [0] * LC
-        self.eng_state = IDLE
-        self.eng_row = 0
-        self.eng_pass = 0
-        self.eng_read = 0
-        self.round_count = 0
-        self.pending_beats = []
-        self.upd_valid = 0
-        self.upd_tap = 0
-        self.upd_dir = np.zeros(LANES, dtype=np.int64)
         self.dec_valid = 0
         self.dec_data = 0
         self.ready = 0
@@ -464,6 +496,7 @@ class FfeLane:
         self.req1 = self.req2 = self.ack = 0
         self.rreq1 = self.rreq2 = self.rack = 0
         self.xfer_seq = 0
+        self.freeze_write = 0
         self.cfg_valid = 0
         self.cfg_addr = 0
         self.cfg_data = 0
@@ -479,6 +512,17 @@ class FfeLane:
         self.rb_flag = 0
         self.block_flag = 0
 
+    def _engine_reset(self):
+        self.eng_state = IDLE
+        self.eng_row = 0
+        self.eng_pass = 0
+        self.eng_read = 0
+        self.round_count = 0
+        self.pending_beats = []
+        self.upd_valid = 0
+        self.upd_tap = 0
+        self.upd_dir = np.zeros(LANES, dtype=np.int64)
+
     def _shadow_word(self, addr):
         if addr < 3:
             return self.sh_th[addr] & 0x3FFFF
@@ -488,9 +532,8 @@ class FfeLane:
             return self.sh_enables
         return self.sh_step
 
-    def _top_edge(self, e, pins, stop, c_rring, tile_out, block_flag):
-        d1_valid, d1_dec, d1_err, rb_data = tile_out
-        round_count = self.round_count
+    def _top_edge(self, pins, c_rring, tile_out, block_flag, round_count):
+        d1_valid, d1_dec, d1_err, d1_live, rb_data = tile_out
 
         # gather
         if d1_valid:
@@ -501,11 +544,10 @@ class FfeLane:
         ecap_valid = d1_valid
         if d1_valid:
             self.ecap_err = int(sum(int(b) << k for k, b in enumerate(d1_err)))
+            self.ecap_live = int(sum(int(b) << k for k, b in enumerate(d1_live)))
             self.ecap_dec = self.dec_data
         self.ecap_valid = ecap_valid
 
-        cap_valid_before = self.cap_valid
-        cap_sign_before = self.cap_sign
         if self.a2_valid:
             self.cap_sign = int(sum(1 << k for k in range(LANES) if self.a2_data[k] < 0))
         self.cap_valid = self.a2_valid
@@ -524,7 +566,6 @@ class FfeLane:
             self.a1_data = slots_from_bus(pins.adc_data)
         self.a1_valid = accept
 
-        self._engine_edge(e, stop, cap_valid_before, cap_sign_before)
         self._crossing_edge(c_rring, rb_data, round_count, block_flag)
 
     def _engine_edge(self, e, stop, cap_valid, cap_sign):
@@ -603,12 +644,21 @@ class FfeLane:
             self.pending_beats.append((self.n0 + 524 + 256 * p + g, tap, direction))
 
     def _crossing_edge(self, c_rring, rb_data, round_count, block_flag):
+        # the tile freeze write follows the freeze shadow, and only rst_n cancels it
+        freeze_cfg = None
+        if self.freeze_write:
+            if self.freeze_write == FREEZE_WRITE_DELAY:
+                freeze_cfg = (TILE_FREEZE, self.sh_freeze)
+                self.freeze_write = 0
+            else:
+                self.freeze_write += 1
+
         if c_rring:
             self.req1 = self.req2 = self.ack = 0
             self.rreq1 = self.rreq2 = self.rack = 0
             self.xfer_seq = 0
             self.rb_seq = 0
-            self.cfg_valid = 0
+            self._load_cfg(freeze_cfg)
             return
 
         req2, ack, rreq2, rack = self.req2, self.ack, self.rreq2, self.rack
@@ -627,16 +677,20 @@ class FfeLane:
             self.sh_lvl = list(lvl)
             self.sh_step = step
             self.sh_enables = enables
-            self.sh_freeze = freeze
             cfg = (0, th[0] & 0x3FFFF)
             self.xfer_seq = 1
-        elif 1 <= self.xfer_seq <= 8:
+        elif 1 <= self.xfer_seq < LAST_SEQ:
             cfg = (self.xfer_seq, self._shadow_word(self.xfer_seq))
+            if self.xfer_seq == FREEZE_SHADOW_SEQ:
+                self.sh_freeze = self.held[4]
+                self.freeze_write = 1
             self.xfer_seq += 1
-        elif self.xfer_seq == 9:
+        elif self.xfer_seq == LAST_SEQ:
             self.ack ^= 1
             self.ready = 1
             self.xfer_seq = 0
+        if freeze_cfg is not None:
+            cfg = freeze_cfg
 
         # readback sequence
         rb_seq = self.rb_seq
@@ -679,6 +733,9 @@ class FfeLane:
             self.rack ^= 1
             self.rb_seq = 0
 
+        self._load_cfg(cfg)
+
+    def _load_cfg(self, cfg):
         if cfg is None:
             self.cfg_valid = 0
         else:

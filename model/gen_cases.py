@@ -27,6 +27,9 @@ ROUND = 1536
 RST_N_MIN = 48
 RST_RING_MIN = 32
 
+# a freeze frame consumed at ring edge j stops the engine at clk edge 8j + FREEZE_STOP
+FREEZE_STOP = 19
+
 MARK_ROUND_COUNT = 1
 MARK_BURST = 2
 
@@ -35,13 +38,19 @@ SOURCE_CAPTURE = 1
 SOURCE_ROUND_COUNT = 2
 
 
+# pulse responses at symbol spacing, main cursor at 0
+# The long channel has interference at every cursor that the equalizer reaches, with signs mixed so that
+# the inverse does not cancel itself out towards the far taps: every tap settles at 2 or more.
+LONG_REACH = {-2: 0.1, -1: 0.13, 0: 1.0, 1: 0.1, 2: 0.1, 3: 0.08, 4: -0.08, 5: -0.08, 6: 0.08, 7: 0.08, 8: -0.08}
+SHORT_REACH = {-2: 0.02, -1: 0.08, 0: 1.0, 1: 0.16, 2: 0.07, 3: 0.035, 4: 0.015, 5: 0.008}
+
+
 class Channel:
-    # pulse response at symbol spacing, main cursor at 0
-    PULSE = {-2: 0.02, -1: 0.08, 0: 1.0, 1: 0.16, 2: 0.07, 3: 0.035, 4: 0.015, 5: 0.008}
     SPAN = range(-3, 9)
 
-    def __init__(self, rng, unit=11.0, noise=0.5):
+    def __init__(self, rng, pulse=SHORT_REACH, unit=11.0, noise=0.5):
         self.rng = rng
+        self.pulse = pulse
         self.unit = unit
         self.noise = noise
         self.gain = 1.0 + 0.04 * rng.standard_normal(32)
@@ -58,7 +67,7 @@ class Channel:
         # catmull-rom between the listed cursors
         base = int(np.floor(t))
         frac = t - base
-        p = [self.PULSE.get(base + d, 0.0) for d in (-1, 0, 1, 2)]
+        p = [self.pulse.get(base + d, 0.0) for d in (-1, 0, 1, 2)]
         return 0.5 * ((2 * p[1]) + (-p[0] + p[2]) * frac + (2 * p[0] - 5 * p[1] + 4 * p[2] - p[3]) * frac ** 2
                       + (-p[0] + 3 * p[1] - 3 * p[2] + p[3]) * frac ** 3)
 
@@ -91,13 +100,13 @@ class Frame:
 
 
 class Bench:
-    def __init__(self, name, seed, taps, twin=True):
+    def __init__(self, name, seed, taps, twin=True, pulse=SHORT_REACH):
         self.name = name
         self.taps = taps
         self.rng = np.random.default_rng(seed)
         self.model = FfeLane(taps, seed=seed * 4 + 1)
         self.twin = FfeLane(taps, seed=seed * 4 + 2) if twin else None
-        self.channel = Channel(np.random.default_rng(seed * 4 + 3))
+        self.channel = Channel(np.random.default_rng(seed * 4 + 3), pulse)
         self.rst_n = 0
         self.rst_ring_n = 0
         self.adc_bus = 0
@@ -271,7 +280,7 @@ class Bench:
 
     # run phases
 
-    def power_up(self, rst_n_rows=64, rst_ring_rows=48):
+    def power_up(self, rst_n_rows=RST_N_MIN, rst_ring_rows=RST_RING_MIN):
         self.rst_n = 0
         self.rst_ring_n = 0
         for k in range(max(rst_n_rows, rst_ring_rows)):
@@ -384,6 +393,8 @@ def round_count_readback(bench, adc="on"):
 # runs
 
 def run_workload(bench):
+    taps = []
+    bench.watch = lambda k: taps.append((bench.model.integ >> 6).astype(np.int8))
     bench.power_up()
     bench.program(channel_config(bench, step=7))
     bench.align()
@@ -404,7 +415,18 @@ def run_workload(bench):
 
     bench.tick(start + 25 * ROUND - bench.row, adc="on")
     bench.drain()
-    return {"round_counts": (first.answer & 0xFFFF, second.answer & 0xFFFF)}
+
+    # every tap of every sub-channel non-zero from convergence to the end
+    converged = bench.converged()
+    if not converged:
+        raise RuntimeError("workload: decisions never equal the transmitted symbols for a whole round")
+    settled = np.abs(np.array(taps[min(converged):]))
+    zero_taps = int((settled == 0).sum())
+    if zero_taps:
+        raise RuntimeError(f"workload: {zero_taps} zero taps after convergence")
+    bench.final_taps = taps[-1]
+    return {"round_counts": (first.answer & 0xFFFF, second.answer & 0xFFFF), "zero_taps": zero_taps,
+            "least_tap": int(settled.min())}
 
 
 def start_traffic(bench, step=7, rounds=0):
@@ -435,19 +457,27 @@ def run_idle(bench):
 
 
 def run_partial(bench):
-    start_traffic(bench, rounds=3)
+    start_traffic(bench, rounds=6)
+    bench.program([(REG_STEP, 6)], adc="on")
+    bench.tick(3 * ROUND, adc="on")
     wait_state(bench, CAPTURE, rows_from=16)
-    enables = ((1 << bench.taps) - 1) & ~(1 | (7 << (bench.taps - 3)))
+
+    # the four farthest post-cursor taps, which alone read window slots 0 to 3
+    enables = ((1 << bench.taps) - 1) & ~(15 << (bench.taps - 4))
     bench.program([(REG_ENABLES, enables), (REG_FREEZE, 1)], adc="on")
-    bench.tick(4 * ROUND, adc="on")
+    frozen = bench.row
+    bench.tick(3 * ROUND, adc="on")
     bench.drain()
+    errors = decision_errors(bench, frozen, bench.row)
+    if errors:
+        raise RuntimeError(f"partial: {errors} wrong decisions with taps 7 to 10 disabled")
     return {"enables": f"{enables:03x}"}
 
 
-def compute_reset_in_traffic(bench, release_frame, low_rows=61):
+def compute_reset_in_traffic(bench, release_frame, low_rows=RST_N_MIN):
     bench.flush("on")
     bench.align("on")
-    bench.tick(8 * int(bench.rng.integers(4, 12)) + 3, adc="on")
+    bench.tick(8 * int(bench.rng.integers(4, 12)), adc="on")
     bench.rst_n = 0
     bench.tick(low_rows, adc="on")
 
@@ -733,16 +763,17 @@ def run_freeze(bench):
 
 
 def freeze_at_beat(bench, pass_index, phase):
-    # a gap sets the phase of the next block, and a write at ring edge j loads the freeze shadow at edge 8j + 11
+    # a gap sets the phase of the next block, and a freeze written at ring edge j stops the engine at edge
+    # 8j + FREEZE_STOP
     wait_state(bench, CAPTURE, rows_from=20)
     gap = 4
-    while (bench.row + gap + 1) % 8 != phase:
+    while (bench.row + gap + 1 + 524 - FREEZE_STOP - phase) % 8:
         gap += 1
     bench.tick(gap)
     n0 = bench.row + 1
     beat = n0 + 524 + 256 * pass_index
-    ring_edge = (beat - 12 - phase) // 8
-    if 8 * ring_edge + 12 + phase != beat:
+    ring_edge = (beat - FREEZE_STOP - phase) // 8
+    if 8 * ring_edge + FREEZE_STOP + phase != beat:
         raise RuntimeError("freeze: beat edge off the ring grid")
     while bench.row < 8 * ring_edge:
         bench.tick(adc="on")
@@ -942,15 +973,15 @@ def boundary_reads(last):
 
 
 def freeze_after_row(bench, last):
-    # a gap sets the phase of the block, and a freeze written at ring edge j stops the engine at edge 8j + 12,
-    # so buffer 0 takes rows up to 8j + 8 - n0
+    # a gap sets the phase of the block, and a freeze written at ring edge j stops the engine at edge
+    # 8j + FREEZE_STOP, so buffer 0 takes rows up to 8j + FREEZE_STOP - 4 - n0
     wait_state(bench, CAPTURE, rows_from=2)
     gap = 4
-    while (bench.row + gap + 1 + last) % 8:
+    while (bench.row + gap + 1 + last + 4 - FREEZE_STOP) % 8:
         gap += 1
     bench.tick(gap)
     n0 = bench.row + 1
-    bench.tick(n0 + last - 8 - bench.row, adc="on")
+    bench.tick(n0 + last + 4 - FREEZE_STOP - bench.row, adc="on")
     bench.write(REG_FREEZE, 1)
     bench.tick(adc="on")
     bench.wait_ready("on")
@@ -1073,19 +1104,20 @@ def run_tap_hold(bench):
     return {"held": [f"{value & 0xFFFF:04x}" for value in before], "moving_subchannels": int(moving.sum())}
 
 
+# the partial case runs on the short channel, whose interference ends within the first post-cursors
 RUNS = {
-    "workload": (run_workload, 11),
-    "idle": (run_idle, 12),
-    "partial": (run_partial, 13),
-    "rst_compute": (run_rst_compute, 14),
-    "rst_ring": (run_rst_ring, 15),
-    "rst_min_cfg": (run_rst_min_cfg, 16),
-    "rst_min_rb": (run_rst_min_rb, 17),
-    "ring": (run_ring, 18),
-    "freeze": (run_freeze, 19),
-    "gaps": (run_gaps, 20),
-    "extremes": (run_extremes, 21),
-    "tap_hold": (run_tap_hold, 24),
+    "workload": (run_workload, 11, LONG_REACH),
+    "idle": (run_idle, 12, LONG_REACH),
+    "partial": (run_partial, 13, SHORT_REACH),
+    "rst_compute": (run_rst_compute, 14, SHORT_REACH),
+    "rst_ring": (run_rst_ring, 15, SHORT_REACH),
+    "rst_min_cfg": (run_rst_min_cfg, 16, SHORT_REACH),
+    "rst_min_rb": (run_rst_min_rb, 17, SHORT_REACH),
+    "ring": (run_ring, 18, SHORT_REACH),
+    "freeze": (run_freeze, 19, SHORT_REACH),
+    "gaps": (run_gaps, 20, SHORT_REACH),
+    "extremes": (run_extremes, 21, SHORT_REACH),
+    "tap_hold": (run_tap_hold, 24, SHORT_REACH),
 }
 
 
@@ -1124,16 +1156,38 @@ def damage(fault):
             self.block_flag |= flag
 
         FfeLane._engine_edge = kept_at_row_0
+    elif fault == "freeze":
+        # the tile freeze bit written six edges late, after the first error signs of a new block
+        import ffe_model
+        ffe_model.FREEZE_WRITE_DELAY = 8
+    elif fault == "pipeline":
+        clk_edge = FfeLane.clk_edge
+
+        def tiles_released_late(self, pins):
+            # the tiles leave reset 30 edges after the top
+            history = getattr(self, "release_history", [0] * 30)
+            clk_edge(self, pins)
+            history = history[1:] + [self.tile_copy]
+            self.release_history = history
+            self.tile_copy = int(all(history))
+
+        FfeLane.clk_edge = tiles_released_late
 
 
 def generate(job):
     name, taps, twin, fault = job
     if fault:
         damage(fault)
-    function, seed = RUNS[name]
-    bench = Bench(name, seed, taps, twin)
+    function, seed, pulse = RUNS[name]
+    bench = Bench(name, seed, taps, twin, pulse)
     try:
         info = function(bench)
+        model = bench.model
+        if model.stale_errors:
+            edge, row = model.stale_errors[0]
+            raise RuntimeError(f"{name}: buffer 1 row {row} written at edge {edge} with a held error sign")
+        if model.reset_inputs:
+            raise RuntimeError(f"{name}: the tiles take a transfer at edge {model.reset_inputs[0]} in reset")
     except RuntimeError as error:
         return name, None, {"rows": bench.row, "failed": str(error)}
     files, summary = bench.files()
@@ -1162,7 +1216,7 @@ def main():
     parser.add_argument("--no-twin", action="store_true",
                         help="skip the second model started from another power-up state")
     parser.add_argument("--check", action="store_true", help="write nothing and fail if a file is out of date")
-    parser.add_argument("--fault", choices=("settle", "enables", "flag"),
+    parser.add_argument("--fault", choices=("settle", "enables", "flag", "freeze", "pipeline"),
                         help="run a damaged model, write nothing and fail where a generator check catches it")
     args = parser.parse_args()
 

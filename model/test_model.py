@@ -249,6 +249,69 @@ def test_block_flag_in_status_bit_5():
     data, status = driver.readback(capture)
     assert status & 0x24 == 0 and data == word & 0xFFFF
 
+def edges_of_change(driver, rows, fields, **pins):
+    # first row at which each field differs from its value before the call
+    model = driver.model
+    before = {field: getattr(model, field) for field in fields}
+    found = {}
+    for _ in range(rows):
+        driver.step(**pins)
+        for field in fields:
+            value = getattr(model, field)
+            if field not in found and not np.array_equal(value, before[field]):
+                found[field] = driver.row
+    return found
+
+
+def test_reset_pipeline_edges():
+    driver = Driver()
+    driver.start()
+    driver.transact(frame(0, 1, REG_TH0, 100))
+    driver.step(2 * 1536 + 100, traffic=True)
+    model = driver.model
+    assert model.round_count > 0 and model.tile_th[0] == 100
+    found = edges_of_change(driver, 20, ("ready", "round_count", "tile_th"), rst_n=0, traffic=True)
+    # the top on c_rst first, the engine one edge later, the tile state three edges later
+    assert found["round_count"] - found["ready"] == 1
+    assert found["tile_th"] - found["ready"] == 3
+    driver.step(30, rst_n=0)
+    found = edges_of_change(driver, 20, ("tile_copy", "engine_reset"), rst_n=1)
+    assert found["tile_copy"] - found["engine_reset"] == 2
+
+
+def test_freeze_shadow_and_tile_bit_follow_the_transfer():
+    driver = Driver()
+    driver.start()
+    model = driver.model
+    driver.queue.append(frame(0, 1, REG_FREEZE, 1))
+    start = None
+    changes = {}
+    for _ in range(200):
+        seq = model.xfer_seq
+        before = (model.sh_freeze, model.tile_freeze, model.ack)
+        driver.step(traffic=True)
+        if seq == 0 and model.xfer_seq == 1:
+            start = driver.row
+        after = (model.sh_freeze, model.tile_freeze, model.ack)
+        for name, old, new in zip(("shadow", "tile", "ack"), before, after):
+            if old != new and name not in changes:
+                changes[name] = driver.row
+    assert start is not None
+    assert (changes["shadow"] - start, changes["ack"] - start, changes["tile"] - start) == (7, 9, 10)
+
+
+def test_frozen_tile_holds_error_signs():
+    driver = Driver()
+    driver.start()
+    driver.step(4)
+    model = driver.model
+    model.tile_freeze = 1
+    driver.step(40, traffic=True)
+    held = model.d1_err.copy()
+    driver.step(40, traffic=True)
+    assert (model.d1_err == held).all() and not (model.d1_live == held).all()
+
+
 if __name__ == "__main__":
     failed = 0
     for name, function in sorted(globals().items()):

@@ -10,6 +10,7 @@ module ffe_adapt_engine
   input  logic [LANES-1:0]      sample_data,
   input  logic [LANES-1:0]      error_data,
   output logic                  capture_write,
+  output logic                  capture_next,
   output logic                  sample_read,
   output logic [7:0]            sample_row,
   output logic                  error_read,
@@ -39,6 +40,10 @@ module ffe_adapt_engine
   localparam logic [1:0] CAPTURE = 2'd1;
   localparam logic [1:0] PASS = 2'd2;
 
+  // equal registers, which the flow keeps from merging
+  (* keep *) logic                    control_reset;
+  (* keep *) logic                    chain_reset;
+  (* keep *) logic [1:0]              correlate_reset;
   logic                               stop;
   logic [1:0]                         state;
   logic [10:0]                        position;
@@ -63,7 +68,6 @@ module ffe_adapt_engine
   logic                               accumulate_first;
   logic [LANES-1:0]                   accumulate_error;
   logic                               mismatch [LANES][GROUP];
-  logic                               correlate_clk;
   logic [7:0]                         disagreement [LANES][GROUP];
   logic                               decrease [LANES][GROUP];
   logic                               increase [LANES][GROUP];
@@ -76,7 +80,22 @@ module ffe_adapt_engine
   logic [2*LANES-1:0]                 beat_bits;
   logic [3:0]                         idle_count;
 
-  assign stop = c_rst || !ready || freeze;
+  // reset copies, one per gate group, each placed at its gates
+  always_ff @(posedge clk) begin
+    control_reset <= c_rst;
+  end
+
+  always_ff @(posedge clk) begin
+    chain_reset <= c_rst;
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_correlate_reset
+    always_ff @(posedge clk) begin
+      correlate_reset[half] <= c_rst;
+    end
+  end
+
+  assign stop = control_reset || !ready || freeze;
 
   // round state
   always_ff @(posedge clk) begin
@@ -112,6 +131,9 @@ module ffe_adapt_engine
   end
 
   assign capture_write = !stop && state == CAPTURE && capture_valid;
+
+  // capture after this edge, so the next edge can write buffer 0
+  assign capture_next = !stop && (state == IDLE || (state == CAPTURE && !(capture_valid && position[7:0] == 8'd255)) || (state == PASS && position == 11'(LAST_READ)));
   assign sample_read = !stop && state == PASS;
   assign sample_row = position[7:0];
 
@@ -120,13 +142,13 @@ module ffe_adapt_engine
 
   ffe_clock_gate u_round_gate (
     .clk        (clk),
-    .enable     (round_done || c_rst),
+    .enable     (round_done || control_reset),
     .test_enable(scan_en),
     .gated_clk  (round_clk)
   );
 
   always_ff @(posedge round_clk) begin
-    if (c_rst) begin
+    if (control_reset) begin
       round_count <= '0;
     end else begin
       round_count <= round_count + 16'd1;
@@ -167,7 +189,7 @@ module ffe_adapt_engine
   end
 
   always_ff @(posedge clk) begin
-    if (c_rst) begin
+    if (control_reset) begin
       token_first <= '0;
       token_pass <= '0;
     end else begin
@@ -191,7 +213,7 @@ module ffe_adapt_engine
 
     ffe_clock_gate u_gate (
       .clk        (clk),
-      .enable     (token_valid[stage] || c_rst),
+      .enable     (token_valid[stage] || control_reset),
       .test_enable(scan_en),
       .gated_clk  (error_clk)
     );
@@ -203,7 +225,7 @@ module ffe_adapt_engine
     end
 
     always_ff @(posedge error_clk) begin
-      if (c_rst) begin
+      if (control_reset) begin
         error_row_held <= '0;
       end else begin
         error_row_held <= error_in;
@@ -221,13 +243,13 @@ module ffe_adapt_engine
 
   ffe_clock_gate u_chain_gate (
     .clk        (clk),
-    .enable     (chain_run || c_rst),
+    .enable     (chain_run || chain_reset),
     .test_enable(scan_en),
     .gated_clk  (chain_clk)
   );
 
   always_ff @(posedge chain_clk) begin
-    if (c_rst) begin
+    if (chain_reset) begin
       sample_rows <= '0;
       sample_tail <= '0;
       window <= '0;
@@ -277,29 +299,42 @@ module ffe_adapt_engine
     end
   end
 
-  ffe_clock_gate u_correlate_gate (
-    .clk        (clk),
-    .enable     (accumulate_valid || c_rst),
-    .test_enable(scan_en),
-    .gated_clk  (correlate_clk)
-  );
+  // one gate per half of the lanes, so that each reset copy loads a bounded group
+  for (genvar half = 0; half < 2; half++) begin : g_correlate
+    localparam int FIRST = half * LANES / 2;
+    logic       correlate_clk;
+    logic [7:0] count [LANES/2][GROUP];
 
-  always_ff @(posedge correlate_clk) begin
-    if (c_rst) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int group = 0; group < GROUP; group++) begin
-          disagreement[lane][group] <= '0;
-        end
-      end
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int group = 0; group < GROUP; group++) begin
-          if (accumulate_first) begin
-            disagreement[lane][group] <= 8'(mismatch[lane][group]);
-          end else begin
-            disagreement[lane][group] <= disagreement[lane][group] + 8'(mismatch[lane][group]);
+    ffe_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (accumulate_valid || correlate_reset[half]),
+      .test_enable(scan_en),
+      .gated_clk  (correlate_clk)
+    );
+
+    always_ff @(posedge correlate_clk) begin
+      if (correlate_reset[half]) begin
+        for (int lane = 0; lane < LANES / 2; lane++) begin
+          for (int group = 0; group < GROUP; group++) begin
+            count[lane][group] <= '0;
           end
         end
+      end else begin
+        for (int lane = 0; lane < LANES / 2; lane++) begin
+          for (int group = 0; group < GROUP; group++) begin
+            if (accumulate_first) begin
+              count[lane][group] <= 8'(mismatch[FIRST + lane][group]);
+            end else begin
+              count[lane][group] <= count[lane][group] + 8'(mismatch[FIRST + lane][group]);
+            end
+          end
+        end
+      end
+    end
+
+    for (genvar lane = 0; lane < LANES / 2; lane++) begin : g_lane
+      for (genvar group = 0; group < GROUP; group++) begin : g_tap
+        assign disagreement[FIRST + lane][group] = count[lane][group];
       end
     end
   end
@@ -322,7 +357,7 @@ module ffe_adapt_engine
   end
 
   always_ff @(posedge clk) begin
-    if (c_rst) begin
+    if (control_reset) begin
       upd_valid <= 1'b0;
     end else begin
       upd_valid <= beat_send;
@@ -334,13 +369,13 @@ module ffe_adapt_engine
   // for all of them left them about 300 ps behind the rest of the tree
   ffe_clock_gate u_beat_gate (
     .clk        (clk),
-    .enable     (beat_send || c_rst),
+    .enable     (beat_send || control_reset),
     .test_enable(scan_en),
     .gated_clk  (beat_clk)
   );
 
   always_ff @(posedge beat_clk) begin
-    if (c_rst) begin
+    if (control_reset) begin
       upd_tap <= '0;
     end else begin
       upd_tap <= beat_tap;
@@ -355,13 +390,13 @@ module ffe_adapt_engine
     (* keep *)
     ffe_clock_gate u_gate (
       .clk        (clk),
-      .enable     (beat_send || c_rst),
+      .enable     (beat_send || control_reset),
       .test_enable(scan_en),
       .gated_clk  (tile_clk)
     );
 
     always_ff @(posedge tile_clk) begin
-      if (c_rst) begin
+      if (control_reset) begin
         upd_dir[tile] <= '0;
       end else begin
         upd_dir[tile] <= beat_bits[8*tile +: 8];
@@ -371,7 +406,7 @@ module ffe_adapt_engine
 
   // cycles in IDLE, saturating, for capture readback
   always_ff @(posedge clk) begin
-    if (c_rst || !stop) begin
+    if (control_reset || !stop) begin
       idle_count <= '0;
     end else if (idle_count != 4'(IDLE_CYCLES)) begin
       idle_count <= idle_count + 4'd1;

@@ -20,9 +20,17 @@ module ffe_booth_product
   assign active = tap_enable & (|tap);
 
   // operand isolation
+  // the digit selects below leave the enable out, so the zero operand alone
+  // zeroes a disabled tap's product
   logic [SAMPLE_W-1:0] operand;
 
-  assign operand = sample & {SAMPLE_W{tap_enable}};
+  ffe_isolation #(
+    .WIDTH(SAMPLE_W)
+  ) u_isolation (
+    .data    (sample),
+    .enable  (tap_enable),
+    .isolated(operand)
+  );
 
   // radix-4 recoding of the tap
   logic [TAP_W:0] padded;
@@ -40,9 +48,9 @@ module ffe_booth_product
     assign high = padded[2*digit+2];
     assign middle = padded[2*digit+1];
     assign low = padded[2*digit];
-    assign one[digit] = tap_enable & (middle ^ low);
-    assign two[digit] = tap_enable & ((high & ~middle & ~low) | (~high & middle & low));
-    assign negative[digit] = tap_enable & high & ~(middle & low);
+    assign one[digit] = middle ^ low;
+    assign two[digit] = (high & ~middle & ~low) | (~high & middle & low);
+    assign negative[digit] = high & ~(middle & low);
   end
 
   // partial products, one's complement with the increment in a later row

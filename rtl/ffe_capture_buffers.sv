@@ -6,11 +6,11 @@ module ffe_capture_buffers
   input  logic                  scan_en,
   input  logic                  sample_valid,
   input  logic [LANES-1:0]      sample_sign,
-  input  logic                  decision_valid,
   input  logic [TILES-1:0][3:0] tile_err_sign,
   input  logic [TILES-1:0][7:0] tile_dec_data,
   output logic                  capture_valid,
   input  logic                  capture_write,
+  input  logic                  capture_next,
   input  logic                  sample_read,
   input  logic [7:0]            sample_row,
   input  logic                  error_read,
@@ -47,10 +47,10 @@ module ffe_capture_buffers
   logic [BUFFERS-1:0]             readback_hit;
   logic [31:0]                    readback_row_data;
 
-  // sample signs, one cycle after A2
+  // sample signs, one cycle after A2, only for a row that the engine writes next
   ffe_clock_gate u_sign_gate (
     .clk        (clk),
-    .enable     (sample_valid || c_rst),
+    .enable     ((sample_valid && capture_next) || c_rst),
     .test_enable(scan_en),
     .gated_clk  (sign_clk)
   );
@@ -63,10 +63,12 @@ module ffe_capture_buffers
     end
   end
 
-  // error signs and decisions, one cycle after D1
+  // error signs and decisions, one cycle after D1, only for a row written next
+  // the tiles hold both outputs while their valid is low, so a load without
+  // that valid takes the same value that the last valid load took
   ffe_clock_gate u_result_gate (
     .clk        (clk),
-    .enable     (decision_valid || c_rst),
+    .enable     (late_write[LC-2] || c_rst),
     .test_enable(scan_en),
     .gated_clk  (result_clk)
   );

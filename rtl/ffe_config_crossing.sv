@@ -34,6 +34,7 @@ module ffe_config_crossing
 );
 
   localparam logic [3:0] LAST_ADDRESS = CFG_STEP;
+  localparam logic [3:0] FREEZE_ADDRESS = 4'd7;
   localparam logic [1:0] SOURCE_INTEGRATOR = 2'd0;
   localparam logic [1:0] SOURCE_CAPTURE = 2'd1;
   localparam logic [1:0] SOURCE_ROUNDS = 2'd2;
@@ -46,6 +47,8 @@ module ffe_config_crossing
   logic                       transfer_start;
   logic                       transfer_write;
   logic                       transfer_finish;
+  logic                       freeze_load;
+  logic [1:0]                 freeze_pending;
   logic                       shadow_clk;
   logic [6:1][CFG_W-1:0]      shadow_setting;
   logic [TAPS-1:0]            shadow_enable;
@@ -102,6 +105,14 @@ module ffe_config_crossing
     end
   end
 
+  // freeze shadow
+  // the shadow loads at s + 7 and the tiles take it at s + 10, three edges
+  // later. A row written to buffer 0 at the shadow's edge has its error sign
+  // registered three edges later, and the first row after an unfreeze five
+  // edges later, so every written error sign is registered while the tiles'
+  // freeze bit agrees with the engine.
+  assign freeze_load = transfer_write && transfer_address == FREEZE_ADDRESS;
+
   always_ff @(posedge clk) begin
     if (c_rst) begin
       ready <= 1'b0;
@@ -110,9 +121,20 @@ module ffe_config_crossing
       if (transfer_finish) begin
         ready <= 1'b1;
       end
-      if (transfer_start) begin
+      if (freeze_load) begin
         freeze <= held_freeze;
       end
+    end
+  end
+
+  // the tiles' freeze write follows every shadow load, also when the ring
+  // reset abandons the transfer after it, so that the tiles are never left
+  // frozen behind a running engine
+  always_ff @(posedge clk) begin
+    if (c_rst) begin
+      freeze_pending <= '0;
+    end else begin
+      freeze_pending <= {freeze_pending[0], freeze_load};
     end
   end
 
@@ -153,10 +175,10 @@ module ffe_config_crossing
 
   // tile configuration bus
   assign integrator_fetch = readback_start && readback_select[15:14] == SOURCE_INTEGRATOR;
-  assign cfg_load = transfer_start || transfer_write || integrator_fetch;
+  assign cfg_load = transfer_start || transfer_write || integrator_fetch || freeze_pending[1];
 
   always_ff @(posedge clk) begin
-    if (handshake_clear) begin
+    if (c_rst) begin
       cfg_valid <= 1'b0;
     end else begin
       cfg_valid <= cfg_load;
@@ -174,6 +196,9 @@ module ffe_config_crossing
     if (c_rst) begin
       cfg_addr <= '0;
       cfg_data <= '0;
+    end else if (freeze_pending[1]) begin
+      cfg_addr <= CFG_FREEZE;
+      cfg_data <= CFG_W'(freeze);
     end else if (transfer_start) begin
       cfg_addr <= CFG_TH0;
       cfg_data <= held_setting[0];

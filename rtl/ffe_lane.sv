@@ -53,6 +53,7 @@ module ffe_lane
   logic [TILES-1:0][7:0]               upd_dir;
   logic                                capture_valid;
   logic                                capture_write;
+  logic                                capture_next;
   logic                                sample_read;
   logic [7:0]                          sample_row;
   logic                                error_read;
@@ -328,11 +329,11 @@ module ffe_lane
     .scan_en        (scan_en),
     .sample_valid   (sample_valid),
     .sample_sign    (sample_sign),
-    .decision_valid (tile_dec_valid[TILES-1]),
     .tile_err_sign  (tile_err_sign),
     .tile_dec_data  (tile_dec_data),
     .capture_valid  (capture_valid),
     .capture_write  (capture_write),
+    .capture_next   (capture_next),
     .sample_read    (sample_read),
     .sample_row     (sample_row),
     .error_read     (error_read),
@@ -357,6 +358,7 @@ module ffe_lane
     .sample_data  (sample_data),
     .error_data   (error_data),
     .capture_write(capture_write),
+    .capture_next (capture_next),
     .sample_read  (sample_read),
     .sample_row   (sample_row),
     .error_read   (error_read),

@@ -25,6 +25,7 @@ package ffe_pkg;
   localparam logic [3:0] CFG_ENABLE = 4'd7;
   localparam logic [3:0] CFG_STEP = 4'd8;
   localparam logic [3:0] CFG_RBSEL = 4'd9;
+  localparam logic [3:0] CFG_FREEZE = 4'd10;
 
   // reset values
   localparam logic signed [CFG_W-1:0] TH0_RESET = -18'sd2048;

@@ -3,6 +3,7 @@ module ffe_tap_integrators
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic [TAPS-1:0]                 tap_rst_n,
   input  logic                            scan_en,
   input  logic                            upd_valid,
   input  logic [TAPS-1:0]                 upd_hit,
@@ -90,13 +91,13 @@ module ffe_tap_integrators
 
     ffe_clock_gate u_gate (
       .clk        (clk),
-      .enable     (~rst_n | update),
+      .enable     (~tap_rst_n[tap] | update),
       .test_enable(scan_en),
       .gated_clk  (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      if (!rst_n) begin
+      if (!tap_rst_n[tap]) begin
         value <= {4{RESET_VALUE}};
       end else begin
         value <= next;

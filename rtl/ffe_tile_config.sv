@@ -10,8 +10,10 @@ module ffe_tile_config
   output logic [2:0][CFG_W-1:0] thresholds,
   output logic [3:0][CFG_W-1:0] levels,
   output logic [TAPS-1:0]       tap_enable,
+  output logic [TAPS-1:0]       enable_written,
   output logic [STEP_W-1:0]     step,
-  output logic [5:0]            rb_select
+  output logic [5:0]            rb_select,
+  output logic                  freeze
 );
 
   localparam logic [3*CFG_W-1:0] TH_RESET = {TH2_RESET, TH1_RESET, TH0_RESET};
@@ -74,6 +76,7 @@ module ffe_tile_config
   logic enable_clk;
 
   assign enable_write = cfg_valid & (cfg_addr == CFG_ENABLE);
+  assign enable_written = cfg_data[TAPS-1:0] & {TAPS{enable_write}};
 
   ffe_clock_gate u_enable_gate (
     .clk        (clk),
@@ -129,6 +132,27 @@ module ffe_tile_config
       rb_select <= '0;
     end else begin
       rb_select <= cfg_data[5:0];
+    end
+  end
+
+  // adaptation freeze
+  logic freeze_write;
+  logic freeze_clk;
+
+  assign freeze_write = cfg_valid & (cfg_addr == CFG_FREEZE);
+
+  ffe_clock_gate u_freeze_gate (
+    .clk        (clk),
+    .enable     (~rst_n | freeze_write),
+    .test_enable(scan_en),
+    .gated_clk  (freeze_clk)
+  );
+
+  always_ff @(posedge freeze_clk) begin
+    if (!rst_n) begin
+      freeze <= 1'b0;
+    end else begin
+      freeze <= cfg_data[0];
     end
   end
 

@@ -47,6 +47,8 @@ command -v iverilog >/dev/null || fail "iverilog is not on PATH"
 [[ -n ${FLOW_HOME:-} ]] || fail "FLOW_HOME is not set"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 [[ -s $cells ]] || fail "no cell models at $cells"
+gates=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+[[ -s $gates ]] || fail "no cell models at $gates"
 mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("designs/ffe_lane.json"))["files"]))')
 [[ ${#files[@]} -gt 0 ]] || fail "no RTL files in designs/ffe_lane.json"
 sources=()
@@ -57,9 +59,9 @@ done
 rm -rf "$out"
 mkdir -p "$out" || fail "cannot make $out"
 
-# the RTL instantiates the kit's clock gate, whose model comes from the kit
+# the RTL instantiates the kit's clock gate and isolation gates, whose models come from the kit
 iverilog -g2012 -s four_state_tb -o "$out/four_state.vvp" \
-  "$cells" tb/fakeram7_256x32_model.sv "${sources[@]}" tb/four_state_tb.sv >"$out/build.log" 2>&1
+  "$cells" "$gates" tb/fakeram7_256x32_model.sv "${sources[@]}" tb/four_state_tb.sv >"$out/build.log" 2>&1
 status=$?
 grep -v 'sorry: ifnone with an edge-sensitive path' "$out/build.log"
 [[ $status -eq 0 ]] || fail "iverilog failed (exit $status), see $out/build.log"

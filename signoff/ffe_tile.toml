@@ -36,8 +36,14 @@ name = ["dec_*", "err_sign*"]
 output_pct = [0, 65]
 
 [[timing.port]]
-name = ["rst_n", "cfg_*", "upd_*", "scan_en", "scan_in*"]
+name = ["cfg_*", "upd_*", "scan_en", "scan_in*"]
 input_pct = [0, 40]
+
+# the reset pin feeds only the boundary register, so the top's register at
+# the tile gets most of the cycle
+[[timing.port]]
+name = ["rst_n"]
+input_pct = [0, 70]
 
 [[timing.port]]
 name = ["rb_data*"]

@@ -2,6 +2,7 @@ ffe_tile_rtl = \
   ffe_pkg.sv \
   ffe_clock_gate.sv \
   ffe_csa_tree.sv \
+  ffe_isolation.sv \
   ffe_booth_product.sv \
   ffe_equalizer.sv \
   ffe_slicer.sv \
