@@ -877,13 +877,13 @@ stay correct with those taps disabled.
 RTL freeze
 ----------
 
-The RTL of commit ``31aef09`` is frozen. A later RTL change names the
-report, review finding or failing test that calls for it. The reset
-pipeline, the tile freeze bit, the held window slots, the per-tap product
-gating and the capture registers that load only for written rows are one
-such change, called for by the flat timing and the partial-load power of
-run own_checks_2 and the top setup timing of run lane_route_2. The freeze is
-declared again at its commit.
+The RTL of commit ``4b624df`` is frozen. It follows the freeze at
+``31aef09`` with one change, called for by the flat timing and the
+partial-load power of run own_checks_2 and the top setup timing of run
+lane_route_2: the reset pipeline, the tile freeze bit, the isolation cells,
+the held window slots and the capture registers that load only for written
+rows. A later RTL change names the report, review finding or failing test
+that calls for it.
 
 Floorplan and clocking
 ----------------------
