@@ -181,7 +181,7 @@ Resets
 
 Both reset pins are active low and may change at any time, because each
 enters only a two-flop synchronizer in its own domain. The figures of this
-section are the RTL's at commit ``31aef09``, from the block specification's
+section are the RTL's at commit ``4b624df``, from the block specification's
 register equations. Edges are ``clk`` edges, and ``e0`` is the first edge
 that sees ``rst_n`` high.
 
@@ -200,8 +200,11 @@ that sees ``rst_n`` high.
    * - top's compute state leaves reset
      - at edge ``e0 + 2``
      - kept throughout
-   * - tiles' state leaves reset
+   * - adaptation engine leaves reset
      - at edge ``e0 + 3``, 1 edge after the top's compute reset
+     - kept throughout
+   * - tiles' state leaves reset
+     - at edge ``e0 + 5``, 3 edges after the top's compute reset
      - kept throughout
    * - ring slice leaves reset
      - kept throughout; sees the compute release within 3 ``ring_clk``

@@ -33,6 +33,7 @@ lane=build/signoff/ffe_lane
 check scan_shift_tile scripts/scan_shift.sh --out build/scan_shift/ffe_tile $tile/layout/final.v
 check scan_shift_lane scripts/scan_shift.sh --out build/scan_shift/ffe_lane $lane/layout/final.v $tile/layout/final.v
 check four_state scripts/four_state.sh
+check rtl_checks scripts/rtl_checks.sh --out build/rtl_checks --jobs 3
 check cells_tile scripts/measure_cells.sh build/ffe_tile/final/6_final.odb
 check cells_lane scripts/measure_cells.sh build/ffe_lane/final/6_final.odb build/ffe_tile/final/6_final.odb
 check flat_timing scripts/flat_timing.sh --top $lane --tile $tile --out build/flat_timing -j 2

@@ -119,6 +119,7 @@ sign-off runs) cover what the signoff command does not measure:
 |---|---|
 | `scripts/scan_shift.sh` | traces every scan chain of a netlist and flushes it in shift mode |
 | `scripts/four_state.sh` | Icarus run of the RTL from all-X: no control output unknown after reset |
+| `scripts/rtl_checks.sh` | the testbench's twelve runs on the RTL with checks bound inside the design: no tile transfer in reset, reset values of the tile configuration, synchronizers and correlators, no clock edge on a held window slot or an inactive product register |
 | `scripts/measure_cells.sh` | SLVT share, flops behind clock gates, utilization and cell area per level |
 | `scripts/flat_timing.sh` | both netlists and every SPEF read flat, both modes, slow and fast corners |
 | `scripts/power_ratios.sh` | idle and partial-load standard-cell power against the workload's |
@@ -208,5 +209,10 @@ carries no OCV derate. `doc/integration.rst` holds the integration notes.
 - Surviving mutants on the RTL of `4b624df`: a stuck reset in a tile's step
   register, the readback acknowledge synchronizer's reset, a window slot's
   load term and its reset term (both change only power), and in control the
-  clock-gate enables of product registers and a correlator loop bound. No
-  test kills them yet.
+  clock-gate enables of product registers and a correlator loop bound. The
+  bench at the ports cannot see them; `scripts/rtl_checks.sh` catches six
+  of them on patched copies of the RTL (step reset, synchronizer reset,
+  window reset, zero-tap product gate, correlator loop and open slot gates),
+  while the remaining product-gate enable survivors were not tried. The
+  sign-off mutant check cannot count what that script catches, because it
+  runs the bench without checks bound into the design.
