@@ -86,7 +86,7 @@ um2 (61.3%, run `tile_route_3`); the top's own logic 1,984 um2 in rows of
 | partial-load power | at most 70% of full load | 91.3% on the RTL of `31aef09` (missed, see Open); not yet measured on `4b624df` | `own_checks_2` |
 | static IR drop | 0.7% tile, 2.3% top | tile 0.33%, top 1.22% | `tile_route_3`, `lane_route_2` |
 | bench coverage | 90% of lines and branches | 100% and 100% on both levels | `tile_route_3`, `lane_route_2` |
-| bench mutants | 85% of 30, 70% of 20 in control | top 86.7% (26 of 30), 75% (15 of 20) on the RTL of `4b624df`; tile 93% (28 of 30), 75% (15 of 20) on that of `31aef09` | `signoff run --only design,bench,mutants,coverage` on `4b624df`, `tile_route_3` |
+| bench mutants | 85% of 30, 70% of 20 in control | top 86.7% (26 of 30), 75% (15 of 20); tile 86.7% (26 of 30), 70% (14 of 20), on the RTL of `4b624df` | CI on `4b624df` |
 
 ## Using the repository
 
@@ -106,7 +106,7 @@ NumPy.
     make handoff-check        # read the hand-off views back
     python3 model/gen_cases.py  # regenerate the bench cases from the model
 
-`make test` took about 19 minutes on a clean checkout. `make signoff` takes
+`make test` took 23.6 minutes on a clean checkout of `4b624df` (CI, 10 of 10 passed), with other runs on the machine; the slowest steps were tile placement (728 s) and the mutants beside it. `make signoff` takes
 several hours: the tile to GDS about 80 minutes on 6 to 8 threads, the top
 about 65, each `signoff run` 15 to 30 minutes, and the own checks about an
 hour. `build/` receives every database; each stage reruns only when the
