@@ -23,13 +23,13 @@ $(handoff)/stamps/$(1): $(2) FORCE
 	  constraints/$(1).sdc flow/common/derates.tcl $(wildcard flow/handoff/*.tcl) $(2)
 
 # the functional constraints without drivers, for the timing views
-$(handoff)/work/$(1)_view.sdc: $(handoff)/stamps/$(1)
+$(handoff)/view_sdc/$(1)_view.sdc: $(handoff)/stamps/$(1)
 	@mkdir -p $$(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' constraints/$(1).sdc >$$@
 	! grep -n set_driving_cell $$@
 
 $(foreach corner,$(handoff_corners),
-$(handoff)/$(1)/$(1)_$(corner).lib: $(handoff)/work/$(1)_view.sdc $(if $(filter ffe_lane,$(1)),$(handoff)/ffe_tile/ffe_tile_$(corner).lib)
+$(handoff)/$(1)/$(1)_$(corner).lib: $(handoff)/view_sdc/$(1)_view.sdc $(if $(filter ffe_lane,$(1)),$(handoff)/ffe_tile/ffe_tile_$(corner).lib)
 	@mkdir -p $$(@D)
 	$$(call handoff_orfs,$(1)) run RUN_SCRIPT=$$(CURDIR)/flow/handoff/views.tcl RUN_LOG_NAME_STEM=handoff_$(corner) \
 	  CORNERS=$(corner) HANDOFF_SDC=$$(CURDIR)/$$<

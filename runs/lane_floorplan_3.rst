@@ -93,3 +93,6 @@ The floorplan check was seen to fail on a damaged copy of the placed
 database (memory ``g_ram[2]`` set to R0 and unfixed, one west band row
 deleted): ``FAIL macros``, ``FAIL keep-outs``, ``FAIL regions``,
 "5 passed, 3 failed", exit 1.
+
+The first placement of the trial is in
+``doc/pictures/ffe_lane_floorplan_3_placed.png``.

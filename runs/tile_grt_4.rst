@@ -61,3 +61,6 @@ ahead of the clock gate. The second pass met timing::
 The die stays under the outline goal of 5,700 um2. The figures are the
 repair's own, on global-route estimates. Clock slew, routing, extraction
 and sign-off were not run on this RTL.
+
+The placed cells of the second pass at global route are in
+``doc/pictures/ffe_tile_grt_4.png``.

@@ -16,8 +16,8 @@ output=dec_data[0]
 # an arc of the model may differ from flat timing by its table interpolation
 # and by the tiles' wire to the top, which the flat netlist alone sees
 tolerance=5
-work=${folder%/}_check
-mkdir -p "$work"
+check_dir=${folder%/}_check
+mkdir -p "$check_dir"
 failed=0
 
 step() {
@@ -45,20 +45,20 @@ for level in ffe_lane ffe_tile; do
 done
 
 # arcs
-python3 scripts/check_handoff.py wrapper $folder/ffe_lane/ffe_lane.v ffe_lane >$work/wrapper.v || failed=$((failed + 1))
+python3 scripts/check_handoff.py wrapper $folder/ffe_lane/ffe_lane.v ffe_lane >$check_dir/wrapper.v || failed=$((failed + 1))
 sram_lib=$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
 declare -A lists=([slow]=WC_NLDM_LIB_FILES [typical]=TC_NLDM_LIB_FILES [fast]=BC_NLDM_LIB_FILES)
 session() {
   local side=$1 corner=$2 liberty=$3
   CHECK_SIDE=$side CHECK_CORNER=$corner CHECK_LIBERTY="$liberty" CHECK_FOLDER=$folder \
-    CHECK_INPUT=$input CHECK_OUTPUT=$output CHECK_WRAPPER=$work/wrapper.v \
-    timeout 1200 sta -no_init -no_splash -exit -threads 1 scripts/check_handoff.tcl >$work/${side}_$corner.log 2>&1
-  echo "exit $?" >>$work/${side}_$corner.log
+    CHECK_INPUT=$input CHECK_OUTPUT=$output CHECK_WRAPPER=$check_dir/wrapper.v \
+    timeout 1200 sta -no_init -no_splash -exit -threads 1 scripts/check_handoff.tcl >$check_dir/${side}_$corner.log 2>&1
+  echo "exit $?" >>$check_dir/${side}_$corner.log
 }
 for corner in $corners; do
   variable=${lists[$corner]}
   cells=$(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/flow/ffe_tile/config.mk" \
-    WORK_HOME="$work/orfs" "print-$variable" 2>/dev/null | sed -n "s/^$variable *[:=] *//p")
+    WORK_HOME="$check_dir/orfs" "print-$variable" 2>/dev/null | sed -n "s/^$variable *[:=] *//p")
   if [[ -z $cells ]]; then
     echo "FAIL the flow gives no $variable"
     failed=$((failed + 1))
@@ -71,13 +71,13 @@ done
 wait
 
 for corner in $corners; do
-  grep -h "^insertion flat $corner" $work/flat_$corner.log
+  grep -h "^insertion flat $corner" $check_dir/flat_$corner.log
   for arc in setup clock_to_output; do
-    flat=$(awk -v c=$corner -v a=$arc '$1 == "arc" && $2 == "flat" && $3 == c && $4 == a {print $5}' $work/flat_$corner.log 2>/dev/null)
-    model=$(awk -v c=$corner -v a=$arc '$1 == "arc" && $2 == "model" && $3 == c && $4 == a {print $5}' $work/model_$corner.log 2>/dev/null)
+    flat=$(awk -v c=$corner -v a=$arc '$1 == "arc" && $2 == "flat" && $3 == c && $4 == a {print $5}' $check_dir/flat_$corner.log 2>/dev/null)
+    model=$(awk -v c=$corner -v a=$arc '$1 == "arc" && $2 == "model" && $3 == c && $4 == a {print $5}' $check_dir/model_$corner.log 2>/dev/null)
     pin=$([[ $arc == setup ]] && echo $input || echo $output)
     if [[ -z $flat || -z $model ]]; then
-      echo "FAIL arc $arc $pin $corner: no figure (flat '${flat}', model '${model}'), see $work/*_$corner.log"
+      echo "FAIL arc $arc $pin $corner: no figure (flat '${flat}', model '${model}'), see $check_dir/*_$corner.log"
       failed=$((failed + 1))
       continue
     fi
