@@ -35,7 +35,39 @@ if {[$die dx] != 2 * [$die dy]} {
 if {[$core xMin] != $core_x0 || [$core yMin] != $core_y0 || [$core xMax] != $core_x1 || [$core yMax] != $core_y1} {
   lappend misses "core [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]] um"
 }
+set limits [open [file join [file dirname [info script]] ../../signoff/ffe_lane.limits.toml] r]
+if {![regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} [read $limits] -> die_area_limit]} {
+  error "no die_area_um2 goal in signoff/ffe_lane.limits.toml"
+}
+close $limits
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+puts [format "die %.2f x %.2f um, %.1f um2 (at most %s)" [um [$die dx]] [um [$die dy]] $die_area $die_area_limit]
+if {$die_area > $die_area_limit} {
+  lappend misses [format "die area %.1f um2" $die_area]
+}
 verdict outline $misses
+
+# channels: south and north channel heights, the channels between the
+# tiles, and the plain strip west of the memories, at most 12 um each
+set misses {}
+set first [$block findInst u_tile_0]
+if {$first ne "NULL"} {
+  lassign [$first getLocation] x y
+  if {$y - $core_y0 != $south_height} {
+    lappend misses "south channel [um [expr {$y - $core_y0}]] um, planned [um $south_height]"
+  }
+  if {$core_y1 - $y - $tile_height != $north_height} {
+    lappend misses "north channel [um [expr {$core_y1 - $y - $tile_height}]] um, planned [um $north_height]"
+  }
+}
+set plain [list [expr {$channel}] [expr {$sram_west_x - $east_x + $channel}]]
+foreach width $plain {
+  if {$width > 12 * $dbu} {
+    lappend misses "channel of [um $width] um"
+  }
+}
+puts "channels: south [um $south_height] um, north [um $north_height] um, between tiles [um $channel] um, beside the memories [um [lindex $plain 1]] um"
+verdict channels $misses
 
 # macros: tiles in one row, R0, on an even row and a whole site; memories in
 # two columns, pins facing the engine
@@ -83,15 +115,20 @@ if {[llength $srams] != 4} {
 }
 verdict macros $misses
 
-# keep-outs: standard cells only in the south channel, the west band, the
-# north band and the east column, and clear of the memories' keep-outs
-# the north band is taken across the whole core, so that a cell on the
-# corner where it meets the west band or the east column counts as inside
-set areas [list \
-  [list $core_x0 $core_y0 $core_x1 $south_top] \
-  [list $core_x0 $south_top $west_x $core_y1] \
-  [list $core_x0 $north_y $core_x1 [expr {$north_y + $north_band}]] \
-  [list $east_x $south_top $core_x1 $core_y1]]
+# keep-outs: rows and standard cells only in the regions of the plan, and
+# clear of the memories' keep-outs
+proc region_of {box} {
+  upvar regions regions
+  dict for {region boxes} $regions {
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+        return $region
+      }
+    }
+  }
+  return ""
+}
 set keepouts {}
 foreach name $srams {
   set box [[$block findInst $name] getBBox]
@@ -99,6 +136,7 @@ foreach name $srams {
 }
 set misses {}
 set cell_area 0.0
+set used {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -112,12 +150,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
   }
   set box [$inst getBBox]
-  set inside 0
-  foreach area $areas {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
-      set inside 1
-    }
+  set region [region_of $box]
+  set inside [expr {$region ne ""}]
+  if {$inside && ![$master isFiller]} {
+    dict incr used $region [expr {[$box getDX] * [$box getDY]}]
   }
   foreach keepout $keepouts {
     lassign $keepout x0 y0 x1 y1
@@ -129,8 +165,15 @@ foreach inst [$block getInsts] {
     lappend misses "[$inst getName] at [um [$box xMin]] [um [$box yMin]]"
   }
 }
+set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
+  set region [region_of $box]
+  if {$region eq ""} {
+    lappend misses "row [$row getName] outside the regions"
+  } else {
+    dict incr rows $region [expr {[$box dx] * [$box dy]}]
+  }
   foreach keepout $keepouts {
     lassign $keepout x0 y0 x1 y1
     if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
@@ -140,16 +183,73 @@ foreach row [$block getRows] {
 }
 verdict keep-outs $misses
 
-# utilization: cell area over the rows, 52% at the floorplan at most and 60%
-# once placed and repaired
-set row_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+# regions: every region has its full rows, and the cells in it fill at most
+# 60% of them once placed
+set misses {}
+dict for {region boxes} $regions {
+  set planned 0
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    set first [expr {$core_x0 + ($x0 - $core_x0 + $site_width - 1) / $site_width * $site_width}]
+    set planned [expr {$planned + double(($x1 - $first) / $site_width * $site_width) * (($y1 - $y0) / $row_height * $row_height)}]
+  }
+  set actual [expr {[dict exists $rows $region] ? double([dict get $rows $region]) : 0.0}]
+  set cells [expr {[dict exists $used $region] ? double([dict get $used $region]) : 0.0}]
+  set share [expr {$actual > 0 ? 100 * $cells / $actual : 0.0}]
+  puts [format "region %-8s rows %7.1f um2 (planned %7.1f), cells %6.1f um2, %.1f%%" $region [um [um $actual]] [um [um $planned]] [um [um $cells]] $share]
+  if {$actual != $planned} {
+    lappend misses "$region rows [format %.1f [um [um $actual]]] um2"
+  }
+  if {$share > 60.0} {
+    lappend misses [format "%s at %.1f%%" $region $share]
+  }
 }
-set utilization [expr {100 * $cell_area / $row_area}]
-puts [format "utilization %.1f%%: cells %.0f um2 over rows %.0f um2" $utilization [um [um $cell_area]] [um [um $row_area]]]
-verdict utilization [expr {$utilization > 60.0 ? [list [format %.1f%% $utilization]] : {}}]
+set row_area 0.0
+foreach region [dict keys $rows] {
+  set row_area [expr {$row_area + [dict get $rows $region]}]
+}
+puts [format "utilization %.1f%%: cells %.0f um2 over rows %.0f um2" [expr {100 * $cell_area / $row_area}] [um [um $cell_area]] [um [um $row_area]]]
+verdict regions $misses
+
+# beat repeaters: fixed in the islands of the plan
+set misses {}
+set islands [dict get $regions north]
+set count 0
+foreach inst [$block getInsts] {
+  if {![string match beat_repeater_* [$inst getName]]} {
+    continue
+  }
+  incr count
+  set box [$inst getBBox]
+  set home ""
+  foreach island $repeater_islands {
+    lassign [lindex $islands $island] x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      set home $island
+    }
+  }
+  if {$home eq "" || [$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+    lappend misses "[$inst getName] at [um [$box xMin]] [um [$box yMin]]"
+  }
+}
+set bits 0
+foreach mterm [$tile_master getMTerms] {
+  if {[string match {upd_dir*} [$mterm getName]]} {
+    incr bits
+  }
+}
+set expected 0
+for {set index 0} {$index < 8} {incr index} {
+  foreach island $repeater_islands {
+    if {$island > $index} {
+      incr expected $bits
+    }
+  }
+}
+if {$count != $expected} {
+  lappend misses "$count beat repeaters for $expected"
+}
+verdict "beat repeaters" $misses
 
 # pin sides and order: south on M5 west to east, west on M4 south to north,
 # in the order that scripts/pin_order.tcl writes

@@ -13,7 +13,8 @@ for {set index 0} {$index < 8} {incr index} {
 
 # memories
 # buffers 0 and 1 low, 2 and 3 high; even buffers in the west column (MY,
-# pins east), odd ones in the east column (R0, pins west)
+# pins east), odd ones in the east column (R0, pins west), so that every pin
+# edge and clock pin faces the capture logic between the columns
 set srams {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] eq $sram_master} {

@@ -1,71 +1,21 @@
 source [file join [file dirname [info script]] plan.tcl]
 set block [ord::get_db_block]
 
-# placement area
-# rows stay in the south channel, the west band, the north band and the east
-# column, less the memories' keep-outs; the tiles' channels and the rest of
-# the north channel carry wires only
-# the rows along the tiles' south and north edges stop one row short of them:
-# a rail centred on the tile's edge overlapped the tile's obstruction and,
-# cut off there from the straps, left its cells without a supply
-set areas [list \
-  [list $core_x0 $core_y0 $core_x1 [expr {$south_top - $row_height}]] \
-  [list $core_x0 $south_top $west_x $core_y1] \
-  [list $west_x [expr {$north_y + $row_height}] $east_x [expr {$north_y + $north_band}]] \
-  [list $east_x $south_top $core_x1 $core_y1]]
-set keepouts {}
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] eq $sram_master} {
-    set box [$inst getBBox]
-    lappend keepouts [list [expr {[$box xMin] - $keepout_x}] [expr {[$box yMin] - $keepout_y}] [expr {[$box xMax] + $keepout_x}] [expr {[$box yMax] + $keepout_y}]]
-  }
-}
-
-# cell area of the top's own logic
-set cell_area 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] && ![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} {
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-  }
-}
-
-# rows cut to the placement area
+# rows cut to the regions
 foreach row [$block getRows] {
   set name [$row getName]
   set orient [$row getOrient]
   lassign [$row getOrigin] row_x row_y
   odb::dbRow_destroy $row
-  set spans {}
-  foreach area $areas {
-    lassign $area x0 y0 x1 y1
-    if {$row_y >= $y0 && $row_y + $row_height <= $y1} {
-      lappend spans [list $x0 $x1]
-    }
-  }
-  foreach keepout $keepouts {
-    lassign $keepout x0 y0 x1 y1
-    if {$row_y + $row_height <= $y0 || $row_y >= $y1} {
-      continue
-    }
-    set cut {}
-    foreach span $spans {
-      lassign $span s0 s1
-      if {$x0 > $s0} {
-        lappend cut [list $s0 [expr {min($s1, $x0)}]]
-      }
-      if {$x1 < $s1} {
-        lappend cut [list [expr {max($s0, $x1)}] $s1]
-      }
-    }
-    set spans $cut
-  }
   set part 0
-  foreach span $spans {
-    lassign $span s0 s1
-    set first [expr {($s0 + $site_width - 1) / $site_width * $site_width}]
-    set sites [expr {($s1 - $first) / $site_width}]
-    if {$sites >= 10} {
+  dict for {region boxes} $regions {
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$row_y < $y0 || $row_y + $row_height > $y1} {
+        continue
+      }
+      set first [expr {$core_x0 + ($x0 - $core_x0 + $site_width - 1) / $site_width * $site_width}]
+      set sites [expr {($x1 - $first) / $site_width}]
       odb::dbRow_create $block ${name}_$part $site $first $row_y $orient HORIZONTAL $sites $site_width
       incr part
     }
@@ -73,32 +23,102 @@ foreach row [$block getRows] {
 }
 
 # utilization
-# cell area over the rows starts at 52% at most: rows beyond that are taken
-# from the north end of the east column down to the memories; the south
-# channel keeps all its rows, since the feeder spans its whole width and the
-# placer diverged with rows only along its edges
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
 set row_area 0
-set spare {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
-  if {[$box xMin] >= $east_x && [$box yMin] >= $sram_top + $keepout_y} {
-    lappend spare [list [$box yMin] $row]
-  }
-}
-set excess [expr {$row_area - $cell_area / 0.52}]
-foreach entry [lsort -integer -decreasing -index 0 $spare] {
-  set row [lindex $entry 1]
-  set box [$row getBBox]
-  set area [expr {double([$box dx]) * [$box dy]}]
-  if {$area > $excess} {
-    break
-  }
-  set excess [expr {$excess - $area}]
-  set row_area [expr {$row_area - $area}]
-  odb::dbRow_destroy $row
 }
 puts [format "rows: cell area %.0f um2, placement area %.0f um2, utilization %.1f%%" [expr {$cell_area / $dbu / $dbu}] [expr {$row_area / $dbu / $dbu}] [expr {100 * $cell_area / $row_area}]]
 
 # taps
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) -halo_width_x 0 -halo_width_y 0
+
+# beat repeaters
+# the chain to each tile's beat register is cut at the islands of
+# repeater_islands west of the engine; the repeaters are fixed, so that the
+# spacing stays as planned
+set buffer [$db findMaster $repeater_master]
+set occupied {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc free_site {island width} {
+  upvar occupied occupied row_height row_height site_width site_width block block
+  lassign $island x0 y0 x1 y1
+  for {set y $y0} {$y + $row_height <= $y1} {incr y $row_height} {
+    for {set x $x0} {$x + $width <= $x1} {incr x $site_width} {
+      set clear 1
+      foreach box $occupied {
+        lassign $box bx0 by0 bx1 by1
+        if {$x < $bx1 && $x + $width > $bx0 && $y < $by1 && $y + $row_height > $by0} {
+          set clear 0
+          set x [expr {$bx1 - $site_width}]
+          break
+        }
+      }
+      if {$clear} {
+        lappend occupied [list $x $y [expr {$x + $width}] [expr {$y + $row_height}]]
+        foreach row [$block getRows] {
+          set box [$row getBBox]
+          if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x + $width} {
+            return [list $x $y [$row getOrient]]
+          }
+        }
+      }
+    }
+  }
+  error "no free site in island $island"
+}
+proc driver {net} {
+  foreach member [$net getITerms] {
+    if {[$member isOutputSignal]} {
+      return [$member getInst]
+    }
+  }
+  return ""
+}
+set islands [dict get $regions north]
+set repeaters 0
+for {set index 0} {$index < 8} {incr index} {
+  set tile [$block findInst u_tile_$index]
+  foreach iterm [$tile getITerms] {
+    if {![string match {upd_dir*} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set register [driver [$iterm getNet]]
+    if {$register ne "" && ![[$register getMaster] isSequential]} {
+      set register [driver [[$register findITerm A] getNet]]
+    }
+    if {$register eq "" || ![[$register getMaster] isSequential]} {
+      error "[$iterm getName] is driven neither by a register nor by an inverter behind one"
+    }
+    set data [$register findITerm D]
+    foreach island $repeater_islands {
+      if {$island <= $index} {
+        continue
+      }
+      lassign [free_site [lindex $islands $island] [$buffer getWidth]] x y orient
+      set repeater [odb::dbInst_create $block $buffer beat_repeater_$repeaters]
+      set net [odb::dbNet_create $block beat_repeater_$repeaters]
+      [$repeater findITerm A] connect [$data getNet]
+      $data disconnect
+      $data connect $net
+      [$repeater findITerm Y] connect $net
+      $repeater setOrient $orient
+      $repeater setLocation $x $y
+      $repeater setPlacementStatus FIRM
+      incr repeaters
+    }
+  }
+}
+puts "rows: $repeaters beat repeaters in the islands of u_tile_[join $repeater_islands {, u_tile_}]"
