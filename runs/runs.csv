@@ -14,5 +14,6 @@ lane_route_2,ffe_lane,sign-off run,11,"13,794 own",1984 own,32.8 own,-63.3,-88.1
 clock_tree_3,ffe_tile,clock tree,11,,,,36.5,0,12.0,,,clock_tree_3.rst
 clock_tree_3,ffe_lane,clock tree,11,,,,-28.3,-28.3,8.1,,,clock_tree_3.rst
 lane_floorplan_3,ffe_lane,global route (floorplan trial),11,,1721 own placed,44.1 own placed,-672.9,-30436,,598,,lane_floorplan_3.rst
+lane_floorplan_4,ffe_lane,global route (floorplan trial),11,,1736 own placed,43.4 own placed,-14.0,-14,,0,,lane_floorplan_4.rst
 tile_grt_4,ffe_tile,global route (RTL revision),11,,3102 synth,,16.0,0,12.0,0,,tile_grt_4.rst
 handoff_1,ffe_lane,hand-off views (from lane_route_2),11,,,,,,,,,handoff_1.rst

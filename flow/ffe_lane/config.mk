@@ -60,7 +60,9 @@ export CTS_BUF_DISTANCE = 60
 export TILE_TRUNK_DELAY ?= 2
 
 # repair margins
-export HOLD_SLACK_MARGIN = 10
+# hold repaired to 10 ps left 50 endpoints at FF up to 10.6 ps short after
+# detailed routing (lane_route_2), so the margin is 20 ps
+export HOLD_SLACK_MARGIN = 20
 
 # finish
 export PRE_FINAL_REPORT_TCL = $(LANE_DIR)/final.tcl

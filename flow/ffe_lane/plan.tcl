@@ -27,12 +27,16 @@ if {$tile_width % $site_width != 0 || $tile_height % (2 * $row_height) != 0} {
 
 # channels
 # the south channel holds 10 rows of feeder and gather cells along the pins
-# and 26 rows of plain channel for the reorder and window wiring; the north
-# channel keeps one row clear of the tiles, 2 rows of islands and 11 rows of
-# plain channel; both counts are even, so the tiles start on an even row
-set south_rows 36
+# and 22 rows of plain channel for the reorder and window wiring (308 nets at
+# the busiest cut against about 430 usable horizontal tracks); the north
+# channel keeps one row clear of the tiles, 2 rows of islands and 19 rows of
+# plain channel for the configuration, readback, scan, update and crossing
+# buses (214 nets at the busiest cut against about 300 usable tracks; 14
+# rows overflowed); the 54 rows keep the outline at 2:1 wide enough for the
+# memory columns, and both counts are even, so the tiles start on an even row
+set south_rows 32
 set south_cell_rows 10
-set north_rows 14
+set north_rows 22
 set island_rows 2
 set south_height [expr {$south_rows * $row_height}]
 set north_height [expr {$north_rows * $row_height}]
