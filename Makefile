@@ -89,9 +89,10 @@ $(eval $(call stage,ffe_tile,final,eco, \
   6_final.odb 6_final.sdc 6_final.v 6_final.spef 6_final.gds 6_final.def))
 
 # timing views and abstract of the tile for the top, one corner a session:
-# views from the routed tile for the top's flow, and views_placed from the
-# placed tile, which let CI take the top through placement without routing
-# the tile first
+# views from the routed tile for the top's flow, views_placed from the placed
+# tile for trials of the top's floorplan, and views_floorplan from the tile's
+# floorplan, which let CI take the top through placement while the tile
+# places (the outline and pins are final at the floorplan)
 # views NAME,STAGE,DATABASE
 define views
 build/ffe_tile/stamps/$(1): build/ffe_tile/stamps/$(2).done FORCE
@@ -109,6 +110,7 @@ endef
 
 $(eval $(call views,views,final,final/6_final.odb))
 $(eval $(call views,views_placed,place,place/3_place.odb))
+$(eval $(call views,views_floorplan,floorplan,floorplan/2_floorplan.odb))
 
 .PHONY: tile-views
 tile-views: build/ffe_tile/stamps/views.done

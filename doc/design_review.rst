@@ -295,7 +295,9 @@ routed database of ``lane_route_2`` and recomputed the budgets. The outline
 channel (at least 240 nets against 421 adjusted tracks), the pins on both
 edges, the memory read wires and the power grid over the channels held.
 The plan's first trial (``lane_floorplan_3``) ran before the findings were
-in and overflowed at global route, so every fix below is still to be made.
+in and overflowed at global route. The second trial (``lane_floorplan_4``)
+took R22's wider north channel and routed globally without overflow; the
+statuses below give each finding's state at that trial.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +320,9 @@ in and overflowed at global route, so every fix below is still to be made.
        select, about 130 nets), or widen the north channel to about 20 rows
        within the 54 rows that both channels may take.
      - ``make lane-check`` and the congestion stage of the next trial
-     - open (``lane_floorplan_3`` overflowed by 598 at global route)
+     - fixed in the plan: north channel of 22 rows and south channel of 32
+       (``lane_floorplan_4``: overflow 0, busiest north cut 146 nets with M2
+       at 71 of 180 tracks)
    * - R23
      - With the reset synchronizers in the west band and the engine above
        the memories, the compute reset runs about 314 um to the engine's

@@ -1,5 +1,5 @@
 #!/bin/bash
-# The project's test command: function checks of both levels, the tile through global placement,
+# The project's test command: function checks of both levels, the tile through placement,
 # early constraint checks of both levels and the floorplan checks. Prints one closing line.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -40,15 +40,21 @@ step_bg() {
 
 step_bg lane_function signoff run signoff/ffe_lane.toml -j 4 --only lock,design,bench,mutants,coverage --out "$out/lane_function"
 step_bg tile_function signoff run signoff/ffe_tile.toml -j 2 --only lock,design,bench,mutants,coverage --out "$out/tile_function"
-step tile_place make NUM_CORES=8 tile-place
-step tile_floorplan_check make NUM_CORES=8 tile-check
-step_bg tile_early signoff run signoff/ffe_tile.toml -j 2 --early build/ffe_tile/place/3_3_place_gp.odb --out "$out/tile_early"
-step lane_synth make NUM_CORES=6 TILE_VIEW_SOURCE=placed lane-synth
-step_bg lane_early signoff run signoff/ffe_lane.toml -j 2 -D tile_views=views_placed --early build/ffe_lane/synth/1_synth.v --out "$out/lane_early"
-step lane_floorplan_check make NUM_CORES=6 TILE_VIEW_SOURCE=placed lane-check
+
+# the top starts from the views of the tile's floorplan (final outline and
+# pins) while the tile places beside it
+step tile_floorplan make NUM_CORES=6 tile-floorplan build/ffe_tile/stamps/views_floorplan.done
+tile_place() {
+  make NUM_CORES=5 tile-place && make NUM_CORES=5 tile-check >"$out/tile_floorplan_check.log" 2>&1 &&
+    signoff run signoff/ffe_tile.toml -j 2 --early build/ffe_tile/place/3_3_place_gp.odb --out "$out/tile_early"
+}
+step_bg tile_place_checks tile_place
+step lane_synth make NUM_CORES=4 TILE_VIEW_SOURCE=floorplan lane-synth
+step_bg lane_early signoff run signoff/ffe_lane.toml -j 2 -D tile_views=views_floorplan --early build/ffe_lane/synth/1_synth.v --out "$out/lane_early"
+step lane_floorplan_check make NUM_CORES=4 TILE_VIEW_SOURCE=floorplan lane-check
 wait
 
-for name in lane_function tile_function tile_early lane_early; do
+for name in lane_function tile_function tile_place_checks lane_early; do
   rc=$(cat "$out/$name.rc" 2>/dev/null || echo 1)
   if [ "$rc" = 0 ]; then
     passed=$((passed + 1))

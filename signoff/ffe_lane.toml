@@ -4,8 +4,9 @@ design = "designs/ffe_lane.json"
 # eight tiles and four memories read flat: every tool gets three times its time-out
 patience = 3
 
-# the tile's views: views from the routed tile, views_placed from the placed
-# one for an early run (-D tile_views=views_placed)
+# the tile's views: views from the routed tile, views_placed or
+# views_floorplan from the placed tile or its floorplan for an early run
+# (-D tile_views=views_floorplan)
 [vars]
 tile_views = "views"
 

@@ -4,9 +4,10 @@ lane_config := flow/ffe_lane/config.mk flow/common/asap7.mk flow/ffe_tile/rtl.mk
 lane_sdc := constraints/ffe_lane.sdc flow/common/derates.tcl
 
 # the tile's views: those of the routed tile, or with TILE_VIEW_SOURCE=placed
-# those of the placed tile, for a run that stops at the top's placement
+# or floorplan those of the placed tile or of its floorplan, for a run that
+# stops at the top's placement or global route
 TILE_VIEW_SOURCE ?= final
-lane_tile_views := $(if $(filter placed,$(TILE_VIEW_SOURCE)),views_placed,views)
+lane_tile_views := $(if $(filter placed,$(TILE_VIEW_SOURCE)),views_placed,$(if $(filter floorplan,$(TILE_VIEW_SOURCE)),views_floorplan,views))
 export TILE_VIEWS := $(CURDIR)/build/ffe_tile/$(lane_tile_views)
 lane_views := $(addprefix build/ffe_tile/$(lane_tile_views)/,ffe_tile.lef ffe_tile_slow.lib ffe_tile_fast.lib)
 

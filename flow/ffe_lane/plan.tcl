@@ -26,8 +26,10 @@ if {$tile_width % $site_width != 0 || $tile_height % (2 * $row_height) != 0} {
 }
 
 # channels
-# the south channel holds 10 rows of feeder and gather cells along the pins
-# and 22 rows of plain channel for the reorder and window wiring (308 nets at
+# the south channel holds 12 rows of feeder and gather cells along the pins
+# (10 rows left one gcell of M2 over its capacity at the centre after the
+# tree, and the incremental route after repair failed on it) and 20 rows of
+# plain channel for the reorder and window wiring (308 nets at
 # the busiest cut against about 430 usable horizontal tracks); the north
 # channel keeps one row clear of the tiles, 2 rows of islands and 19 rows of
 # plain channel for the configuration, readback, scan, update and crossing
@@ -35,7 +37,7 @@ if {$tile_width % $site_width != 0 || $tile_height % (2 * $row_height) != 0} {
 # rows overflowed); the 54 rows keep the outline at 2:1 wide enough for the
 # memory columns, and both counts are even, so the tiles start on an even row
 set south_rows 32
-set south_cell_rows 10
+set south_cell_rows 12
 set north_rows 22
 set island_rows 2
 set south_height [expr {$south_rows * $row_height}]
