@@ -1,3 +1,133 @@
+# register tree trim
+# the tree builder balances the free registers' tree against the clock gates
+# on its estimates and put a chain of delay buffers at that tree's root; on
+# the built tree the free registers were then clocked about 240 ps after the
+# gated ones at SS (clk_regs root chain of 7 BUFx8, about 170 ps), which cost
+# 140 ps of setup from the engine's reset copies into its clock gates and
+# 220 ps of hold on the scan paths from gated into free registers. Delay
+# buffers that feed free registers alone are taken out, one at a time, while
+# the free registers' mean arrival stays more than half a buffer after the
+# gated registers' mean.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+# 1 when a register's clock comes through a clock gate, 0 when from the clk
+# port through buffers alone, -1 otherwise (another clock)
+proc gated_register {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk" ? 0 : -1}]
+    }
+    set driver [clock_driver $net]
+    if {$driver eq "NULL"} {
+      return -1
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return -1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return -1
+}
+proc register_latencies {} {
+  set sums {0 0}
+  set counts {0 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set kind [gated_register $inst]
+    if {$kind < 0} {
+      continue
+    }
+    set name [$inst getName]/CLK
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {$arrival eq ""} {
+      error "cts: no clock arrival at [$inst getName]/CLK"
+    }
+    lset sums $kind [expr {[lindex $sums $kind] + $arrival}]
+    lset counts $kind [expr {[lindex $counts $kind] + 1}]
+  }
+  if {[lindex $counts 0] == 0 || [lindex $counts 1] == 0} {
+    error "cts: free [lindex $counts 0] and gated [lindex $counts 1] registers found"
+  }
+  return [list [expr {[lindex $sums 0] / [lindex $counts 0]}] [expr {[lindex $sums 1] / [lindex $counts 1]}]]
+}
+# delay buffers whose fan-out holds no clock gate, those with the most
+# registers below them first
+proc free_delay_buffers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+      continue
+    }
+    set nets [list [[$inst findITerm Y] getNet]]
+    set free 1
+    set registers 0
+    while {$free && [llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match ICG* $master]} {
+          set free 0
+          break
+        }
+        if {[string match BUF* $master] || [string match INV* $master]} {
+          lappend nets [[[$iterm getInst] findITerm Y] getNet]
+        } else {
+          incr registers
+        }
+      }
+    }
+    if {$free} {
+      lappend found [list $inst $registers]
+    }
+  }
+  return [lmap entry [lsort -integer -decreasing -index 1 $found] {lindex $entry 0}]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+lassign [register_latencies] free_latency gated_latency
+puts [format "cts: free registers at %.1f ps, gated registers at %.1f ps (SS mean)" $free_latency $gated_latency]
+set trimmed 0
+foreach buffer [free_delay_buffers] {
+  if {$free_latency - $gated_latency < 12} {
+    break
+  }
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  incr trimmed
+  estimate_parasitics -placement
+  lassign [register_latencies] free_latency gated_latency
+}
+puts [format "cts: %d delay buffers taken from the free registers' tree, free at %.1f ps, gated at %.1f ps" $trimmed $free_latency $gated_latency]
+
 # memories on the register tree
 # each memory is clocked beside the nearest clock buffer whose loads are
 # flops alone, so that it sees the capture registers' clock edge
