@@ -333,7 +333,9 @@ statuses below give each finding's state at that trial.
        in the south band, and feed the engine from its own registered copy
        of the reset (RTL revision).
      - setup at the congestion stage of the next trial
-     - open
+     - fixed by the engine's reset copies (RTL of ``4b624df``): no compute
+       reset path is among the setup misses of ``lane_route_4`` or of flat
+       timing (``own_checks_3``)
    * - R24
      - Synthesis merges ``u_reset.tile_rst_n`` into one register, which
        drives all eight tiles' ``rst_n`` pins, so the plan's eight island
@@ -364,7 +366,8 @@ statuses below give each finding's state at that trial.
      - At most 16 repeaters an island, islands sized for the readback
        logic, each island checked on its own.
      - ``make lane-check`` (utilization per region)
-     - open
+     - fixed in the plan: islands span each tile (``lane_floorplan_4``:
+       north islands 49.1% placed, every region checked on its own)
    * - R27
      - Rows sized for 52% of the synthesized cells end at about 66%
        routed (growth 1.28), over the own check's ceiling of 60%, so the

@@ -10,8 +10,9 @@ of the checkout that wrote the views. ``scripts/check_handoff.sh`` reads the
 views back (see `Read-back checks`_).
 
 The macro is not signed off. The figures below name their run:
-``tile_route_3`` for the tile, ``lane_route_2`` for the top and
-``own_checks_2`` for the project's own checks. A figure that rests on the
+``tile_route_4`` for the tile, ``lane_route_4`` for the top and
+``own_checks_3`` for the project's own checks; a figure from an earlier run
+says so. A figure that rests on the
 memory's typical-only timing view or on a timing abstract of the tile is
 marked as an estimate.
 
@@ -59,8 +60,8 @@ Outline and pins
      - ``ffe_lane``
      - ``ffe_tile``
    * - outline (LEF ``SIZE``)
-     - 346.68 x 173.34 um, long edge south
-     - 36.288 x 152.28 um
+     - 333.72 x 166.86 um, long edge south
+     - 36.018 x 151.2 um
    * - signal pins
      - 291 on the south edge (M5), 108 on the west edge (M4)
      - 113 south, 56 north (M5)
@@ -132,9 +133,11 @@ no driver, so the integrator's own driver and load apply.
      - 400 ps to the synchronizer, bounded to 1,000 ps in all, no hold
      - same
 
-Every port register is within the specification's port skew of the mean
-arrival except 17 beat registers (up to 80.5 ps late at the slow corner,
-``lane_route_2``); those drive tiles, not ports of the macro.
+59 of the 292 port registers are more than the specification's 50 ps of
+port skew from the mean arrival at the slow corner (3 at typical, 2 at
+fast), the worst ``u_gather.dec_valid`` at 97.8 ps late (``lane_route_4``):
+the macro's output budgets hold only to that skew, which the integrator adds
+to the ``dec_*`` budget until it is mended.
 
 Clocks
 ------
@@ -152,21 +155,21 @@ the integrator balances the lane's clock to the macro's pin only.
      - typical
      - fast
    * - ``clk``, every register of top and tiles
-     - 416.5 ps
-     - 318.8 ps
-     - 262.2 ps
+     - 483.2 ps
+     - 365.8 ps
+     - 298.9 ps
    * - ``ring_clk``
-     - 201.3 ps
-     - 148.2 ps
-     - 118.0 ps
+     - 197.6 ps
+     - 146.4 ps
+     - 117.2 ps
 
 These come from ``scripts/check_handoff.sh`` on the hand-off netlists and
-SPEF files of ``tile_route_3`` and ``lane_route_2``, with no driver at the
+SPEF files of ``tile_route_4`` and ``lane_route_4``, with no driver at the
 clock pin. They are estimates, because the memories' clock pins load the
-tree through their typical-only model. Sign-off's own parasitics and a
-``BUFx2_ASAP7_75t_R`` at the pin gave a mean of 435.9 ps for the tiles'
-registers and 495.7 ps for the top's at the slow corner (``own_checks_2``),
-so the tiles are clocked 60 ps ahead of the top's registers.
+tree through their typical-only model. Flat timing with sign-off's own
+parasitics and a ``BUFx2_ASAP7_75t_R`` at the pin (``own_checks_3``) has the
+tiles' registers clocked 97.9 ps after the top's mean at the slow corner and
+54.3 ps after at the fast one; ``lane_route_2`` had them 60 ps ahead.
 
 ``ring_clk`` is asynchronous to ``clk`` and runs at 125 MHz. Configuration
 crosses from ``ring_clk`` to ``clk`` as held data with a request toggle, and
@@ -243,20 +246,19 @@ because the scan flop has only an inverted output.
    * - two in each tile ``t``
      - ``scan_in[2t+1:2t]``, ``scan_out[2t+1:2t]``
      - ``clk``
-     - 1,824 a tile, about 912 a chain (``tile_route_3``)
+     - 1,835 a tile, about 918 a chain (``tile_route_4``)
    * - top, two chains
      - ``scan_in[17:16]``, ``scan_out[17:16]``
      - ``clk``
-     - together with the ring chain 2,540 (``lane_route_2``);
-       1,076 each in ``lane_route_1``
+     - together with the ring chain 2,553 (``lane_route_4``)
    * - top, ring chain
      - ``scan_in[18]``, ``scan_out[18]``
      - ``ring_clk``
-     - 364 in ``lane_route_1``
+     - 385 clocked by ``ring_clk`` (``lane_route_4``)
 
-The scan shift simulation of ``own_checks_2`` flushed all 19 chains of the
-final top with its eight tiles, 17,132 flops. The chain lengths of
-``lane_route_2`` were not recorded separately.
+The scan shift simulation of ``own_checks_3`` flushed all 19 chains of the
+final top of ``lane_route_4`` with its eight tiles, 17,233 flops (1,835 in
+each tile, 2,553 at the top).
 
 Power grid
 ----------
@@ -281,12 +283,12 @@ above the M9 pins is outside that budget.
      - Run
    * - ``ffe_tile``
      - 0.7%
-     - 0.33%
-     - ``tile_route_3``
+     - 0.34%
+     - ``tile_route_4``
    * - ``ffe_lane``
      - 2.3%
-     - 1.22%, with 2 mW a memory (estimate)
-     - ``lane_route_2``
+     - 1.28%, with 2 mW a memory (estimate)
+     - ``lane_route_4``
 
 Routing over the macro
 ----------------------
@@ -301,29 +303,32 @@ Power
 -----
 
 Standard-cell power of the whole macro from three runs of the same
-testbench on the final netlists of ``tile_route_3`` and ``lane_route_2``
-with each level's parasitics (``own_checks_2``). The memories' power comes
-from their typical-only model and is an estimate.
+testbench on the final netlists of ``tile_route_4`` and ``lane_route_4``
+with each level's parasitics (``own_checks_3``: the tile's sign-off netlist
+and typical SPEF, the top's final netlist and SPEF, which equal its sign-off
+files byte for byte apart from the SPEF's header). The memories' power
+comes from their typical-only model and is an estimate. The slow corner was
+not run.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Typical corner
+     - Typical corner: standard cells (clock tree, clock gates, flops, logic)
      - Share of full load
-     - Slow corner
-   * - workload (full load)
-     - 78.481 mW, memories 4.654 mW
+   * - workload (full load), 38,399 ns
+     - 92.265 mW (17.352, 0.966, 21.380, 52.719), memories 4.654 mW
      - 100%
-     - not yet run
-   * - idle (ADC valid low, state kept)
-     - 5.463 mW, memories 0
-     - 7.0% (limit 15%)
-     - not yet run
-   * - partial (four taps disabled, adaptation frozen)
-     - 71.654 mW, memories 0
-     - 91.3% (limit 70%, missed)
-     - not yet run
+   * - idle (ADC valid low, state kept), 3,184 ns
+     - 6.205 mW (4.530, 0.293, 0.490, 0.894), memories 0
+     - 6.7% (limit 15%)
+   * - partial (taps 7 to 10 disabled, adaptation frozen), 4,538 ns
+     - 64.508 mW (13.521, 0.758, 14.754, 35.587), memories 0
+     - 69.9% (limit 70%)
+
+Activity comes from the gate-level simulation of each window (SAIF, every
+one of 749,116 pins annotated). The earlier RTL of ``31aef09`` read 91.3%
+for the partial case (``own_checks_2``).
 
 Estimates and abstractions
 --------------------------
@@ -342,8 +347,8 @@ Estimates and abstractions
 Open items
 ----------
 
-Every item but the last two is listed as pending in ``signoff/pending``;
-the last two were found by the hand-off checks. The top's timing figures rest on the
+Every item but the last is listed as pending in ``signoff/pending``; the
+last was found by the hand-off checks. The top's timing figures rest on the
 memory's typical-only view and are estimates.
 
 .. list-table::
@@ -353,45 +358,36 @@ memory's typical-only view and are estimates.
      - Figure
      - Run
    * - top setup, slow corner
-     - -63.3 ps on 5 clock-gate enables (reset term behind the tree's delay
-       buffers)
-     - ``lane_route_2``
-   * - top hold, fast corner
-     - -10.6 ps on 50 endpoints inside the adaptation engine
-     - ``lane_route_2``
+     - -81.1 ps on 5 endpoints of the readback multiplexer in the
+       configuration crossing
+     - ``lane_route_4``
+   * - top hold
+     - -31.2 ps at FF on 18 and -19.3 ps at TT on 2 tile reset pins
+       (``u_tile_N/rst_n``)
+     - ``lane_route_4``
    * - top data slew
-     - 71 pins over the limit at SS, worst 0.546 ns on the beat direction
-       nets
-     - ``lane_route_2``
-   * - top clock slew, typical corner
-     - 122 clock pins up to 182 ps against 60 ps
-     - ``lane_route_2``
+     - 50 pins over the limit at SS, worst 0.516 ns
+     - ``lane_route_4``
    * - top port skew
-     - 17 beat registers up to 80.5 ps from the mean at SS
-     - ``lane_route_2``
-   * - tile clock slew, typical corner
-     - 8 ungated flops up to 92.3 ps against 60 ps
-     - ``tile_route_3``
+     - 59 of 292 port registers over 50 ps from the mean at SS, worst
+       ``u_gather.dec_valid`` 97.8 ps late
+     - ``lane_route_4``
    * - flat timing
-     - setup -176.2 ps at SS into the tiles' clock-gate enables, hold -43.4
-       ps at SS and -33.6 ps at FF; tiles clocked 60 ps ahead of the top
-     - ``own_checks_2``
-   * - partial-load power
-     - 91.3% of full load against 70%
-     - ``own_checks_2``
-   * - top utilization and outline
-     - 32.8% of its rows against 52%; die 60,093.5 um2 against 58,000
-     - ``lane_route_2``
+     - setup -81.1 ps at SS on 11 endpoints; hold -17.7 ps at SS and -42.4
+       ps at FF into the tiles' reset and beat registers; tiles clocked 97.9
+       ps after the top at SS
+     - ``own_checks_3``
    * - setup arcs of the top's models
-     - the model's setup arc of ``adc_data[0]`` is 29.5 ps shorter than
+     - the model's setup arc of ``adc_data[0]`` is 28.7 ps shorter than
        flat timing with the 5% derates at the slow corner; the models hold
        no derates in their constraint arcs, so the lane must add its own
        margin on the macro's inputs
-     - ``lane_route_2``, hand-off check
-   * - tile timing models of the top's flow
-     - written without wire parasitics, so the tile's clock-to-output read
-       about 94 ps short at the slow corner (see `Read-back checks`_)
-     - ``tile_route_3``
+     - ``lane_route_4``, hand-off check
+   * - beat repeater names
+     - the repeaters placed by ``flow/ffe_lane/rows.tcl`` carry the names
+       of their output nets; the final stage renames the nets before the
+       netlist is written
+     - ``lane_route_4``
 
 Read-back checks
 ----------------
@@ -412,8 +408,9 @@ user would, and fails when a check fails or cannot run:
   flat side with the 5% derates of the committed constraints, as sign-off
   times the macro.
 
-On the views of ``tile_route_3`` and ``lane_route_2`` the pin and port
-checks pass and the arc checks fail at every corner:
+On the views of ``tile_route_4`` and ``lane_route_4`` the pin and port
+checks pass, the clock-to-output arcs agree, and the setup arcs fail at
+every corner:
 
 .. list-table::
    :header-rows: 1
@@ -425,21 +422,20 @@ checks pass and the arc checks fail at every corner:
      - Difference
    * - setup, ``adc_data[0]``
      - slow, typical, fast
-     - -314.86, -248.02, -207.69 ps
-     - -285.33, -226.42, -190.46 ps
-     - -29.5, -21.6, -17.2 ps
+     - -263.31, -220.15, -190.63 ps
+     - -234.65, -199.05, -173.62 ps
+     - -28.7, -21.1, -17.0 ps
    * - clock to output, ``dec_data[0]``
      - slow, typical, fast
-     - 697.36, 509.28, 402.37 ps
-     - 704.05, 516.33, 409.38 ps
-     - -6.7, -7.1, -7.0 ps
+     - 597.31, 431.71, 338.28 ps
+     - 598.81, 434.79, 342.82 ps
+     - -1.5, -3.1, -4.5 ps
 
-Without derates the flat setup arc at the slow corner is -314.86 ps, equal
-to the model's, and the clock-to-output arc 670.52 ps. The models therefore
-hold no derate in their setup arcs and most of the late derate in their
-clock-to-output arcs, and both read optimistic against sign-off's flat
-timing. Until the views carry the derates, the lane keeps 30 ps of margin on
-the macro's input setup and 8 ps on its clock-to-output arcs.
+On the views of ``tile_route_3`` and ``lane_route_2`` the setup arcs were
+29.5 ps short at the slow corner and the clock-to-output arcs 6.7 to 7.1 ps
+short; without derates the flat setup arc there equalled the model's. The
+models hold no derate in their setup arcs, so the lane keeps 30 ps of margin
+on the macro's input setup until the views carry the derates.
 
 Each check was seen to fail on a damaged copy of the views: two ADC pins
 swapped in the top's LEF (order and DEF check), ``dec_data[5]`` removed from

@@ -15,5 +15,10 @@ clock_tree_3,ffe_tile,clock tree,11,,,,36.5,0,12.0,,,clock_tree_3.rst
 clock_tree_3,ffe_lane,clock tree,11,,,,-28.3,-28.3,8.1,,,clock_tree_3.rst
 lane_floorplan_3,ffe_lane,global route (floorplan trial),11,,1721 own placed,44.1 own placed,-672.9,-30436,,598,,lane_floorplan_3.rst
 lane_floorplan_4,ffe_lane,global route (floorplan trial),11,,1736 own placed,43.4 own placed,-14.0,-14,,0,,lane_floorplan_4.rst
+lane_route_3,ffe_lane,detailed route (not signed),11,,,,-140.4 at global route,-996,20.0 at global route,0,0,lane_route_3.rst
+lane_route_4,ffe_lane,sign-off run,11,"16,673",2219,55.0,-81.1,-290,-31.2,0,0,lane_route_4.rst
+eco_2,ffe_lane,ECO on the routed top (stopped),11,,,,-81.1 before,,-31.2 before,,,eco_2.rst
+own_checks_3,both,own checks,11,,,,-81.1 flat,-437,-42.4 flat,,,own_checks_3.rst
 tile_grt_4,ffe_tile,global route (RTL revision),11,,3102 synth,,16.0,0,12.0,0,,tile_grt_4.rst
+tile_route_4,ffe_tile,sign-off run,11,"22,197",3232,60.5,22.0,0,6.2,0,0,tile_route_4.rst
 handoff_1,ffe_lane,hand-off views (from lane_route_2),11,,,,,,,,,handoff_1.rst

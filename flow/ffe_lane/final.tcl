@@ -2,3 +2,22 @@
 # of the final report, so they get the extraction rules' values
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# a net and an instance of one name share one name space in a Verilog module,
+# which netlist readers refuse (the beat repeaters that flow/ffe_lane/rows.tcl
+# places carry the names of their output nets); each such net is renamed
+# before the database, DEF and netlist are written
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new ${name}_net
+    if {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+      error "final: cannot rename net $name to $new, the name is taken"
+    }
+    $net rename $new
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from instances of the same name"

@@ -14,27 +14,22 @@ capture buffers, adaptation engine, ring slice, configuration crossing) and
 the tile `ffe_tile` (four equalizers, slicers and tap integrators), hardened
 once and placed eight times.
 
-![ffe_lane routed: eight tiles in a row, the memories in the east column, the top's logic in the south channel, the north band and the east column](doc/pictures/ffe_lane_routed.png)
+![ffe_lane routed: eight tiles in a row, the engine above the memories in the east column, crossing and reset logic in the west band, feeder and gather along the south edge](doc/pictures/ffe_lane_routed.png)
 
-The picture is the routed top of run `lane_route_2`; the routed tile of run
-`tile_route_3` is in `doc/pictures/ffe_tile_routed.png`.
+The picture is the routed top of run `lane_route_4` (cells coloured by
+unit); the routed tile of run `tile_route_4` is in
+`doc/pictures/ffe_tile_routed.png`.
 
-**Status: not signed off.** The RTL is frozen at commit `4b624df` (see
-below), and no routed run of that RTL exists yet. The last routed runs are
-of the RTL of `31aef09`: the tile's run `tile_route_3` ends `SIGNOFF OPEN`
-(25 checks pass, DRC, LVS, setup, hold and IR drop among them; only the
-clock slew of 8 ungated flops at the typical corner is open), and the top's
-run `lane_route_2` ends `SIGNOFF OPEN` (26 checks pass, DRC, LVS, IR drop,
-routing, crossings, equivalence, gate-level simulation and the record among
-them, while setup, hold, data and clock slew, port skew and the outline
-goal miss). Tile figures from `tile_route_3` were built with the flow of
-`3e3015e`, top figures from `lane_route_2` with the same flow, judged with
-the constraints of `5bdb8a4` and the sign-off configuration of `0c891c9`.
-The revised tile was taken to global route only (`tile_grt_4`: 5,445.9
-um2, no overflow, setup +16.0 ps, hold +12.0 ps on the repair's
-estimates). Every miss is listed in `signoff/pending` and described in
-`runs/`. Figures of the top rest on the memory's typical-only timing view
-and are estimates.
+**Status: not signed off.** The RTL is frozen at commit `4b624df`. The
+tile's run `tile_route_4` ends `SIGNOFF PASS` (27 checks pass). The top's
+run `lane_route_4` ends `SIGNOFF OPEN` on setup, hold, data slew and port
+skew (the full run, made before two stale pending rows were removed,
+printed `SIGNOFF FAIL` on those two rows alone; see `runs/lane_route_4.rst`). Tile figures come from
+`tile_route_4` (built at `7a07454`, judged at `937d07d`), top figures from
+`lane_route_4` (built at `937d07d` with the final stage's net renaming,
+judged with the pending list of the commit that adds that record). Every miss is listed in `signoff/pending` and
+described in `runs/`. Figures of the top rest on the memory's typical-only
+timing view and are estimates.
 
 ## RTL freeze
 
@@ -62,31 +57,36 @@ partial-load power (91.3%, `own_checks_2`):
 A later RTL change names the report, review finding or failing test that
 calls for it in its commit message.
 
-The outline of `lane_route_2` is 346.68 x 173.34 um (2:1), against the
-goal of 58,000 um2. Measured cell areas: tile 3,282 um2 in a core of 5,424
-um2 (61.3%, run `tile_route_3`); the top's own logic 1,984 um2 in rows of
-6,259 um2 (32.8%, run `lane_route_2`).
+The top's floorplan is the compact one (`runs/lane_floorplan_4.rst`):
+333.72 x 166.86 um (2:1), regions of rows sized from the cells (south band
+of 12 rows for the feeder and gather, west band for the crossing, ring and
+reset logic, the engine above the memories in the east column, capture
+logic between the memory columns, islands of 2 rows along the tiles' north
+edges for the beat registers and repeaters), a south channel of 32 rows and
+a north channel of 22. Measured cell areas: tile 3,231.5 um2 in a core of
+5,345.1 um2 (60.5%, run `tile_route_4`); the top's own logic 2,219.3 um2
+and taps in rows of 4,176 um2 (55.0%, run `lane_route_4`).
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | tile setup +0.9 ps, hold +11.0 ps; top setup -63.3 ps on 5 clock-gate enables, hold -10.6 ps on 50 endpoints (FF) | `tile_route_3`, `lane_route_2` |
-| throughput | 32 symbols per cycle | 32 | bench `workload` in `tile_route_3`, `lane_route_2` |
-| ADC to decision latency | at most 11 cycles | 8 | bench `workload` in `lane_route_2` (`scripts/latency.sh`, `own_checks_2`) |
-| adaptation round | at most 1,536 cycles | 1,536 | bench `workload` in `tile_route_3`, `lane_route_2` |
-| size | about 206,000 placed cells | 212,626 (8 x 24,854 + 13,794) | `tile_route_3`, `lane_route_2` |
-| outline | tile at most 5,700 um2, top at most 58,000 um2 | tile 5,478.6 (5,445.9 for the revised RTL, `tile_grt_4`); top 60,093.5 (missed, see Open) | `tile_route_3`, `lane_route_2` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | tile setup +22.0 ps, hold +6.2 ps; top setup -81.1 ps on 5 readback endpoints (SS), hold -31.2 ps on 18 tile reset pins (FF) | `tile_route_4`, `lane_route_4` |
+| throughput | 32 symbols per cycle | 32 | bench `workload` in `tile_route_4`, `lane_route_4` |
+| ADC to decision latency | at most 11 cycles | 8 | bench `workload` in `tile_route_4` |
+| adaptation round | at most 1,536 cycles | 1,536 | bench `workload` in `tile_route_4`, `lane_route_4` |
+| size | about 206,000 placed cells | 212,121 (8 x 24,431 + 16,673) | `tile_route_4`, `lane_route_4` (`scripts/measure_cells.sh`) |
+| outline | tile at most 5,700 um2, top at most 58,000 um2 | tile 5,445.9; top 55,684.5 | `tile_route_4`, `lane_route_4` |
 | taps per equalizer | 8 to 12 | 11 | `runs/taps_choice.rst` |
-| tile utilization | starts at 58% | 61.3% routed | `tile_route_3` |
-| top utilization | starts at 52% | 32.8% routed (missed, see Open) | `lane_route_2` |
-| SLVT share | at most 32% of cells | 21.3% of the macro (tile 22.2%, top 8.5%) | `own_checks_2` |
-| flops behind clock gates | at least 90% | 98.5% of the macro (tile 98.9%, top 95.9%) | `own_checks_2` |
-| idle power | at most 15% of full load | 7.0% | `own_checks_2` |
-| partial-load power | at most 70% of full load | 91.3% on the RTL of `31aef09` (missed, see Open); not yet measured on `4b624df` | `own_checks_2` |
-| static IR drop | 0.7% tile, 2.3% top | tile 0.33%, top 1.22% | `tile_route_3`, `lane_route_2` |
-| bench coverage | 90% of lines and branches | 100% and 100% on both levels | `tile_route_3`, `lane_route_2` |
-| bench mutants | 85% of 30, 70% of 20 in control | top 86.7% (26 of 30), 75% (15 of 20); tile 86.7% (26 of 30), 70% (14 of 20), on the RTL of `4b624df` | CI on `4b624df` |
+| tile utilization | starts at 58% | 60.5% routed | `tile_route_4` |
+| top utilization | starts at 52% | 55.0% routed (own check window 49 to 60%) | `lane_route_4` |
+| SLVT share | at most 32% of cells | 23.6% of the macro (tile 25.0%, top 7.6%) | `lane_route_4` (`scripts/measure_cells.sh`) |
+| flops behind clock gates | at least 90% | 97.9% of the macro (top 95.5%) | `lane_route_4` (`scripts/measure_cells.sh`) |
+| idle power | at most 15% of full load | 6.7% of 92.3 mW (standard cells, workload, TT) | `own_checks_3` on `tile_route_4` and `lane_route_4` |
+| partial-load power | at most 70% of full load | 69.9% (66.6% with the memories); was 91.3% on `31aef09` | `own_checks_3` on `tile_route_4` and `lane_route_4` |
+| static IR drop | 0.7% tile, 2.3% top | tile 0.34%, top 1.28% | `tile_route_4`, `lane_route_4` |
+| bench coverage | 90% of lines and branches | 100% and 100% on both levels | `tile_route_4`, `lane_route_4` |
+| bench mutants | 85% of 30, 70% of 20 in control | top 86.7% (26 of 30), 75% (15 of 20); tile 86.7% (26 of 30), 70% (14 of 20) | `tile_route_4`, `lane_route_4` |
 
 ## Using the repository
 
@@ -106,11 +106,14 @@ NumPy.
     make handoff-check        # read the hand-off views back
     python3 model/gen_cases.py  # regenerate the bench cases from the model
 
-`make test` took 23.6 minutes on a clean checkout of `4b624df` (CI, 10 of 10 passed), with other runs on the machine; the slowest steps were tile placement (728 s) and the mutants beside it. `make signoff` takes
-several hours: the tile to GDS about 80 minutes on 6 to 8 threads, the top
-about 65, each `signoff run` 15 to 30 minutes, and the own checks about an
-hour. `build/` receives every database; each stage reruns only when the
-content of one of its inputs changes.
+`make test` took 18.4 minutes on a clean checkout of `937d07d` (CI, 9 of
+9 passed), with a top route running beside it; the top now starts from the
+tile's floorplan views (`views_floorplan`) while the tile places. `make
+signoff` takes several hours on 8 to 10 threads: the tile to its views
+about 65 minutes, the top about 80, the tile's `signoff run` 33 minutes and
+the top's 46, and the own checks about 50 minutes (most of it the power
+simulation). `build/` receives every database; each stage reruns only when
+the content of one of its inputs changes.
 
 The own checks (`scripts/own_checks.sh`, run by `make signoff` after both
 sign-off runs) cover what the signoff command does not measure:
@@ -129,11 +132,12 @@ Hand-off views: `make -j 3 handoff` writes, for each level, the GDS (the
 top's with the tiles merged in), the netlist, SPEF, the committed SDC of each
 mode, a LEF abstract and Liberty views at the slow, typical and fast corners,
 and the pin order, with a manifest naming the run and commit of each file.
-`scripts/check_handoff.sh` reads them back. On the views of `tile_route_3`
-and `lane_route_2` the pins and ports read back equal to the DEF, the pin
-order file and the netlists, while the top's Liberty arcs miss flat timing
-by up to 29.5 ps (setup from `adc_data[0]` at SS), since the timing model
-carries no OCV derate. `doc/integration.rst` holds the integration notes.
+`scripts/check_handoff.sh` reads them back. On the views of `tile_route_4`
+and `lane_route_4` the pins and ports read back equal to the DEF, the pin
+order file and the netlists, and the clock-to-output arcs agree with flat
+timing within 5 ps, while the top's Liberty setup arcs miss flat timing by
+up to 28.7 ps (from `adc_data[0]` at SS), since the timing model carries no
+OCV derate. `doc/integration.rst` holds the integration notes.
 
 | Folder | Contents |
 |---|---|
@@ -154,65 +158,86 @@ carries no OCV derate. `doc/integration.rst` holds the integration notes.
   reference model and twelve bench cases; full-size RTL of both levels,
   frozen at `4b624df`; self-checking testbench passing all twelve runs with
   the three locked bench goals met.
-- Line and branch coverage at 100% and mutants above both bars on the top
-  for the RTL of `4b624df`, run in CI.
+- The tile: `SIGNOFF PASS` in run `tile_route_4` (`runs/tile_route_4.rst`),
+  its outline 5,445.9 um2 within the 5,700 goal.
+- The top's compact floorplan: 55,684.5 um2 within the 58,000 goal, the
+  top's own cells at 55.0% of their rows within the window of 49 to 60%,
+  routed with no detailed-route violation (`runs/lane_floorplan_4.rst`,
+  `runs/lane_route_4.rst`). The north channel of the first trial overflowed
+  (design review R22); 22 rows cleared it.
+- The top's clock tree: delay buffers that the tree builder put at the root
+  of the free registers' tree are taken out after the tree is built, which
+  took the free registers from 132 ps after the gated ones to 3.5 ps (SS
+  means) and the tree stage from -86.6 to +15.3 ps of setup
+  (`runs/lane_route_3.rst`). Clock slew at the typical corner passes on
+  both levels.
+- Line and branch coverage at 100% on both levels; mutants at or above
+  both bars on both levels.
 - Scan: two chains in each tile, two `clk` chains and one `ring_clk` chain
-  at the top, stitched by placement; the scan shift simulation passed every
-  chain of the final tile and all 19 chains of the final top (17,132 flops)
-  of `tile_route_3` and `lane_route_2`, and fails on a cut chain.
-- Four-state simulation: no control output unknown after each reset.
-- ADC-to-decision latency of 8 cycles from the bench (`scripts/latency.sh`).
-- Both levels of the RTL of `31aef09` taken to GDS and through a whole
-  `signoff run` in both modes at every corner, both ending `SIGNOFF OPEN`.
-- SLVT share and flops behind clock gates, for each level and the macro.
+  at the top, stitched by placement; the scan shift simulation
+  flushed both chains of the final tile (1,835 flops) and all 19 chains of
+  the final top with its tiles (17,233 flops) of `tile_route_4` and
+  `lane_route_4` (`own_checks_3`).
+- Four-state simulation: no control output unknown after each reset
+  (`scripts/four_state.sh` on `937d07d`).
+- SLVT share, flops behind clock gates and the top's utilization
+  (`scripts/measure_cells.sh` on `lane_route_4`).
 - Hand-off views and their read-back checks (`make handoff`,
-  `scripts/check_handoff.sh`), and the integration notes.
+  `scripts/check_handoff.sh`) on `tile_route_4` and `lane_route_4`: pins
+  and ports read back equal; the integration notes.
 - An ECO stage on the routed database of each level; the tile's final stage
   reads it (`runs/eco_1.rst`).
-- Clock gates are moved to the centre of their loads before the tree is
-  built (`runs/clock_tree_3.rst`), and the tile's timing views now carry
-  the extracted wires, which they had left out.
 
 ## Open
 
-- No routed run of the RTL of `4b624df` yet: both levels are to be rebuilt
-  (`make signoff`), with the tile's global route of `tile_grt_4` as the
-  starting point. Sign-off, flat timing, power ratios, scan shift and the
-  four-state simulation were not run on it.
-- Tile (run `tile_route_3`): 8 ungated flops see up to 92.3 ps of clock
-  slew at TT against 60 ps. The tree builder splits their leaf only down to
-  15 sinks and never clusters it by diameter (`runs/clock_tree_3.rst`), so
-  `flow/common/clock_leaves.tcl` buffers such loads after the tree (39 ps on
-  the placed trial).
-- Top (run `lane_route_2`): setup misses by 63 ps at SS on 5 clock-gate
-  enables, hold by 10.6 ps at FF on 50 paths inside the engine, 71 data
-  pins exceed the slew limit (worst 0.55 ns on the beat direction nets along
-  the tile row), 122 clock pins exceed 60 ps at TT and 17 port registers
-  exceed the port skew. The engine's reset copies and the gate placement
-  address the first; the top's ECO stage is written but its detailed route
-  re-routed every net and did not converge (`runs/eco_1.rst`), so the top's
-  final stage still reads the route stage.
-- Outline and utilization of the top: 60,093.5 um2 against 58,000 and 32.8%
-  of its rows against 52%. The compact floorplan (55,684.5 um2, regions
-  sized from the cells, `runs/lane_floorplan_3.rst`, scripts on branch
-  `compact-floorplan`) overflowed at global route; the design review of its
-  plan (R22 to R27) found the north channel at 114% of its tracks.
-- Flat timing across the hierarchy fails on `tile_route_3` with
-  `lane_route_2` (setup -176 ps into the tiles' clock-gate enables, hold
-  -43 ps at SS). The reset pipeline of `4b624df` and the corrected tile
-  views are not yet built into a top.
-- Partial-load power at 91.3% of full load against 70% on the RTL of
-  `31aef09` (design review finding R13). The second attempt is in the RTL
-  of `4b624df` and waits for routed netlists to be measured.
-- The hand-off views' Liberty setup arcs miss flat timing by up to 29.5 ps,
-  since the timing model leaves out the 5% OCV derate.
-- Surviving mutants on the RTL of `4b624df`: a stuck reset in a tile's step
-  register, the readback acknowledge synchronizer's reset, a window slot's
-  load term and its reset term (both change only power), and in control the
-  clock-gate enables of product registers and a correlator loop bound. The
+- Top (run `lane_route_4`, `SIGNOFF OPEN` with the pending list of this
+  commit; the full run, made with the previous list, failed only on two of
+  its rows that no longer fail, and `signoff run --only
+  clocks,levels,slack,electrical` with the new list gives OPEN on exactly
+  the rows below):
+  - setup misses by 81.1 ps at SS on 5 endpoints, all from the readback
+    select through its fan-out buffers into the 98-bit readback multiplexer
+    in the west band, whose data come from the tiles over the north channel;
+  - hold misses by 31.2 ps at FF (18 endpoints) and 19.3 ps at TT (2), all
+    at the tiles' `rst_n` pins, each fed by its reset register behind one
+    inverter against the tile's 84 ps hold arc;
+  - 50 data pins exceed the slew limit at SS (worst 0.516 ns), among them
+    the readback multiplexer's last gate;
+  - 59 of 292 port registers exceed the port skew at SS (worst
+    `u_gather.dec_valid`, 97.8 ps late), 3 at TT and 2 at FF; the cause is
+    not yet traced.
+  The repair on the routed database (`flow/ffe_lane/eco.tcl`) repaired all
+  of them on estimates, but its detailed route in a session of its own
+  re-routed the whole die and was stopped with over 216,000 violations
+  (`runs/eco_2.rst`, as `runs/eco_1.rst`). Untried: a full detailed route
+  from kept guides after the repair, or the repair inside the route stage's
+  session. The readback multiplexer's setup and slew would also go with the
+  readback chained along the tile islands (design review R22's first fix,
+  an RTL change).
+- Flat timing across the hierarchy fails (`own_checks_3`): setup -81.1 ps
+  at SS on 11 endpoints (the readback multiplexer, the capture result
+  gate's enable, three feeder retime gates), hold -17.7 ps at SS and -42.4
+  ps at FF from the top's tile reset and beat registers into the tiles.
+  The tiles are now clocked 97.9 ps after the top's registers at SS (54.3 at
+  FF): the tile trunk's two delay buffers were set when the tiles ran 60 ps
+  ahead, before the free registers' tree was trimmed by about 130 ps. The
+  next run is to drop them (`TILE_TRUNK_DELAY`, about 31 ps each).
+- The hand-off views' Liberty setup arcs miss flat timing by up to 28.7 ps
+  (`adc_data[0]` at SS), since the timing model leaves out the 5% OCV
+  derate (`scripts/check_handoff.sh` on `tile_route_4` and `lane_route_4`).
+- The beat repeaters that `flow/ffe_lane/rows.tcl` places share their names
+  with their output nets; the final stage renames those nets before any
+  netlist is written, and the repeater step itself still gives them the
+  clashing names.
+- Surviving mutants. Tile (`tile_route_4`, 26 of 30 and 14 of 20 in
+  control): a clock gate's test enable, the freeze write's valid term, two
+  window slot gate terms (reset and load), a level constant's reset value,
+  two product registers' reset value, a product's active term and the
+  slicer reset. Top (`lane_route_4`, 26 of 30 and 15 of 20): a window slot's
+  `needed` term, a tile's step register reset, the readback acknowledge
+  synchronizer's reset, a window slot's reset term, a correlator loop bound
+  and four product-gate terms (active, enable, load). The
   bench at the ports cannot see them; `scripts/rtl_checks.sh` catches six
-  of them on patched copies of the RTL (step reset, synchronizer reset,
-  window reset, zero-tap product gate, correlator loop and open slot gates),
-  while the remaining product-gate enable survivors were not tried. The
-  sign-off mutant check cannot count what that script catches, because it
-  runs the bench without checks bound into the design.
+  of the earlier survivors on patched copies of the RTL, and the sign-off
+  mutant check cannot count what that script catches, because it runs the
+  bench without checks bound into the design.
