@@ -54,10 +54,11 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_BUF_DISTANCE = 60
 # buffers ahead of the tile trunk, so that the tiles' registers are clocked
-# with the top's (flow/ffe_lane/post_cts.tcl); without them the routed tiles
-# were clocked 60 ps ahead of the top at SS in flat timing (lane_route_2),
-# and each buffer adds about 31 ps
-export TILE_TRUNK_DELAY ?= 2
+# with the top's (flow/ffe_lane/post_cts.tcl); each buffer adds about 31 ps.
+# Two were set when the routed tiles ran 60 ps ahead of the top at SS in flat
+# timing (lane_route_2); once the free registers' tree was trimmed, the tiles
+# ran 97.9 ps after the top with them (own_checks_3), so there are none
+export TILE_TRUNK_DELAY ?= 0
 
 # repair margins
 # hold repaired to 10 ps left 50 endpoints at FF up to 10.6 ps short after
