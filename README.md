@@ -106,7 +106,7 @@ NumPy.
     make handoff-check        # read the hand-off views back
     python3 model/gen_cases.py  # regenerate the bench cases from the model
 
-`make test` took 18.4 minutes on a clean checkout of `937d07d` (CI, 9 of
+`make test` took 18.0 minutes on a clean checkout of `75bbf40` (CI, 9 of
 9 passed), with a top route running beside it; the top now starts from the
 tile's floorplan views (`views_floorplan`) while the tile places. `make
 signoff` takes several hours on 8 to 10 threads: the tile to its views
@@ -221,7 +221,8 @@ OCV derate. `doc/integration.rst` holds the integration notes.
   The tiles are now clocked 97.9 ps after the top's registers at SS (54.3 at
   FF): the tile trunk's two delay buffers were set when the tiles ran 60 ps
   ahead, before the free registers' tree was trimmed by about 130 ps. The
-  next run is to drop them (`TILE_TRUNK_DELAY`, about 31 ps each).
+  next run is to drop them (`TILE_TRUNK_DELAY`, about 31 ps each); that
+  change is on branch `tile-trunk` and its run did not reach routing.
 - The hand-off views' Liberty setup arcs miss flat timing by up to 28.7 ps
   (`adc_data[0]` at SS), since the timing model leaves out the 5% OCV
   derate (`scripts/check_handoff.sh` on `tile_route_4` and `lane_route_4`).
