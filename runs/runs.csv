@@ -19,6 +19,7 @@ lane_route_3,ffe_lane,detailed route (not signed),11,,,,-140.4 at global route,-
 lane_route_4,ffe_lane,sign-off run,11,"16,673",2219,55.0,-81.1,-290,-31.2,0,0,lane_route_4.rst
 eco_2,ffe_lane,ECO on the routed top (stopped),11,,,,-81.1 before,,-31.2 before,,,eco_2.rst
 own_checks_3,both,own checks,11,,,,-81.1 flat,-437,-42.4 flat,,,own_checks_3.rst
+handoff_2,both,hand-off views (from tile_route_4 and lane_route_4),11,,,,,,,,,handoff_2.rst
 tile_grt_4,ffe_tile,global route (RTL revision),11,,3102 synth,,16.0,0,12.0,0,,tile_grt_4.rst
 tile_route_4,ffe_tile,sign-off run,11,"22,197",3232,60.5,22.0,0,6.2,0,0,tile_route_4.rst
 handoff_1,ffe_lane,hand-off views (from lane_route_2),11,,,,,,,,,handoff_1.rst

@@ -73,7 +73,7 @@ and taps in rows of 4,176 um2 (55.0%, run `lane_route_4`).
 |---|---|---|---|
 | clock | 1.0 GHz at SS, 0.63 V, 100 C | tile setup +22.0 ps, hold +6.2 ps; top setup -81.1 ps on 5 readback endpoints (SS), hold -31.2 ps on 18 tile reset pins (FF) | `tile_route_4`, `lane_route_4` |
 | throughput | 32 symbols per cycle | 32 | bench `workload` in `tile_route_4`, `lane_route_4` |
-| ADC to decision latency | at most 11 cycles | 8 | bench `workload` in `tile_route_4` |
+| ADC to decision latency | at most 11 cycles | 8 | bench `workload` in `lane_route_4` (`scripts/latency.sh`, `own_checks_3`) |
 | adaptation round | at most 1,536 cycles | 1,536 | bench `workload` in `tile_route_4`, `lane_route_4` |
 | size | about 206,000 placed cells | 212,121 (8 x 24,431 + 16,673) | `tile_route_4`, `lane_route_4` (`scripts/measure_cells.sh`) |
 | outline | tile at most 5,700 um2, top at most 58,000 um2 | tile 5,445.9; top 55,684.5 | `tile_route_4`, `lane_route_4` |
@@ -82,8 +82,8 @@ and taps in rows of 4,176 um2 (55.0%, run `lane_route_4`).
 | top utilization | starts at 52% | 55.0% routed (own check window 49 to 60%) | `lane_route_4` |
 | SLVT share | at most 32% of cells | 23.6% of the macro (tile 25.0%, top 7.6%) | `lane_route_4` (`scripts/measure_cells.sh`) |
 | flops behind clock gates | at least 90% | 97.9% of the macro (top 95.5%) | `lane_route_4` (`scripts/measure_cells.sh`) |
-| idle power | at most 15% of full load | 6.7% of 92.3 mW (standard cells, workload, TT) | `own_checks_3` on `tile_route_4` and `lane_route_4` |
-| partial-load power | at most 70% of full load | 69.9% (66.6% with the memories); was 91.3% on `31aef09` | `own_checks_3` on `tile_route_4` and `lane_route_4` |
+| idle power | at most 15% of full load | 6.7% of 92.3 mW (standard cells, workload, TT; 6.4% with the memories, an estimate) | `own_checks_3` on `tile_route_4` and `lane_route_4` |
+| partial-load power | at most 70% of full load | 69.9% (66.6% with the memories, an estimate on their typical-only model); was 91.3% on `31aef09` | `own_checks_3` on `tile_route_4` and `lane_route_4` |
 | static IR drop | 0.7% tile, 2.3% top | tile 0.34%, top 1.28% | `tile_route_4`, `lane_route_4` |
 | bench coverage | 90% of lines and branches | 100% and 100% on both levels | `tile_route_4`, `lane_route_4` |
 | bench mutants | 85% of 30, 70% of 20 in control | top 86.7% (26 of 30), 75% (15 of 20); tile 86.7% (26 of 30), 70% (14 of 20) | `tile_route_4`, `lane_route_4` |
@@ -132,7 +132,7 @@ Hand-off views: `make -j 3 handoff` writes, for each level, the GDS (the
 top's with the tiles merged in), the netlist, SPEF, the committed SDC of each
 mode, a LEF abstract and Liberty views at the slow, typical and fast corners,
 and the pin order, with a manifest naming the run and commit of each file.
-`scripts/check_handoff.sh` reads them back. On the views of `tile_route_4`
+`scripts/check_handoff.sh` reads them back (`runs/handoff_2.rst`). On the views of `tile_route_4`
 and `lane_route_4` the pins and ports read back equal to the DEF, the pin
 order file and the netlists, and the clock-to-output arcs agree with flat
 timing within 5 ps, while the top's Liberty setup arcs miss flat timing by
