@@ -4,9 +4,10 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # a net and an instance of one name share one name space in a Verilog module,
-# which netlist readers refuse (the beat repeaters that flow/ffe_lane/rows.tcl
-# places carry the names of their output nets); each such net is renamed
-# before the database, DEF and netlist are written
+# which netlist readers refuse (Yosys refused the netlist of lane_route_4,
+# whose beat repeaters from flow/ffe_lane/rows.tcl carried the names of their
+# output nets; rows.tcl now names them apart); any such net is renamed before
+# the database, DEF and netlist are written
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

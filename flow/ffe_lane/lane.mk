@@ -53,7 +53,7 @@ $(eval $(call stage,ffe_lane,cts,place, \
   4_*.odb 4_cts.sdc))
 
 $(eval $(call stage,ffe_lane,grt,cts, \
-  $(lane_config), \
+  $(lane_config) flow/ffe_lane/pre_grt.tcl, \
   do-grt, \
   5_1_grt.odb 5_1_grt.sdc))
 

@@ -109,7 +109,7 @@ for {set index 0} {$index < 8} {incr index} {
       }
       lassign [free_site [lindex $islands $island] [$buffer getWidth]] x y orient
       set repeater [odb::dbInst_create $block $buffer beat_repeater_$repeaters]
-      set net [odb::dbNet_create $block beat_repeater_$repeaters]
+      set net [odb::dbNet_create $block beat_repeater_${repeaters}_out]
       [$repeater findITerm A] connect [$data getNet]
       $data disconnect
       $data connect $net
