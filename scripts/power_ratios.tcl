@@ -20,6 +20,9 @@ set scope [input POWER_SCOPE]
 set sram_mw [input POWER_SRAM_MW]
 set least_annotated [input POWER_LEAST_ANNOTATED]
 set top [input POWER_TOP]
+set liberty_corner [input POWER_LIBERTY_CORNER]
+set spef_corner [input POWER_SPEF_CORNER]
+set corners "Liberty $liberty_corner, SPEF $spef_corner"
 
 # libraries and netlists
 foreach library [input POWER_LIBERTY] {
@@ -223,7 +226,7 @@ proc mw {watts} {
 }
 
 set table [open $out/power.tsv w]
-puts $table "case\twindow_ns\tcells_mw\tinternal_mw\tswitching_mw\tleakage_mw\tclock_tree_mw\tclock_gate_mw\tflop_mw\tlogic_mw\ttop_cells_mw\ttile_cells_mw\tsram_mw\tannotated_pct"
+puts $table "case\twindow_ns\tcells_mw\tinternal_mw\tswitching_mw\tleakage_mw\tclock_tree_mw\tclock_gate_mw\tflop_mw\tlogic_mw\ttop_cells_mw\ttile_cells_mw\tsram_mw\tannotated_pct\tliberty_corner\tspef_corner"
 foreach case $cases {
   foreach class {clock_tree clock_gate flop logic} {
     set total($class) 0.0
@@ -244,11 +247,12 @@ foreach case $cases {
   set window [input POWER_WINDOW_NS_$case]
   puts $table [join [list $case $window [mw $result($case,cells)] [mw $result($case,internal)] [mw $result($case,switching)] \
     [mw $result($case,leakage)] [mw $total(clock_tree)] [mw $total(clock_gate)] [mw $total(flop)] [mw $total(logic)] \
-    [mw $total(top)] [mw $total(tile)] [mw $result($case,sram)] [format "%.1f" [expr {100 * $result($case,share)}]]] "\t"]
-  puts [format "power %-8s %8s mW standard cells (internal %s, switching %s, leakage %s; clock tree %s, clock gates %s, flops %s, logic %s), SRAMs %s mW, activity on %.1f%% of %d pins, %s ns" \
+    [mw $total(top)] [mw $total(tile)] [mw $result($case,sram)] [format "%.1f" [expr {100 * $result($case,share)}]] \
+    $liberty_corner $spef_corner] "\t"]
+  puts [format "power %-8s %8s mW standard cells (internal %s, switching %s, leakage %s; clock tree %s, clock gates %s, flops %s, logic %s), SRAMs %s mW, activity on %.1f%% of %d pins, %s ns, %s" \
     $case [mw $result($case,cells)] [mw $result($case,internal)] [mw $result($case,switching)] [mw $result($case,leakage)] \
     [mw $total(clock_tree)] [mw $total(clock_gate)] [mw $total(flop)] [mw $total(logic)] [mw $result($case,sram)] \
-    [expr {100 * $result($case,share)}] $result($case,pins) $window]
+    [expr {100 * $result($case,share)}] $result($case,pins) $window $corners]
 }
 close $table
 
@@ -309,10 +313,10 @@ foreach case $cases {
     set outcome FAIL
     set verdict FAIL
   }
-  puts [format "ratio %-8s %.1f%% of the workload's standard-cell power, limit %.0f%%: %s (%.1f%% with the SRAMs)" \
-    $case [expr {100 * $ratio}] [expr {100 * $limit}] $outcome [expr {100 * $with_sram}]]
+  puts [format "ratio %-8s %.1f%% of the workload's standard-cell power at %s, limit %.0f%%: %s (%.1f%% with the SRAMs)" \
+    $case [expr {100 * $ratio}] $corners [expr {100 * $limit}] $outcome [expr {100 * $with_sram}]]
 }
-puts "POWER RATIOS $verdict"
+puts "POWER RATIOS $verdict at $corners"
 if {$verdict ne "PASS"} {
   exit 1
 }
