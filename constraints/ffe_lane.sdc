@@ -120,6 +120,26 @@ if {$mode ne "shift"} {
   set_false_path -setup -to [get_ports $clk_chains_out]
 }
 
+# readback select to readback result
+# the result registers (u_crossing.readback_result, readback_complete) load
+# through u_result_gate when readback_step reaches 3, three clk edges after
+# the select registers (u_crossing.selected, selected_half) load through
+# u_select_gate at readback_start, which waits for readback_step 0
+# (rtl/ffe_config_crossing.sv); under the reset the result takes its reset
+# value whatever the select holds. A path from the select to the result
+# therefore has two periods; tb/readback_cycles_check.sv, bound into every
+# run of scripts/rtl_checks.sh, fails any run in which the result loads one
+# edge after the select. The functional mode alone: in the shift mode every
+# register takes its scan input
+if {$mode ne "shift"} {
+  set readback_select [get_cells {u_crossing.selected*}]
+  set readback_result [get_cells {u_crossing.readback_result* u_crossing.readback_complete$*}]
+  # two periods for setup, from the readback select's three-edge lead
+  set_multicycle_path 2 -setup -from $readback_select -to $readback_result
+  # hold stays on the edge before the setup check's, the launching edge
+  set_multicycle_path 1 -hold -from $readback_select -to $readback_result
+}
+
 # crossings
 # ring_clk to clk: the request toggles and the ring side's reset state enter
 # two-flop synchronizers, and the held configuration and readback select

@@ -16,12 +16,14 @@ usage: scripts/rtl_checks.sh [options] [RUN ...]
 Runs the testbench on the RTL of ffe_lane with the checks that look inside
 the design bound in: no transfer into a tile in reset, configuration and
 synchronizer reset values, correlators cleared, and no clock edge on a held
-window slot or on a disabled tap's product register. Runs default to every
-plusargs entry of designs/ffe_lane.json.
+window slot or on a disabled tap's product register, and no readback result
+loaded one edge after the readback select (the constraints' two-period paths
+between them). Runs default to every plusargs entry of designs/ffe_lane.json.
   --out DIR       run folder (default build/rtl_checks)
   --root DIR      take the RTL files of designs/ffe_lane.json from DIR
   --jobs N        parallel runs and build threads (default 3)
   --open-slots    load every window slot at every valid cycle, which must fail
+  --early-result  load the readback result one edge after the select, which must fail
 USAGE
 }
 
@@ -36,6 +38,7 @@ while [[ $# -gt 0 ]]; do
     --root) root=$(absolute "$2"); shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
     --open-slots) damage=1; shift ;;
+    --early-result) damage=2; shift ;;
     -h|--help) usage; exit 0 ;;
     -*) usage >&2; exit 2 ;;
     *) runs+=("$1"); shift ;;
@@ -72,12 +75,16 @@ if [[ $damage = 1 ]]; then
   sed -i 's/(win_valid & needed)/win_valid/' "$out/rtl/ffe_tile.sv"
   grep -q '\.enable     (~window_rst_n | win_valid)' "$out/rtl/ffe_tile.sv" || fail "the window slot gates were not found to damage"
   echo "damaged input: every window slot loads at every valid cycle"
+elif [[ $damage = 2 ]]; then
+  sed -i "s/assign readback_finish = !handshake_clear \&\& readback_step == 2'd3;/assign readback_finish = !handshake_clear \&\& readback_step == 2'd1;/" "$out/rtl/ffe_config_crossing.sv"
+  grep -q "readback_step == 2'd1;" "$out/rtl/ffe_config_crossing.sv" || fail "the readback finish was not found to damage"
+  echo "damaged input: the readback result loads one edge after the select"
 fi
 
 # the kit's combinational cells without their table primitives, and the testbench's clock gate
 sed '/^primitive/,/^endprimitive/d' "$simple" >"$out/simple_cells.v"
 cells=("$out/simple_cells.v" tb/power_cells.sv tb/fakeram7_256x32_model.sv)
-checks=(tb/tile_port_check.sv tb/tile_rtl_check.sv tb/sync_reset_check.sv tb/engine_reset_check.sv)
+checks=(tb/tile_port_check.sv tb/tile_rtl_check.sv tb/sync_reset_check.sv tb/engine_reset_check.sv tb/readback_cycles_check.sv)
 
 timeout 3600 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ffe_lane_tb -j "$jobs" \
   --Mdir "$out/sim" -o sim "${cells[@]}" "${sources[@]}" tb/ffe_lane_tb.sv "${checks[@]}" >"$out/build.log" 2>&1 \
@@ -106,4 +113,10 @@ for index in "${!runs[@]}"; do
   fi
 done
 [[ $failed -eq 0 ]] || fail "$failed of ${#runs[@]} runs failed"
+
+# the readback check holds only where readbacks ran
+readbacks=$(cat "$out"/run_*.log | sed -n 's/^readback_cycles_check: \([0-9]*\) readback results loaded.*/\1/p' | awk '{sum += $1; n++} END {if (n) print sum}')
+[[ -n $readbacks ]] || fail "no run reported the readback check"
+[[ $readbacks -gt 0 ]] || fail "no run loaded a readback result, so the readback check saw nothing"
+echo "readback check: $readbacks readback results loaded, none one edge after its select"
 echo "RTL CHECKS PASS"

@@ -64,15 +64,15 @@ export TILE_TRUNK_DELAY ?= 0
 # hold repaired to 10 ps left 50 endpoints at FF up to 10.6 ps short after
 # detailed routing (lane_route_2), so the margin is 20 ps
 export HOLD_SLACK_MARGIN = 20
-# slew and capacitance repaired with a margin of a quarter: nets that global
-# route's estimate passed came out of detailed routing up to 61% over the
-# slew limit at SS, such as a 157 um net from the readback multiplexer across
-# the tile row to the result register behind one BUFx3 (lane_route_4: 50
-# pins over, worst 0.516 ns against 0.32)
-export SLEW_MARGIN = 25
-# setup repaired to 20 ps: the same readback paths read +4.8 ps at global
-# route and -81.1 ps routed (lane_route_4)
-export SETUP_SLACK_MARGIN = 20
+# slew and capacitance repaired with margins: nets that global route's
+# estimate passed came out of detailed routing up to 61% over the slew limit
+# at SS, such as a 157 um net from the readback multiplexer across the tile
+# row to the result register behind one BUFx3 (lane_route_4: 50 pins over,
+# worst 0.516 ns against 0.32). A margin of 25% left 9 pins (lane_route_6),
+# mostly at the inputs of long-wire buffers on M3, where the extracted wire
+# has about a third more capacitance than the platform's estimate, so the
+# margin is 40%
+export SLEW_MARGIN = 40
 export CAP_MARGIN = 10
 
 # global route

@@ -294,4 +294,17 @@ if {![llength [info procs orfs_repair_timing_helper]]} {
   }
 }
 
+# memory clock pins and port registers, set after the tree's leaf buffering
+# in flow/common/post_cts.tcl and ahead of its first repair
+source [file join [file dirname [info script]] port_clocks.tcl]
+if {![llength [info procs orfs_repair_design_helper]]} {
+  rename repair_design_helper orfs_repair_design_helper
+  proc repair_design_helper {} {
+    unbuffer_memory_clocks
+    align_port_clocks
+    estimate_parasitics -placement
+    orfs_repair_design_helper
+  }
+}
+
 source [file join [file dirname [info script]] ../common/post_cts.tcl]
