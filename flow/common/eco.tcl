@@ -10,11 +10,18 @@ set_thread_count 4
 
 # extracted parasitics
 # the kit has one extraction set, but each corner reads the SPEF by name: a
-# SPEF read once leaves the fast corner's hold off sign-off's
-define_process_corner -ext_model_index 0 X
-proc extract_corners {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+# SPEF read once leaves the fast corner's hold off sign-off's. Extraction runs
+# in a session of its own (flow/common/eco_extract.tcl), since in this one it
+# would drop the router's patches ahead of the detailed route
+set ::eco_extract_script [file join [file dirname [file normalize [info script]]] eco_extract.tcl]
+proc extract_corners {database spef} {
+  set ::env(ECO_EXTRACT_DB) $database
+  set ::env(ECO_EXTRACT_SPEF) $spef
+  set log $::env(LOG_DIR)/5_4_eco_extract_[file rootname [file tail $database]].log
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 4 $::eco_extract_script >$log 2>@1
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $database]} {
+    error "eco: no SPEF came out of the extraction of $database (see $log)"
+  }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -70,7 +77,8 @@ proc changed_cells {before after} {
 }
 
 set spef $::env(OBJECTS_DIR)/5_4_eco.spef
-extract_corners $spef
+file delete $spef
+extract_corners $::env(RESULTS_DIR)/5_route.odb $spef
 report_eco before
 
 # repairs start only where sign-off would fail, and then repair to the margin
@@ -92,8 +100,7 @@ if {$::env(USE_FILL)} {
   error "eco: USE_FILL is set, but the finish stage's density fill does not run after the ECO"
 }
 
-# extraction orders every wire again and drops the router's patches, so the
-# database is saved as read, or before the closing extraction
+# a database with nothing failing is kept as it was routed
 if {!$failing_setup && !$failing_hold && !$failing_electrical} {
   puts "eco: nothing fails, the routed database is kept as it is"
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
@@ -215,6 +222,8 @@ if {!$failing_setup && !$failing_hold && !$failing_electrical} {
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
-  extract_corners $spef
+  set spef $::env(OBJECTS_DIR)/5_4_eco_after.spef
+  file delete $spef
+  extract_corners $::env(RESULTS_DIR)/6_1_fill.odb $spef
   report_eco after
 }
