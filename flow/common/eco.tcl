@@ -5,8 +5,12 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # the stage runs at a fixed thread count, whatever NUM_CORES the other stages
-# get, so that a rerun repeats the recorded database
-set_thread_count 4
+# get, so that a rerun repeats the recorded database: 4, or the level's
+# eco_threads
+if {![info exists eco_threads]} {
+  set eco_threads 4
+}
+set_thread_count $eco_threads
 
 # extracted parasitics
 # the kit has one extraction set, but each corner reads the SPEF by name: a

@@ -62,19 +62,19 @@ $(eval $(call stage,ffe_lane,route,grt, \
   do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc, \
   5_2_route.odb 5_route.odb 5_route.sdc))
 
-# repair round on the routed top, run by hand until its detailed route keeps
-# the database's wires: in its own session the router routed every net again
-# from the guides and had not converged after 24 minutes (runs/eco_1.rst), so
-# the final stage still reads the route stage
+# repair round on the routed top: repairs only what fails on the extracted
+# wires, and keeps the routed database when nothing does
 $(eval $(call stage,ffe_lane,eco,route, \
-  $(lane_config) flow/ffe_lane/eco.tcl flow/common/eco.tcl, \
+  $(lane_config) flow/ffe_lane/eco.tcl flow/common/eco.tcl flow/common/eco_extract.tcl, \
   run RUN_SCRIPT=$(CURDIR)/flow/ffe_lane/eco.tcl RUN_LOG_NAME_STEM=5_4_eco, \
   6_1_fill.odb 6_1_fill.sdc))
 
-# the tiles' layout is merged from the routed tile's GDS
-$(eval $(call stage,ffe_lane,final,route, \
+# the tiles' layout is merged from the routed tile's GDS; the finish starts
+# from the ECO stage's database, so the flow's own fill step (do-finish's
+# first) is left out
+$(eval $(call stage,ffe_lane,final,eco, \
   $(lane_config) flow/ffe_lane/final.tcl build/ffe_tile/final/6_final.gds, \
-  do-finish do-gds ADDITIONAL_GDS=$(CURDIR)/build/ffe_tile/final/6_final.gds, \
+  do-6_final.sdc do-6_report elapsed do-gds ADDITIONAL_GDS=$(CURDIR)/build/ffe_tile/final/6_final.gds, \
   6_final.odb 6_final.sdc 6_final.v 6_final.spef 6_final.gds 6_final.def))
 
 # floorplan targets of the placed top
