@@ -2,10 +2,12 @@ Top with the clock on upper layers and repair margins
 =====================================================
 
 Run ``lane_route_6``: ``make lane-final NUM_CORES=8`` at ``5fd28f2``:
-``TILE_TRUNK_DELAY`` 0, clock nets routed on M4 to M7
-(``flow/ffe_lane/pre_grt.tcl``), slew and capacitance repaired with 25% and
-10% margins and setup with 20 ps, beat repeater nets named apart from their
-instances. Synthesis to GDS took 78 minutes, 48 of them in detailed
+``TILE_TRUNK_DELAY`` 0, slew and capacitance repaired with 25% and 10%
+margins and setup with 20 ps, beat repeater nets named apart from their
+instances. The run also set clock nets to M4 to M7 at global route
+(``flow/ffe_lane/pre_grt.tcl``), which changed nothing: the platform's own
+FASTROUTE_TCL gives them that range from the floorplan on, in this run and
+in ``lane_route_4``. Synthesis to GDS took 78 minutes, 48 of them in detailed
 routing, which ended with 0 violations::
 
    tree stage: free at 428.4 ps, gated at 425.2 ps (SS means), hold +20.0 ps
@@ -47,8 +49,8 @@ Causes traced on this database:
   the tree stage.
 - The clock slew at ``clkbuf_3_2__f_clk_regs/A``: its input net
   (``clknet_2_1_0_clk_regs``) was routed on 121 um of M2 and 119 um of M3
-  in spite of the clock layer range; the global router's guide for it holds
-  those layers.
+  in spite of the clock layer range of M4 to M7; the global router's guide
+  for it holds those layers. The cause is not traced.
 
 Fixes, in ``lane_route_7`` (``d1adeed``): the readback select to result
 paths get two periods, with a bench assertion; the memory leaf buffers are

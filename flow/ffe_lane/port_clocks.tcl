@@ -188,6 +188,7 @@ proc port_clock_pin {inst} {
 
 proc align_port_clocks {} {
   set block [ord::get_db_block]
+  set ::port_clock_moved_nets {}
   set registers [port_clock_registers]
   set pins {}
   foreach inst $registers {
@@ -221,8 +222,15 @@ proc align_port_clocks {} {
         if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
           continue
         }
+        set upstream [[$driver findITerm A] getNet]
         $pin disconnect
-        $pin connect [[$driver findITerm A] getNet]
+        $pin connect $upstream
+        # the net now reaches a clock pin far from its buffer; without the
+        # tree's double width and spacing, so that the feeder band's
+        # channels hold it (with it, lane_route_7's global route overflowed
+        # there after the repairs)
+        $upstream setNonDefaultRule NULL
+        dict set ::port_clock_moved_nets [$upstream getName] 1
         incr moves
       } else {
         # early: a delay buffer at the pin
@@ -246,5 +254,5 @@ proc align_port_clocks {} {
       break
     }
   }
-  puts "cts: port clocks aligned with $delays delay buffers and $moves pins moved up the tree"
+  puts "cts: port clocks aligned with $delays delay buffers and $moves pins moved up the tree, [dict size $::port_clock_moved_nets] nets without the tree's non-default rule"
 }

@@ -1,9 +1,11 @@
-# clock nets on M4 to M7
-# the tree is sized for M5 wires (flow/common/pre_cts.tcl), but the router put
-# the free registers' trunk on M2 and M3 (78 and 121 um of the 370 um net
-# under clkbuf_1_1_0_clk_regs in lane_route_4), whose resistance gave 218 ps
-# of slew at the next buffer and clocked the gather registers 98 ps after the
-# mean of the port registers at SS; the platform's own lower clock layer is
-# M4, which its scripts do not apply
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock M4-$::env(MAX_ROUTING_LAYER)
+# global route of the top
+# clock nets already take M4 to M7 from the platform's FASTROUTE_TCL, read
+# at the floorplan. The full route of this stage ends without overflow, but
+# the incremental routes after its repairs ended with overflow twice: in
+# lane_route_5 it stopped the stage (GRT-0116), and in lane_route_7, after
+# the port clock alignment, the router spent over ten minutes taking the
+# non-default rule off one feeder clock net after another (GRT-0232, then
+# GRT-0273). The stage therefore allows the incremental routes some
+# overflow, reports it (congestion_post_repair_*.rpt), and leaves it to the
+# detailed router, whose violations the route stage reports.
+set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
