@@ -68,11 +68,11 @@ export HOLD_SLACK_MARGIN = 20
 # estimate passed came out of detailed routing up to 61% over the slew limit
 # at SS, such as a 157 um net from the readback multiplexer across the tile
 # row to the result register behind one BUFx3 (lane_route_4: 50 pins over,
-# worst 0.516 ns against 0.32). A margin of 25% left 9 pins (lane_route_6),
-# mostly at the inputs of long-wire buffers on M3, where the extracted wire
-# has about a third more capacitance than the platform's estimate, so the
-# margin is 40%
-export SLEW_MARGIN = 40
+# worst 0.516 ns against 0.32). A margin of 25% left 9 pins (lane_route_6);
+# 40% had global route's repair insert 207 buffers, legalization move cells
+# up to 117 um, and the incremental route after it congest (lane_route_7),
+# so the margin stays at 25%
+export SLEW_MARGIN = 25
 export CAP_MARGIN = 10
 
 # global route
