@@ -48,11 +48,8 @@ proc unbuffer_memory_clocks {} {
 # for a register behind a clock gate the gate's clock pin moves, for a free
 # register its own clock pin. A late pin is moved up the tree, onto the input
 # net of the buffer that drives it; an early pin gets a delay buffer.
-# The flow does not call it (flow/ffe_lane/post_cts.tcl): a move up the tree
-# loads the upstream net with a wire to the pin, and in lane_route_7 one such
-# move put a south-band register on a leaf net of the west band's upper
-# corner and clocked that net's other registers 200 ps late at FF. A move
-# needs its own buffer beside the upstream driver before it can serve.
+# The flow does not call it (flow/ffe_lane/post_cts.tcl): its one run,
+# lane_route_7, stopped at global route.
 # arrivals in ps, the SDC's unit
 set ::port_clock_window 20
 set ::port_clock_buffer BUFx4_ASAP7_75t_L

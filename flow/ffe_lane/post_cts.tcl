@@ -296,10 +296,9 @@ if {![llength [info procs orfs_repair_timing_helper]]} {
 
 # memory clock pins, set after the tree's leaf buffering in
 # flow/common/post_cts.tcl and ahead of its first repair. The port register
-# alignment of flow/ffe_lane/port_clocks.tcl is not called: in lane_route_7
-# it moved a south-band register's clock pin onto a leaf net in the west
-# band's upper corner, whose other registers were then clocked 200 ps late
-# at FF, and the tree stage ended with hold at -150 ps
+# alignment of flow/ffe_lane/port_clocks.tcl is not called: its one run
+# (lane_route_7) met its window at the tree stage but stopped at global
+# route, so no routed top shows it
 source [file join [file dirname [info script]] port_clocks.tcl]
 if {![llength [info procs orfs_repair_design_helper]]} {
   rename repair_design_helper orfs_repair_design_helper
