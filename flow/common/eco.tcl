@@ -179,22 +179,39 @@ if {!$failing_setup && !$failing_hold && !$failing_electrical} {
 
   # the router can stop on a pin without an access point (DRT-1231) on a net
   # that was not touched; that net's wires are destroyed too and the route
-  # is run once more
+  # is run once more. The error that reaches Tcl holds only the code, so the
+  # pins come from the stage's own log, which the flow writes as it runs
   if {[catch {detailed_route {*}$route_args} message]} {
     if {![string match *DRT-1231* $message]} {
       error $message
     }
+    set logs [glob -nocomplain $::env(LOG_DIR)/*.tmp.log]
+    if {![llength $logs]} {
+      error "eco: DRT-1231, and no running log in $::env(LOG_DIR) names its pins"
+    }
     set freed 0
-    foreach word [regsub -all {[(),]} $message " "] {
-      set iterm [$block findITerm $word]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-        odb::dbWire_destroy [[$iterm getNet] getWire]
-        incr freed
+    foreach log $logs {
+      set handle [open $log]
+      foreach line [split [read $handle] \n] {
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> name]} {
+          continue
+        }
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL"} {
+          error "eco: DRT-1231 names pin $name, which is not in the database"
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr freed
+        }
       }
+      close $handle
     }
     if {!$freed} {
-      error $message
+      error "eco: DRT-1231, and no wire of its pins' nets was left to destroy"
     }
+    puts "eco: DRT-1231, $freed nets of pins without access lose their wires, detailed route again"
     detailed_route {*}$route_args
   }
 
