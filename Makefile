@@ -156,3 +156,21 @@ signoff:
 	signoff run signoff/ffe_lane.toml -j $(NUM_CORES); lane=$$?; \
 	scripts/own_checks.sh; own=$$?; \
 	[ $$tile -eq 0 ] && [ $$lane -eq 0 ] && [ $$own -eq 0 ]
+
+# layout pictures of the routed levels for the README and the records:
+# instance boxes from scripts/layout_boxes.tcl, drawn by
+# scripts/layout_picture.py with cells coloured by unit
+lane_picture_groups := feeder=^u_feeder;gather=^u_gather;capture=^u_capture;engine=^u_engine;ring=^u_ring;crossing=^u_crossing;reset=^u_reset;beat repeaters=^beat_repeater
+tile_picture_groups := sub-channels=^g_sub;integrators=^u_integrators;configuration=^u_config;slicer=^u_slicer
+
+.PHONY: pictures
+pictures:
+	@mkdir -p build/pictures
+	PICTURE_ODB=build/ffe_lane/final/6_final.odb PICTURE_BOXES=build/pictures/ffe_lane.txt \
+	  openroad -no_init -exit -no_splash scripts/layout_boxes.tcl
+	klayout -zz -r scripts/layout_picture.py -rd boxes=build/pictures/ffe_lane.txt \
+	  -rd out=doc/pictures/ffe_lane_routed.png -rd width=900 -rd groups="$(lane_picture_groups)"
+	PICTURE_ODB=build/ffe_tile/final/6_final.odb PICTURE_BOXES=build/pictures/ffe_tile.txt \
+	  openroad -no_init -exit -no_splash scripts/layout_boxes.tcl
+	klayout -zz -r scripts/layout_picture.py -rd boxes=build/pictures/ffe_tile.txt \
+	  -rd out=doc/pictures/ffe_tile_routed.png -rd width=400 -rd groups="$(tile_picture_groups)"
