@@ -29,3 +29,4 @@ eco_3,ffe_lane,ECO round on lane_route_4 (not signed off),11,,,,-85.8,,8.5,,0,ec
 lane_route_7,ffe_lane,global route (stopped: incremental route congested after the repair),11,,,,27.5,,-150.5,,,lane_route_7.rst
 lane_route_8,ffe_lane,tree stage (stopped in global route),11,,,,24.1,,-197.0,,,lane_route_8.rst
 eco_4,ffe_lane,ECO round on lane_route_6 (stopped: DRT-1231 in the third pass),11,,,,,,,,,eco_4.rst
+handoff_3,both,hand-off views (from tile_route_4 and lane_route_6),11,,,,,,,,,handoff_3.rst
