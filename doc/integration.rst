@@ -10,8 +10,8 @@ of the checkout that wrote the views. ``scripts/check_handoff.sh`` reads the
 views back (see `Read-back checks`_).
 
 The macro is not signed off. The figures below name their run:
-``tile_route_4`` for the tile, ``lane_route_4`` for the top and
-``own_checks_3`` for the project's own checks; a figure from an earlier run
+``tile_route_4`` for the tile, ``lane_route_6`` for the top and
+``own_checks_4`` for the project's own checks; a figure from an earlier run
 says so. A figure that rests on the
 memory's typical-only timing view or on a timing abstract of the tile is
 marked as an estimate.
@@ -134,10 +134,11 @@ no driver, so the integrator's own driver and load apply.
      - same
 
 59 of the 292 port registers are more than the specification's 50 ps of
-port skew from the mean arrival at the slow corner (3 at typical, 2 at
-fast), the worst ``u_gather.dec_valid`` at 97.8 ps late (``lane_route_4``):
-the macro's output budgets hold only to that skew, which the integrator adds
-to the ``dec_*`` budget until it is mended.
+port skew from the mean arrival at the slow corner (3 at typical and at
+fast), the worst ``u_feeder.retimed_valid`` at 97.2 ps early
+(``lane_route_6``): the macro's input and output budgets hold only to that
+skew, which the integrator adds to the ``adc_*`` and ``dec_*`` budgets
+until it is mended.
 
 Clocks
 ------
@@ -155,21 +156,23 @@ the integrator balances the lane's clock to the macro's pin only.
      - typical
      - fast
    * - ``clk``, every register of top and tiles
-     - 483.2 ps
-     - 365.8 ps
-     - 298.9 ps
+     - 410.9 ps
+     - 314.6 ps
+     - 258.9 ps
    * - ``ring_clk``
-     - 197.6 ps
-     - 146.4 ps
-     - 117.2 ps
+     - 197.5 ps
+     - 146.2 ps
+     - 116.9 ps
 
 These come from ``scripts/check_handoff.sh`` on the hand-off netlists and
-SPEF files of ``tile_route_4`` and ``lane_route_4``, with no driver at the
-clock pin. They are estimates, because the memories' clock pins load the
-tree through their typical-only model. Flat timing with sign-off's own
-parasitics and a ``BUFx2_ASAP7_75t_R`` at the pin (``own_checks_3``) has the
-tiles' registers clocked 97.9 ps after the top's mean at the slow corner and
-54.3 ps after at the fast one; ``lane_route_2`` had them 60 ps ahead.
+SPEF files of ``tile_route_4`` and ``lane_route_6`` (``handoff_3``), with no
+driver at the clock pin. They are estimates, because the memories' clock
+pins load the tree through their typical-only model. Flat timing with
+sign-off's own parasitics and a ``BUFx2_ASAP7_75t_R`` at the pin
+(``own_checks_4``) has the tiles' registers clocked 12.5 ps after the top's
+mean at the slow corner and 5.4 ps after at the fast one; with the tile
+trunk's two delay buffers of ``lane_route_4`` they were 97.9 and 54.3 ps
+after.
 
 ``ring_clk`` is asynchronous to ``clk`` and runs at 125 MHz. Configuration
 crosses from ``ring_clk`` to ``clk`` as held data with a request toggle, and
@@ -250,14 +253,14 @@ because the scan flop has only an inverted output.
    * - top, two chains
      - ``scan_in[17:16]``, ``scan_out[17:16]``
      - ``clk``
-     - together with the ring chain 2,553 (``lane_route_4``)
+     - together with the ring chain 2,553 (``lane_route_6``)
    * - top, ring chain
      - ``scan_in[18]``, ``scan_out[18]``
      - ``ring_clk``
-     - 385 clocked by ``ring_clk`` (``lane_route_4``)
+     - 385 clocked by ``ring_clk`` (``lane_route_6``)
 
-The scan shift simulation of ``own_checks_3`` flushed all 19 chains of the
-final top of ``lane_route_4`` with its eight tiles, 17,233 flops (1,835 in
+The scan shift simulation of ``own_checks_4`` flushed all 19 chains of the
+final top of ``lane_route_6`` with its eight tiles, 17,233 flops (1,835 in
 each tile, 2,553 at the top).
 
 Power grid
@@ -288,7 +291,7 @@ above the M9 pins is outside that budget.
    * - ``ffe_lane``
      - 2.3%
      - 1.28%, with 2 mW a memory (estimate)
-     - ``lane_route_4``
+     - ``lane_route_6``
 
 Routing over the macro
 ----------------------
@@ -302,33 +305,45 @@ signal wire above M7.
 Power
 -----
 
-Standard-cell power of the whole macro from three runs of the same
-testbench on the final netlists of ``tile_route_4`` and ``lane_route_4``
-with each level's parasitics (``own_checks_3``: the tile's sign-off netlist
-and typical SPEF, the top's final netlist and SPEF, which equal its sign-off
-files byte for byte apart from the SPEF's header). The memories' power
-comes from their typical-only model and is an estimate. The slow corner was
-not run.
+Standard-cell power of the whole macro from three windows of the same
+testbench on the final netlists of ``tile_route_4`` and ``lane_route_6``
+with each level's parasitics (``own_checks_4``: the sign-off netlists, which
+equal the flow's final netlists byte for byte, and sign-off's SPEF of each
+corner). One zero-delay simulation gives the activity (SAIF, every one of
+749,152 pins annotated); the slow corner reads the same activity with the
+kit's SS Liberty and the SS parasitics (``scripts/power_ratios.sh
+--liberty-corner SS --saif-from``). The memories' power comes from their
+typical-only model and is an estimate at both corners.
 
 .. list-table::
    :header-rows: 1
 
-   * - Case
+   * - Case, window
      - Typical corner: standard cells (clock tree, clock gates, flops, logic)
-     - Share of full load
+     - Share of full load, typical
+     - Slow corner: standard cells (leakage)
+     - Share of full load, slow
    * - workload (full load), 38,399 ns
-     - 92.265 mW (17.352, 0.966, 21.380, 52.719), memories 4.654 mW
+     - 92.387 mW (17.368, 0.966, 21.383, 52.753), memories 4.654 mW
+     - 100%
+     - 80.158 mW (4.178), memories 4.654 mW
      - 100%
    * - idle (ADC valid low, state kept), 3,184 ns
-     - 6.205 mW (4.530, 0.293, 0.490, 0.894), memories 0
+     - 6.217 mW (4.534, 0.293, 0.490, 0.896), memories 0
      - 6.7% (limit 15%)
+     - 10.418 mW (6.131)
+     - 13.0%
    * - partial (taps 7 to 10 disabled, adaptation frozen), 4,538 ns
-     - 64.508 mW (13.521, 0.758, 14.754, 35.587), memories 0
-     - 69.9% (limit 70%)
+     - 64.630 mW (13.537, 0.758, 14.757, 35.624), memories 0
+     - 69.96% (limit 70%)
+     - 57.730 mW (5.080)
+     - 72.0%, over the limit
 
-Activity comes from the gate-level simulation of each window (SAIF, every
-one of 749,116 pins annotated). The earlier RTL of ``31aef09`` read 91.3%
-for the partial case (``own_checks_2``).
+The project judges the ratios at the typical corner, the corner of
+sign-off's power check. At the slow corner the cells leak about 7 times as
+much, the same few milliwatts in every case, which takes the partial case
+over 70%; it is listed as open. The earlier RTL of ``31aef09`` read 91.3%
+for the partial case at the typical corner (``own_checks_2``).
 
 Estimates and abstractions
 --------------------------
@@ -347,9 +362,8 @@ Estimates and abstractions
 Open items
 ----------
 
-Every item but the last is listed as pending in ``signoff/pending``; the
-last was found by the hand-off checks. The top's timing figures rest on the
-memory's typical-only view and are estimates.
+Every item is listed as pending in ``signoff/pending``. The top's timing
+figures rest on the memory's typical-only view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -358,36 +372,38 @@ memory's typical-only view and are estimates.
      - Figure
      - Run
    * - top setup, slow corner
-     - -81.1 ps on 5 endpoints of the readback multiplexer in the
-       configuration crossing
-     - ``lane_route_4``
+     - -9.9 ps on one endpoint, the enable of ``u_capture.u_result_gate``
+       from the compute reset synchronizer
+     - ``lane_route_6``
    * - top hold
-     - -31.2 ps at FF on 18 and -19.3 ps at TT on 2 tile reset pins
-       (``u_tile_N/rst_n``)
-     - ``lane_route_4``
-   * - top data slew
-     - 50 pins over the limit at SS, worst 0.516 ns
-     - ``lane_route_4``
+     - -23.7 ps at FF on 18 memory address and data inputs; -2.5 ps at TT
+       on one scan path
+     - ``lane_route_6``
+   * - top slew
+     - 9 pins over the limit at SS (3 at TT and FF), worst 0.487 ns at a
+       long-wire buffer and 0.386 ns at a clock buffer's input
+     - ``lane_route_6``
    * - top port skew
      - 59 of 292 port registers over 50 ps from the mean at SS, worst
-       ``u_gather.dec_valid`` 97.8 ps late
-     - ``lane_route_4``
+       ``u_feeder.retimed_valid`` 97.2 ps early
+     - ``lane_route_6``
    * - flat timing
-     - setup -81.1 ps at SS on 11 endpoints; hold -17.7 ps at SS and -42.4
-       ps at FF into the tiles' reset and beat registers; tiles clocked 97.9
-       ps after the top at SS
-     - ``own_checks_3``
+     - the same top-internal misses (setup -9.9 ps at SS, hold -23.7 ps at
+       FF); every path across the tile boundary meets hold, and setup but
+       one scan-only path at -3.3 ps that the top's constraints exclude at
+       the tile pin
+     - ``own_checks_4``
    * - setup arcs of the top's models
-     - the model's setup arc of ``adc_data[0]`` is 28.7 ps shorter than
-       flat timing with the 5% derates at the slow corner; the models hold
-       no derates in their constraint arcs, so the lane must add its own
+     - the model's setup arc of ``adc_data[0]`` is 29.1 ps shorter than
+       flat timing with the 5% derates at the slow corner (21.4 typical,
+       17.2 fast); the models take one clock latency into their constraint
+       arcs, so the lane must add about a tenth of the insertion delay as
        margin on the macro's inputs
-     - ``lane_route_4``, hand-off check
-   * - beat repeater names
-     - the repeaters placed by ``flow/ffe_lane/rows.tcl`` carry the names
-       of their output nets; the final stage renames the nets before the
-       netlist is written
-     - ``lane_route_4``
+     - ``lane_route_6``, hand-off check
+   * - partial-load power, slow corner
+     - 72.0% of the workload's standard-cell power against 70% (69.96% at
+       the typical corner, where the ratios are judged)
+     - ``own_checks_4``
 
 Read-back checks
 ----------------
@@ -408,9 +424,9 @@ user would, and fails when a check fails or cannot run:
   flat side with the 5% derates of the committed constraints, as sign-off
   times the macro.
 
-On the views of ``tile_route_4`` and ``lane_route_4`` the pin and port
-checks pass, the clock-to-output arcs agree, and the setup arcs fail at
-every corner:
+On the views of ``tile_route_4`` and ``lane_route_6`` (``handoff_3``) the
+pin and port checks pass, the clock-to-output arcs agree, and the setup arcs
+fail at every corner:
 
 .. list-table::
    :header-rows: 1
@@ -422,14 +438,14 @@ every corner:
      - Difference
    * - setup, ``adc_data[0]``
      - slow, typical, fast
-     - -263.31, -220.15, -190.63 ps
-     - -234.65, -199.05, -173.62 ps
-     - -28.7, -21.1, -17.0 ps
+     - -256.71, -213.94, -185.61 ps
+     - -227.64, -192.52, -168.39 ps
+     - -29.1, -21.4, -17.2 ps
    * - clock to output, ``dec_data[0]``
      - slow, typical, fast
-     - 597.31, 431.71, 338.28 ps
-     - 598.81, 434.79, 342.82 ps
-     - -1.5, -3.1, -4.5 ps
+     - 567.81, 410.80, 322.36 ps
+     - 567.87, 412.88, 325.57 ps
+     - -0.1, -2.1, -3.2 ps
 
 On the views of ``tile_route_3`` and ``lane_route_2`` the setup arcs were
 29.5 ps short at the slow corner and the clock-to-output arcs 6.7 to 7.1 ps

@@ -30,3 +30,4 @@ lane_route_7,ffe_lane,global route (stopped: incremental route congested after t
 lane_route_8,ffe_lane,tree stage (stopped in global route),11,,,,24.1,,-197.0,,,lane_route_8.rst
 eco_4,ffe_lane,ECO round on lane_route_6 (stopped: DRT-1231 in the third pass),11,,,,,,,,,eco_4.rst
 handoff_3,both,hand-off views (from tile_route_4 and lane_route_6),11,,,,,,,,,handoff_3.rst
+own_checks_4,both,own checks (on tile_route_4 and lane_route_6),11,,,,,,,,,own_checks_4.rst

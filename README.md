@@ -16,20 +16,22 @@ once and placed eight times.
 
 ![ffe_lane routed: eight tiles in a row, the engine above the memories in the east column, crossing and reset logic in the west band, feeder and gather along the south edge](doc/pictures/ffe_lane_routed.png)
 
-The picture is the routed top of run `lane_route_4` (cells coloured by
-unit); the routed tile of run `tile_route_4` is in
+The picture is the routed top of run `lane_route_6` (cells coloured by
+unit, `make pictures`); the routed tile of run `tile_route_4` is in
 `doc/pictures/ffe_tile_routed.png`.
 
 **Status: not signed off.** The RTL is frozen at commit `4b624df`. The
 tile's run `tile_route_4` ends `SIGNOFF PASS` (27 checks pass). The top's
-run `lane_route_4` ends `SIGNOFF OPEN` on setup, hold, data slew and port
-skew (the full run, made before two stale pending rows were removed,
-printed `SIGNOFF FAIL` on those two rows alone; see `runs/lane_route_4.rst`). Tile figures come from
-`tile_route_4` (built at `7a07454`, judged at `937d07d`), top figures from
-`lane_route_4` (built at `937d07d` with the final stage's net renaming,
-judged with the pending list of the commit that adds that record). Every miss is listed in `signoff/pending` and
-described in `runs/`. Figures of the top rest on the memory's typical-only
-timing view and are estimates.
+run `lane_route_6` ends `SIGNOFF OPEN`: every check passes but setup
+(-9.9 ps on one clock-gate enable at SS), hold (-23.7 ps at the memories'
+inputs at FF, -2.5 ps on one scan path at TT), data and clock slew (9 pins
+at SS) and port skew (97.2 ps at SS), each listed in `signoff/pending`
+with its cause and attempts. Tile figures come from `tile_route_4` (built
+at `7a07454`, judged at `937d07d`); top figures from `lane_route_6` (built
+at `5fd28f2`, judged with the constraints of `d1adeed` and the sign-off pending rows of `651b214`).
+The flow at this commit differs from the one that built `lane_route_6` by
+changes that no run has yet taken to routing (listed under Open). Figures
+of the top rest on the memory's typical-only timing view and are estimates.
 
 ## RTL freeze
 
@@ -64,29 +66,29 @@ reset logic, the engine above the memories in the east column, capture
 logic between the memory columns, islands of 2 rows along the tiles' north
 edges for the beat registers and repeaters), a south channel of 32 rows and
 a north channel of 22. Measured cell areas: tile 3,231.5 um2 in a core of
-5,345.1 um2 (60.5%, run `tile_route_4`); the top's own logic 2,219.3 um2
-and taps in rows of 4,176 um2 (55.0%, run `lane_route_4`).
+5,345.1 um2 (60.5%, run `tile_route_4`); the top's own logic 2,214.5 um2
+and taps in rows of 4,176 um2 (54.9%, run `lane_route_6`).
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | tile setup +22.0 ps, hold +6.2 ps; top setup -81.1 ps on 5 readback endpoints (SS), hold -31.2 ps on 18 tile reset pins (FF) | `tile_route_4`, `lane_route_4` |
-| throughput | 32 symbols per cycle | 32 | bench `workload` in `tile_route_4`, `lane_route_4` |
-| ADC to decision latency | at most 11 cycles | 8 | bench `workload` in `lane_route_4` (`scripts/latency.sh`, `own_checks_3`) |
-| adaptation round | at most 1,536 cycles | 1,536 | bench `workload` in `tile_route_4`, `lane_route_4` |
-| size | about 206,000 placed cells | 212,121 (8 x 24,431 + 16,673) | `tile_route_4`, `lane_route_4` (`scripts/measure_cells.sh`) |
-| outline | tile at most 5,700 um2, top at most 58,000 um2 | tile 5,445.9; top 55,684.5 | `tile_route_4`, `lane_route_4` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | tile setup +22.0 ps, hold +6.2 ps; top setup -9.9 ps on 1 clock-gate enable (SS), hold -23.7 ps on 18 memory inputs (FF) | `tile_route_4`, `lane_route_6` |
+| throughput | 32 symbols per cycle | 32 | bench `workload` in `tile_route_4`, `lane_route_6` |
+| ADC to decision latency | at most 11 cycles | 8 | bench `workload` in `lane_route_6` (`scripts/latency.sh`, `own_checks_4`) |
+| adaptation round | at most 1,536 cycles | 1,536 | bench `workload` in `tile_route_4`, `lane_route_6` |
+| size | about 206,000 placed cells | 212,139 (8 x 24,431 + 16,691) | `tile_route_4`, `lane_route_6` (`scripts/measure_cells.sh`) |
+| outline | tile at most 5,700 um2, top at most 58,000 um2 | tile 5,445.9; top 55,684.5 | `tile_route_4`, `lane_route_6` |
 | taps per equalizer | 8 to 12 | 11 | `runs/taps_choice.rst` |
 | tile utilization | starts at 58% | 60.5% routed | `tile_route_4` |
-| top utilization | starts at 52% | 55.0% routed (own check window 49 to 60%) | `lane_route_4` |
-| SLVT share | at most 32% of cells | 23.6% of the macro (tile 25.0%, top 7.6%) | `lane_route_4` (`scripts/measure_cells.sh`) |
-| flops behind clock gates | at least 90% | 97.9% of the macro (top 95.5%) | `lane_route_4` (`scripts/measure_cells.sh`) |
-| idle power | at most 15% of full load | 6.7% of 92.3 mW (standard cells, workload, TT; 6.4% with the memories, an estimate) | `own_checks_3` on `tile_route_4` and `lane_route_4` |
-| partial-load power | at most 70% of full load | 69.9% (66.6% with the memories, an estimate on their typical-only model); was 91.3% on `31aef09` | `own_checks_3` on `tile_route_4` and `lane_route_4` |
-| static IR drop | 0.7% tile, 2.3% top | tile 0.34%, top 1.28% | `tile_route_4`, `lane_route_4` |
-| bench coverage | 90% of lines and branches | 100% and 100% on both levels | `tile_route_4`, `lane_route_4` |
-| bench mutants | 85% of 30, 70% of 20 in control | top 86.7% (26 of 30), 75% (15 of 20); tile 86.7% (26 of 30), 70% (14 of 20) | `tile_route_4`, `lane_route_4` |
+| top utilization | starts at 52% | 54.9% routed (own check window 49 to 60%) | `lane_route_6` |
+| SLVT share | at most 32% of cells | 23.6% of the macro (tile 25.0%, top 7.8%) | `lane_route_6` (`scripts/measure_cells.sh`) |
+| flops behind clock gates | at least 90% | 97.9% of the macro (top 95.5%) | `lane_route_6` (`scripts/measure_cells.sh`) |
+| idle power | at most 15% of full load | 6.7% of 92.4 mW (standard cells, workload, TT; 6.4% with the memories, an estimate); 13.0% at SS | `own_checks_4` on `tile_route_4` and `lane_route_6` |
+| partial-load power | at most 70% of full load | 69.96% at TT (66.6% with the memories, an estimate on their typical-only model); 72.0% at SS, over the limit; was 91.3% on `31aef09` | `own_checks_4` on `tile_route_4` and `lane_route_6` |
+| static IR drop | 0.7% tile, 2.3% top | tile 0.34%, top 1.28% | `tile_route_4`, `lane_route_6` |
+| bench coverage | 90% of lines and branches | 100% and 100% on both levels | `tile_route_4`, `lane_route_6` |
+| bench mutants | 85% of 30, 70% of 20 in control | top 86.7% (26 of 30), 75% (15 of 20); tile 86.7% (26 of 30), 70% (14 of 20) | `tile_route_4`, `lane_route_6` |
 
 ## Using the repository
 
@@ -104,6 +106,7 @@ NumPy.
     make tile-eco lane-eco    # repair round on a routed database (the tile's final stage reads it)
     make -j 3 handoff         # hand-off views of both levels into build/handoff, with a manifest
     make handoff-check        # read the hand-off views back
+    make pictures             # routed layout pictures of both levels into doc/pictures
     python3 model/gen_cases.py  # regenerate the bench cases from the model
 
 `make test` took 18.0 minutes on a clean checkout of `75bbf40` (CI, 9 of
@@ -122,22 +125,22 @@ sign-off runs) cover what the signoff command does not measure:
 |---|---|
 | `scripts/scan_shift.sh` | traces every scan chain of a netlist and flushes it in shift mode |
 | `scripts/four_state.sh` | Icarus run of the RTL from all-X: no control output unknown after reset |
-| `scripts/rtl_checks.sh` | the testbench's twelve runs on the RTL with checks bound inside the design: no tile transfer in reset, reset values of the tile configuration, synchronizers and correlators, no clock edge on a held window slot or an inactive product register |
+| `scripts/rtl_checks.sh` | the testbench's twelve runs on the RTL with checks bound inside the design: no tile transfer in reset, reset values of the tile configuration, synchronizers and correlators, no clock edge on a held window slot or an inactive product register, no readback result loaded one edge after its select (the constraints' two-period paths) |
 | `scripts/measure_cells.sh` | SLVT share, flops behind clock gates, utilization and cell area per level |
 | `scripts/flat_timing.sh` | both netlists and every SPEF read flat, both modes, slow and fast corners |
-| `scripts/power_ratios.sh` | idle and partial-load standard-cell power against the workload's |
+| `scripts/power_ratios.sh` | idle and partial-load standard-cell power against the workload's, at the typical corner (`--liberty-corner SS` with `--saif-from` gives the slow corner from the same activity) |
 | `scripts/latency.sh` | ADC-to-decision latency from the bench's workload run |
 
 Hand-off views: `make -j 3 handoff` writes, for each level, the GDS (the
 top's with the tiles merged in), the netlist, SPEF, the committed SDC of each
 mode, a LEF abstract and Liberty views at the slow, typical and fast corners,
 and the pin order, with a manifest naming the run and commit of each file.
-`scripts/check_handoff.sh` reads them back (`runs/handoff_2.rst`). On the views of `tile_route_4`
-and `lane_route_4` the pins and ports read back equal to the DEF, the pin
+`scripts/check_handoff.sh` reads them back (`runs/handoff_3.rst`). On the views of `tile_route_4`
+and `lane_route_6` the pins and ports read back equal to the DEF, the pin
 order file and the netlists, and the clock-to-output arcs agree with flat
-timing within 5 ps, while the top's Liberty setup arcs miss flat timing by
-up to 28.7 ps (from `adc_data[0]` at SS), since the timing model carries no
-OCV derate. `doc/integration.rst` holds the integration notes.
+timing within 3.2 ps, while the top's Liberty setup arcs miss flat timing by
+up to 29.1 ps (from `adc_data[0]` at SS), since the timing model takes one
+clock latency into its constraint arcs. `doc/integration.rst` holds the integration notes.
 
 | Folder | Contents |
 |---|---|
@@ -161,84 +164,96 @@ OCV derate. `doc/integration.rst` holds the integration notes.
 - The tile: `SIGNOFF PASS` in run `tile_route_4` (`runs/tile_route_4.rst`),
   its outline 5,445.9 um2 within the 5,700 goal.
 - The top's compact floorplan: 55,684.5 um2 within the 58,000 goal, the
-  top's own cells at 55.0% of their rows within the window of 49 to 60%,
+  top's own cells at 54.9% of their rows within the window of 49 to 60%,
   routed with no detailed-route violation (`runs/lane_floorplan_4.rst`,
-  `runs/lane_route_4.rst`). The north channel of the first trial overflowed
-  (design review R22); 22 rows cleared it.
+  `runs/lane_route_6.rst`).
 - The top's clock tree: delay buffers that the tree builder put at the root
-  of the free registers' tree are taken out after the tree is built, which
-  took the free registers from 132 ps after the gated ones to 3.5 ps (SS
-  means) and the tree stage from -86.6 to +15.3 ps of setup
-  (`runs/lane_route_3.rst`). Clock slew at the typical corner passes on
-  both levels.
+  of the free registers' tree are taken out after the tree is built
+  (`runs/lane_route_3.rst`), and the tile trunk runs without delay buffers,
+  so that in flat timing the tiles are clocked 12.5 ps after the top's
+  registers at SS and 5.4 ps at FF (97.9 and 54.3 ps before,
+  `own_checks_3`); every path across the tile boundary meets hold (worst
+  4.3 ps at FF). Clock slew at the typical corner passes on both levels.
+- The readback multiplexer's setup (-81.1 ps in `lane_route_4`, -37.5 ps in
+  `lane_route_6`): the result registers load three edges after the select
+  registers, so the constraints give those paths two periods, with a bench
+  assertion (`tb/readback_cycles_check.sv`, bound by
+  `scripts/rtl_checks.sh`, 268 readbacks in the twelve runs, seen to fail
+  on a damaged copy with `--early-result`).
+- The tile reset pins' hold (-31.2 ps at FF in `lane_route_4`), gone with
+  the tile trunk's delay buffers.
+- The beat repeaters' nets are named apart from their instances where
+  `flow/ffe_lane/rows.tcl` creates them (0 renamed at the final stage).
 - Line and branch coverage at 100% on both levels; mutants at or above
   both bars on both levels.
 - Scan: two chains in each tile, two `clk` chains and one `ring_clk` chain
-  at the top, stitched by placement; the scan shift simulation
-  flushed both chains of the final tile (1,835 flops) and all 19 chains of
-  the final top with its tiles (17,233 flops) of `tile_route_4` and
-  `lane_route_4` (`own_checks_3`).
+  at the top, stitched by placement; the scan shift simulation flushes
+  every chain of the final tile and of the final top with its tiles
+  (`own_checks_4`).
 - Four-state simulation: no control output unknown after each reset
-  (`scripts/four_state.sh` on `937d07d`).
+  (`scripts/four_state.sh`, `own_checks_4`).
 - SLVT share, flops behind clock gates and the top's utilization
-  (`scripts/measure_cells.sh` on `lane_route_4`).
-- Hand-off views and their read-back checks (`make handoff`,
-  `scripts/check_handoff.sh`) on `tile_route_4` and `lane_route_4`: pins
-  and ports read back equal; the integration notes.
-- An ECO stage on the routed database of each level; the tile's final stage
-  reads it (`runs/eco_1.rst`).
+  (`scripts/measure_cells.sh` on `lane_route_6`).
+- Hand-off views of `tile_route_4` and `lane_route_6` and their read-back
+  checks (`runs/handoff_3.rst`): pins, ports and clock-to-output arcs read
+  back; the integration notes.
+- An ECO stage on the routed database of each level, which both final
+  stages read: its extraction runs in a session of its own, after which a
+  round on `lane_route_4` routed to 0 violations (`runs/eco_3.rst`).
 
 ## Open
 
-- Top (run `lane_route_4`, `SIGNOFF OPEN` with the pending list of this
-  commit; the full run, made with the previous list, failed only on two of
-  its rows that no longer fail, and `signoff run --only
-  clocks,levels,slack,electrical` with the new list gives OPEN on exactly
-  the rows below):
-  - setup misses by 81.1 ps at SS on 5 endpoints, all from the readback
-    select through its fan-out buffers into the 98-bit readback multiplexer
-    in the west band, whose data come from the tiles over the north channel;
-  - hold misses by 31.2 ps at FF (18 endpoints) and 19.3 ps at TT (2), all
-    at the tiles' `rst_n` pins, each fed by its reset register behind one
-    inverter against the tile's 84 ps hold arc;
-  - 50 data pins exceed the slew limit at SS (worst 0.516 ns), among them
-    the readback multiplexer's last gate;
-  - 59 of 292 port registers exceed the port skew at SS (worst
-    `u_gather.dec_valid`, 97.8 ps late), 3 at TT and 2 at FF; the cause is
-    not yet traced.
-  The repair on the routed database (`flow/ffe_lane/eco.tcl`) repaired all
-  of them on estimates, but its detailed route in a session of its own
-  re-routed the whole die and was stopped with over 216,000 violations
-  (`runs/eco_2.rst`, as `runs/eco_1.rst`). Untried: a full detailed route
-  from kept guides after the repair, or the repair inside the route stage's
-  session. The readback multiplexer's setup and slew would also go with the
-  readback chained along the tile islands (design review R22's first fix,
-  an RTL change).
-- Flat timing across the hierarchy fails (`own_checks_3`): setup -81.1 ps
-  at SS on 11 endpoints (the readback multiplexer, the capture result
-  gate's enable, three feeder retime gates), hold -17.7 ps at SS and -42.4
-  ps at FF from the top's tile reset and beat registers into the tiles.
-  The tiles are now clocked 97.9 ps after the top's registers at SS (54.3 at
-  FF): the tile trunk's two delay buffers were set when the tiles ran 60 ps
-  ahead, before the free registers' tree was trimmed by about 130 ps. The
-  next run is to drop them (`TILE_TRUNK_DELAY`, about 31 ps each); that
-  change is on branch `tile-trunk` and its run did not reach routing.
-- The hand-off views' Liberty setup arcs miss flat timing by up to 28.7 ps
-  (`adc_data[0]` at SS), since the timing model leaves out the 5% OCV
-  derate (`scripts/check_handoff.sh` on `tile_route_4` and `lane_route_4`).
-- The beat repeaters that `flow/ffe_lane/rows.tcl` places share their names
-  with their output nets; the final stage renames those nets before any
-  netlist is written, and the repeater step itself still gives them the
-  clashing names.
+- Top (run `lane_route_6`, `SIGNOFF OPEN`, `runs/lane_route_6.rst`):
+  - setup misses by 9.9 ps at SS on one endpoint, the enable of
+    `u_capture.u_result_gate` from the compute reset synchronizer across
+    the die;
+  - hold misses by up to 23.7 ps at FF on 18 memory inputs (and 2.5 ps at
+    TT on one scan path): the leaf buffering put a BUFx4 at each memory's
+    corner, far from its clock pin. The flow now takes those buffers out
+    (`6a4f932`); no routed run has it yet;
+  - 9 pins over the slew limit at SS (3 at TT and FF), worst 0.487 ns at a
+    long-wire buffer's input on 158 um of M3, and 0.386 ns at the input of
+    the clock buffer `clkbuf_3_2__f_clk_regs`, whose input net the global
+    router put on M2 and M3 in spite of the clock layer range (cause not
+    traced);
+  - 59 of 292 port registers over 50 ps from the mean clock arrival at SS
+    (3 at TT and FF), worst `u_feeder.retimed_valid` 97.2 ps early: the
+    free registers' tree spreads the west band's and the south-east
+    corner's leaves apart. An alignment after the tree
+    (`flow/ffe_lane/port_clocks.tcl`) met a 20 ps window at the tree stage,
+    but its run stopped at global route (`runs/lane_route_7.rst`), and the
+    flow does not call it.
+  The ECO round on `lane_route_6` repaired hold and slew on estimates but
+  stopped on DRT-1231 in its third routing pass (`runs/eco_4.rst`); the
+  stage now takes the failing pins from its log, and no round has run
+  since. The two runs after `lane_route_6` (`lane_route_7`, `lane_route_8`)
+  got a free registers' tree with a long branch from the west band's upper
+  corner into the south band and missed hold by 150 to 197 ps at the tree
+  stage; they were stopped.
+- Flows not yet taken to routing: the memory clock change and the readback
+  exception (both in `lane_route_8`'s tree stage), overflow allowed in the
+  top's incremental global routes, and the final stage reading the ECO
+  stage. A clean `make signoff` at this commit therefore does not rebuild
+  `lane_route_6`.
+- Flat timing across the hierarchy fails (`own_checks_4`) on the top's own
+  misses above: setup -9.9 ps at SS, hold -23.7 ps at FF in both modes.
+  One scan path from `scan_in[12]` into a tile's scan input reads -3.3 ps
+  in func mode; the top's constraints take it out of func-mode setup at
+  the tile pin, which `scripts/flat_timing.sh` does not map.
+- The hand-off views' Liberty setup arcs miss flat timing by up to 29.1 ps
+  (`adc_data[0]` at SS), since the timing model takes one clock latency
+  into its constraint arcs while flat timing derates the capture clock
+  early (`runs/handoff_3.rst`).
+- Partial-load power at the slow corner: 72.0% of the workload's
+  standard-cell power against the 70% limit (`own_checks_4`); the project
+  judges the ratios at the typical corner (69.96%), and at SS leakage,
+  about 7 times the typical, lifts every case alike.
 - Surviving mutants. Tile (`tile_route_4`, 26 of 30 and 14 of 20 in
   control): a clock gate's test enable, the freeze write's valid term, two
   window slot gate terms (reset and load), a level constant's reset value,
   two product registers' reset value, a product's active term and the
-  slicer reset. Top (`lane_route_4`, 26 of 30 and 15 of 20): a window slot's
-  `needed` term, a tile's step register reset, the readback acknowledge
-  synchronizer's reset, a window slot's reset term, a correlator loop bound
-  and four product-gate terms (active, enable, load). The
-  bench at the ports cannot see them; `scripts/rtl_checks.sh` catches six
-  of the earlier survivors on patched copies of the RTL, and the sign-off
-  mutant check cannot count what that script catches, because it runs the
-  bench without checks bound into the design.
+  slicer reset. Top (`lane_route_6`, 26 of 30 and 15 of 20): a window slot's `needed` term, a tile's step register reset, the readback acknowledge synchronizer's reset, a window slot's reset term, a correlator loop bound and four product-register terms (active, live, and the load enable's reset and load terms). The bench at the ports cannot see them;
+  `scripts/rtl_checks.sh` catches six of the earlier survivors on patched
+  copies of the RTL, and the sign-off mutant check cannot count what that
+  script catches, because it runs the bench without checks bound into the
+  design.
