@@ -56,3 +56,58 @@ Fixes, in ``lane_route_7`` (``d1adeed``): the readback select to result
 paths get two periods, with a bench assertion; the memory leaf buffers are
 taken out and the port registers aligned to the mean after the tree
 (``flow/ffe_lane/port_clocks.tcl``); the slew margin is 40%.
+
+Sign-off
+--------
+
+The final database of ``lane_route_6`` (``build/ffe_lane/final``, as the
+route stage's finish wrote it; no repair round stands on it, see
+``eco_4``), judged by ``signoff run signoff/ffe_lane.toml -j 6 --record``
+with the constraints of ``d1adeed`` (the readback select to result paths
+given two periods) and the pending rows of ``651b214``. The tile's GDS is
+the one that ``tile_route_4``'s sign-off judged (the tile's final stage,
+rerun when the ECO stage changed, wrote a GDS that differs in its header's
+date alone; the judged file was put back). A first full run failed only the
+``record`` check, since the exceptions and the setup slack had moved from
+the recorded figures; this run recorded them::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 19 s
+   PASS  grid         7 of 7 items passed, 29 s
+   PASS  size         2 of 2 items passed, 42 s
+   PASS  structure    6 of 6 items passed, 56 s
+   PASS  design       14 of 14 items passed, 66 s
+   PASS  equiv        6 of 6 items passed, 91 s
+   PASS  parasitics   3 of 3 items passed, 130 s
+   PASS  crossings    10 of 10 items passed, 131 s
+   OPEN  electrical   7 of 13 items passed, 132 s
+   OPEN  slack        31 of 36 items passed, 133 s
+   PASS  corners      11 of 11 items passed, 135 s
+   PASS  routing      6 of 6 items passed, 300 s
+   PASS  macros       11 of 11 items passed, 344 s
+   PASS  power        4 of 4 items passed, 370 s
+   PASS  coverage     3 of 3 items passed, 388 s
+   PASS  bench        16 of 16 items passed, 408 s
+   OPEN  clocks       13 of 16 items passed, 408 s
+   PASS  constrained  19 of 19 items passed, 409 s
+   PASS  exceptions   3 of 3 items passed, 409 s
+   PASS  sdc          23 of 23 items passed, 415 s
+   PASS  gatesim      24 of 24 items passed, 440 s
+   PASS  ir           2 of 2 items passed, 453 s
+   PASS  lvs          7 of 7 items passed, 539 s
+   PASS  rtl          6 of 6 items passed, 1864 s
+   PASS  drc          3 of 3 items passed, 2494 s
+   PASS  mutants      2 of 2 items passed, 2528 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ffe_lane (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check that is not open passes: DRC 0 markers beyond a stock block's,
+LVS clean, static drop 1.28% (VSS) against 2.3%, coverage 100% of lines and
+branches, mutants 26 of 30 and 15 of 20. The open items are exactly the
+four pending rows of the top.

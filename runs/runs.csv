@@ -24,7 +24,7 @@ tile_grt_4,ffe_tile,global route (RTL revision),11,,3102 synth,,16.0,0,12.0,0,,t
 tile_route_4,ffe_tile,sign-off run,11,"22,197",3232,60.5,22.0,0,6.2,0,0,tile_route_4.rst
 handoff_1,ffe_lane,hand-off views (from lane_route_2),11,,,,,,,,,handoff_1.rst
 lane_route_5,ffe_lane,global route (stopped: GRT-0116 after the slew repair),11,,,,-4.3,,20.0,,,lane_route_5.rst
-lane_route_6,ffe_lane,routed (signoff --only slack clocks electrical levels),11,,,,-37.5,-47.3,-23.7,0,0,lane_route_6.rst
+lane_route_6,ffe_lane,sign-off run,11,"16,691",2214,54.9,-9.9,-9.9,-23.7,0,0,lane_route_6.rst
 eco_3,ffe_lane,ECO round on lane_route_4 (not signed off),11,,,,-85.8,,8.5,,0,eco_3.rst
 lane_route_7,ffe_lane,global route (stopped: incremental route congested after the repair),11,,,,27.5,,-150.5,,,lane_route_7.rst
 lane_route_8,ffe_lane,tree stage (stopped in global route),11,,,,24.1,,-197.0,,,lane_route_8.rst

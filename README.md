@@ -109,9 +109,10 @@ NumPy.
     make pictures             # routed layout pictures of both levels into doc/pictures
     python3 model/gen_cases.py  # regenerate the bench cases from the model
 
-`make test` took 18.0 minutes on a clean checkout of `75bbf40` (CI, 9 of
-9 passed), with a top route running beside it; the top now starts from the
-tile's floorplan views (`views_floorplan`) while the tile places. `make
+`make test` took 17.7 minutes on a clean checkout of `1bec32e` (CI, 9 of
+9 passed; the later commits change documents and records only), with the
+top's sign-off running beside it; the top starts from the tile's floorplan
+views (`views_floorplan`) while the tile places. `make
 signoff` takes several hours on 8 to 10 threads: the tile to its views
 about 65 minutes, the top about 80, the tile's `signoff run` 33 minutes and
 the top's 46, and the own checks about 50 minutes (most of it the power
