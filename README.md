@@ -103,7 +103,7 @@ NumPy.
     make tile-views           # tile LEF and Liberty (slow, typical, fast) for the top
     make lane-final           # top: synthesis to GDS against the tile's views
     make tile-check lane-check  # floorplan checks of the placed levels
-    make tile-eco lane-eco    # repair round on a routed database (the tile's final stage reads it)
+    make tile-eco lane-eco    # repair round on a routed database (both final stages read it)
     make -j 3 handoff         # hand-off views of both levels into build/handoff, with a manifest
     make handoff-check        # read the hand-off views back
     make pictures             # routed layout pictures of both levels into doc/pictures
