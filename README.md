@@ -114,9 +114,10 @@ NumPy.
 top's sign-off running beside it; the top starts from the tile's floorplan
 views (`views_floorplan`) while the tile places. `make
 signoff` takes several hours on 8 to 10 threads: the tile to its views
-about 65 minutes, the top about 80, the tile's `signoff run` 33 minutes and
-the top's 46, and the own checks about 50 minutes (most of it the power
-simulation). `build/` receives every database; each stage reruns only when
+about 65 minutes (`tile_route_4`), the top about 80 (78 in `lane_route_6`),
+the tile's `signoff run` 33 minutes (`tile_route_4`) and the top's 43 to 46
+(`lane_route_6`, `lane_route_4`), and the own checks about 50 minutes, most
+of it the power simulation (`own_checks_4`). `build/` receives every database; each stage reruns only when
 the content of one of its inputs changes.
 
 The own checks (`scripts/own_checks.sh`, run by `make signoff` after both
@@ -172,9 +173,9 @@ clock latency into its constraint arcs. `doc/integration.rst` holds the integrat
   of the free registers' tree are taken out after the tree is built
   (`runs/lane_route_3.rst`), and the tile trunk runs without delay buffers,
   so that in flat timing the tiles are clocked 12.5 ps after the top's
-  registers at SS and 5.4 ps at FF (97.9 and 54.3 ps before,
-  `own_checks_3`); every path across the tile boundary meets hold (worst
-  4.3 ps at FF). Clock slew at the typical corner passes on both levels.
+  registers at SS and 5.4 ps at FF (`own_checks_4` on `lane_route_6`;
+  97.9 and 54.3 ps before, `own_checks_3`); every path across the tile
+  boundary meets hold (worst 4.3 ps at FF, `own_checks_4`). Clock slew at the typical corner passes on both levels.
 - The readback multiplexer's setup (-81.1 ps in `lane_route_4`, -37.5 ps in
   `lane_route_6`): the result registers load three edges after the select
   registers, so the constraints give those paths two periods, with a bench
@@ -184,9 +185,9 @@ clock latency into its constraint arcs. `doc/integration.rst` holds the integrat
 - The tile reset pins' hold (-31.2 ps at FF in `lane_route_4`), gone with
   the tile trunk's delay buffers.
 - The beat repeaters' nets are named apart from their instances where
-  `flow/ffe_lane/rows.tcl` creates them (0 renamed at the final stage).
+  `flow/ffe_lane/rows.tcl` creates them (0 renamed at the final stage of `lane_route_6`).
 - Line and branch coverage at 100% on both levels; mutants at or above
-  both bars on both levels.
+  both bars on both levels (`tile_route_4`, `lane_route_6`).
 - Scan: two chains in each tile, two `clk` chains and one `ring_clk` chain
   at the top, stitched by placement; the scan shift simulation flushes
   every chain of the final tile and of the final top with its tiles
