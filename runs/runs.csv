@@ -44,3 +44,5 @@ eco_5,ffe_lane,ECO round 1 on lane_route_9 (7 slew pins; hold -7.9 at sign-off),
 eco_6,ffe_lane,ECO round 2 on lane_route_9 (stopped in detailed route),11,,,,,,,,,lane_route_9.rst
 eco_7,ffe_lane,ECO round 3 on lane_route_9 (2 slew pins),11,,,,19.9,,1.5,,0,lane_route_9.rst
 eco_8,ffe_lane,ECO round 4 on lane_route_9 (4 slew pins; the final database),11,,,,10.1,,1.5,,0,lane_route_9.rst
+lane_grt_4,ffe_lane,global route (M2 to M6 blocked over the tile row; one crossing buffer legalized 115 um away),11,,,,13.1,0,20.0,0,,lane_grt_4.rst
+lane_grt_5,ffe_lane,global route (blockage; crossing nets 16x-driven and held from the stage's repairs),11,,,,20.6,0,19.7,0,,lane_grt_4.rst
