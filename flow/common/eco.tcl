@@ -17,6 +17,8 @@ set_thread_count $eco_threads
 # SPEF read once leaves the fast corner's hold off sign-off's. Extraction runs
 # in a session of its own (flow/common/eco_extract.tcl), since in this one it
 # would drop the router's patches ahead of the detailed route
+# the round's start, by which the logs that it writes are told from older ones
+set ::eco_started [clock seconds]
 set ::eco_extract_script [file join [file dirname [file normalize [info script]]] eco_extract.tcl]
 proc extract_corners {database spef} {
   set ::env(ECO_EXTRACT_DB) $database
@@ -180,14 +182,22 @@ if {!$failing_setup && !$failing_hold && !$failing_electrical} {
   # the router can stop on a pin without an access point (DRT-1231) on a net
   # that was not touched; that net's wires are destroyed too and the route
   # is run once more. The error that reaches Tcl holds only the code, so the
-  # pins come from the stage's own log, which the flow writes as it runs
+  # pins come from the round's own log, which the flow writes as it runs: a
+  # stage's NAME.tmp.log, or NAME.log for a script run by the flow's 'run'
+  # target, as the top's round is (lane_route_10 stopped here when only the
+  # first was looked for). Logs older than the round are left out.
   if {[catch {detailed_route {*}$route_args} message]} {
     if {![string match *DRT-1231* $message]} {
       error $message
     }
-    set logs [glob -nocomplain $::env(LOG_DIR)/*.tmp.log]
+    set logs {}
+    foreach log [glob -nocomplain $::env(LOG_DIR)/*.log] {
+      if {[file mtime $log] >= $::eco_started} {
+        lappend logs $log
+      }
+    }
     if {![llength $logs]} {
-      error "eco: DRT-1231, and no running log in $::env(LOG_DIR) names its pins"
+      error "eco: DRT-1231, and no log of this round in $::env(LOG_DIR) names its pins"
     }
     set freed 0
     foreach log $logs {

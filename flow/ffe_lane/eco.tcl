@@ -10,9 +10,10 @@ set eco_slew_margin 30
 set eco_cap_margin 10
 
 # the detailed route's first pass covers the whole die, about 25 minutes of
-# the 80 that the round took on 4 threads (eco_3), so the top's round runs on
-# 6, which leaves room for a second run beside it
-set eco_threads 6
+# the 80 that the round took on 4 threads (eco_3), and 21 minutes on 6 in
+# lane_route_10, whose round then stopped on a pin without an access point
+# and has to route a second time, so the top's round runs on 12
+set eco_threads 12
 
 # drivers of nets across the tile row (flow/ffe_lane/row_crossings.tcl)
 source [file join [file dirname [info script]] row_crossings.tcl]
