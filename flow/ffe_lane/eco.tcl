@@ -31,6 +31,37 @@ if {![llength [info procs orfs_detailed_placement]]} {
   }
 }
 
+# a fresh detailed route
+# The incremental route of lane_route_10's round stopped twice on a flop's
+# pin without an access point (DRT-1231), on nets that the round had not
+# touched: u_capture.error_capture[21]/D after 20 minutes on 12 threads,
+# then u_feeder.sample_sign[2]/D in the route that followed once the first
+# pin's net had lost its wires. The route stage's full route of the same
+# floorplan met none, so the top's round destroys every routed wire before
+# its first detailed route and routes the die again along the guides that
+# its incremental global route left; later routes of the round (a pin
+# without access, antennas) stay incremental.
+if {![llength [info procs orfs_detailed_route]]} {
+  rename detailed_route orfs_detailed_route
+  proc detailed_route {args} {
+    if {![info exists ::eco_fresh_route]} {
+      set ::eco_fresh_route 1
+      set freed 0
+      foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr freed
+        }
+      }
+      puts "eco: the wires of all $freed routed nets destroyed, the die is routed again along the guides"
+    }
+    orfs_detailed_route {*}$args
+  }
+}
+
 # port budgets on the routed tree
 # the constraints time each port from the register clocked nearest the mean
 # arrival, and the saved SDC keeps the register chosen at the tree stage;
