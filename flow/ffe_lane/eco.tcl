@@ -10,10 +10,12 @@ set eco_slew_margin 30
 set eco_cap_margin 10
 
 # the detailed route's first pass covers the whole die, about 25 minutes of
-# the 80 that the round took on 4 threads (eco_3), and 21 minutes on 6 in
-# lane_route_10, whose round then stopped on a pin without an access point
-# and has to route a second time, so the top's round runs on 12
-set eco_threads 12
+# the 80 that the round took on 4 threads (eco_3). On 12 threads, the fresh
+# route below (lane_route_10) kept 2 violations into the router's stubborn
+# tiles iterations, where it grew past 43 GB, and was stopped; the route
+# stage, on 8, ended at 0 in its fifth pass at under 10 GB, so the top's
+# round runs on 8 as well
+set eco_threads 8
 
 # drivers of nets across the tile row (flow/ffe_lane/row_crossings.tcl)
 source [file join [file dirname [info script]] row_crossings.tcl]
