@@ -24,16 +24,29 @@ belong to the floorplan records that name them (`lane_floorplan_3`,
 
 **Status: not signed off.** The RTL is frozen at commit `4b624df`. The
 tile's run `tile_route_4` ends `SIGNOFF PASS` (27 checks pass, judged
-again at `bd3e4c8`, with the tile bench `tb/ffe_tile_tb.sv`). The top's run `lane_route_9` ends `SIGNOFF OPEN`:
+again at `bd3e4c8`, with the tile bench `tb/ffe_tile_tb.sv`), and with the
+release bars, which count the lane bench alone, too (`tile_release_1` at
+`75e53b4`: 28 pass, mutants 86.7% and 70%). The top's last finished run
+`lane_route_9` ends `SIGNOFF OPEN`:
 28 checks pass and one is open: the Liberty slew limit on 4 pins at every
 corner (worst 0.454 ns at SS against 0.32), the far ends of nets routed about 160 um on M3
-over a tile, listed in `signoff/pending` with its cause and attempts.
+in the channel between two tiles, listed in `signoff/pending` with its cause and attempts.
 Setup (+10.1 ps at SS), hold (+1.5 ps at FF) and port skew
 (38.8 ps against 50) pass. Tile figures come from `tile_route_4` (built
 at `7a07454`); top figures from `lane_route_9` (built at `4cf5776`: the
 tree at `754d322`, the fourth ECO round and the final stage at `4cf5776`).
-A clean `make signoff NUM_CORES=8` at this commit rebuilds both, as the runs were made. Figures of the top
-rest on the memory's typical-only timing view and are estimates.
+Figures of the top rest on the memory's typical-only timing view and are
+estimates.
+
+The top's flow at this commit differs from `lane_route_9`'s from the global
+route stage on: M2 to M6 are blocked over the tile row, so that the nets
+between the bands cross on M7, with 16x drivers set before the route
+(`runs/lane_grt_4.rst`: no overflow, all 17 such nets on M7, no slew
+violator at global route), and the ECO round routes the die afresh along
+its guides. Its run `lane_route_10` has not finished
+(`runs/lane_route_10.rst`), so a clean `make signoff NUM_CORES=8` at this
+commit rebuilds the tile as `tile_route_4` and the top by a flow whose
+sign-off result is not yet known.
 
 ## RTL freeze
 
@@ -231,16 +244,18 @@ flat timing at all three corners, and its clock-to-output arcs agree within
 
 - Top (run `lane_route_9`, `SIGNOFF OPEN`, `runs/lane_route_9.rst`): 4
   pins over the Liberty slew limit at every corner (worst 0.454 ns at
-  `wire7776/A` at SS, against 0.32), each the far end of a net that runs about 160 um on M3
-  over `u_tile_4` from the north band to the south band. Their drivers are
-  BUFx16f, so the wire sets the slew: the top routes over the tiles on the
-  M3 tracks that the tiles leave free. A blockage of the lower layers over
-  the tiles, which would send such nets to M7, is a floorplan change that
-  no run has yet; a global-route trial with M2 to M6 blocked over the
-  whole tile row, channels included, put the four nets on M7
-  (`runs/lane_grt_3.rst`), with congestion, timing and slew not measured. Three ECO rounds left 7, 2 and 4 such pins. The top's
-  hold at FF passes by 1.5 ps only.
-- Release 1.0 is not made: it waits for both levels to end `SIGNOFF PASS`.
+  `wire7776/A` at SS, against 0.32), each the far end of a net that runs
+  about 160 um on M3 in the channel between `u_tile_3` and `u_tile_4`, from
+  the north band to the south band. Their drivers are BUFx16f, so the wire
+  sets the slew. Three ECO rounds left 7, 2 and 4 such pins. The flow now
+  blocks M2 to M6 over the tile row at global route, so that such nets
+  cross on M7 (`runs/lane_grt_4.rst`); the run with it, `lane_route_10`,
+  has not reached sign-off (`runs/lane_route_10.rst`): its ECO round's
+  incremental route stopped on flops' pins without access points, and its
+  fresh route kept 2 violations into the router's last iterations. The
+  top's hold at FF passes by 1.5 ps only in `lane_route_9`.
+- Release 1.0 is not made: it waits for both levels to end `SIGNOFF PASS`
+  (the tile passes with the release bars, `tile_release_1`).
 - The tile's timing views for the top's own flow (`make tile-views`,
   `flow/common/views.tcl`) still carry nominal constraint arcs and count
   the tile SDC's 4 fF output load twice; the hand-off views no longer do
