@@ -36,31 +36,102 @@ if {![llength [info procs orfs_detailed_placement]]} {
 # a fresh detailed route
 # The incremental route of lane_route_10's round stopped twice on a flop's
 # pin without an access point (DRT-1231), on nets that the round had not
-# touched: u_capture.error_capture[21]/D after 20 minutes on 12 threads,
+# touched: u_capture.error_capture[21]/D (on 6 threads, and again on 12),
 # then u_feeder.sample_sign[2]/D in the route that followed once the first
 # pin's net had lost its wires. The route stage's full route of the same
 # floorplan met none, so the top's round destroys every routed wire before
 # its first detailed route and routes the die again along the guides that
-# its incremental global route left; later routes of the round (a pin
-# without access, antennas) stay incremental.
+# its incremental global route left.
+#
+# That fresh route came to 2 violations on M7 (a short and a spacing) in
+# its fourth pass and kept them into the router's stubborn tiles
+# iterations, where it grew past 40 GB on 8 and on 12 threads and was
+# stopped (lane_route_10). The fresh route therefore ends after its guides
+# iterations (eco_route_passes: passes 0 to 4, the stubborn tiles pass being
+# the sixth), and the nets that its violations name lose
+# their wires and are routed again, up to eco_clean_rounds times; what is
+# left after that is counted in the round's report as before. Later routes
+# of the round (a pin without access, antennas) stay as they are.
+set eco_route_passes 5
+set eco_clean_rounds 3
+proc drc_report_nets {report} {
+  set nets {}
+  set count 0
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources]] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          dict set nets $name 1
+        }
+      }
+    }
+  }
+  close $handle
+  return [list $count [dict keys $nets]]
+}
 if {![llength [info procs orfs_detailed_route]]} {
   rename detailed_route orfs_detailed_route
   proc detailed_route {args} {
-    if {![info exists ::eco_fresh_route]} {
-      set ::eco_fresh_route 1
-      set freed 0
-      foreach net [[ord::get_db_block] getNets] {
+    if {[info exists ::eco_fresh_route]} {
+      orfs_detailed_route {*}$args
+      return
+    }
+    set ::eco_fresh_route 1
+    set block [ord::get_db_block]
+    set freed 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+    puts "eco: the wires of all $freed routed nets destroyed, the die is routed again along the guides"
+    set report [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]
+    if {[lsearch -exact $args -output_drc] < 0} {
+      error "eco: the round's detailed route writes no violation report"
+    }
+    set passes [list -droute_end_iter $::eco_route_passes]
+    if {[lsearch -exact $args -droute_end_iter] >= 0} {
+      set passes {}
+    }
+    orfs_detailed_route {*}$args {*}$passes
+    for {set round 1} {$round <= $::eco_clean_rounds} {incr round} {
+      lassign [drc_report_nets $report] count names
+      if {$count == 0} {
+        return
+      }
+      set cleared 0
+      foreach name $names {
+        # the database keeps the netlist's escaped brackets, which the
+        # report may or may not print
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {"\\" ""} $name]]
+        }
+        if {$net eq "NULL"} {
+          error "eco: the violation report names net $name, which is not in the database"
+        }
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
           continue
         }
         if {[$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
-          incr freed
+          incr cleared
         }
       }
-      puts "eco: the wires of all $freed routed nets destroyed, the die is routed again along the guides"
+      puts "eco: clean-up $round: $count violations, $cleared of their nets lose their wires and are routed again"
+      if {!$cleared} {
+        return
+      }
+      orfs_detailed_route {*}$args {*}$passes
     }
-    orfs_detailed_route {*}$args
   }
 }
 
