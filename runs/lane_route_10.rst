@@ -59,10 +59,16 @@ round now runs on 8 (``bf9fcf6``). The router is deterministic across
 thread counts: on 8 the same fresh route passed through 4,187, 489, 239, 3
 and 2 violations again.
 
+The second fresh route, on 8 threads, came to the same 2 violations on M7
+(a metal short and a metal spacing, no other layer) in its fourth pass,
+kept them through two guides tiles passes, and was at 30.6 GB and rising
+in its first stubborn tiles pass when it was stopped. The round now ends
+the fresh route after pass 4 and routes again the nets that its
+violations name, up to three times (``3e7b991``).
+
 Status
 ------
 
-At this record's commit the round on 8 threads is in the router's last
-iterations with 2 violations; nothing of ``lane_route_10`` has reached
-sign-off. Its figures, and what the two violations are, go here once the
-round ends.
+At this record's commit that round is running; nothing of
+``lane_route_10`` has reached sign-off. Its figures, and which nets the two
+violations named, go here once the round ends.
