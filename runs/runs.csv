@@ -48,3 +48,4 @@ lane_grt_4,ffe_lane,global route (M2 to M6 blocked over the tile row; one crossi
 lane_grt_5,ffe_lane,global route (blockage; crossing nets 16x-driven and held from the stage's repairs),11,,,,20.6,0,19.7,0,,lane_grt_4.rst
 tile_release_1,ffe_tile,sign-off with the release bars at 75e53b4 (SIGNOFF PASS),11,"22,197",3232,60.5,22.0,0,6.2,0,0,tile_release_1.rst
 lane_route_10,ffe_lane,detailed route (slack before the ECO round; the round stopped twice on DRT-1231, then its fresh route on 12 threads at 43 GB with 2 violations),11,,,,2.9,0,-7.0,0,,lane_route_10.rst
+tile_release_2,ffe_tile,rebuilt from synthesis at 8c129ff (database equal to that of tile_route_4); sign-off recorded and with the release bars (SIGNOFF PASS),11,"22,197",3232,60.5,22.0,0,6.2,0,0,tile_release_2.rst

@@ -46,9 +46,10 @@ if {![llength [info procs orfs_detailed_placement]]} {
 # That fresh route came to 2 violations on M7 (a short and a spacing) in
 # its fourth pass and kept them into the router's stubborn tiles
 # iterations, where it grew past 40 GB on 8 and on 12 threads and was
-# stopped (lane_route_10). The fresh route therefore ends after its guides
-# iterations (eco_route_passes: passes 0 to 4, the stubborn tiles pass being
-# the sixth), and the nets that its violations name lose
+# stopped (lane_route_10). The fresh route therefore ends before the
+# stubborn tiles pass (eco_route_passes: passes 0 to 3 are the full ones,
+# 4 and 5 the guides tiles passes, 6 the stubborn tiles pass), and the nets
+# that its violations name lose
 # their wires and are routed again, up to eco_clean_rounds times; what is
 # left after that is counted in the round's report as before. Later routes
 # of the round (a pin without access, antennas) stay as they are.
@@ -97,10 +98,16 @@ if {![llength [info procs orfs_detailed_route]]} {
     if {[lsearch -exact $args -output_drc] < 0} {
       error "eco: the round's detailed route writes no violation report"
     }
-    set passes [list -droute_end_iter $::eco_route_passes]
-    if {[lsearch -exact $args -droute_end_iter] >= 0} {
-      set passes {}
+    # the flow's own limit (DETAILED_ROUTE_END_ITERATION, 64 unless set)
+    # is among the arguments and gives way to the round's: with both left
+    # in, the router kept the first, and in lane_route_11 it went on into
+    # its stubborn tiles pass and past 36 GB again
+    set at [lsearch -exact $args -droute_end_iter]
+    if {$at >= 0} {
+      set args [lreplace $args $at [expr {$at + 1}]]
     }
+    set passes [list -droute_end_iter $::eco_route_passes]
+    puts "eco: the fresh route and its clean-up routes end after pass [expr {$::eco_route_passes - 1}] (-droute_end_iter $::eco_route_passes)"
     orfs_detailed_route {*}$args {*}$passes
     for {set round 1} {$round <= $::eco_clean_rounds} {incr round} {
       lassign [drc_report_nets $report] count names
