@@ -47,32 +47,55 @@ if {![llength [info procs orfs_detailed_placement]]} {
 # its fourth pass and kept them into the router's stubborn tiles
 # iterations, where it grew past 40 GB on 8 and on 12 threads and was
 # stopped (lane_route_10). The fresh route therefore ends before the
-# stubborn tiles pass (eco_route_passes: passes 0 to 3 are the full ones,
-# 4 and 5 the guides tiles passes, 6 the stubborn tiles pass), and the nets
-# that its violations name lose
-# their wires and are routed again, up to eco_clean_rounds times; what is
-# left after that is counted in the round's report as before. Later routes
-# of the round (a pin without access, antennas) stay as they are.
+# stubborn tiles pass: -droute_end_iter N runs passes 0 to N, and at 5 the
+# fresh route runs its four full passes and its two guides tiles passes.
+#
+# In lane_route_11 the two violations were a short between net2008 and
+# net7842 on one M7 track (x 194.896 um) and a spacing between net7841 and
+# a VDD strap (x 119.12 um, on the track next to the 0.544 um strap), each
+# the whole 150 um height of the tile row. Over the row M2 to M6 are
+# blocked and the route ends on M7, so a net there has no layer to jog on:
+# the router can repair such a wire only by moving all of it, which its
+# clip-wise passes never do, and routed again along the same guides the
+# three nets came back to the same tracks (clean-up 1, the same 2
+# violations). A clean-up round therefore keeps the router off the track of
+# every such long violation: a temporary obstruction covers the violation's
+# box widened by one pitch across the layer, the named nets lose their
+# wires and are routed again, and the obstructions are removed after the
+# last round. Violations shorter than eco_long_violation (um) are only
+# routed again. Clean-up routes end at pass 3 (the guides tiles pass),
+# since the first one's stubborn tiles pass (pass 4) grew to 33 GB.
 set eco_route_passes 5
+set eco_clean_passes 3
 set eco_clean_rounds 3
-proc drc_report_nets {report} {
+set eco_long_violation 10
+# violations of a detailed route report: {count nets boxes}, with boxes a
+# list of {layer xmin ymin xmax ymax} in um
+proc drc_report_violations {report} {
   set nets {}
+  set boxes {}
   set count 0
   set handle [open $report]
   foreach line [split [read $handle] \n] {
     if {[string match "violation type:*" $line]} {
       incr count
-    }
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
       foreach source [split [string trim $sources]] {
         if {[regexp {^net:(.+)$} $source -> name]} {
           dict set nets $name 1
         }
       }
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+      lappend boxes [list $layer $x0 $y0 $x1 $y1]
+    } elseif {[string match "*bbox*" $line]} {
+      error "eco: unparsed line in $report: $line"
     }
   }
   close $handle
-  return [list $count [dict keys $nets]]
+  if {[llength $boxes] != $count} {
+    error "eco: $report lists $count violations and [llength $boxes] boxes"
+  }
+  return [list $count [dict keys $nets] $boxes]
 }
 if {![llength [info procs orfs_detailed_route]]} {
   rename detailed_route orfs_detailed_route
@@ -83,6 +106,8 @@ if {![llength [info procs orfs_detailed_route]]} {
     }
     set ::eco_fresh_route 1
     set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$tech getDbUnitsPerMicron]
     set freed 0
     foreach net [$block getNets] {
       if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -106,13 +131,44 @@ if {![llength [info procs orfs_detailed_route]]} {
     if {$at >= 0} {
       set args [lreplace $args $at [expr {$at + 1}]]
     }
-    set passes [list -droute_end_iter $::eco_route_passes]
-    puts "eco: the fresh route and its clean-up routes end after pass [expr {$::eco_route_passes - 1}] (-droute_end_iter $::eco_route_passes)"
-    orfs_detailed_route {*}$args {*}$passes
+    puts "eco: the fresh route ends after pass $::eco_route_passes, its clean-up routes after pass $::eco_clean_passes"
+    orfs_detailed_route {*}$args -droute_end_iter $::eco_route_passes
+    set obstructions {}
     for {set round 1} {$round <= $::eco_clean_rounds} {incr round} {
-      lassign [drc_report_nets $report] count names
+      lassign [drc_report_violations $report] count names boxes
       if {$count == 0} {
-        return
+        break
+      }
+      # tracks of long violations closed for the round's route
+      set closed 0
+      foreach box $boxes {
+        lassign $box name x0 y0 x1 y1
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} {
+          error "eco: the violation report names layer $name, which the technology does not have"
+        }
+        if {[$layer getType] ne "ROUTING"} {
+          continue
+        }
+        set pitch [expr {[$layer getPitch] / double($dbu)}]
+        if {[$layer getDirection] eq "VERTICAL"} {
+          set length [expr {$y1 - $y0}]
+          set x0 [expr {$x0 - $pitch}]
+          set x1 [expr {$x1 + $pitch}]
+        } else {
+          set length [expr {$x1 - $x0}]
+          set y0 [expr {$y0 - $pitch}]
+          set y1 [expr {$y1 + $pitch}]
+        }
+        if {$length < $::eco_long_violation} {
+          continue
+        }
+        lappend obstructions [odb::dbObstruction_create $block $layer \
+          [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+          [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+        puts [format "eco: clean-up %d closes %s from x %.3f to %.3f, y %.3f to %.3f um (a %s violation %.1f um long)" \
+          $round $name $x0 $x1 $y0 $y1 [expr {[$layer getDirection] eq "VERTICAL" ? "vertical" : "horizontal"}] $length]
+        incr closed
       }
       set cleared 0
       foreach name $names {
@@ -133,11 +189,17 @@ if {![llength [info procs orfs_detailed_route]]} {
           incr cleared
         }
       }
-      puts "eco: clean-up $round: $count violations, $cleared of their nets lose their wires and are routed again"
+      puts "eco: clean-up $round: $count violations, $closed long ones closed to the route, $cleared of their nets lose their wires and are routed again"
       if {!$cleared} {
-        return
+        break
       }
-      orfs_detailed_route {*}$args {*}$passes
+      orfs_detailed_route {*}$args -droute_end_iter $::eco_clean_passes
+    }
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
+    if {[llength $obstructions]} {
+      puts "eco: the [llength $obstructions] clean-up obstructions removed"
     }
   }
 }
