@@ -69,6 +69,11 @@ violations name, up to three times (``3e7b991``).
 Status
 ------
 
-At this record's commit that round is running; nothing of
-``lane_route_10`` has reached sign-off. Its figures, and which nets the two
-violations named, go here once the round ends.
+That round was cut off with the machine it ran on, and nothing of
+``lane_route_10`` reached sign-off. Its limit on the fresh route had not
+taken effect: the flow's own ``DETAILED_ROUTE_END_ITERATION`` (64) was
+already among the route's arguments, and the wrapper kept it, so that
+round too would have run into the stubborn tiles pass. The flow was run
+again from synthesis on a new machine as ``lane_route_11``
+(``runs/lane_route_11.rst``), which met the same 2 violations and names
+their nets.

@@ -33,6 +33,35 @@ if {![llength [info procs orfs_detailed_placement]]} {
   }
 }
 
+# nets across the tile row are held from the round's repairs
+# (lane_route_11: the repair's buffers on them made new crossing nets,
+# which the route could not place clean); their drivers are swapped for
+# BUFx16f all the same (row_crossings, in detailed_placement above). They
+# met the slew limit on the extracted route stage of lane_route_10 and 11
+# (no crossing pin among the 5 over it).
+proc with_row_crossings_held {command args} {
+  set held {}
+  foreach crossing [row_crossing_nets] {
+    set net [lindex $crossing 0]
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  puts "eco: [llength $held] nets across the tile row held from $command"
+  set code [catch {uplevel 1 [list $command {*}$args]} result options]
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  return -options $options $result
+}
+foreach command {repair_design repair_timing} {
+  if {![llength [info procs orfs_$command]]} {
+    rename $command orfs_$command
+    proc $command {args} "with_row_crossings_held orfs_$command {*}\$args"
+  }
+}
+
 # a fresh detailed route
 # The incremental route of lane_route_10's round stopped twice on a flop's
 # pin without an access point (DRT-1231), on nets that the round had not
@@ -54,21 +83,22 @@ if {![llength [info procs orfs_detailed_placement]]} {
 # net7842 on one M7 track (x 194.896 um) and a spacing between net7841 and
 # a VDD strap (x 119.12 um, on the track next to the 0.544 um strap), each
 # the whole 150 um height of the tile row. Over the row M2 to M6 are
-# blocked and the route ends on M7, so a net there has no layer to jog on:
-# the router can repair such a wire only by moving all of it, which its
-# clip-wise passes never do, and routed again along the same guides the
-# three nets came back to the same tracks (clean-up 1, the same 2
-# violations). A clean-up round therefore keeps the router off the track of
-# every such long violation: a temporary obstruction covers the violation's
-# box widened by one pitch across the layer, the named nets lose their
-# wires and are routed again, and the obstructions are removed after the
-# last round. Violations shorter than eco_long_violation (um) are only
-# routed again. Clean-up routes end at pass 3 (the guides tiles pass),
-# since the first one's stubborn tiles pass (pass 4) grew to 33 GB.
+# blocked and the route ends on M7, so a net there has no layer to jog on,
+# and the router, which repairs a clip at a time, cannot move such a wire
+# as a whole. Routed again along the same guides, the three nets came back
+# to the same tracks (the first clean-up round), and again with temporary
+# M7 obstructions over those tracks, which the router of the same session
+# did not see (the second round's report names no obstruction on M7).
+# net7841 and net7842 were new: the round's repair_design, with its 30%
+# slew margin, had buffered nets across the row, and the global route gave
+# the new nets tracks beside the old ones. The crossing nets are therefore
+# held from the round's repairs (below), as the global route stage holds
+# them, so that they keep the guides with which the route stage routed them
+# clean. One clean-up round stays for other violations; its route ends
+# at pass 3, before the stubborn tiles pass, which grew to 33 GB.
 set eco_route_passes 5
 set eco_clean_passes 3
-set eco_clean_rounds 3
-set eco_long_violation 10
+set eco_clean_rounds 1
 # violations of a detailed route report: {count nets boxes}, with boxes a
 # list of {layer xmin ymin xmax ymax} in um
 proc drc_report_violations {report} {
@@ -106,8 +136,6 @@ if {![llength [info procs orfs_detailed_route]]} {
     }
     set ::eco_fresh_route 1
     set block [ord::get_db_block]
-    set tech [ord::get_db_tech]
-    set dbu [$tech getDbUnitsPerMicron]
     set freed 0
     foreach net [$block getNets] {
       if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -133,42 +161,10 @@ if {![llength [info procs orfs_detailed_route]]} {
     }
     puts "eco: the fresh route ends after pass $::eco_route_passes, its clean-up routes after pass $::eco_clean_passes"
     orfs_detailed_route {*}$args -droute_end_iter $::eco_route_passes
-    set obstructions {}
     for {set round 1} {$round <= $::eco_clean_rounds} {incr round} {
       lassign [drc_report_violations $report] count names boxes
       if {$count == 0} {
         break
-      }
-      # tracks of long violations closed for the round's route
-      set closed 0
-      foreach box $boxes {
-        lassign $box name x0 y0 x1 y1
-        set layer [$tech findLayer $name]
-        if {$layer eq "NULL"} {
-          error "eco: the violation report names layer $name, which the technology does not have"
-        }
-        if {[$layer getType] ne "ROUTING"} {
-          continue
-        }
-        set pitch [expr {[$layer getPitch] / double($dbu)}]
-        if {[$layer getDirection] eq "VERTICAL"} {
-          set length [expr {$y1 - $y0}]
-          set x0 [expr {$x0 - $pitch}]
-          set x1 [expr {$x1 + $pitch}]
-        } else {
-          set length [expr {$x1 - $x0}]
-          set y0 [expr {$y0 - $pitch}]
-          set y1 [expr {$y1 + $pitch}]
-        }
-        if {$length < $::eco_long_violation} {
-          continue
-        }
-        lappend obstructions [odb::dbObstruction_create $block $layer \
-          [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-          [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-        puts [format "eco: clean-up %d closes %s from x %.3f to %.3f, y %.3f to %.3f um (a %s violation %.1f um long)" \
-          $round $name $x0 $x1 $y0 $y1 [expr {[$layer getDirection] eq "VERTICAL" ? "vertical" : "horizontal"}] $length]
-        incr closed
       }
       set cleared 0
       foreach name $names {
@@ -189,17 +185,11 @@ if {![llength [info procs orfs_detailed_route]]} {
           incr cleared
         }
       }
-      puts "eco: clean-up $round: $count violations, $closed long ones closed to the route, $cleared of their nets lose their wires and are routed again"
+      puts "eco: clean-up $round: $count violations, $cleared of their nets lose their wires and are routed again"
       if {!$cleared} {
         break
       }
       orfs_detailed_route {*}$args -droute_end_iter $::eco_clean_passes
-    }
-    foreach obstruction $obstructions {
-      odb::dbObstruction_destroy $obstruction
-    }
-    if {[llength $obstructions]} {
-      puts "eco: the [llength $obstructions] clean-up obstructions removed"
     }
   }
 }
