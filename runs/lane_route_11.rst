@@ -1,0 +1,96 @@
+Top rebuilt from synthesis, and its ECO round's long M7 violations
+=================================================================
+
+Run ``lane_route_11``: on a machine with an empty ``build/``, ``make
+lane-final NUM_CORES=8`` at ``8c129ff`` against the views of the rebuilt
+tile (``tile_release_2``), then the ECO and final stages again at
+``f790c94`` and ``bec3b14``.
+
+Rebuild
+-------
+
+Synthesis to the routed database took 39 minutes. The stages repeat
+``lane_route_10``: at global route no overflow, 15 crossing drivers made
+BUFx16f ahead of the route and the 17 crossing nets held from the repairs,
+188 hold buffers (as ``lane_grt_5``); the detailed route went from 4,370
+violations to 0 in its fifth pass (12 minutes). The ECO round read the same
+figures as ``lane_route_10``::
+
+   eco before slow: setup 2.9 ps, hold 22.5 ps
+   eco before fast: setup 288.9 ps, hold -7.0 ps
+   eco before: 0 setup and 93 hold endpoints fail, 5 slew and 0 capacitance pins over
+   row_crossings: 8 drivers of nets across the tile row swapped for BUFx16f, 0 such buffers inserted
+   eco: 1046 cells changed, 1193 nets lose their wires, 1608 nets touched
+
+Fresh route at ``8c129ff``
+--------------------------
+
+The fresh route passed through 4,187, 489, 239, 3, 2 and 2 violations and
+went on into its stubborn tiles pass, at 36 GB and rising, where it was
+stopped: the limit that ``3e7b991`` gave it had not taken effect, since the
+flow's own ``DETAILED_ROUTE_END_ITERATION`` (64) was already among the
+route's arguments and the wrapper kept that one. ``f790c94`` replaces it.
+
+Fresh route and clean-up at ``f790c94``
+---------------------------------------
+
+The fresh route ended after its two guides tiles passes with the same 2
+violations, now named::
+
+   violation type: Short
+       srcs: net:net2008 net:net7842
+       bbox = (194.8800, 9.4720) - (194.9120, 160.0430) on Layer M7
+   violation type: Metal Spacing
+       srcs: net:VDD net:net7841
+       bbox = (119.0720, 9.5360) - (119.1040, 160.0430) on Layer M7
+
+Each runs the whole height of the tile row, in the channels between
+``u_tile_4`` and ``u_tile_5`` (x 193.698 to 195.264 um) and between
+``u_tile_2`` and ``u_tile_3`` (x 118.530 to 120.096 um). The channels carry
+M7 supply straps 0.544 um wide (VDD at x 118.528 to 119.072, VSS at 119.616
+to 120.160 and at 194.240 to 194.784). net2008 and net7842 share the M7
+track at x 194.896; net7841 runs on the track at x 119.120, 0.032 um from
+the VDD strap, closer than the spacing that a wide strap needs over a long
+parallel run.
+
+Cause: over the tile row M2 to M6 are blocked and M7 is the top routing
+layer, so a net there cannot jog, and the router, which repairs a clip at
+a time, cannot move a 150 um wire to another track as a whole. The first
+clean-up round routed the three nets again along the same guides and put
+them back on the same tracks (15, 5, 6 and 6 violations in its passes, 3 at
+its end, the same two boxes); its stubborn tiles pass grew to 33 GB.
+
+Second attempt (``bec3b14``): each clean-up round closed the track of every
+violation longer than 10 um with a temporary M7 obstruction (the box
+widened by one pitch across the layer) before routing the nets again. The
+round's report came back with the same boxes on M7, and none of them
+named an obstruction, while two new spacing violations at the row's
+south edge named the stage's M5 and M6 blockage: the router of the same
+session did not take the new obstructions in. The round was stopped in
+its second clean-up.
+
+net7841 and net7842 are not in the route stage's database: they came from
+the round's own repair, whose ``repair_design`` at a 30% slew margin
+found 148 nets to mend and buffered 107, crossing nets among them (the
+round then swapped 8 crossing drivers for BUFx16f, the new buffers).
+net2008, one of the 17 crossing nets of the route stage, had routed clean
+there. So the two violations are the new crossing nets' M7 tracks beside
+the old ones.
+
+Third attempt (``85b1a14``): the crossing nets are held from the round's
+repairs, as the global route stage holds them, so that the round makes no
+new crossing net and the fresh route meets the 17 nets with the guides
+that the route stage routed clean; their drivers are still swapped for
+BUFx16f after legalization. The crossing nets met the slew limit on the
+extracted route stage (none of the 5 pins over it lies on one). The
+obstructions are out of the script again, and one clean-up round, ending
+at pass 3, stays for other violations. The wrapper and the report parser
+were run once in a stand-alone session with the router and the repairs
+stubbed: the 17 nets are held during each repair and freed after it, also
+when the repair fails, and a damaged report stops the round.
+
+Status
+------
+
+At this record's commit the round at ``85b1a14`` is running; nothing of
+``lane_route_11`` has reached sign-off.

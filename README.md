@@ -43,10 +43,15 @@ route stage on: M2 to M6 are blocked over the tile row, so that the nets
 between the bands cross on M7, with 16x drivers set before the route
 (`runs/lane_grt_4.rst`: no overflow, all 17 such nets on M7, no slew
 violator at global route), and the ECO round routes the die afresh along
-its guides. Its run `lane_route_10` has not finished
-(`runs/lane_route_10.rst`), so a clean `make signoff NUM_CORES=8` at this
-commit rebuilds the tile as `tile_route_4` and the top by a flow whose
-sign-off result is not yet known.
+its guides, with the crossing nets held from its repairs. Its runs have not
+reached sign-off: `lane_route_10` was cut off, and `lane_route_11` (rebuilt
+from synthesis on a new machine, `runs/lane_route_11.rst`) found that the
+round's repair had buffered crossing nets and that the new nets' M7 tracks
+could not be cleared, since nothing over the row can jog; the round with
+the crossing nets held has not finished. So a clean `make signoff
+NUM_CORES=8` at this commit rebuilds the tile as `tile_route_4` (checked:
+`tile_release_2`, the same database and figures) and the top by a flow
+whose sign-off result is not yet known.
 
 ## RTL freeze
 
@@ -249,11 +254,14 @@ flat timing at all three corners, and its clock-to-output arcs agree within
   the north band to the south band. Their drivers are BUFx16f, so the wire
   sets the slew. Three ECO rounds left 7, 2 and 4 such pins. The flow now
   blocks M2 to M6 over the tile row at global route, so that such nets
-  cross on M7 (`runs/lane_grt_4.rst`); the run with it, `lane_route_10`,
-  has not reached sign-off (`runs/lane_route_10.rst`): its ECO round's
-  incremental route stopped on flops' pins without access points, and its
-  fresh route kept 2 violations into the router's last iterations. The
-  top's hold at FF passes by 1.5 ps only in `lane_route_9`.
+  cross on M7 (`runs/lane_grt_4.rst`); the runs with it have not reached
+  sign-off: `lane_route_10` was cut off (`runs/lane_route_10.rst`), and in
+  `lane_route_11` (`runs/lane_route_11.rst`) the ECO round's fresh route
+  kept 2 violations on M7, each 150 um long, on crossing nets that the
+  round's own repair had made; routing them again, with or without
+  temporary obstructions, put them back on the same tracks. The round now
+  holds the crossing nets from its repairs. The top's hold at FF passes by
+  1.5 ps only in `lane_route_9`.
 - Release 1.0 is not made: it waits for both levels to end `SIGNOFF PASS`
   (the tile passes with the release bars, `tile_release_1`).
 - The tile's timing views for the top's own flow (`make tile-views`,
