@@ -34,9 +34,11 @@ routed top the ECO round read::
    row_crossings: 8 drivers of nets across the tile row swapped for BUFx16f, 0 such buffers inserted
    eco: 1046 cells changed, 1193 nets lose their wires, 1608 nets touched
 
-None of the five slew pins lies on a crossing net (``place2572/A`` 0.375
-ns, ``_09817_/A2``, ``place2187/Y``, ``_09988_/A2``, ``beat_repeater_70/A``
-0.331 ns).
+The five slew pins are ``place2572/A`` (0.375 ns), ``_09817_/A2``,
+``place2187/Y``, ``_09988_/A2`` and ``beat_repeater_70/A`` (0.331 ns). This
+record first said that none of them lay on a crossing net; two do:
+``_09817_/A2`` is the far end of net2016 and ``_09988_/A2`` that of
+net2006, both crossing nets (found in ``lane_route_11``).
 
 The round's incremental detailed route stopped on a pin without an access
 point (DRT-1231, ``u_capture.error_capture[21]/D``) after 21 minutes on 6

@@ -89,8 +89,67 @@ were run once in a stand-alone session with the router and the repairs
 stubbed: the 17 nets are held during each repair and freed after it, also
 when the repair fails, and a damaged report stops the round.
 
+Round at ``85b1a14``
+--------------------
+
+::
+
+   eco: 17 nets across the tile row held from orfs_repair_design
+   [INFO RSZ-0034] Found 140 slew violations.
+   [INFO RSZ-0038] Inserted 59 buffers in 99 nets.
+   eco: 17 nets across the tile row held from orfs_repair_timing
+   [INFO RSZ-0032] Inserted 348 hold buffers.
+   row_crossings: 0 drivers of nets across the tile row swapped for BUFx16f, 0 such buffers inserted
+   eco: 1033 cells changed, 1177 nets lose their wires, 1584 nets touched
+   fresh route: 4,187, 489, 232, 4 and 0 violations
+   eco: 0 detailed-route violations
+   eco after slow: setup 8.0 ps, hold 16.6 ps
+   eco after fast: setup 288.2 ps, hold 1.1 ps
+   eco after: 0 setup and 0 hold endpoints fail, 2 slew and 0 capacitance pins over
+
+The round took 34 minutes on 8 threads; the final stage followed.
+
+Sign-off
+--------
+
+``signoff run signoff/ffe_lane.toml -j 8 --record`` (31 minutes)::
+
+   open  electrical   slew/{func,shift}/{SS,TT,FF}: 2 pins over; worst _09817_/A2 0.3595 ns at SS
+                      (0.3518 TT, 0.3487 FF), _09988_/A2 0.333 ns at SS (at most 0.32)
+   PASS  slack        setup +8.0 ps (SS, u_crossing.ready to u_engine.u_round_gate.u_icg/ENA),
+                      hold +1.1 ps (FF, u_crossing.cfg_data[11] to u_crossing.shadow_setting[104]/SI)
+   PASS  clocks       port skew 36.2 ps at SS (clk), clock slew 36.9 ps at TT
+   PASS  ir           1.03% (VDD), 1.28% (VSS) against 2.3
+   PASS  drc, lvs, routing, gatesim, equiv, crossings, bench, coverage (100%, 100%), mutants
+         (86.7%, 80%), power (111.24 mW), goals (outline 55,685 um2), levels and the rest
+   SIGNOFF OPEN ffe_lane (not signed off): 28 passed; open: electrical
+
+Both slew pins lie on crossing nets (net2016 and net2006), which the round
+held from its repairs; they were among the 5 pins over the limit before
+the round in ``lane_route_10`` as well, which that record first missed.
+Both nets cross the row on M7 at x 195.088 um, in the channel between
+``u_tile_4`` and ``u_tile_5``, about 29 um east of their drivers (north
+band, x 162 and 166 um) and of their loads (south band, x 163 and 167 um).
+From the DEF: net2016 has 151.2 um of M7, 31.5 of M4, 26.7 of M2 and 15.8
+of M3; net2006 151.5 of M7, 29.5 of M4, 10.6 of M2 and 17.4 of M3. The
+M2 to M4 runs to and from the channel set the far-end slew behind the
+BUFx16f drivers. Over a tile only M7 is free, and the way up from M6 to
+M7 is open only in the channels and in the bands, so where the nets
+climb decides the detour.
+
+Against ``lane_route_9``: slew pins 2 (worst 0.3595 ns) against 4 (0.454
+ns); setup +8.0 ps against +10.1; hold at FF +1.1 ps against +1.5; port
+skew 36.2 ps against 38.8. Own checks on this run (``scripts/*.sh``
+singly): measure_cells, latency (8 cycles), four_state, rtl_checks and
+both scan shift runs pass; size 211,946 cells (8 x 24,431 + 16,498), SLVT
+23.6%, flops behind clock gates 97.9%, top utilization 54.5%.
+
 Status
 ------
 
-At this record's commit the round at ``85b1a14`` is running; nothing of
-``lane_route_11`` has reached sign-off.
+``SIGNOFF OPEN`` with the slew item in ``signoff/pending``. Next: let the
+crossing nets climb to M7 where their drivers and loads stand, or move the
+drivers and loads to the channel that the route takes (a driver swap
+cannot mend a wire of M2 and M3), and judge the result at global route
+with the extracted far-end slew of the 17 crossing nets. The hold margin
+at FF (+1.1 ps) is thin.

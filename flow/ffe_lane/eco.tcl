@@ -36,9 +36,10 @@ if {![llength [info procs orfs_detailed_placement]]} {
 # nets across the tile row are held from the round's repairs
 # (lane_route_11: the repair's buffers on them made new crossing nets,
 # which the route could not place clean); their drivers are swapped for
-# BUFx16f all the same (row_crossings, in detailed_placement above). They
-# met the slew limit on the extracted route stage of lane_route_10 and 11
-# (no crossing pin among the 5 over it).
+# BUFx16f all the same (row_crossings, in detailed_placement above). Two
+# of them stay over the slew limit so (lane_route_11: net2016 and net2006,
+# 0.3595 and 0.333 ns at SS), from their M2 to M4 runs to and from the
+# channel where they cross.
 proc with_row_crossings_held {command args} {
   set held {}
   foreach crossing [row_crossing_nets] {

@@ -16,42 +16,38 @@ once and placed eight times.
 
 ![ffe_lane routed: eight tiles in a row, the engine above the memories in the east column, crossing and reset logic in the west band, feeder and gather along the south edge](doc/pictures/ffe_lane_routed.png)
 
-The picture is the routed top of run `lane_route_9` (cells coloured by
+The picture is the routed top of run `lane_route_11` (cells coloured by
 unit, `make pictures`); the routed tile of run `tile_route_4` is in
 `doc/pictures/ffe_tile_routed.png`. The other pictures in `doc/pictures`
 belong to the floorplan records that name them (`lane_floorplan_3`,
 `lane_floorplan_4`, `tile_grt_4`).
 
 **Status: not signed off.** The RTL is frozen at commit `4b624df`. The
-tile's run `tile_route_4` ends `SIGNOFF PASS` (27 checks pass, judged
-again at `bd3e4c8`, with the tile bench `tb/ffe_tile_tb.sv`), and with the
-release bars, which count the lane bench alone, too (`tile_release_1` at
-`75e53b4`: 28 pass, mutants 86.7% and 70%). The top's last finished run
-`lane_route_9` ends `SIGNOFF OPEN`:
-28 checks pass and one is open: the Liberty slew limit on 4 pins at every
-corner (worst 0.454 ns at SS against 0.32), the far ends of nets routed about 160 um on M3
-in the channel between two tiles, listed in `signoff/pending` with its cause and attempts.
-Setup (+10.1 ps at SS), hold (+1.5 ps at FF) and port skew
-(38.8 ps against 50) pass. Tile figures come from `tile_route_4` (built
-at `7a07454`); top figures from `lane_route_9` (built at `4cf5776`: the
-tree at `754d322`, the fourth ECO round and the final stage at `4cf5776`).
-Figures of the top rest on the memory's typical-only timing view and are
-estimates.
+tile ends `SIGNOFF PASS`: run `tile_route_4` (27 checks pass, judged
+again at `bd3e4c8`, with the tile bench `tb/ffe_tile_tb.sv`), rebuilt from
+synthesis on a new machine at `8c129ff` with the same database and
+figures, and with the release bars, which count the lane bench alone
+(`tile_release_2`: 28 pass, mutants 86.7% and 70%). The top's last run,
+`lane_route_11` (rebuilt from synthesis at `8c129ff`, its ECO round and
+final stage at `85b1a14`), ends `SIGNOFF OPEN`: 28 checks pass and one is
+open, the Liberty slew limit on 2 pins at every corner (worst 0.3595 ns at
+SS against 0.32), the far ends of two nets that cross the tile row on M7
+but run 28 to 42 um of M2 and M3 in the south band from the channel where
+they cross, listed in `signoff/pending` with its cause and attempts.
+Setup (+8.0 ps at SS), hold (+1.1 ps at FF) and port skew (36.2 ps
+against 50) pass. Tile figures come from `tile_route_4`; top figures from
+`lane_route_11`. Figures of the top rest on the memory's typical-only
+timing view and are estimates.
 
-The top's flow at this commit differs from `lane_route_9`'s from the global
-route stage on: M2 to M6 are blocked over the tile row, so that the nets
-between the bands cross on M7, with 16x drivers set before the route
-(`runs/lane_grt_4.rst`: no overflow, all 17 such nets on M7, no slew
-violator at global route), and the ECO round routes the die afresh along
-its guides, with the crossing nets held from its repairs. Its runs have not
-reached sign-off: `lane_route_10` was cut off, and `lane_route_11` (rebuilt
-from synthesis on a new machine, `runs/lane_route_11.rst`) found that the
-round's repair had buffered crossing nets and that the new nets' M7 tracks
-could not be cleared, since nothing over the row can jog; the round with
-the crossing nets held has not finished. So a clean `make signoff
-NUM_CORES=8` at this commit rebuilds the tile as `tile_route_4` (checked:
-`tile_release_2`, the same database and figures) and the top by a flow
-whose sign-off result is not yet known.
+The top's flow blocks M2 to M6 over the tile row, so that the 17 nets
+between the bands cross on M7, with 16x drivers set before the global
+route (`runs/lane_grt_4.rst`), and its ECO round routes the die afresh
+along its guides with the crossing nets held from its repairs
+(`runs/lane_route_11.rst`: a repair that buffered them made new crossing
+nets whose M7 tracks could not be routed clean, since nothing over the row
+can jog). A clean `make signoff NUM_CORES=8` at this commit rebuilds the
+tile as `tile_route_4` and the top as `lane_route_11`: the ECO script has
+changed since `85b1a14` in its comments only.
 
 ## RTL freeze
 
@@ -87,29 +83,29 @@ logic between the memory columns, islands of 2 rows along the tiles' north
 edges for the beat registers and repeaters), a south channel of 32 rows and
 a north channel of 22. Measured cell areas: tile 3,231.5 um2 in a core of
 5,345.1 um2 (60.5%, run `tile_route_4`); the top's own logic 2,200.8 um2
-and taps in rows of 4,176 um2 (54.5%, run `lane_route_9`).
+and taps in rows of 4,176 um2 (54.5%, run `lane_route_11`).
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| port skew | at most 50 ps at every corner | top 38.8 ps at SS | `lane_route_9` |
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | tile setup +22.0 ps, hold +6.2 ps; top setup +10.1 ps (SS), hold +1.5 ps (FF) | `tile_route_4`, `lane_route_9` |
-| throughput | 32 symbols per cycle | 32 | bench `workload` in `tile_route_4`, `lane_route_9` |
-| ADC to decision latency | at most 11 cycles | 8 | bench `workload` in `lane_route_9` (`scripts/latency.sh`, `own_checks_6`) |
-| adaptation round | at most 1,536 cycles | 1,536 | bench `workload` in `tile_route_4`, `lane_route_9` |
-| size | about 206,000 placed cells | 211,923 (8 x 24,431 + 16,475) | `tile_route_4`, `lane_route_9` (`scripts/measure_cells.sh`) |
-| outline | tile at most 5,700 um2, top at most 58,000 um2 | tile 5,445.9; top 55,684.5 | `tile_route_4`, `lane_route_9` |
+| port skew | at most 50 ps at every corner | top 36.2 ps at SS | `lane_route_11` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | tile setup +22.0 ps, hold +6.2 ps; top setup +8.0 ps (SS), hold +1.1 ps (FF) | `tile_route_4`, `lane_route_11` |
+| throughput | 32 symbols per cycle | 32 | bench `workload` in `tile_route_4`, `lane_route_11` |
+| ADC to decision latency | at most 11 cycles | 8 | bench `workload` in `lane_route_11` (`scripts/latency.sh`) |
+| adaptation round | at most 1,536 cycles | 1,536 | bench `workload` in `tile_route_4`, `lane_route_11` |
+| size | about 206,000 placed cells | 211,946 (8 x 24,431 + 16,498) | `tile_route_4`, `lane_route_11` (`scripts/measure_cells.sh`) |
+| outline | tile at most 5,700 um2, top at most 58,000 um2 | tile 5,445.9; top 55,684.5 | `tile_route_4`, `lane_route_11` |
 | taps per equalizer | 8 to 12 | 11 | `runs/taps_choice.rst` |
 | tile utilization | starts at 58% | 60.5% routed | `tile_route_4` |
-| top utilization | starts at 52% | 54.5% routed (own check window 49 to 60%) | `lane_route_9` |
-| SLVT share | at most 32% of cells | 23.7% of the macro (tile 25.0%, top 7.7%) | `lane_route_9` (`scripts/measure_cells.sh`) |
-| flops behind clock gates | at least 90% | 97.9% of the macro (top 95.5%) | `lane_route_9` (`scripts/measure_cells.sh`) |
+| top utilization | starts at 52% | 54.5% routed (own check window 49 to 60%) | `lane_route_11` |
+| SLVT share | at most 32% of cells | 23.6% of the macro (tile 25.0%, top 7.7%) | `lane_route_11` (`scripts/measure_cells.sh`) |
+| flops behind clock gates | at least 90% | 97.9% of the macro (top 95.5%) | `lane_route_11` (`scripts/measure_cells.sh`) |
 | idle power | at most 15% of full load | 6.9% of 92.8 mW (standard cells, workload, TT; 6.6% with the memories, an estimate); 13.2% at SS | `own_checks_6` on `tile_route_4` and `lane_route_9` |
 | partial-load power | at most 70% of full load | 69.98% at TT (66.6% with the memories, an estimate on their typical-only model); 72.1% at SS, over the limit; was 91.3% on `31aef09` | `own_checks_6` on `tile_route_4` and `lane_route_9` |
-| static IR drop | 0.7% tile, 2.3% top | tile 0.34%, top 1.28% | `tile_route_4`, `lane_route_9` |
-| bench coverage | 90% of lines and branches | 100% and 100% on both levels | `tile_route_4`, `lane_route_9` |
-| bench mutants | 85% of 30, 70% of 20 in control | top 86.7% (26 of 30), 75% (15 of 20); tile 93.3% (28 of 30), 75% (15 of 20) with the tile bench, 86.7% and 70% by the lane bench alone | `lane_route_9`, `runs/mutants_1.rst` |
+| static IR drop | 0.7% tile, 2.3% top | tile 0.34%, top 1.28% | `tile_route_4`, `lane_route_11` |
+| bench coverage | 90% of lines and branches | 100% and 100% on both levels | `tile_route_4`, `lane_route_11` |
+| bench mutants | 85% of 30, 70% of 20 in control | top 86.7% (26 of 30), 80% (16 of 20); tile 93.3% (28 of 30), 75% (15 of 20) with the tile bench, 86.7% and 70% by the lane bench alone | `lane_route_11`, `tile_route_4`, `tile_release_2`, `runs/mutants_1.rst` |
 
 ## Using the repository
 
@@ -130,16 +126,15 @@ NumPy.
     make pictures             # routed layout pictures of both levels into doc/pictures
     python3 model/gen_cases.py  # regenerate the bench cases from the model
 
-`make test` took 20.1 minutes on a clean checkout of `495f8cc` (CI, 9 of
-9 passed; the later commits change documents and records only), the
-top starts from the tile's floorplan
-views (`views_floorplan`) while the tile places. `make
-signoff` takes several hours on 8 to 10 threads: the tile to its views
-about 65 minutes (`tile_route_4`), the top about 100 (`lane_route_9`: 50 to the
-routed database, 34 of them in detailed routing, and 42 for its ECO round),
-the tile's `signoff run` 33 minutes (`tile_route_4`) and the top's 43 to 46
-(`lane_route_9`, `lane_route_6`), and the own checks about 50 minutes, most
-of it the power simulation (`own_checks_6`). `build/` receives every database; each stage reruns only when
+`make test` took 12.7 minutes on a clean checkout of `85b1a14` (CI, 9 of
+9 passed; 13.1 minutes on `8c129ff`), the top starting from the tile's
+floorplan views (`views_floorplan`) while the tile places. `make signoff`
+takes about three hours on 8 to 10 threads, as timed on the machine of
+`tile_release_2` and `lane_route_11`: the tile to its views 55 minutes,
+the top 80 (39 from synthesis to the routed database, 12 of them in
+detailed routing, and 34 for its ECO round, most of it the fresh detailed
+route), the tile's `signoff run` 16 minutes and the top's 31, and the own
+checks about 50 minutes, most of it the power simulation (`own_checks_6`). `build/` receives every database; each stage reruns only when
 the content of one of its inputs changes.
 
 The own checks (`scripts/own_checks.sh`, run by `make signoff` after both
@@ -232,7 +227,7 @@ flat timing at all three corners, and its clock-to-output arcs agree within
 - Four-state simulation: no control output unknown after each reset
   (`scripts/four_state.sh`, `own_checks_6`).
 - SLVT share, flops behind clock gates and the top's utilization
-  (`scripts/measure_cells.sh` on `lane_route_9`).
+  (`scripts/measure_cells.sh` on `lane_route_11`).
 - Hand-off views of `tile_route_4` and `lane_route_9` and their read-back
   checks (`runs/handoff_5.rst`, `runs/handoff_4.rst`): pins, ports, setup and clock-to-output
   arcs read back; the integration notes. The setup arcs were 29.1 ps short
@@ -242,28 +237,25 @@ flat timing at all three corners, and its clock-to-output arcs agree within
 - An ECO stage on the routed database of each level, which both final
   stages read: its extraction runs in a session of its own, and the top's
   round reads the committed SDC again on the extracted parasitics and gives
-  nets across the tile row 16x drivers; its fourth round on `lane_route_9`
-  routed to 0 violations with setup and hold met (`runs/lane_route_9.rst`).
+  nets across the tile row 16x drivers, holds those nets from its repairs
+  and routes the die afresh along its guides, ending before the router's
+  stubborn tiles pass; on `lane_route_11` it routed to 0 violations with
+  setup and hold met (`runs/lane_route_11.rst`).
 
 ## Open
 
-- Top (run `lane_route_9`, `SIGNOFF OPEN`, `runs/lane_route_9.rst`): 4
-  pins over the Liberty slew limit at every corner (worst 0.454 ns at
-  `wire7776/A` at SS, against 0.32), each the far end of a net that runs
-  about 160 um on M3 in the channel between `u_tile_3` and `u_tile_4`, from
-  the north band to the south band. Their drivers are BUFx16f, so the wire
-  sets the slew. Three ECO rounds left 7, 2 and 4 such pins. The flow now
-  blocks M2 to M6 over the tile row at global route, so that such nets
-  cross on M7 (`runs/lane_grt_4.rst`); the runs with it have not reached
-  sign-off: `lane_route_10` was cut off (`runs/lane_route_10.rst`), and in
-  `lane_route_11` (`runs/lane_route_11.rst`) the ECO round's fresh route
-  kept 2 violations on M7, each 150 um long, on crossing nets that the
-  round's own repair had made; routing them again, with or without
-  temporary obstructions, put them back on the same tracks. The round now
-  holds the crossing nets from its repairs. The top's hold at FF passes by
-  1.5 ps only in `lane_route_9`.
+- Top (run `lane_route_11`, `SIGNOFF OPEN`, `runs/lane_route_11.rst`): 2
+  pins over the Liberty slew limit at every corner (worst 0.3595 ns at
+  `_09817_/A2` at SS, against 0.32), the far ends of the crossing nets
+  net2016 and net2006. M2 to M6 are blocked over the tile row, and both
+  cross it on M7 (151 um), but in the channel between `u_tile_4` and
+  `u_tile_5`, about 29 um east of their drivers and loads, and the M2 to
+  M4 runs to and from that channel set the slew behind their BUFx16f
+  drivers. Earlier: 4 pins, worst 0.454 ns, with the nets on M3
+  (`lane_route_9`); the attempts are listed in `signoff/pending`. The
+  top's hold at FF passes by 1.1 ps only (`lane_route_11`).
 - Release 1.0 is not made: it waits for both levels to end `SIGNOFF PASS`
-  (the tile passes with the release bars, `tile_release_1`).
+  (the tile passes with the release bars, `tile_release_2`).
 - The tile's timing views for the top's own flow (`make tile-views`,
   `flow/common/views.tcl`) still carry nominal constraint arcs and count
   the tile SDC's 4 fF output load twice; the hand-off views no longer do
