@@ -101,8 +101,8 @@ and taps in rows of 4,176 um2 (54.5%, run `lane_route_11`).
 | top utilization | starts at 52% | 54.5% routed (own check window 49 to 60%) | `lane_route_11` |
 | SLVT share | at most 32% of cells | 23.6% of the macro (tile 25.0%, top 7.7%) | `lane_route_11` (`scripts/measure_cells.sh`) |
 | flops behind clock gates | at least 90% | 97.9% of the macro (top 95.5%) | `lane_route_11` (`scripts/measure_cells.sh`) |
-| idle power | at most 15% of full load | 6.9% of 92.8 mW (standard cells, workload, TT; 6.6% with the memories, an estimate); 13.2% at SS | `own_checks_6` on `tile_route_4` and `lane_route_9` |
-| partial-load power | at most 70% of full load | 69.98% at TT (66.6% with the memories, an estimate on their typical-only model); 72.1% at SS, over the limit; was 91.3% on `31aef09` | `own_checks_6` on `tile_route_4` and `lane_route_9` |
+| idle power | at most 15% of full load | 6.9% of 92.8 mW (standard cells, workload, TT, flow parasitics; 6.6% with the memories, an estimate); 13.2% at SS on `lane_route_9` (`own_checks_6`) | `own_checks_7` on `tile_route_4` and `lane_route_11` |
+| partial-load power | at most 70% of full load | 70.09% at TT, flow and sign-off parasitics alike, over the limit (66.7% with the memories, an estimate on their typical-only model); 69.98% on `lane_route_9` and 72.1% at SS there (`own_checks_6`); was 91.3% on `31aef09` | `own_checks_7` on `tile_route_4` and `lane_route_11` |
 | static IR drop | 0.7% tile, 2.3% top | tile 0.34%, top 1.28% | `tile_route_4`, `lane_route_11` |
 | bench coverage | 90% of lines and branches | 100% and 100% on both levels | `tile_route_4`, `lane_route_11` |
 | bench mutants | 85% of 30, 70% of 20 in control | top 86.7% (26 of 30), 80% (16 of 20); tile 93.3% (28 of 30), 75% (15 of 20) with the tile bench, 86.7% and 70% by the lane bench alone | `lane_route_11`, `tile_route_4`, `tile_release_2`, `runs/mutants_1.rst` |
@@ -214,18 +214,13 @@ flat timing at all three corners, and its clock-to-output arcs agree within
 - The beat repeaters' nets are named apart from their instances where
   `flow/ffe_lane/rows.tcl` creates them.
 - Line and branch coverage at 100% on both levels; mutants at or above
-  both bars on both levels (`tile_route_4`, `lane_route_9`).
+  both bars on both levels (`tile_route_4`, `tile_release_2`, `lane_route_11`).
 - Scan: two chains in each tile, two `clk` chains and one `ring_clk` chain
   at the top, stitched by placement; the scan shift simulation flushes
   every chain of the final tile and of the final top with its tiles
-  (`own_checks_6`).
-- Flat timing across the hierarchy (`scripts/flat_timing.sh`,
-  `own_checks_6`): both netlists and sign-off's parasitics pass in both
-  modes at SS and FF (setup +10.1 ps, hold +1.5 ps); the tiles are clocked
-  11.2 ps after the top's registers at SS and 18.5 ps at FF, and every path
-  across the tile boundary meets setup and hold (worst 13.1 ps at FF).
+  (`own_checks_7`).
 - Four-state simulation: no control output unknown after each reset
-  (`scripts/four_state.sh`, `own_checks_6`).
+  (`scripts/four_state.sh`, `own_checks_7`).
 - SLVT share, flops behind clock gates and the top's utilization
   (`scripts/measure_cells.sh` on `lane_route_11`).
 - Hand-off views of `tile_route_4` and `lane_route_9` and their read-back
@@ -254,17 +249,31 @@ flat timing at all three corners, and its clock-to-output arcs agree within
   drivers. Earlier: 4 pins, worst 0.454 ns, with the nets on M3
   (`lane_route_9`); the attempts are listed in `signoff/pending`. The
   top's hold at FF passes by 1.1 ps only (`lane_route_11`).
+- Flat timing (`scripts/flat_timing.sh`, `own_checks_7`, listed in
+  `signoff/pending`): on `lane_route_11` the functional mode misses setup
+  at SS by 19.5 ps (7 endpoints), from the top's `u_crossing.cfg_data[0]`
+  through a weak INVx3 into `u_tile_7`'s window slot 10 clock gate, while
+  the top's sign-off, which reads the tile through the flow's tile views
+  with nominal constraint arcs, meets it. The other three cases pass (hold
+  +1.1 ps at FF, +16.6 ps at SS). On `lane_route_9` all four passed
+  (`own_checks_6`: setup +10.1 ps, hold +1.5 ps).
+- Partial-load power at the typical corner: 70.09% of the workload's
+  standard-cell power on `lane_route_11` (flow and sign-off parasitics alike, `own_checks_7`),
+  over the 70% limit by 0.09 points; it was 69.98% on `lane_route_9`.
+  Listed in `signoff/pending` with its attempts.
 - Release 1.0 is not made: it waits for both levels to end `SIGNOFF PASS`
   (the tile passes with the release bars, `tile_release_2`).
 - The tile's timing views for the top's own flow (`make tile-views`,
   `flow/common/views.tcl`) still carry nominal constraint arcs and count
   the tile SDC's 4 fF output load twice; the hand-off views no longer do
-  (`runs/handoff_4.rst`). Changing them would change the top's next run.
+  (`runs/handoff_4.rst`). Changing them changes the top's next run, and
+  is the cause that flat timing points to on `lane_route_11`.
 - The ring tree adds 310 delay cells and the trunk to the always-on part of
   the clock tree, which the idle and partial-load ratios carry in every
   case: the workload's clock tree power rose from 17.368 to 17.562 mW at TT,
-  and the partial case sits at 69.98% of the workload, 0.02 points under
-  its limit (`own_checks_6`; 69.96% in `own_checks_4`).
+  and the partial case sat at 69.98% of the workload on `lane_route_9`
+  (`own_checks_6`; 69.96% in `own_checks_4`) and at 70.09% on
+  `lane_route_11` (`own_checks_7`).
 - Partial-load power at the slow corner: 72.1% of the workload's
   standard-cell power against the 70% limit (`own_checks_6`); the project
   judges the ratios at the typical corner (69.98%), and at SS leakage,
