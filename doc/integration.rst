@@ -16,6 +16,14 @@ says so. A figure that rests on the
 memory's typical-only timing view or on a timing abstract of the tile is
 marked as an estimate.
 
+The top's later run ``lane_route_11`` (``runs/lane_route_11.rst``) has the
+same outline, pins, clocks, grid and scan chains; its flow blocks M2 to M6
+over the tile row for the top's own routing. It ends ``SIGNOFF OPEN`` on
+2 slew pins, with setup +8.0 ps at SS, hold +1.1 ps at FF and port skew
+36.2 ps; on it flat timing misses setup at SS by 19.5 ps and the partial
+load is 70.09% of the workload (``own_checks_7``). No hand-off views have
+been built from it, so the figures below stay those of ``lane_route_9``.
+
 Views
 -----
 
