@@ -126,8 +126,8 @@ NumPy.
     make pictures             # routed layout pictures of both levels into doc/pictures
     python3 model/gen_cases.py  # regenerate the bench cases from the model
 
-`make test` took 12.7 minutes on a clean checkout of `85b1a14` (CI, 9 of
-9 passed; 13.1 minutes on `8c129ff`), the top starting from the tile's
+`make test` took 10.0 minutes on a clean checkout of `f1185bc` (CI, 9 of
+9 passed; the later commits change documents and records only), the top starting from the tile's
 floorplan views (`views_floorplan`) while the tile places. `make signoff`
 takes about three hours on 8 to 10 threads, as timed on the machine of
 `tile_release_2` and `lane_route_11`: the tile to its views 55 minutes,
