@@ -144,6 +144,22 @@ singly): measure_cells, latency (8 cycles), four_state, rtl_checks and
 both scan shift runs pass; size 211,946 cells (8 x 24,431 + 16,498), SLVT
 23.6%, flops behind clock gates 97.9%, top utilization 54.5%.
 
+Where the crossing nets climb
+-----------------------------
+
+After sign-off, the route stage's guides (``build/ffe_lane/route/5_route.odb``,
+0.57 um gcells) put the long M7 segment of every one of the 17 crossing
+nets in a channel column: x 119.13, 156.75, 193.23 to 195.51 (eleven
+nets), 231.42 and 81.51 um, none over a tile. The tile's abstract
+obstructs M1 to M6 only, and over ``u_tile_4`` M7 carries only the top's
+supply straps (0.544 um pairs every 10.8 um). A scratch global route of
+that database with its signal wires removed gave M7 274,482 resources,
+and 311,887 with every M7 supply shape removed as well, so the straps do
+not explain it; M3, which the tiles obstruct, has 415,146. The cause that
+keeps the global router off M7 over the tiles is not found yet; it is the
+first thing for the next run to settle, since with M7 over the tiles the
+crossing nets could climb beside their drivers and loads.
+
 Status
 ------
 
