@@ -155,10 +155,18 @@ obstructs M1 to M6 only, and over ``u_tile_4`` M7 carries only the top's
 supply straps (0.544 um pairs every 10.8 um). A scratch global route of
 that database with its signal wires removed gave M7 274,482 resources,
 and 311,887 with every M7 supply shape removed as well, so the straps do
-not explain it; M3, which the tiles obstruct, has 415,146. The cause that
-keeps the global router off M7 over the tiles is not found yet; it is the
-first thing for the next run to settle, since with M7 over the tiles the
-crossing nets could climb beside their drivers and loads.
+not explain it; M3, which the tiles obstruct, has 415,146. Two more
+scratch global routes of the same database settle the cause: with the
+eight tile instances removed M7 has 1,325,106 resources, and with the
+tile's master given the class CORE in place of BLOCK, its obstructions
+(M1 to M6) kept, M7 has the same 1,325,106 while M2 to M6 stay blocked
+over the tiles. So the installed global router blocks M7 over an
+instance of class BLOCK whose abstract obstructs only up to M6, and the
+crossing nets can climb to M7 only in the channels and bands. The next
+run lets the global route see M7 over the tiles (for example by giving
+the tile's master the class CORE for the global route's calls alone and
+BLOCK again after them) and judges the crossing nets' far-end slew at
+global route.
 
 Status
 ------
