@@ -17,6 +17,9 @@ set eco_cap_margin 10
 # round runs on 8 as well
 set eco_threads 8
 
+# M7 over the tiles for the global router (flow/ffe_lane/grt_tiles.tcl)
+source [file join [file dirname [info script]] grt_tiles.tcl]
+
 # drivers of nets across the tile row (flow/ffe_lane/row_crossings.tcl)
 source [file join [file dirname [info script]] row_crossings.tcl]
 if {![llength [info procs orfs_detailed_placement]]} {

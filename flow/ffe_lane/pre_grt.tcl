@@ -10,6 +10,9 @@
 # detailed router, whose violations the route stage reports.
 set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
 
+# M7 over the tiles for the global router (flow/ffe_lane/grt_tiles.tcl)
+source [file join [file dirname [info script]] grt_tiles.tcl]
+
 # routing blockage over the tile row
 # the tiles' abstracts obstruct M1 to M6, so the top's nets between the
 # south and north bands crossed the row on M3 in the channels between the
