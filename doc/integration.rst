@@ -23,6 +23,9 @@ over the tile row for the top's own routing. It ends ``SIGNOFF OPEN`` on
 36.2 ps; on it flat timing misses setup at SS by 19.5 ps and the partial
 load is 70.09% of the workload (``own_checks_7``). No hand-off views have
 been built from it, so the figures below stay those of ``lane_route_9``.
+The run after it, ``lane_route_12`` (``runs/lane_route_12.rst``), lets the
+top's global route use M7 over the tiles; it passes the slew limit and
+ends ``SIGNOFF FAIL`` on one hold endpoint at FF by 0.2 ps.
 
 Views
 -----

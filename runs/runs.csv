@@ -51,3 +51,4 @@ lane_route_10,ffe_lane,detailed route (slack before the ECO round; the round sto
 tile_release_2,ffe_tile,rebuilt from synthesis at 8c129ff (database equal to that of tile_route_4); sign-off recorded and with the release bars (SIGNOFF PASS),11,"22,197",3232,60.5,22.0,0,6.2,0,0,tile_release_2.rst
 lane_route_11,ffe_lane,"sign-off (SIGNOFF OPEN: 2 slew pins, 0.3595 ns); rebuilt from synthesis at 8c129ff, ECO round with the crossing nets held at 85b1a14",11,"16,498",2200,54.5,8.0,0,1.1,0,0,lane_route_11.rst
 own_checks_7,both,"own checks on the rebuilt tile and lane_route_11: flat timing func/SS -19.5 ps and partial-load power 70.09% fail, the rest pass",11,"211,946",,54.5,-19.5,-56.9,1.1,,,own_checks_7.rst
+lane_route_12,ffe_lane,"sign-off (SIGNOFF FAIL: hold -0.2 ps at FF on one endpoint; 0 slew pins); global route with M7 over the tiles",11,,,,4.3,0,-0.2,0,0,lane_route_12.rst

@@ -16,7 +16,7 @@ once and placed eight times.
 
 ![ffe_lane routed: eight tiles in a row, the engine above the memories in the east column, crossing and reset logic in the west band, feeder and gather along the south edge](doc/pictures/ffe_lane_routed.png)
 
-The picture is the routed top of run `lane_route_11` (cells coloured by
+The picture is the routed top of run `lane_route_12` (cells coloured by
 unit, `make pictures`); the routed tile of run `tile_route_4` is in
 `doc/pictures/ffe_tile_routed.png`. The other pictures in `doc/pictures`
 belong to the floorplan records that name them (`lane_floorplan_3`,
@@ -28,26 +28,31 @@ again at `bd3e4c8`, with the tile bench `tb/ffe_tile_tb.sv`), rebuilt from
 synthesis on a new machine at `8c129ff` with the same database and
 figures, and with the release bars, which count the lane bench alone
 (`tile_release_2`: 28 pass, mutants 86.7% and 70%). The top's last run,
-`lane_route_11` (rebuilt from synthesis at `8c129ff`, its ECO round and
-final stage at `85b1a14`), ends `SIGNOFF OPEN`: 28 checks pass and one is
-open, the Liberty slew limit on 2 pins at every corner (worst 0.3595 ns at
-SS against 0.32), the far ends of two nets that cross the tile row on M7
-but run 28 to 42 um of M2 and M3 in the south band from the channel where
-they cross, listed in `signoff/pending` with its cause and attempts.
-Setup (+8.0 ps at SS), hold (+1.1 ps at FF) and port skew (36.2 ps
-against 50) pass. Tile figures come from `tile_route_4`; top figures from
-`lane_route_11`. Figures of the top rest on the memory's typical-only
-timing view and are estimates.
+`lane_route_12` (the flow of `c717a77`, its stages before the global route
+those of `lane_route_11`), ends `SIGNOFF FAIL`: 28 checks pass and one
+fails, hold at FF on one endpoint by 0.2 ps
+(`u_crossing.cfg_data[11]` to `u_crossing.shadow_setting[104]/SI`), which
+the ECO round's hold repair left. Its slew passes at every corner (worst
+0.28 ns against 0.32), the item that had stayed open since `lane_route_6`:
+the global router now sees M7 over the tiles, so the nets across the tile
+row climb beside their drivers and loads. Setup (+4.3 ps at SS) and port
+skew (42.3 ps against 50) pass. The run before it, `lane_route_11`, ended
+`SIGNOFF OPEN` on 2 slew pins (0.3595 ns) with hold +1.1 ps. The own
+checks of `own_checks_7` were run on `lane_route_11`; on `lane_route_12`
+only those named in `runs/lane_route_12.rst`. Tile figures come from
+`tile_route_4`; top figures from `lane_route_12` where the table says so,
+else from `lane_route_11`. Figures of the top rest on the memory's
+typical-only timing view and are estimates.
 
 The top's flow blocks M2 to M6 over the tile row, so that the 17 nets
 between the bands cross on M7, with 16x drivers set before the global
-route (`runs/lane_grt_4.rst`), and its ECO round routes the die afresh
-along its guides with the crossing nets held from its repairs
-(`runs/lane_route_11.rst`: a repair that buffered them made new crossing
-nets whose M7 tracks could not be routed clean, since nothing over the row
-can jog). A clean `make signoff NUM_CORES=8` at this commit rebuilds the
-tile as `tile_route_4` and the top as `lane_route_11`: the ECO script has
-changed since `85b1a14` in its comments only.
+route (`runs/lane_grt_4.rst`); the tile's master takes the class CORE for
+each global route call, since the installed global router blocks M7 over
+an instance of class BLOCK (`runs/lane_route_11.rst`,
+`runs/lane_route_12.rst`); and its ECO round routes the die afresh along
+its guides with the crossing nets held from its repairs. A clean `make
+signoff NUM_CORES=8` at this commit rebuilds the tile as `tile_route_4`
+and the top as `lane_route_12`.
 
 ## RTL freeze
 
@@ -89,8 +94,8 @@ and taps in rows of 4,176 um2 (54.5%, run `lane_route_11`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| port skew | at most 50 ps at every corner | top 36.2 ps at SS | `lane_route_11` |
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | tile setup +22.0 ps, hold +6.2 ps; top setup +8.0 ps (SS), hold +1.1 ps (FF) | `tile_route_4`, `lane_route_11` |
+| port skew | at most 50 ps at every corner | top 42.3 ps at SS | `lane_route_12` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | tile setup +22.0 ps, hold +6.2 ps; top setup +4.3 ps (SS), hold -0.2 ps (FF, one endpoint, fails) | `tile_route_4`, `lane_route_12` |
 | throughput | 32 symbols per cycle | 32 | bench `workload` in `tile_route_4`, `lane_route_11` |
 | ADC to decision latency | at most 11 cycles | 8 | bench `workload` in `lane_route_11` (`scripts/latency.sh`) |
 | adaptation round | at most 1,536 cycles | 1,536 | bench `workload` in `tile_route_4`, `lane_route_11` |
@@ -103,9 +108,9 @@ and taps in rows of 4,176 um2 (54.5%, run `lane_route_11`).
 | flops behind clock gates | at least 90% | 97.9% of the macro (top 95.5%) | `lane_route_11` (`scripts/measure_cells.sh`) |
 | idle power | at most 15% of full load | 6.9% of 92.8 mW (standard cells, workload, TT, flow parasitics; 6.6% with the memories, an estimate); 13.2% at SS on `lane_route_9` (`own_checks_6`) | `own_checks_7` on `tile_route_4` and `lane_route_11` |
 | partial-load power | at most 70% of full load | 70.09% at TT, flow and sign-off parasitics alike, over the limit (66.7% with the memories, an estimate on their typical-only model); 69.98% on `lane_route_9` and 72.1% at SS there (`own_checks_6`); was 91.3% on `31aef09` | `own_checks_7` on `tile_route_4` and `lane_route_11` |
-| static IR drop | 0.7% tile, 2.3% top | tile 0.34%, top 1.28% | `tile_route_4`, `lane_route_11` |
+| static IR drop | 0.7% tile, 2.3% top | tile 0.34%, top 1.28% | `tile_route_4`, `lane_route_12` |
 | bench coverage | 90% of lines and branches | 100% and 100% on both levels | `tile_route_4`, `lane_route_11` |
-| bench mutants | 85% of 30, 70% of 20 in control | top 86.7% (26 of 30), 80% (16 of 20); tile 93.3% (28 of 30), 75% (15 of 20) with the tile bench, 86.7% and 70% by the lane bench alone | `lane_route_11`, `tile_route_4`, `tile_release_2`, `runs/mutants_1.rst` |
+| bench mutants | 85% of 30, 70% of 20 in control | top 86.7% (26 of 30), 80% (16 of 20) (`lane_route_11` and `lane_route_12` alike); tile 93.3% (28 of 30), 75% (15 of 20) with the tile bench, 86.7% and 70% by the lane bench alone | `lane_route_11`, `tile_route_4`, `tile_release_2`, `runs/mutants_1.rst` |
 
 ## Using the repository
 
@@ -126,8 +131,9 @@ NumPy.
     make pictures             # routed layout pictures of both levels into doc/pictures
     python3 model/gen_cases.py  # regenerate the bench cases from the model
 
-`make test` took 10.0 minutes on a clean checkout of `f1185bc` (CI, 9 of
-9 passed; the later commits change documents and records only), the top starting from the tile's
+`make test` took 10.2 minutes on a clean checkout of `c717a77` (CI, 9 of
+9 passed; the later commits change documents, records and
+`signoff/pending` only), the top starting from the tile's
 floorplan views (`views_floorplan`) while the tile places. `make signoff`
 takes about three hours on 8 to 10 threads, as timed on the machine of
 `tile_release_2` and `lane_route_11`: the tile to its views 55 minutes,
@@ -239,23 +245,21 @@ flat timing at all three corners, and its clock-to-output arcs agree within
 
 ## Open
 
-- Top (run `lane_route_11`, `SIGNOFF OPEN`, `runs/lane_route_11.rst`): 2
-  pins over the Liberty slew limit at every corner (worst 0.3595 ns at
-  `_09817_/A2` at SS, against 0.32), the far ends of the crossing nets
-  net2016 and net2006. M2 to M6 are blocked over the tile row, and both
-  cross it on M7 (151 um), but in the channel between `u_tile_4` and
-  `u_tile_5`, about 29 um east of their drivers and loads, and the M2 to
-  M4 runs to and from that channel set the slew behind their BUFx16f
-  drivers. Earlier: 4 pins, worst 0.454 ns, with the nets on M3
-  (`lane_route_9`); the attempts are listed in `signoff/pending`. The
-  top's hold at FF passes by 1.1 ps only (`lane_route_11`).
+- Top (run `lane_route_12`, `SIGNOFF FAIL`, `runs/lane_route_12.rst`):
+  hold at FF misses by 0.2 ps on `u_crossing.shadow_setting[104]/SI`, one
+  of 6,436 endpoints, which the ECO round's hold repair left (the same
+  endpoint limited hold at +1.1 ps in `lane_route_11`). The slew item is
+  closed in this run (0 pins; 2 pins at 0.3595 ns in `lane_route_11`, 4 at
+  0.454 ns in `lane_route_9`), so its row has left `signoff/pending`.
 - Flat timing (`scripts/flat_timing.sh`, `own_checks_7`, listed in
   `signoff/pending`): on `lane_route_11` the functional mode misses setup
   at SS by 19.5 ps (7 endpoints), from the top's `u_crossing.cfg_data[0]`
   through a weak INVx3 into `u_tile_7`'s window slot 10 clock gate, while
   the top's sign-off, which reads the tile through the flow's tile views
   with nominal constraint arcs, meets it. The other three cases pass (hold
-  +1.1 ps at FF, +16.6 ps at SS). On `lane_route_9` all four passed
+  +1.1 ps at FF, +16.6 ps at SS). On `lane_route_12` setup at SS misses
+  by 18.9 ps (9 endpoints) and hold at FF by 0.2 ps in both modes, on the
+  endpoint that its sign-off fails. On `lane_route_9` all four passed
   (`own_checks_6`: setup +10.1 ps, hold +1.5 ps).
 - Partial-load power at the typical corner: 70.09% of the workload's
   standard-cell power on `lane_route_11` (flow and sign-off parasitics alike, `own_checks_7`),
