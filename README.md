@@ -131,9 +131,8 @@ NumPy.
     make pictures             # routed layout pictures of both levels into doc/pictures
     python3 model/gen_cases.py  # regenerate the bench cases from the model
 
-`make test` took 10.2 minutes on a clean checkout of `c717a77` (CI, 9 of
-9 passed; the later commits change documents, records and
-`signoff/pending` only), the top starting from the tile's
+`make test` took 8.5 minutes on a clean checkout of `87eed8b` (CI, 9 of
+9 passed; the later commits change documents only), the top starting from the tile's
 floorplan views (`views_floorplan`) while the tile places. `make signoff`
 takes about three hours on 8 to 10 threads, as timed on the machine of
 `tile_release_2` and `lane_route_11`: the tile to its views 55 minutes,
