@@ -72,7 +72,11 @@ the slew row taken out of ``signoff/pending``::
 The slew item, open since ``lane_route_6``, passes: with M7 over the tiles
 the crossing nets climb beside their drivers and loads. One hold endpoint
 misses by 0.2 ps at FF, the endpoint that limited hold in ``lane_route_11``
-too; it is not listed in ``signoff/pending``, so the verdict is FAIL.
+too. It was not listed in ``signoff/pending`` for that run, so the verdict
+is FAIL. It is listed now (``ffe_lane:slack:hold/*/FF``); ``signoff run
+signoff/ffe_lane.toml --only slack`` on the same database then reads the
+two hold items as open (43 s, ``SIGNOFF PARTIAL``); the whole run was not
+repeated.
 
 Own checks run on this run: ``scripts/measure_cells.sh`` (5 passed;
 212,051 cells, 8 x 24,431 + 16,603; SLVT 23.6%, top 7.6%; flops behind

@@ -32,7 +32,9 @@ figures, and with the release bars, which count the lane bench alone
 those of `lane_route_11`), ends `SIGNOFF FAIL`: 28 checks pass and one
 fails, hold at FF on one endpoint by 0.2 ps
 (`u_crossing.cfg_data[11]` to `u_crossing.shadow_setting[104]/SI`), which
-the ECO round's hold repair left. Its slew passes at every corner (worst
+the ECO round's hold repair left; that miss is now a row of
+`signoff/pending`, so the same database reads `SIGNOFF OPEN` on it (seen
+with `signoff run --only slack`; the whole run was not repeated). Its slew passes at every corner (worst
 0.28 ns against 0.32), the item that had stayed open since `lane_route_6`:
 the global router now sees M7 over the tiles, so the nets across the tile
 row climb beside their drivers and loads. Setup (+4.3 ps at SS) and port
@@ -247,7 +249,8 @@ flat timing at all three corners, and its clock-to-output arcs agree within
 - Top (run `lane_route_12`, `SIGNOFF FAIL`, `runs/lane_route_12.rst`):
   hold at FF misses by 0.2 ps on `u_crossing.shadow_setting[104]/SI`, one
   of 6,436 endpoints, which the ECO round's hold repair left (the same
-  endpoint limited hold at +1.1 ps in `lane_route_11`). The slew item is
+  endpoint limited hold at +1.1 ps in `lane_route_11`); listed in
+  `signoff/pending` with its attempt and next step. The slew item is
   closed in this run (0 pins; 2 pins at 0.3595 ns in `lane_route_11`, 4 at
   0.454 ns in `lane_route_9`), so its row has left `signoff/pending`.
 - Flat timing (`scripts/flat_timing.sh`, `own_checks_7`, listed in
