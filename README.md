@@ -133,7 +133,7 @@ NumPy.
     make pictures             # routed layout pictures of both levels into doc/pictures
     python3 model/gen_cases.py  # regenerate the bench cases from the model
 
-`make test` took 8.5 minutes on a clean checkout of `87eed8b` (CI, 9 of
+`make test` took 9.6 minutes on a clean checkout of `4afdc82` (CI, 9 of
 9 passed; the later commits change documents only), the top starting from the tile's
 floorplan views (`views_floorplan`) while the tile places. `make signoff`
 takes about three hours on 8 to 10 threads, as timed on the machine of
