@@ -221,3 +221,6 @@ if {![llength [info procs orfs_read_spef]]} {
 }
 
 source [file join [file dirname [info script]] .. common eco.tcl]
+
+# hold mend on the round's routed and extracted database
+source [file join [file dirname [info script]] eco_mend.tcl]
