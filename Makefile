@@ -96,7 +96,7 @@ $(eval $(call stage,ffe_tile,final,eco, \
 # views NAME,STAGE,DATABASE
 define views
 build/ffe_tile/stamps/$(1): build/ffe_tile/stamps/$(2).done FORCE
-	@scripts/stamp.sh $$@ '$$(DONT_USE_CELLS)' $$(tile_sdc) flow/common/views.tcl build/ffe_tile/stamps/$(2)
+	@scripts/stamp.sh $$@ '$$(DONT_USE_CELLS)' $$(tile_sdc) flow/common/views.tcl flow/common/view_arcs.tcl build/ffe_tile/stamps/$(2)
 
 build/ffe_tile/stamps/$(1).done: build/ffe_tile/stamps/$(1)
 	@mkdir -p build/ffe_tile/$(1)

@@ -20,7 +20,7 @@ handoff_orfs = $(call orfs,$(1)) NUM_CORES=1 TILE_VIEWS=$(CURDIR)/$(handoff)/ffe
 define handoff_level
 $(handoff)/stamps/$(1): $(2) FORCE
 	@scripts/stamp.sh $$@ '$(3)' build/$(1)/final/6_final.odb build/$(1)/final/6_final.v build/$(1)/final/6_final.gds \
-	  constraints/$(1).sdc flow/common/derates.tcl $(wildcard flow/handoff/*.tcl) $(2)
+	  constraints/$(1).sdc flow/common/derates.tcl flow/common/view_arcs.tcl $(wildcard flow/handoff/*.tcl) $(2)
 
 # the functional constraints without drivers and loads, for the timing views
 $(handoff)/view_sdc/$(1)_view.sdc: $(handoff)/stamps/$(1)

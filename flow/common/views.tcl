@@ -5,9 +5,12 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEW_SOURCE)
 
 # the SDC leaves the clock's driving cell out of a view, so that the top does
-# not count it into every arc
+# not count it into every arc, and the outputs' load is set aside here, since
+# write_timing_model counts it into each output's arrival beside the model's
+# own load axis, where the top adds its real load again
 set ::env(TIMING_VIEW) 1
 read_sdc $::env(SDC_FILE)
+set_load 0 [all_outputs]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # a routed database is extracted, an earlier one estimated from placement
@@ -34,5 +37,11 @@ set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
 set design $::env(DESIGN_NAME)
-write_timing_model -scene $corner -library_name ${design}_$corner $::env(VIEW_DIR)/${design}_$corner.lib
+# constraint arcs with the constraints' derates (flow/common/view_arcs.tcl).
+# Views with nominal setup and hold arcs let the top's flow and sign-off meet
+# setup into u_tile_7's window-slot clock gate that flat timing missed by
+# 18.9 ps at SS (lane_route_12)
+source [file join [file dirname [file normalize [info script]]] view_arcs.tcl]
+set arcs [write_derated_timing_model $corner ${design}_$corner $::env(VIEW_DIR)/${design}_$corner.lib]
+puts "views: $arcs constraint arcs of ${design}_$corner with derates"
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
