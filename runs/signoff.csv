@@ -8,20 +8,20 @@ ffe_lane,bench_partial_to_ns,18851
 ffe_lane,bench_symbols_per_cycle,32
 ffe_lane,bench_traffic_from_ns,282
 ffe_lane,bench_traffic_to_ns,38681
-ffe_lane,cell_area_um2,2207.46
+ffe_lane,cell_area_um2,2216.58
 ffe_lane,core_area_um2,55145.1
 ffe_lane,die_area_um2,55684.5
 ffe_lane,excepted_endpoints,824
 ffe_lane,exceptions,12
-ffe_lane,hold_slack_ns,-0.000197
+ffe_lane,hold_slack_ns,0.008896
 ffe_lane,max_delays_ns,1
 ffe_lane,multicycles,3
 ffe_lane,period_ns,1
-ffe_lane,power_mw,111.284
-ffe_lane,setup_slack_ns,0.00434
+ffe_lane,power_mw,111.325
+ffe_lane,setup_slack_ns,0.010335
 ffe_lane,synth_cells,9518
 ffe_lane,timed_endpoints,13080
-ffe_lane,wire_length_um,191269
+ffe_lane,wire_length_um,192868
 ffe_tile,bench_adapt_round_cycles,1536
 ffe_tile,bench_idle_from_ns,6453
 ffe_tile,bench_idle_to_ns,9637
