@@ -52,3 +52,6 @@ tile_release_2,ffe_tile,rebuilt from synthesis at 8c129ff (database equal to tha
 lane_route_11,ffe_lane,"sign-off (SIGNOFF OPEN: 2 slew pins, 0.3595 ns); rebuilt from synthesis at 8c129ff, ECO round with the crossing nets held at 85b1a14",11,"16,498",2200,54.5,8.0,0,1.1,0,0,lane_route_11.rst
 own_checks_7,both,"own checks on the rebuilt tile and lane_route_11: flat timing func/SS -19.5 ps and partial-load power 70.09% fail, the rest pass",11,"211,946",,54.5,-19.5,-56.9,1.1,,,own_checks_7.rst
 lane_route_12,ffe_lane,"sign-off (SIGNOFF FAIL: hold -0.2 ps at FF on one endpoint; 0 slew pins); global route with M7 over the tiles",11,,,,4.3,0,-0.2,0,0,lane_route_12.rst
+lane_route_13,ffe_lane,"ECO with the hold mend on lane_route_12's route in a second checkout at 5f8f147 (one LVT to RVT swap, hold -0.2 to +7.7 ps); sign-off there FAIL on a stale pending row and on the checkout's missing tile run",11,,,,4.3,0,7.7,0,0,lane_route_13.rst
+lane_route_14,ffe_lane,"sign-off (SIGNOFF PASS); rebuilt from synthesis on derated tile views at 3b36a7e, hold mend with nothing to mend",11,"16,686",2217,54.9,10.3,0,8.9,0,0,lane_route_14.rst
+handoff_6,both,"hand-off views of tile_route_4 and lane_route_14 at 4086a4c, read-back checks PASS",11,,,,,,,,,handoff_6.rst

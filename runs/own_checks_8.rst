@@ -1,0 +1,96 @@
+Own checks on tile_route_4 and lane_route_14
+============================================
+
+``scripts/own_checks.sh`` at ``9609ece``, after the recorded sign-off runs
+of both levels (the tile's of ``tile_release_2``, equal to
+``tile_route_4``, and ``lane_route_14``), on sign-off's netlists and
+parasitics; it ran beside the two release runs (about 56 minutes, most of
+it the power simulation)::
+
+   own: scan_shift_tile passed (90 s)
+   own: scan_shift_lane passed (531 s)
+   own: four_state passed (9 s)
+   own: rtl_checks passed (50 s)
+   own: cells_tile passed (1 s)
+   own: cells_lane passed (3 s)
+   own: flat_timing passed (525 s)
+   own: power_ratios FAILED
+   own: latency passed (0 s)
+   own: 8 passed, 1 failed
+
+Results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift
+     - 19 chains of the top with its tiles, 17,233 flops, all on a chain; the tile's chains alike
+   * - four-state and RTL checks
+     - pass (3 four-state cases, twelve bench runs with the bound checks, 268 readbacks)
+   * - cells
+     - 212,134 (8 x 24,431 + 16,686); SLVT 23.6% (top 7.7%); 97.9% of flops behind clock gates
+       (top 95.5%); top utilization 54.9%
+   * - flat timing
+     - func/SS setup +4.1 ps, hold +27.8 ps; func/FF setup +284.6 ps, hold +8.9 ps;
+       shift/SS setup +65.6 ps, hold +29.4 ps; shift/FF setup +276.8 ps, hold +8.9 ps
+   * - latency
+     - 8 cycles (limit 11)
+   * - idle power
+     - 6.9% of the workload at TT (6.6% with the memories)
+   * - partial-load power
+     - 70.12% of the workload at TT, FAIL (66.8% with the memories)
+
+Flat timing passes in all four cases, where ``own_checks_7`` failed setup
+at SS by 19.5 ps: the tile's views for the top now carry derated
+constraint arcs (``runs/lane_route_14.rst``).
+
+Power
+-----
+
+One gate-level simulation of the three windows on the final netlists
+(build 769 s, runs 70 s), with sign-off's TT parasitics of both levels::
+
+   power workload   92.776 mW standard cells (clock tree 17.594, clock gates 0.966, flops 21.364, logic 52.891), SRAMs 4.654 mW, 38,399 ns
+   power idle        6.436 mW standard cells (clock tree 4.763, clock gates 0.293, flops 0.491, logic 0.895), 3,184 ns
+   power partial    65.059 mW standard cells (clock tree 13.772, clock gates 0.758, flops 14.747, logic 35.820), 4,538 ns
+   ratio idle     6.9% at Liberty TT, limit 15%: PASS (6.6% with the SRAMs)
+   ratio partial  70.1% at Liberty TT, limit 70%: FAIL (66.8% with the SRAMs)
+
+The same activity at the slow corner (``scripts/power_ratios.sh --source
+signoff --liberty-corner SS --saif-from build/power_ratios``, 222 s)::
+
+   power workload   80.407 mW standard cells (leakage 4.167)
+   power idle       10.588 mW standard cells (leakage 6.131)
+   power partial    58.030 mW standard cells (leakage 5.080)
+   ratio idle     13.2%, limit 15%: PASS
+   ratio partial  72.2%, limit 70%: FAIL
+
+The memory figures are estimates on their typical-only model.
+
+.. list-table:: Partial-load ratio at TT by run
+   :header-rows: 1
+
+   * - Run
+     - Workload, mW
+     - Partial, mW
+     - Ratio
+   * - ``lane_route_9`` (``own_checks_6``)
+     - 92.765
+     - 64.919
+     - 69.98%
+   * - ``lane_route_11`` (``own_checks_7``)
+     - 92.765
+     - 65.019
+     - 70.09%
+   * - ``lane_route_14``
+     - 92.776
+     - 65.059
+     - 70.12%
+
+The tiles' share is unchanged between these runs (the same tile database);
+the partial case moves with the top's own cells. The top's hold buffers
+(about 0.85 mW in the partial case on ``lane_route_11``) and the ring
+tree's 310 delay cells (0.85 mW in every case) weigh on every case alike.
+The ratio stays listed in ``signoff/pending``.

@@ -16,45 +16,37 @@ once and placed eight times.
 
 ![ffe_lane routed: eight tiles in a row, the engine above the memories in the east column, crossing and reset logic in the west band, feeder and gather along the south edge](doc/pictures/ffe_lane_routed.png)
 
-The picture is the routed top of run `lane_route_12` (cells coloured by
+The picture is the routed top of run `lane_route_14` (cells coloured by
 unit, `make pictures`); the routed tile of run `tile_route_4` is in
 `doc/pictures/ffe_tile_routed.png`. The other pictures in `doc/pictures`
 belong to the floorplan records that name them (`lane_floorplan_3`,
 `lane_floorplan_4`, `tile_grt_4`).
 
-**Status: not signed off.** The RTL is frozen at commit `4b624df`. The
-tile ends `SIGNOFF PASS`: run `tile_route_4` (27 checks pass, judged
-again at `bd3e4c8`, with the tile bench `tb/ffe_tile_tb.sv`), rebuilt from
-synthesis on a new machine at `8c129ff` with the same database and
-figures, and with the release bars, which count the lane bench alone
-(`tile_release_2`: 28 pass, mutants 86.7% and 70%). The top's last run,
-`lane_route_12` (the flow of `c717a77`, its stages before the global route
-those of `lane_route_11`), ends `SIGNOFF FAIL`: 28 checks pass and one
-fails, hold at FF on one endpoint by 0.2 ps
-(`u_crossing.cfg_data[11]` to `u_crossing.shadow_setting[104]/SI`), which
-the ECO round's hold repair left; that miss is now a row of
-`signoff/pending`, so the same database reads `SIGNOFF OPEN` on it (seen
-with `signoff run --only slack`; the whole run was not repeated). Its slew passes at every corner (worst
-0.28 ns against 0.32), the item that had stayed open since `lane_route_6`:
-the global router now sees M7 over the tiles, so the nets across the tile
-row climb beside their drivers and loads. Setup (+4.3 ps at SS) and port
-skew (42.3 ps against 50) pass. The run before it, `lane_route_11`, ended
-`SIGNOFF OPEN` on 2 slew pins (0.3595 ns) with hold +1.1 ps. The own
-checks of `own_checks_7` were run on `lane_route_11`; on `lane_route_12`
-only those named in `runs/lane_route_12.rst`. Tile figures come from
-`tile_route_4`; top figures from `lane_route_12` where the table says so,
-else from `lane_route_11`. Figures of the top rest on the memory's
-typical-only timing view and are estimates.
+**Status: signed off, release 1.0.** Both levels end `SIGNOFF PASS` with
+the release bars (`runs/release_1.rst`, at `9609ece`): the tile on run
+`tile_route_4` (28 checks pass) and the top on run `lane_route_14` (30
+pass; 29 in the recorded run). The RTL is frozen at commit `4b624df`. The
+top's flow is that of `3b36a7e`: its tile views carry the constraints'
+derates on their setup and hold arcs, as the hand-off views do, and its ECO
+stage ends with a hold mend that swaps threshold flavours without touching
+a wire. The project's own checks pass except the partial-load power ratio
+(70.12% at TT and 72.2% at SS against 70%, see Open), and flat timing of
+the whole macro passes at both corners in both modes. Tile figures come from
+`tile_route_4`, top figures from `lane_route_14`, own checks from
+`own_checks_8` and hand-off views from `handoff_6`, unless the table says
+otherwise. Figures of the top rest on the memory's typical-only timing
+view and are estimates.
 
-The top's flow blocks M2 to M6 over the tile row, so that the 17 nets
-between the bands cross on M7, with 16x drivers set before the global
-route (`runs/lane_grt_4.rst`); the tile's master takes the class CORE for
-each global route call, since the installed global router blocks M7 over
-an instance of class BLOCK (`runs/lane_route_11.rst`,
-`runs/lane_route_12.rst`); and its ECO round routes the die afresh along
-its guides with the crossing nets held from its repairs. A clean `make
-signoff NUM_CORES=8` at this commit rebuilds the tile as `tile_route_4`
-and the top as `lane_route_12`.
+The top's flow blocks M2 to M6 over the tile row, so that the nets between
+the bands cross on M7, with 16x drivers set before the global route
+(`runs/lane_grt_4.rst`). The tile's master takes the class CORE for each
+global route call, since the installed global router blocks M7 over an
+instance of class BLOCK (`runs/lane_route_12.rst`). The ECO round routes
+the die afresh along its guides with the crossing nets held from its
+repairs. The run `lane_route_14` was built from the tile's views onwards
+at `3b36a7e` (`runs/lane_route_14.rst`); its make was stopped once during
+the detailed route and finished by the stage's own commands, and a clean
+`make signoff` from an empty build folder has not been run at this commit.
 
 ## RTL freeze
 
@@ -89,30 +81,52 @@ reset logic, the engine above the memories in the east column, capture
 logic between the memory columns, islands of 2 rows along the tiles' north
 edges for the beat registers and repeaters), a south channel of 32 rows and
 a north channel of 22. Measured cell areas: tile 3,231.5 um2 in a core of
-5,345.1 um2 (60.5%, run `tile_route_4`); the top's own logic 2,200.8 um2
-and taps in rows of 4,176 um2 (54.5%, run `lane_route_11`).
+5,345.1 um2 (60.5%, run `tile_route_4`); the top's own logic 2,216.6 um2
+and taps 76.4 um2 in rows of 4,176 um2 (54.9%, run `lane_route_14`).
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| port skew | at most 50 ps at every corner | top 42.3 ps at SS | `lane_route_12` |
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | tile setup +22.0 ps, hold +6.2 ps; top setup +4.3 ps (SS), hold -0.2 ps (FF, one endpoint, fails) | `tile_route_4`, `lane_route_12` |
-| throughput | 32 symbols per cycle | 32 | bench `workload` in `tile_route_4`, `lane_route_11` |
-| ADC to decision latency | at most 11 cycles | 8 | bench `workload` in `lane_route_11` (`scripts/latency.sh`) |
-| adaptation round | at most 1,536 cycles | 1,536 | bench `workload` in `tile_route_4`, `lane_route_11` |
-| size | about 206,000 placed cells | 211,946 (8 x 24,431 + 16,498) | `tile_route_4`, `lane_route_11` (`scripts/measure_cells.sh`) |
-| outline | tile at most 5,700 um2, top at most 58,000 um2 | tile 5,445.9; top 55,684.5 | `tile_route_4`, `lane_route_11` |
+| port skew | at most 50 ps at every corner | top 43.2 ps at SS, 37.2 at TT, 33.4 at FF | `lane_route_14` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | tile setup +22.0 ps, hold +6.2 ps; top setup +10.3 ps (SS), hold +8.9 ps (FF); flat setup +4.1 ps (SS), hold +8.9 ps (FF) | `tile_route_4`, `lane_route_14`, flat in `own_checks_8` |
+| throughput | 32 symbols per cycle | 32 | bench `workload` in `tile_route_4`, `lane_route_14` |
+| ADC to decision latency | at most 11 cycles | 8 | bench `workload` in `lane_route_14` (`scripts/latency.sh`) |
+| adaptation round | at most 1,536 cycles | 1,536 | bench `workload` in `tile_route_4`, `lane_route_14` |
+| size | about 206,000 placed cells | 212,134 (8 x 24,431 + 16,686) | `tile_route_4`, `lane_route_14` (`scripts/measure_cells.sh`) |
+| outline | tile at most 5,700 um2, top at most 58,000 um2 | tile 5,445.9; top 55,684.5 | `tile_route_4`, `lane_route_14` |
 | taps per equalizer | 8 to 12 | 11 | `runs/taps_choice.rst` |
 | tile utilization | starts at 58% | 60.5% routed | `tile_route_4` |
-| top utilization | starts at 52% | 54.5% routed (own check window 49 to 60%) | `lane_route_11` |
-| SLVT share | at most 32% of cells | 23.6% of the macro (tile 25.0%, top 7.7%) | `lane_route_11` (`scripts/measure_cells.sh`) |
-| flops behind clock gates | at least 90% | 97.9% of the macro (top 95.5%) | `lane_route_11` (`scripts/measure_cells.sh`) |
-| idle power | at most 15% of full load | 6.9% of 92.8 mW (standard cells, workload, TT, flow parasitics; 6.6% with the memories, an estimate); 13.2% at SS on `lane_route_9` (`own_checks_6`) | `own_checks_7` on `tile_route_4` and `lane_route_11` |
-| partial-load power | at most 70% of full load | 70.09% at TT, flow and sign-off parasitics alike, over the limit (66.7% with the memories, an estimate on their typical-only model); 69.98% on `lane_route_9` and 72.1% at SS there (`own_checks_6`); was 91.3% on `31aef09` | `own_checks_7` on `tile_route_4` and `lane_route_11` |
-| static IR drop | 0.7% tile, 2.3% top | tile 0.34%, top 1.28% | `tile_route_4`, `lane_route_12` |
-| bench coverage | 90% of lines and branches | 100% and 100% on both levels | `tile_route_4`, `lane_route_11` |
-| bench mutants | 85% of 30, 70% of 20 in control | top 86.7% (26 of 30), 80% (16 of 20) (`lane_route_11` and `lane_route_12` alike); tile 93.3% (28 of 30), 75% (15 of 20) with the tile bench, 86.7% and 70% by the lane bench alone | `lane_route_11`, `tile_route_4`, `tile_release_2`, `runs/mutants_1.rst` |
+| top utilization | starts at 52% | 54.9% routed (own check window 49 to 60%) | `lane_route_14` |
+| SLVT share | at most 32% of cells | 23.6% of the macro (tile 25.0%, top 7.7%) | `lane_route_14` (`scripts/measure_cells.sh`) |
+| flops behind clock gates | at least 90% | 97.9% of the macro (top 95.5%) | `lane_route_14` (`scripts/measure_cells.sh`) |
+| idle power | at most 15% of full load | 6.9% of 92.8 mW (standard cells, workload, TT, sign-off parasitics; 6.6% with the memories, an estimate); 13.2% at SS | `own_checks_8` on `tile_route_4` and `lane_route_14` |
+| partial-load power | at most 70% of full load | 70.12% at TT, over the limit (66.8% with the memories, an estimate on their typical-only model); 72.2% at SS; 69.98% on `lane_route_9` (`own_checks_6`); was 91.3% on `31aef09` | `own_checks_8` on `tile_route_4` and `lane_route_14` |
+| static IR drop | 0.7% tile, 2.3% top | tile 0.34%, top 1.28% | `tile_route_4`, `lane_route_14` |
+| bench coverage | 90% of lines and branches | 100% and 100% on both levels | `tile_route_4`, `lane_route_14` |
+| bench mutants | 85% of 30, 70% of 20 in control | top 86.7% (26 of 30), 80% (16 of 20); tile 93.3% (28 of 30), 75% (15 of 20) with the tile bench, 86.7% and 70% by the lane bench alone | `lane_route_14`, `tile_route_4`, `release_1`, `runs/mutants_1.rst` |
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its release runs (`runs/release_1.rst`) ran
+at commit `9609ece`; the commits after it up to the tag change records,
+documents, pictures and the own-check rows of `signoff/pending` only.
+
+| Level | Run | Verdict with `signoff run --release` |
+|---|---|---|
+| `ffe_tile` | `tile_route_4` | `SIGNOFF PASS`, 28 passed |
+| `ffe_lane` | `lane_route_14` | `SIGNOFF PASS`, 30 passed |
+
+Pending rows (`signoff/pending`), both of the project's own power check:
+`power_partial` (70.12% at TT against 70%) and `power_partial_slow`
+(72.2% at SS). No row names a sign-off item.
+
+Hand-off views: `make -j 3 handoff` and `make handoff-check` (run
+`handoff_6`) build and read back the GDS, netlist, SPEF at three corners,
+SDC of both modes, LEF abstract and Liberty views at three corners of both
+levels, and the pin order; `doc/integration.rst` is the integration
+reference. Power, IR drop and every path through a memory rest on the
+memory's typical-only model and are estimates.
 
 ## Using the repository
 
@@ -136,12 +150,12 @@ NumPy.
 `make test` took 9.6 minutes on a clean checkout of `4afdc82` (CI, 9 of
 9 passed; the later commits change documents only), the top starting from the tile's
 floorplan views (`views_floorplan`) while the tile places. `make signoff`
-takes about three hours on 8 to 10 threads, as timed on the machine of
-`tile_release_2` and `lane_route_11`: the tile to its views 55 minutes,
-the top 80 (39 from synthesis to the routed database, 12 of them in
-detailed routing, and 34 for its ECO round, most of it the fresh detailed
-route), the tile's `signoff run` 16 minutes and the top's 31, and the own
-checks about 50 minutes, most of it the power simulation (`own_checks_6`). `build/` receives every database; each stage reruns only when
+takes about two and a half hours on 8 threads, as timed on the machine of
+`tile_release_2` and `lane_route_14`: the tile to its views 55 minutes,
+the top 50 (28 from synthesis to the routed database, 20 of them in
+detailed routing, and 21 for its ECO round, most of it the fresh detailed
+route), the tile's `signoff run` 16 minutes and the top's 17, and the own
+checks about 50 minutes, most of it the power simulation (`own_checks_8`). `build/` receives every database; each stage reruns only when
 the content of one of its inputs changes.
 
 The own checks (`scripts/own_checks.sh`, run by `make signoff` after both
@@ -163,11 +177,14 @@ mode, a LEF abstract and Liberty views at the slow, typical and fast corners,
 and the pin order, with a manifest naming the run and commit of each file.
 The setup and hold arcs of the Liberty views carry the constraints' 5%
 derates, and their delay arcs are nominal for the user's own derates.
-`scripts/check_handoff.sh` reads them back (`runs/handoff_5.rst`). On the views of `tile_route_4`
-and `lane_route_9` the pins and ports read back equal to the DEF, the pin
+`scripts/check_handoff.sh` reads them back (`runs/handoff_6.rst`). On the views of `tile_route_4`
+and `lane_route_14` the pins and ports read back equal to the DEF, the pin
 order file and the netlists, the top's setup arcs from `adc_data[0]` equal
 flat timing at all three corners, and its clock-to-output arcs agree within
-0.6 ps. `doc/integration.rst` holds the integration notes.
+0.4 ps. The tile's views for the top's own flow and sign-off
+(`make tile-views`) time their constraint arcs with the derates in the same
+way (`flow/common/view_arcs.tcl`). `doc/integration.rst` holds the
+integration notes.
 
 | Folder | Contents |
 |---|---|
@@ -190,6 +207,25 @@ flat timing at all three corners, and its clock-to-output arcs agree within
   the three locked bench goals met.
 - The tile: `SIGNOFF PASS` in run `tile_route_4` (`runs/tile_route_4.rst`),
   its outline 5,445.9 um2 within the 5,700 goal.
+- The top: `SIGNOFF PASS` in run `lane_route_14` (`runs/lane_route_14.rst`),
+  and both levels with the release bars (`runs/release_1.rst`).
+- Hold at FF on `u_crossing.shadow_setting[104]/SI` (-0.2 ps in
+  `lane_route_12`): the ECO stage's hold mend (`flow/ffe_lane/eco_mend.tcl`)
+  takes the drivers of an endpoint still under 3 ps to a slower threshold
+  flavour of the same layout, so that no wire changes; on `lane_route_12`'s
+  database it gave +7.7 ps by one LVT to RVT swap (`runs/lane_route_13.rst`).
+  A buffer at the pin was tried first and its incremental detailed route
+  came to 329 violations about kept wires.
+- Flat timing (setup -18.9 ps at SS in the functional mode on
+  `lane_route_12`, into `u_tile_7`'s window-slot clock gate): the tile's
+  views for the top's flow and sign-off now carry the constraints' derates
+  on their setup and hold arcs and leave the view SDC's output load out,
+  so the top's flow repaired those paths; all four cases pass on
+  `lane_route_14` (setup +4.1 ps at SS, hold +8.9 ps at FF, `own_checks_8`).
+- Slew of the nets across the tile row (0.3595 ns in `lane_route_11`):
+  with M7 over the tiles for the global router they climb beside their
+  drivers and loads (`runs/lane_route_12.rst`); worst 0.282 ns in
+  `lane_route_14`.
 - The top's compact floorplan: 55,684.5 um2 within the 58,000 goal, the
   top's own cells at 54.5% of their rows within the window of 49 to 60%,
   routed with no detailed-route violation (`runs/lane_floorplan_4.rst`,
@@ -221,17 +257,17 @@ flat timing at all three corners, and its clock-to-output arcs agree within
 - The beat repeaters' nets are named apart from their instances where
   `flow/ffe_lane/rows.tcl` creates them.
 - Line and branch coverage at 100% on both levels; mutants at or above
-  both bars on both levels (`tile_route_4`, `tile_release_2`, `lane_route_11`).
+  both bars on both levels (`tile_route_4`, `lane_route_14`, `release_1`).
 - Scan: two chains in each tile, two `clk` chains and one `ring_clk` chain
   at the top, stitched by placement; the scan shift simulation flushes
   every chain of the final tile and of the final top with its tiles
-  (`own_checks_7`).
+  (`own_checks_8`).
 - Four-state simulation: no control output unknown after each reset
-  (`scripts/four_state.sh`, `own_checks_7`).
+  (`scripts/four_state.sh`, `own_checks_8`).
 - SLVT share, flops behind clock gates and the top's utilization
-  (`scripts/measure_cells.sh` on `lane_route_11`).
-- Hand-off views of `tile_route_4` and `lane_route_9` and their read-back
-  checks (`runs/handoff_5.rst`, `runs/handoff_4.rst`): pins, ports, setup and clock-to-output
+  (`scripts/measure_cells.sh` on `lane_route_14`).
+- Hand-off views of `tile_route_4` and `lane_route_14` and their read-back
+  checks (`runs/handoff_6.rst`, `runs/handoff_4.rst`): pins, ports, setup and clock-to-output
   arcs read back; the integration notes. The setup arcs were 29.1 ps short
   of flat timing at SS (`runs/handoff_3.rst`), because `write_timing_model`
   leaves the derates out; the views now time their constraint arcs again
@@ -246,44 +282,20 @@ flat timing at all three corners, and its clock-to-output arcs agree within
 
 ## Open
 
-- Top (run `lane_route_12`, `SIGNOFF FAIL`, `runs/lane_route_12.rst`):
-  hold at FF misses by 0.2 ps on `u_crossing.shadow_setting[104]/SI`, one
-  of 6,436 endpoints, which the ECO round's hold repair left (the same
-  endpoint limited hold at +1.1 ps in `lane_route_11`); listed in
-  `signoff/pending` with its attempt and next step. The slew item is
-  closed in this run (0 pins; 2 pins at 0.3595 ns in `lane_route_11`, 4 at
-  0.454 ns in `lane_route_9`), so its row has left `signoff/pending`.
-- Flat timing (`scripts/flat_timing.sh`, `own_checks_7`, listed in
-  `signoff/pending`): on `lane_route_11` the functional mode misses setup
-  at SS by 19.5 ps (7 endpoints), from the top's `u_crossing.cfg_data[0]`
-  through a weak INVx3 into `u_tile_7`'s window slot 10 clock gate, while
-  the top's sign-off, which reads the tile through the flow's tile views
-  with nominal constraint arcs, meets it. The other three cases pass (hold
-  +1.1 ps at FF, +16.6 ps at SS). On `lane_route_12` setup at SS misses
-  by 18.9 ps (9 endpoints) and hold at FF by 0.2 ps in both modes, on the
-  endpoint that its sign-off fails. On `lane_route_9` all four passed
-  (`own_checks_6`: setup +10.1 ps, hold +1.5 ps).
-- Partial-load power at the typical corner: 70.09% of the workload's
-  standard-cell power on `lane_route_11` (flow and sign-off parasitics alike, `own_checks_7`),
-  over the 70% limit by 0.09 points; it was 69.98% on `lane_route_9`.
-  Listed in `signoff/pending` with its attempts.
-- Release 1.0 is not made: it waits for both levels to end `SIGNOFF PASS`
-  (the tile passes with the release bars, `tile_release_2`).
-- The tile's timing views for the top's own flow (`make tile-views`,
-  `flow/common/views.tcl`) still carry nominal constraint arcs and count
-  the tile SDC's 4 fF output load twice; the hand-off views no longer do
-  (`runs/handoff_4.rst`). Changing them changes the top's next run, and
-  is the cause that flat timing points to on `lane_route_11`.
-- The ring tree adds 310 delay cells and the trunk to the always-on part of
-  the clock tree, which the idle and partial-load ratios carry in every
-  case: the workload's clock tree power rose from 17.368 to 17.562 mW at TT,
-  and the partial case sat at 69.98% of the workload on `lane_route_9`
-  (`own_checks_6`; 69.96% in `own_checks_4`) and at 70.09% on
-  `lane_route_11` (`own_checks_7`).
-- Partial-load power at the slow corner: 72.1% of the workload's
-  standard-cell power against the 70% limit (`own_checks_6`); the project
-  judges the ratios at the typical corner (69.98%), and at SS leakage,
-  about 7 times the typical, lifts every case alike.
+- Partial-load power at the typical corner: 70.12% of the
+  workload's standard-cell power on `lane_route_14` (`own_checks_8`), over
+  the 70% limit; listed in `signoff/pending` with its attempts (the design
+  as built, 91.3%; the four estimated changes and the disabled taps'
+  gating, 69.96 to 69.98% on `lane_route_6` and `lane_route_9`; 70.09% on
+  `lane_route_11`). The ring tree's 310 delay cells and its trunk sit in the
+  always-on part of the clock tree, which every case carries alike.
+- Partial-load power at the slow corner: 72.2% of the workload on
+  `lane_route_14` (`own_checks_8`), listed in `signoff/pending`. At SS leakage, about 7 times the typical, lifts every
+  case alike. The project judges the ratios at the typical corner.
+- A clean `make signoff` from an empty build folder has not been run at
+  this commit. The top's run `lane_route_14` was finished by the route
+  stage's own commands after its make was stopped during the detailed
+  route.
 - Surviving mutants (`runs/mutants_1.rst`). The tile bench
   `tb/ffe_tile_tb.sv` drives the tile on its own ports and catches the
   freeze write's valid term, the level 3 reset value and the slicer reset,
