@@ -55,3 +55,5 @@ lane_route_12,ffe_lane,"sign-off (SIGNOFF FAIL: hold -0.2 ps at FF on one endpoi
 lane_route_13,ffe_lane,"ECO with the hold mend on lane_route_12's route in a second checkout at 5f8f147 (one LVT to RVT swap, hold -0.2 to +7.7 ps); sign-off there FAIL on a stale pending row and on the checkout's missing tile run",11,,,,4.3,0,7.7,0,0,lane_route_13.rst
 lane_route_14,ffe_lane,"sign-off (SIGNOFF PASS); rebuilt from synthesis on derated tile views at 3b36a7e, hold mend with nothing to mend",11,"16,686",2217,54.9,10.3,0,8.9,0,0,lane_route_14.rst
 handoff_6,both,"hand-off views of tile_route_4 and lane_route_14 at 4086a4c, read-back checks PASS",11,,,,,,,,,handoff_6.rst
+own_checks_8,both,"own checks on tile_route_4 and lane_route_14: 8 of 9 pass; flat timing passes in all four cases (func/SS setup +4.1 ps); partial-load power 70.12% at TT fails",11,"212,134",,54.9,4.1,0,8.9,,,own_checks_8.rst
+release_1,both,"signoff run --release on both levels at 9609ece: SIGNOFF PASS (tile 28, top 30)",11,,,,,,,,0,release_1.rst
