@@ -9,23 +9,54 @@ there names every file with the run that made its database and the commit
 of the checkout that wrote the views. ``scripts/check_handoff.sh`` reads the
 views back (see `Read-back checks`_).
 
-The macro is not signed off. The figures below name their run:
-``tile_route_4`` for the tile, ``lane_route_9`` for the top and
-``own_checks_6`` for the project's own checks; a figure from an earlier run
-says so. A figure that rests on the
-memory's typical-only timing view or on a timing abstract of the tile is
-marked as an estimate.
+The macro is signed off. Both levels end ``SIGNOFF PASS`` with the
+release bars in run ``release_1`` (``runs/release_1.rst``), the tile on the
+database of ``tile_route_4`` and the top on that of ``lane_route_14``. The
+figures below name their run: ``tile_route_4`` for the tile,
+``lane_route_14`` for the top, ``own_checks_8`` for the project's own
+checks and ``handoff_6`` for the hand-off views. A figure from an earlier
+run says so, and the records of all runs are in ``runs/``. A figure that
+rests on the memory's typical-only timing view or on a timing abstract of
+the tile is marked as an estimate. The own checks pass except the
+partial-load power ratio, which is just over its limit (see `Open items`_).
 
-The top's later run ``lane_route_11`` (``runs/lane_route_11.rst``) has the
-same outline, pins, clocks, grid and scan chains; its flow blocks M2 to M6
-over the tile row for the top's own routing. It ends ``SIGNOFF OPEN`` on
-2 slew pins, with setup +8.0 ps at SS, hold +1.1 ps at FF and port skew
-36.2 ps; on it flat timing misses setup at SS by 19.5 ps and the partial
-load is 70.09% of the workload (``own_checks_7``). No hand-off views have
-been built from it, so the figures below stay those of ``lane_route_9``.
-The run after it, ``lane_route_12`` (``runs/lane_route_12.rst``), lets the
-top's global route use M7 over the tiles; it passes the slew limit and
-ends ``SIGNOFF FAIL`` on one hold endpoint at FF by 0.2 ps.
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - ``ffe_tile`` (``tile_route_4``)
+     - ``ffe_lane`` (``lane_route_14``)
+   * - setup at SS
+     - +22.0 ps
+     - +10.3 ps; flat, with the tiles, +4.1 ps
+   * - hold at FF
+     - +6.2 ps
+     - +8.9 ps; flat, with the tiles, +8.9 ps
+   * - ``clk`` port skew at SS (limit 50 ps)
+     - 40.8 ps
+     - 43.2 ps
+   * - clock slew at TT (limit 60 ps)
+     - 35.9 ps
+     - 39.9 ps
+   * - signal slew at SS (limit 0.32 ns)
+     - 0 pins over, worst 0.261 ns
+     - 0 pins over, worst 0.282 ns
+   * - static IR drop
+     - 0.34% (limit 0.7%)
+     - 1.02% ``VDD``, 1.28% ``VSS`` (limit 2.3%)
+   * - outline
+     - 5,445.9 um2
+     - 55,685 um2
+   * - cells, fill and taps aside (``scripts/measure_cells.sh``)
+     - 24,431
+     - 16,686 of the top's own, 212,134 in the macro
+
+The top's timing and IR drop figures are estimates, because every path
+through a memory is timed on its typical-only view, the memories' power
+comes from that model, and the top's sign-off times the tiles through their
+timing models. The flat figures come from ``scripts/flat_timing.sh`` on
+both netlists and sign-off's parasitics, in both modes. The tile's skew and slew figures are those of its release run
+in ``release_1``, on the same database.
 
 Views
 -----
@@ -65,14 +96,19 @@ The setup and hold arcs carry the committed derates, with the data late and
 the capture clock early for setup and the reverse for hold, because one
 constraint value folds the data and clock paths together and a derate on
 the user's side cannot reach them. OpenROAD's ``write_timing_model`` leaves
-every derate out, so ``flow/handoff/views.tcl`` times each constraint arc
-again with the derates and writes that value in its place. It first checks
-that the same search without derates gives the model's own value for every
-constraint arc (1,080 in the top's model, 552 in the tile's). The user must
-therefore derate the macro's cell delays by 5% and its constraint arcs not
-at all, as the committed constraints do. The kit has one
-set of extraction rules, so the three SPEF files of a level carry the same
-values. The flow's own ``6_final.sdc`` is not handed off, because it holds a
+every derate out, so ``flow/common/view_arcs.tcl`` times each constraint
+arc again with the derates and writes that value in its place. It first
+checks that the same search without derates gives the model's own value for
+every constraint arc (1,080 in the top's model, 552 in the tile's,
+``handoff_6``). The user must therefore derate the macro's cell delays by
+5% and its constraint arcs not at all, as the committed constraints do.
+
+The tile's views that the top's own flow and sign-off read (``make
+tile-views``, ``flow/common/views.tcl``) are written in the same way, with
+derated setup and hold arcs and no output load in the arrivals, so the top
+is built and signed off against the same tile arcs that the hand-off views
+carry. The kit has one set of extraction rules, so the three SPEF files of
+a level carry the same values. The flow's own ``6_final.sdc`` is not handed off, because it holds a
 false path on ``scan_en`` that only its timing repair uses.
 
 Outline and pins
@@ -158,9 +194,11 @@ no driver, so the integrator's own driver and load apply.
      - 400 ps to the synchronizer, bounded to 1,000 ps in all, no hold
      - same
 
-Every port register is clocked within 38.8 ps of the mean arrival at
-the slow corner, against the specification's 50 ps (``lane_route_9``), so
-the budgets above hold as given.
+Every ``clk`` port register is clocked within 43.2 ps of the mean arrival
+at the slow corner, 37.2 ps at the typical and 33.4 ps at the fast one,
+against the specification's 50 ps, and every ``ring_clk`` port register
+within 41.7 ps at the slow corner (``lane_route_14``). The budgets above
+therefore hold as given.
 
 Clocks
 ------
@@ -178,23 +216,23 @@ the integrator balances the lane's clock to the macro's pin only.
      - typical
      - fast
    * - ``clk``, every register of top and tiles
-     - 424.0 ps
-     - 325.7 ps
-     - 268.7 ps
+     - 405.4 ps
+     - 308.6 ps
+     - 252.6 ps
    * - ``ring_clk``
-     - 197.3 ps
-     - 145.8 ps
-     - 116.3 ps
+     - 193.2 ps
+     - 142.7 ps
+     - 114.0 ps
 
 These come from ``scripts/check_handoff.sh`` on the hand-off netlists and
-SPEF files of ``tile_route_4`` and ``lane_route_9`` (``handoff_5``), with no
-driver at the clock pin. They are estimates, because the memories' clock
+SPEF files of ``tile_route_4`` and ``lane_route_14`` (``handoff_6``), with
+no driver at the clock pin. They are estimates, because the memories' clock
 pins load the tree through their typical-only model. Flat timing with
 sign-off's own parasitics and a ``BUFx2_ASAP7_75t_R`` at the pin
-(``own_checks_6``) has the tiles' registers clocked 11.2 ps after the top's
-mean at the slow corner and 18.5 ps after at the fast one; with the tile
-trunk's two delay buffers of ``lane_route_4`` they were 97.9 and 54.3 ps
-after.
+(``lane_route_14``) has the tiles' registers clocked 12.4 ps ahead of the
+top's mean at the slow corner and 2.8 ps ahead at the fast one. With the
+tile trunk's two delay buffers of ``lane_route_4`` they were 97.9 and
+54.3 ps after it.
 
 The top's own registers stand in the bands around the tile row, so its
 clock tree follows them. A trunk leaves the ``clk`` port both ways along the
@@ -214,7 +252,7 @@ and one at each tile pin. A pitch of 50 um made the latest branch 476 ps
 at SS on the placement of ``lane_route_8``, with 682 delay cells, and a
 pitch of 120 um made it 446 ps on longer wires; 80 um gave 431 to 444 ps.
 
-.. list-table:: Clock tree of ``lane_route_9`` (tree stage, SS, placement estimates)
+.. list-table:: Clock tree of ``lane_route_14`` (tree stage, SS, placement estimates)
    :header-rows: 1
 
    * - Item
@@ -224,13 +262,20 @@ pitch of 120 um made it 446 ps on longer wires; 80 um gave 431 to 444 ps.
    * - branches
      - 72 (48 clock gates, 24 clusters of 98 free registers)
    * - delay cells
-     - 310 in 35 lines
+     - 320 in 36 lines
    * - target
-     - 470.4 ps (tile clock pins at 198.4 ps)
+     - 470.4 ps (tile clock pins at 198.4 ps, latest branch without delay
+       441.4 ps)
    * - branch means against the target
-     - -11.6 to +19.7 ps
-   * - ``clk`` registers of the top
-     - 436.8 to 517.7 ps, mean 469.1 ps
+     - -12.9 to +17.4 ps
+   * - mean arrival at the top's ``clk`` registers
+     - 477.4 ps free, 467.2 ps behind clock gates
+
+Routed, with sign-off's parasitics and a ``BUFx2_ASAP7_75t_R`` at the pin,
+the top's 2,168 ``clk`` registers are clocked from 412.6 to 506.8 ps at SS
+(mean 441.2 ps) and the tiles' 14,680 from 409.7 to 483.4 ps (mean
+428.8 ps), by flat timing of ``lane_route_14``. These are estimates for the
+reason given above.
 
 ``ring_clk`` is asynchronous to ``clk`` and runs at 125 MHz. Configuration
 crosses from ``ring_clk`` to ``clk`` as held data with a request toggle, and
@@ -281,11 +326,6 @@ that sees ``rst_n`` high.
      - the first ring frame is registered at the third ``ring_clk`` edge
        that sees the pin high; ``clk`` traffic continues throughout
 
-A revision of the RTL that resets the tiles' state 3 edges after the top's
-compute reset is in progress. It changes only the tiles' row of the table
-above, to edge ``e0 + 5``; the minimum lengths stay at 48 ``clk`` and 4
-``ring_clk`` cycles.
-
 While ``rst_n`` is low ``adc_valid`` is ignored and ``dec_valid`` stays
 low. A reset of either domain abandons a configuration transfer or readback
 in flight, which the master sees in the status register.
@@ -294,8 +334,10 @@ Scan
 ----
 
 ``scan_en`` is held low in ``func`` and high in ``shift``. It selects the
-scan input of every flop and opens every clock gate. The chains invert,
-because the scan flop has only an inverted output.
+scan input of every flop and opens every clock gate. The scan flop has
+only an inverted output, so a chain of odd length (each tile's chain of 917
+flops, and the ring chain) shifts its data out inverted, and a chain of even
+length shifts it out true.
 
 .. list-table::
    :header-rows: 1
@@ -307,19 +349,21 @@ because the scan flop has only an inverted output.
    * - two in each tile ``t``
      - ``scan_in[2t+1:2t]``, ``scan_out[2t+1:2t]``
      - ``clk``
-     - 1,835 a tile, about 918 a chain (``tile_route_4``)
+     - 1,835 a tile, 917 and 918 a chain (``tile_route_4``)
    * - top, two chains
      - ``scan_in[17:16]``, ``scan_out[17:16]``
      - ``clk``
-     - together with the ring chain 2,553 (``lane_route_9``)
+     - 1,084 a chain (``lane_route_14``)
    * - top, ring chain
      - ``scan_in[18]``, ``scan_out[18]``
      - ``ring_clk``
-     - 385 clocked by ``ring_clk`` (``lane_route_9``)
+     - 385 (``lane_route_14``)
 
-The scan shift simulation of ``own_checks_6`` flushed all 19 chains of the
-final top of ``lane_route_9`` with its eight tiles, 17,233 flops (1,835 in
-each tile, 2,553 at the top).
+The scan shift simulation of ``own_checks_8`` traced and flushed all 19
+chains of the final top of ``lane_route_14`` with its eight tiles, 17,233
+flops (1,835 in each tile, 2,553 at the top), every flop on a chain. It
+flushed the two chains of the final tile of ``tile_route_4`` on their own
+as well.
 
 Power grid
 ----------
@@ -348,8 +392,9 @@ above the M9 pins is outside that budget.
      - ``tile_route_4``
    * - ``ffe_lane``
      - 2.3%
-     - 1.28%, with 2 mW a memory (estimate)
-     - ``lane_route_9``
+     - 1.28% on ``VSS`` and 1.02% on ``VDD``, with 2 mW a memory
+       (estimate)
+     - ``lane_route_14``
 
 Routing over the macro
 ----------------------
@@ -363,14 +408,14 @@ signal wire above M7.
 Power
 -----
 
-Standard-cell power of the whole macro from three windows of the same
-testbench on the final netlists of ``tile_route_4`` and ``lane_route_9``
-with each level's parasitics (``own_checks_6``: the flow's final netlists
-for the simulation, and sign-off's SPEF of each corner). One zero-delay
-simulation gives the activity (SAIF, every one of 748,720 pins annotated); the slow corner reads the same activity with the
-kit's SS Liberty and the SS parasitics (``scripts/power_ratios.sh
---liberty-corner SS --saif-from``). The memories' power comes from their
-typical-only model and is an estimate at both corners.
+Standard-cell power of the whole macro comes from three windows of the same
+testbench on the final netlists of ``tile_route_4`` and ``lane_route_14``,
+with sign-off's parasitics of each level (``own_checks_8``). One zero-delay
+simulation of the netlists gives the activity (SAIF, every one of 749,142
+pins annotated). The slow corner reads the same activity with the kit's SS
+Liberty and the SS parasitics (``scripts/power_ratios.sh --liberty-corner
+SS --saif-from``). The memories' power comes from their typical-only model
+and is an estimate at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -381,26 +426,36 @@ typical-only model and is an estimate at both corners.
      - Slow corner: standard cells (leakage)
      - Share of full load, slow
    * - workload (full load), 38,399 ns
-     - 92.765 mW (17.562, 0.966, 21.368, 52.820), memories 4.654 mW
+     - 92.776 mW (17.594, 0.966, 21.364, 52.891), memories 4.654 mW
      - 100%
-     - 80.397 mW (4.167), memories 4.654 mW
+     - 80.407 mW (4.167), memories 4.654 mW
      - 100%
    * - idle (ADC valid low, state kept), 3,184 ns
-     - 6.415 mW (4.744, 0.293, 0.491, 0.895), memories 0
+     - 6.436 mW (4.763, 0.293, 0.491, 0.895), memories 0
      - 6.9% (limit 15%)
-     - 10.587 mW (6.130)
+     - 10.588 mW (6.131)
      - 13.2%
    * - partial (taps 7 to 10 disabled, adaptation frozen), 4,538 ns
-     - 64.919 mW (13.732, 0.758, 14.750, 35.744), memories 0
-     - 69.98% (limit 70%)
-     - 57.989 mW (5.079)
-     - 72.1%, over the limit
+     - 65.059 mW (13.772, 0.758, 14.747, 35.820), memories 0
+     - 70.12% (limit 70%), over the limit
+     - 58.030 mW (5.080)
+     - 72.2%, over the limit
 
 The project judges the ratios at the typical corner, the corner of
-sign-off's power check. At the slow corner the cells leak about 7 times as
-much, the same few milliwatts in every case, which takes the partial case
-over 70%; it is listed as open. The earlier RTL of ``31aef09`` read 91.3%
-for the partial case at the typical corner (``own_checks_2``).
+sign-off's power check. There the partial case is 0.12 points over its
+limit (66.8% with the memories, an estimate), and it is listed as open.
+The ring tree's trunk and delay lines are clocked in every case, so they
+weigh on the partial case as on the workload. At the slow corner the cells
+leak about 7 times as much, the same few milliwatts in every case, which
+takes the partial case further over. The partial case read 69.98% at the
+typical corner on ``lane_route_9`` (``own_checks_6``) and 70.09% on
+``lane_route_11`` (``own_checks_7``), and the earlier RTL of ``31aef09``
+read 91.3% (``own_checks_2``).
+
+Sign-off's own power check reads 111.3 mW for the top at the typical
+corner (``lane_route_14``). It counts each tile at the 10.29 mW of the
+tile's own sign-off run, so it is an estimate and is not compared with the
+table above.
 
 Estimates and abstractions
 --------------------------
@@ -409,8 +464,10 @@ Estimates and abstractions
   is timed with 10% derates either way and is an estimate, as are the
   memories' power and their share of the IR drop.
 - The top's flow and sign-off time the tiles through their timing models,
-  so the top's own slack leaves out paths inside the tiles. Only flat timing
-  (``scripts/flat_timing.sh``) sees them.
+  which carry derated setup and hold arcs and no output load, so the top's
+  own slack leaves out paths inside the tiles. Only flat timing
+  (``scripts/flat_timing.sh``) sees them, and it passes in both modes at
+  both corners on ``lane_route_14``.
 - The top's hand-off models are written against the tile's hand-off
   models, not the tile's netlist.
 - The three SPEF files of a level come from the kit's one set of extraction
@@ -419,8 +476,9 @@ Estimates and abstractions
 Open items
 ----------
 
-Every item is listed as pending in ``signoff/pending``. The top's timing
-figures rest on the memory's typical-only view and are estimates.
+The two power items are listed as pending in ``signoff/pending``. Flat
+timing of the whole macro and the top's hold at the fast corner are closed
+on ``lane_route_14``.
 
 .. list-table::
    :header-rows: 1
@@ -428,15 +486,23 @@ figures rest on the memory's typical-only view and are estimates.
    * - Item
      - Figure
      - Run
-   * - top slew
-     - 4 pins over the limit at every corner, worst 0.454 ns at SS at
-       ``wire7776/A``, the far ends of nets routed about 160 um on M3 over
-       ``u_tile_4``
-     - ``lane_route_9``
+   * - partial-load power, typical corner
+     - 70.12% of the workload's standard-cell power (65.059 of 92.776 mW)
+       against 70%
+     - ``own_checks_8``
    * - partial-load power, slow corner
-     - 72.1% of the workload's standard-cell power against 70% (69.98% at
-       the typical corner, where the ratios are judged)
-     - ``own_checks_6``
+     - 72.2% of the workload's standard-cell power (58.030 of 80.407 mW)
+       against 70%; the ratios are judged at the typical corner
+     - ``own_checks_8``
+   * - clean rebuild
+     - ``make signoff`` from an empty build folder has not been run at the
+       top's commit; the make of the run was stopped during the detailed
+       route, and the route stage was finished by its own commands
+     - ``lane_route_14``
+   * - surviving mutants
+     - both levels meet the bars; the survivors and the reasons why no
+       bench at the ports can catch them are in ``runs/mutants_1.rst``
+     - ``release_1``
 
 Read-back checks
 ----------------
@@ -457,8 +523,9 @@ user would, and fails when a check fails or cannot run:
   derates of the committed constraints, which scale the model's delay arcs
   as they would in the lane's timing.
 
-On the views of ``tile_route_4`` and ``lane_route_9`` (``handoff_5``; ``handoff_4`` on ``lane_route_6`` before it) every
-check passes:
+On the views of ``tile_route_4`` and ``lane_route_14`` (``handoff_6``)
+every check passes, as it did on the earlier views of ``handoff_4`` and
+``handoff_5``:
 
 .. list-table::
    :header-rows: 1
@@ -470,14 +537,14 @@ check passes:
      - Difference
    * - setup, ``adc_data[0]``
      - slow, typical, fast
-     - -227.64, -192.52, -168.39 ps
-     - -227.64, -192.52, -168.39 ps
+     - -167.70, -155.40, -142.77 ps
+     - -167.70, -155.40, -142.77 ps
      - 0, 0, 0 ps
    * - clock to output, ``dec_data[0]``
      - slow, typical, fast
-     - 567.28, 412.29, 324.98 ps
-     - 567.87, 412.88, 325.57 ps
-     - -0.6, -0.6, -0.6 ps
+     - 587.70, 420.06, 323.33 ps
+     - 588.05, 420.40, 323.65 ps
+     - -0.35, -0.34, -0.32 ps
 
 The views of ``handoff_3``, written before the constraint arcs carried the
 derates and with the constraints' loads in the arrivals, fail this check at
@@ -488,4 +555,5 @@ Each check was seen to fail on a damaged copy of the views: two ADC pins
 swapped in the top's LEF (order and DEF check), ``dec_data[5]`` removed from
 the top's typical model (port check), and the setup arc of ``adc_data[0]``
 moved by 40 ps in the slow model (arc check, ``handoff_3``) and by 6 ps
-(``handoff_4``).
+(``handoff_4``). These cases were not repeated on the views of
+``handoff_6``.

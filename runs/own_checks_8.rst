@@ -90,7 +90,8 @@ The memory figures are estimates on their typical-only model.
      - 70.12%
 
 The tiles' share is unchanged between these runs (the same tile database);
-the partial case moves with the top's own cells. The top's hold buffers
-(about 0.85 mW in the partial case on ``lane_route_11``) and the ring
-tree's 310 delay cells (0.85 mW in every case) weigh on every case alike.
+the partial case moves with the top's own cells. The top's 5,005 hold
+buffers (1.087 mW in the workload, 0.894 mW in the partial case) and the
+ring tree's 320 delay cells (0.865 mW in every case) weigh on every case
+alike.
 The ratio stays listed in ``signoff/pending``.
