@@ -495,10 +495,11 @@ on ``lane_route_14``.
        against 70%; the ratios are judged at the typical corner
      - ``own_checks_8``
    * - clean rebuild
-     - ``make signoff`` from an empty build folder has not been run at the
-       top's commit; the make of the run was stopped during the detailed
-       route, and the route stage was finished by its own commands
-     - ``lane_route_14``
+     - a single ``make signoff`` from an empty build folder has not been
+       run at the top's commit; the top rebuilt from synthesis in a fresh
+       checkout gave the same database and netlist, and the tile's rebuild
+       gave its own
+     - ``lane_route_15``, ``tile_release_2``
    * - surviving mutants
      - both levels meet the bars; the survivors and the reasons why no
        bench at the ports can catch them are in ``runs/mutants_1.rst``

@@ -45,8 +45,9 @@ instance of class BLOCK (`runs/lane_route_12.rst`). The ECO round routes
 the die afresh along its guides with the crossing nets held from its
 repairs. The run `lane_route_14` was built from the tile's views onwards
 at `3b36a7e` (`runs/lane_route_14.rst`); its make was stopped once during
-the detailed route and finished by the stage's own commands, and a clean
-`make signoff` from an empty build folder has not been run at this commit.
+the detailed route and finished by the stage's own commands, and a rebuild
+of the top from synthesis in a fresh checkout gave the same database
+(`runs/lane_route_15.rst`).
 
 ## RTL freeze
 
@@ -147,8 +148,9 @@ NumPy.
     make pictures             # routed layout pictures of both levels into doc/pictures
     python3 model/gen_cases.py  # regenerate the bench cases from the model
 
-`make test` took 9.6 minutes on a clean checkout of `4afdc82` (CI, 9 of
-9 passed; the later commits change documents only), the top starting from the tile's
+`make test` took 12.8 minutes on a clean checkout of `a9d291c` (CI, 9 of
+9 passed, beside a top rebuild on 8 threads; the later commits change
+documents only), the top starting from the tile's
 floorplan views (`views_floorplan`) while the tile places. `make signoff`
 takes about two and a half hours on 8 threads, as timed on the machine of
 `tile_release_2` and `lane_route_14`: the tile to its views 55 minutes,
@@ -292,10 +294,12 @@ integration notes.
 - Partial-load power at the slow corner: 72.2% of the workload on
   `lane_route_14` (`own_checks_8`), listed in `signoff/pending`. At SS leakage, about 7 times the typical, lifts every
   case alike. The project judges the ratios at the typical corner.
-- A clean `make signoff` from an empty build folder has not been run at
-  this commit. The top's run `lane_route_14` was finished by the route
-  stage's own commands after its make was stopped during the detailed
-  route.
+- A single `make signoff` from an empty build folder, both levels in one
+  command, has not been run at this commit. Each level was rebuilt on its
+  own with the same database: the top from synthesis at `4086a4c`
+  (`runs/lane_route_15.rst`, databases and netlist identical to
+  `lane_route_14`, GDS equal but for its date fields) and the tile at
+  `8c129ff` (`tile_release_2`).
 - Surviving mutants (`runs/mutants_1.rst`). The tile bench
   `tb/ffe_tile_tb.sv` drives the tile on its own ports and catches the
   freeze write's valid term, the level 3 reset value and the slicer reset,
