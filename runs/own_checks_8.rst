@@ -95,3 +95,16 @@ buffers (1.087 mW in the workload, 0.894 mW in the partial case) and the
 ring tree's 320 delay cells (0.865 mW in every case) weigh on every case
 alike.
 The ratio stays listed in ``signoff/pending``.
+
+Where the partial case's margin could come from was estimated from the
+per-instance figures of this run (``build/power_ratios/instances.tsv``)
+and the top's netlist. A saving helps the ratio only where the partial
+case keeps more than 70% of it. Of the top's hold buffers, the 2,012 that
+feed only scan inputs draw 0.325 mW in the workload and 0.222 mW in the
+partial case (68%), so removing them all would leave the ratio at 70.13%.
+The 1,239 that feed logic inputs draw 0.335 and 0.309 mW, and without them
+the ratio would be 70.04%. The ring tree's 320 delay cells draw 0.865 mW
+in every case, and at least 45% of that would have to go to reach 70%.
+The tiles carry most of the gap: their clock tree keeps 78% and their flops
+73% of the workload's power in the partial case, against 67% for their
+logic, and both are fixed by the frozen RTL and the tile's tree.

@@ -290,7 +290,9 @@ integration notes.
   as built, 91.3%; the four estimated changes and the disabled taps'
   gating, 69.96 to 69.98% on `lane_route_6` and `lane_route_9`; 70.09% on
   `lane_route_11`). The ring tree's 320 delay cells and its trunk sit in the
-  always-on part of the clock tree, which every case carries alike.
+  always-on part of the clock tree, which every case carries alike. Most
+  of the gap is in the tiles, whose clock tree and flops keep 78% and 73%
+  of their workload power in the partial case (`runs/own_checks_8.rst`).
 - Partial-load power at the slow corner: 72.2% of the workload on
   `lane_route_14` (`own_checks_8`), listed in `signoff/pending`. At SS leakage, about 7 times the typical, lifts every
   case alike. The project judges the ratios at the typical corner.
