@@ -109,7 +109,7 @@ and taps 76.4 um2 in rows of 4,176 um2 (54.9%, run `lane_route_14`).
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its release runs (`runs/release_1.rst`) ran
+Release 1.0 is tagged `v1.0` at commit `148c3bf`. Its release runs (`runs/release_1.rst`) ran
 at commit `9609ece`; the commits after it up to the tag change records,
 documents, pictures and the own-check rows of `signoff/pending` only.
 
@@ -148,9 +148,8 @@ NumPy.
     make pictures             # routed layout pictures of both levels into doc/pictures
     python3 model/gen_cases.py  # regenerate the bench cases from the model
 
-`make test` took 12.8 minutes on a clean checkout of `a9d291c` (CI, 9 of
-9 passed, beside a top rebuild on 8 threads; the later commits change
-documents only), the top starting from the tile's
+`make test` took 12.7 minutes on a clean checkout of `bc2cf75` (CI, 9 of
+9 passed; the later commits change documents only), the top starting from the tile's
 floorplan views (`views_floorplan`) while the tile places. `make signoff`
 takes about two and a half hours on 8 threads, as timed on the machine of
 `tile_release_2` and `lane_route_14`: the tile to its views 55 minutes,
