@@ -30,7 +30,7 @@ top's flow is that of `3b36a7e`: its tile views carry the constraints'
 derates on their setup and hold arcs, as the hand-off views do, and its ECO
 stage ends with a hold mend that swaps threshold flavours without touching
 a wire. The project's own checks pass except the partial-load power ratio
-(70.12% at TT and 72.2% at SS against 70%, see Open), and flat timing of
+(70.12% at TT and 72.2% at SS against 70%, `own_checks_8`, see Open), and flat timing of
 the whole macro passes at both corners in both modes. Tile figures come from
 `tile_route_4`, top figures from `lane_route_14`, own checks from
 `own_checks_8` and hand-off views from `handoff_6`, unless the table says
@@ -120,7 +120,8 @@ documents, pictures and the own-check rows of `signoff/pending` only.
 
 Pending rows (`signoff/pending`), both of the project's own power check:
 `power_partial` (70.12% at TT against 70%) and `power_partial_slow`
-(72.2% at SS). No row names a sign-off item.
+(72.2% at SS), both from `own_checks_8` on `tile_route_4` and
+`lane_route_14`. No row names a sign-off item.
 
 Hand-off views: `make -j 3 handoff` and `make handoff-check` (run
 `handoff_6`) build and read back the GDS, netlist, SPEF at three corners,
@@ -227,23 +228,23 @@ integration notes.
   with M7 over the tiles for the global router they climb beside their
   drivers and loads (`runs/lane_route_12.rst`); worst 0.282 ns in
   `lane_route_14`.
-- The top's compact floorplan: 55,684.5 um2 within the 58,000 goal, the
-  top's own cells at 54.5% of their rows within the window of 49 to 60%,
-  routed with no detailed-route violation (`runs/lane_floorplan_4.rst`,
-  `runs/lane_route_9.rst`).
+- The top's compact floorplan (`runs/lane_floorplan_4.rst`): 55,684.5 um2
+  within the 58,000 goal, the top's own cells at 54.9% of their rows within
+  the window of 49 to 60%, routed with no detailed-route violation (run
+  `lane_route_14`; first routed clean in `lane_route_9`).
 - The top's clock tree along the ring of bands (`flow/ffe_lane/ring_tree.tcl`,
   `runs/lane_route_9.rst`, `doc/integration.rst`): a trunk from the port
   both ways along the bands, a branch for each clock gate and each cluster
   of free registers, and shared delay lines that bring every branch to one
   mean arrival set by the tiles. It replaced the tree builder's H-tree,
-  whose taps fell on the tiles and left leaf nets of up to 230 um. Port
-  skew 38.8 ps at SS (97.2 ps in `lane_route_6`), clock slew at the
-  typical corner 39.2 ps against 60, and the routed top meets setup and
-  hold (`lane_route_9`).
+  whose taps fell on the tiles and left leaf nets of up to 230 um
+  (`lane_route_6` and `lane_route_8`). Port skew 43.2 ps at SS (97.2 ps in
+  `lane_route_6`), clock slew at the typical corner 39.9 ps against 60,
+  and the routed top meets setup and hold (`lane_route_14`).
 - The ECO stage reads the committed SDC again on the extracted parasitics,
   so that the ports are timed from the register nearest the routed mean
-  arrival as sign-off chooses it (the round had read hold +1.5 ps at FF
-  where sign-off read -7.9 ps).
+  arrival as sign-off chooses it (on `lane_route_9` the round had read
+  hold +1.5 ps at FF where sign-off read -7.9 ps).
 - The readback multiplexer's setup (-81.1 ps in `lane_route_4`, -37.5 ps in
   `lane_route_6`): the result registers load three edges after the select
   registers, so the constraints give those paths two periods, with a bench
