@@ -105,6 +105,22 @@ partial case (68%), so removing them all would leave the ratio at 70.13%.
 The 1,239 that feed logic inputs draw 0.335 and 0.309 mW, and without them
 the ratio would be 70.04%. The ring tree's 320 delay cells draw 0.865 mW
 in every case, and at least 45% of that would have to go to reach 70%.
+The cheapest delay cell that the library allows was estimated with
+``scripts/delay_cells.sh`` (chains of 20 cells on the Liberty tables,
+without wires)::
+
+   cell                       SS ps   TT uW   uW/ps  ratio
+   BUFx4_ASAP7_75t_L          28.70   2.355  0.0821   1.00
+   BUFx2_ASAP7_75t_L          19.75   1.334  0.0675   0.82
+   BUFx2_ASAP7_75t_R          26.51   1.274  0.0481   0.59
+   BUFx3_ASAP7_75t_R          24.39   1.783  0.0731   0.89
+   BUFx4_ASAP7_75t_R          38.48   2.055  0.0534   0.65
+   BUFx2_ASAP7_75t_SL         16.14   1.487  0.0921   1.12
+
+Delay lines of ``BUFx2_ASAP7_75t_R`` in place of ``BUFx4_ASAP7_75t_L``
+would give the same delay for 59% of the power, a saving of about
+0.35 mW in every case. The ratio would then be 70.01%, still over the
+limit, so the top was not rebuilt for it.
 The tiles carry most of the gap: their clock tree keeps 78% and their flops
 73% of the workload's power in the partial case, against 67% for their
 logic, and both are fixed by the frozen RTL and the tile's tree.

@@ -148,6 +148,7 @@ NumPy.
     make handoff-check        # read the hand-off views back
     make pictures             # routed layout pictures of both levels into doc/pictures
     python3 model/gen_cases.py  # regenerate the bench cases from the model
+    scripts/delay_cells.sh    # SS delay and TT clock power of candidate delay cells
 
 `make test` took 12.7 minutes on a clean checkout of `bc2cf75` (CI, 9 of
 9 passed; the later commits change documents only), the top starting from the tile's
@@ -290,12 +291,14 @@ integration notes.
   as built, 91.3%; the four estimated changes and the disabled taps'
   gating, 69.96 to 69.98% on `lane_route_6` and `lane_route_9`; 70.09% on
   `lane_route_11`). The ring tree's 320 delay cells and its trunk sit in the
-  always-on part of the clock tree, which every case carries alike. Most
+  always-on part of the clock tree, which every case carries alike. Lines
+  of the cheapest allowed delay cell would save about 0.35 mW in every
+  case and leave 70.01% (an estimate from `scripts/delay_cells.sh`). Most
   of the gap is in the tiles, whose clock tree and flops keep 78% and 73%
   of their workload power in the partial case (`runs/own_checks_8.rst`).
 - Partial-load power at the slow corner: 72.2% of the workload on
-  `lane_route_14` (`own_checks_8`), listed in `signoff/pending`. At SS leakage, about 7 times the typical, lifts every
-  case alike. The project judges the ratios at the typical corner.
+  `lane_route_14` (`own_checks_8`), listed in `signoff/pending`. At SS
+  leakage, about 7 times the typical, lifts every case alike. The project judges the ratios at the typical corner.
 - A single `make signoff` from an empty build folder, both levels in one
   command, has not been run at this commit. Each level was rebuilt on its
   own with the same database: the top from synthesis at `4086a4c`
