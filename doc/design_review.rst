@@ -200,7 +200,7 @@ it.
        the east column before the SRAM pins. Both sides move by one cycle,
        so ``LC`` stays 5.
      - top placement run (SRAM input paths at the slow corner)
-     - met at global route, estimate (run lane_grt_3)
+     - met at global route, estimate (run lane_grt_taps11)
    * - R16
      - A block's own drop is typically about 0.2% and a top fed from bumps
        sees 1.3% to 2.7%, so a split of 1.0% for the tile and 2.0% for the
@@ -267,7 +267,7 @@ RTL.
      - The ring passes a sampled word on only after three further ring
        edges without the compute reset state. Otherwise the readback is
        abandoned with data 0 and the refused bit set.
-     - ``+test=rst_min_rb`` and ``+test=rb_reset``
+     - ``+test=rst_min_rb``
      - fixed in the RTL; passes (bench on RTL: 140 resets against readbacks, of which 19 arrivals of an already cleared result were abandoned)
    * - R21
      - A freeze during capture leaves rows of the new block up to the last

@@ -5,11 +5,15 @@ Sepiolite-FFE lane integration
 ``ffe_tile`` and four ``fakeram7_256x32`` memories inside it. Lane
 integration receives it as the views that ``make -j 3 handoff`` writes to
 ``build/handoff/`` from the final databases of both levels. The manifest
-there names every file with the run that made its database and the commit
-of the checkout that wrote the views. ``scripts/check_handoff.sh`` reads the
+there gives the commit of the checkout that wrote the views, the checksum
+of each level's database with the run named on make's command line, and
+every file's size and checksum. The databases of ``tile_route_4`` and
+``lane_route_14`` have the checksums ``1611ab745b553eff`` and
+``008ece7703e2f419`` (the first 16 digits of sha256). ``scripts/check_handoff.sh`` reads the
 views back (see `Read-back checks`_).
 
-The macro is signed off. Both levels end ``SIGNOFF PASS`` with the
+The macro is not signed off, because its partial-load power misses the
+target (see `Open items`_). Both levels end ``SIGNOFF PASS`` with the
 release bars in run ``release_1`` (``runs/release_1.rst``), the tile on the
 database of ``tile_route_4`` and the top on that of ``lane_route_14``. The
 figures below name their run: ``tile_route_4`` for the tile,
@@ -18,7 +22,7 @@ checks and ``handoff_6`` for the hand-off views. A figure from an earlier
 run says so, and the records of all runs are in ``runs/``. A figure that
 rests on the memory's typical-only timing view or on a timing abstract of
 the tile is marked as an estimate. The own checks pass except the
-partial-load power ratio, which is just over its limit (see `Open items`_).
+partial-load power ratio, which is just over its limit.
 
 .. list-table:: Sign-off figures
    :header-rows: 1
@@ -46,7 +50,7 @@ partial-load power ratio, which is just over its limit (see `Open items`_).
      - 1.02% ``VDD``, 1.28% ``VSS`` (limit 2.3%)
    * - outline
      - 5,445.9 um2
-     - 55,685 um2
+     - 55,684.5 um2
    * - cells, fill and taps aside (``scripts/measure_cells.sh``)
      - 24,431
      - 16,686 of the top's own, 212,134 in the macro
@@ -55,8 +59,10 @@ The top's timing and IR drop figures are estimates, because every path
 through a memory is timed on its typical-only view, the memories' power
 comes from that model, and the top's sign-off times the tiles through their
 timing models. The flat figures come from ``scripts/flat_timing.sh`` on
-both netlists and sign-off's parasitics, in both modes. The tile's skew and slew figures are those of its release run
-in ``release_1``, on the same database.
+both netlists and sign-off's parasitics, in both modes. The tile's skew
+and slew figures are those of its release run in ``release_1``, on the
+same database. Neither level has an antenna check, because the kit has no
+antenna rules.
 
 Views
 -----
@@ -105,11 +111,12 @@ every constraint arc (1,080 in the top's model, 552 in the tile's,
 
 The tile's views that the top's own flow and sign-off read (``make
 tile-views``, ``flow/common/views.tcl``) are written in the same way, with
-derated setup and hold arcs and no output load in the arrivals, so the top
-is built and signed off against the same tile arcs that the hand-off views
-carry. The kit has one set of extraction rules, so the three SPEF files of
-a level carry the same values. The flow's own ``6_final.sdc`` is not handed off, because it holds a
-false path on ``scan_en`` that only its timing repair uses.
+derated setup and hold arcs and no output load in the arrivals, so the
+top's flow and its sign-off run use the same tile arcs that the hand-off
+views carry. The kit has one set of extraction rules, so the three SPEF
+files of a level carry the same values. The flow's own ``6_final.sdc`` is
+not handed off, because it holds a false path on ``scan_en`` that only its
+timing repair uses.
 
 Outline and pins
 ----------------
@@ -196,7 +203,7 @@ no driver, so the integrator's own driver and load apply.
 
 Every ``clk`` port register is clocked within 43.2 ps of the mean arrival
 at the slow corner, 37.2 ps at the typical and 33.4 ps at the fast one,
-against the specification's 50 ps, and every ``ring_clk`` port register
+against sign-off's limit of 50 ps, and every ``ring_clk`` port register
 within 41.7 ps at the slow corner (``lane_route_14``). The budgets above
 therefore hold as given.
 

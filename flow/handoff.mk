@@ -1,15 +1,14 @@
 # hand-off views of both levels from their final databases, in one folder:
 #   make -j 3 handoff [HANDOFF_TILE_RUN=NAME HANDOFF_LANE_RUN=NAME]
-# the run names go into the manifest; by default they are the last sign-off
-# run of each level in runs/runs.csv
+# the run names go into the manifest beside each database's checksum; without
+# them it names the databases of build/ as a build of the checkout
 
 handoff := build/handoff
 handoff_corners := slow typical fast
 handoff_modes := func shift
 
-last_run = $(shell awk -F, '$$2 == "$(1)" && $$3 == "sign-off run" { run = $$1 } END { print run }' runs/runs.csv)
-HANDOFF_TILE_RUN ?= $(call last_run,ffe_tile)
-HANDOFF_LANE_RUN ?= $(call last_run,ffe_lane)
+HANDOFF_TILE_RUN ?= build
+HANDOFF_LANE_RUN ?= build
 
 # each session runs on one thread, so -j sets how many run at once
 handoff_orfs = $(call orfs,$(1)) NUM_CORES=1 TILE_VIEWS=$(CURDIR)/$(handoff)/ffe_tile \

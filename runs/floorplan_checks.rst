@@ -9,7 +9,7 @@ keep-outs and both scan chains. ``make lane-check``
 places and orientation on the grid, keep-outs, the top's own utilization,
 pin sides and order, and routing layers.
 
-On the databases of runs ``tile_place_3`` and ``lane_grt_3`` both pass
+On the databases of runs ``tile_place_3`` and ``lane_grt_taps11`` both pass
 (7 of 7 and 6 of 6). Each was seen to fail on a damaged copy:
 
 .. list-table::

@@ -25,7 +25,13 @@ The manifest lists 23 files: the pin order, and for each level the GDS
 (the top's 54.5 MB with the tiles merged in), the netlist, SPEF at the
 slow, typical and fast corners, the SDC of the ``func`` and ``shift``
 modes, the LEF abstract and Liberty views at the three corners. The
-damaged-view cases of ``handoff_4`` were not repeated.
+views' sessions checked every constraint arc against the model's own value
+before writing it with the derates::
+
+   handoff: 1080 constraint arcs of ffe_lane_slow with derates
+   handoff: 552 constraint arcs of ffe_tile_slow with derates
+
+The damaged-view cases of ``handoff_4`` were not repeated.
 
 Mean clock arrival at every register of top and tiles, flat on the
 hand-off netlists and SPEF with no driver at the clock pin

@@ -42,7 +42,7 @@ synthesized netlist of lane_route_2 and the tile views of tile_route_3, on
    :header-rows: 1
 
    * - Figure
-     - lane_route_2 (lane_grt_3 at global route)
+     - lane_route_2 (lane_grt_taps11 at global route)
      - lane_floorplan_3
    * - die
      - 346.68 x 173.34 um, 60,093.5 um2

@@ -89,8 +89,29 @@ Tiles less top, mean clock arrival: -12.4 ps at SS, -2.8 ps at FF. Top to
 tile setup at SS: worst 173.3 ps (``u_crossing.cfg_data[13]`` to
 ``u_tile_7``'s threshold register).
 
+Clock tree
+----------
+
+The tree stage's ring tree (``4_1_cts.log``), at SS on placement
+estimates::
+
+   ring tree: trunk of 10 repeaters every 80 um (5 east, 5 west of the port), 72 branches in 36 groups: 48 clock gates and 24 clusters of 98 free registers
+   ring tree: latest branch without delay buffers 441.4 ps, tile clock pins at 198.4 ps (0 delay buffers added to their trunk), target 470.4 ps
+   ring tree: round 5, branches from -12.9 to +17.4 ps of the target, registers' mean -2.9 ps, 0 to change, 39.9 ps a delay buffer
+   ring tree: 320 delay buffers in 36 delay lines
+   cts: ring tree: free registers at 477.4 ps, gated registers at 467.2 ps (SS mean)
+
+Routed, flat timing of ``own_checks_8`` with sign-off's parasitics and a
+``BUFx2_ASAP7_75t_R`` at the clock pin::
+
+   flat func/SS: clock arrival clk top              2168 pins, min   412.6 max   506.8 mean   441.2 ps
+   flat func/SS: clock arrival clk tiles           14680 pins, min   409.7 max   483.4 mean   428.8 ps
+   flat func/SS: clock arrival clk tiles less top -12.4 ps
+
 Status
 ------
 
-The top is signed off on this run. The own checks and the release runs
+The top ends ``SIGNOFF PASS`` on this run. The design is not signed
+off, because the partial-load power ratio of ``own_checks_8`` misses its
+limit. The own checks and the release runs
 are in ``runs/own_checks_8.rst`` and ``runs/release_1.rst``.

@@ -30,7 +30,7 @@ Results:
    * - four-state and RTL checks
      - pass (3 four-state cases, twelve bench runs with the bound checks, 268 readbacks)
    * - cells
-     - 212,134 (8 x 24,431 + 16,686); SLVT 23.6% (top 7.7%); 97.9% of flops behind clock gates
+     - 212,134 (8 x 24,431 + 16,686); SLVT 23.6% (tile 25.0%, top 7.7%); 97.9% of flops behind clock gates
        (top 95.5%); top utilization 54.9%
    * - flat timing
      - func/SS setup +4.1 ps, hold +27.8 ps; func/FF setup +284.6 ps, hold +8.9 ps;
@@ -52,7 +52,7 @@ Power
 One gate-level simulation of the three windows on the final netlists
 (build 769 s, runs 70 s), with sign-off's TT parasitics of both levels::
 
-   power workload   92.776 mW standard cells (clock tree 17.594, clock gates 0.966, flops 21.364, logic 52.891), SRAMs 4.654 mW, 38,399 ns
+   power workload   92.776 mW standard cells (clock tree 17.594, clock gates 0.966, flops 21.364, logic 52.891), SRAMs 4.654 mW, activity on 100.0% of 749142 pins, 38,399 ns
    power idle        6.436 mW standard cells (clock tree 4.763, clock gates 0.293, flops 0.491, logic 0.895), 3,184 ns
    power partial    65.059 mW standard cells (clock tree 13.772, clock gates 0.758, flops 14.747, logic 35.820), 4,538 ns
    ratio idle     6.9% at Liberty TT, limit 15%: PASS (6.6% with the SRAMs)

@@ -41,11 +41,25 @@ fail. Main figures:
    * - static IR drop
      - 0.34% (limit 0.7)
      - 1.28% (limit 2.3)
+   * - ``clk`` port skew at SS, TT, FF (at most 50 ps)
+     - 40.8, 31.9, 26.9 ps
+     - 43.2, 37.2, 33.4 ps; ``ring_clk`` 41.7 ps at SS
+   * - clock slew at TT (at most 60 ps)
+     - 35.9 ps
+     - 39.9 ps
+   * - signal slew at SS (at most 0.32 ns)
+     - 0 pins over, worst 0.261 ns
+     - 0 pins over, worst 0.282 ns
    * - outline
      - 5,445.9 um2 (limit 5,700)
-     - 55,685 um2 (limit 58,000)
+     - 55,684.5 um2 (limit 58,000)
+   * - database ``6_final.odb``, sha256
+     - ``1611ab745b553eff...``
+     - ``008ece7703e2f419...``
 
-The tile's mutant figures count the lane bench alone, as the release bars
+The antenna check is not applicable at either level, because the kit
+has no antenna rules, so no antenna check was run on this design. The
+tile's mutant figures count the lane bench alone, as the release bars
 do. Its control figure sits on the bar (14 of 20). The memory's timing view
 is typical only, so every path that touches a memory, and the top's power
 and IR drop, are estimates.

@@ -4,13 +4,16 @@ tile_place_2,ffe_tile,detailed placement,10,"22,076",2906,58.5,-82.9,-32616,-4.0
 lane_grt_1,ffe_lane,global route,10,"7,961 own",1308 own,20.7 own,-1067,-24933,,0,,lane_grt_1.rst
 lane_grt_2,ffe_lane,global route,10,"7,961 own",1308 own,20.7 own,-49.75,-1650,-8.2,0,,lane_grt_1.rst
 tile_place_3,ffe_tile,detailed placement,11,"23,001",3056,57.6,0.0,0,-3.9,,,tile_place_2.rst
-lane_grt_3,ffe_lane,global route,11,"10,105 own",1674 own,26.7 own,-17.6,-31.7,-6.7,0,,tile_place_2.rst
+lane_grt_taps11,ffe_lane,global route,11,"10,105 own",1674 own,26.7 own,-17.6,-31.7,-6.7,0,,tile_place_2.rst
 tile_route_1,ffe_tile,sign-off run,11,"24,310",3191,60.1,14.0,0,1.1,0,0,tile_route_1.rst
 tile_route_2,ffe_tile,sign-off run,11,"24,479",3232,60.9,-8.6,-39.4,0.2,0,0,tile_route_2.rst
 lane_route_1,ffe_lane,sign-off run,11,"15,183 own",2092 own,34.8 own,-22.2,-82.4,-30.2,0,0,lane_route_1.rst
+own_checks_1,both,"own checks on tile_route_2 and lane_route_1: flat timing (func/SS setup -73.1 ps, func/FF hold -41.0 ps), top utilization 34.8% and partial-load power 92.6% (estimate) fail",11,"211,015",,34.8 own,-73.1 flat,-1572.0,-41.0 flat,,,own_checks_1.rst
 tile_route_3,ffe_tile,sign-off run,11,"24,854",3282,61.3,0.9,0,11.0,0,0,tile_route_3.rst
 lane_cts_trial,ffe_lane,clock tree (trial on lane_route_1 placement),11,,,,-70.0,-70.0,,,,lane_cts_trial.rst
 lane_route_2,ffe_lane,sign-off run,11,"13,794 own",1984 own,32.8 own,-63.3,-88.1,-10.6,0,0,lane_route_2.rst
+own_checks_2,both,"own checks on tile_route_3 and lane_route_2: flat timing (func/SS setup -176.2 ps), top utilization 32.8% and partial-load power 91.3% fail",11,"212,626",,32.8 own,-176.2 flat,-154133.5,-43.4 flat,,,own_checks_2.rst
+eco_1,both,"ECO round on tile_route_3 (nothing to repair) and lane_route_2 (stopped in detailed route, 165,776 violations at 50%)",11,,,,-25.9 before routing,,,,,eco_1.rst
 clock_tree_3,ffe_tile,clock tree,11,,,,36.5,0,12.0,,,clock_tree_3.rst
 clock_tree_3,ffe_lane,clock tree,11,,,,-28.3,-28.3,8.1,,,clock_tree_3.rst
 lane_floorplan_3,ffe_lane,global route (floorplan trial),11,,1721 own placed,44.1 own placed,-672.9,-30436,,598,,lane_floorplan_3.rst
@@ -21,7 +24,7 @@ eco_2,ffe_lane,ECO on the routed top (stopped),11,,,,-81.1 before,,-31.2 before,
 own_checks_3,both,own checks,11,,,,-81.1 flat,-437,-42.4 flat,,,own_checks_3.rst
 handoff_2,both,hand-off views (from tile_route_4 and lane_route_4),11,,,,,,,,,handoff_2.rst
 tile_grt_4,ffe_tile,global route (RTL revision),11,,3102 synth,,16.0,0,12.0,0,,tile_grt_4.rst
-tile_route_4,ffe_tile,sign-off run,11,"22,197",3232,60.5,22.0,0,6.2,0,0,tile_route_4.rst
+tile_route_4,ffe_tile,sign-off run,11,"24,431",3232,60.5,22.0,0,6.2,0,0,tile_route_4.rst
 handoff_1,ffe_lane,hand-off views (from lane_route_2),11,,,,,,,,,handoff_1.rst
 lane_route_5,ffe_lane,global route (stopped: GRT-0116 after the slew repair),11,,,,-4.3,,20.0,,,lane_route_5.rst
 lane_route_6,ffe_lane,sign-off run,11,"16,691",2214,54.9,-9.9,-9.9,-23.7,0,0,lane_route_6.rst
@@ -39,16 +42,16 @@ own_checks_6,both,own checks (on tile_route_4 and lane_route_9),11,,,,10.1 flat,
 lane_grt_3,ffe_lane,global route trial (blockage of M2 to M6 over the tile row; not in the flow),11,,,,,,,,,lane_grt_3.rst
 ring_tree_trials,ffe_lane,tree stage trials on lane_route_8's placement (ring tree pitch 50 and 120 um; BUFx2 delay cells),11,,,,,,,,,lane_route_9.rst
 mutants_1,both,mutant checks with the tile bench (tile 28 of 30 and 15 of 20; top 26 of 30 and 15 of 20),11,,,,,,,,,mutants_1.rst
-tile_route_4_rejudged,ffe_tile,sign-off run again at bd3e4c8 with the tile bench (SIGNOFF PASS),11,"22,197",3232,60.5,22.0,0,6.2,0,0,lane_route_9.rst
+tile_route_4_rejudged,ffe_tile,sign-off run again at bd3e4c8 with the tile bench (SIGNOFF PASS),11,"24,431",3232,60.5,22.0,0,6.2,0,0,lane_route_9.rst
 eco_5,ffe_lane,ECO round 1 on lane_route_9 (7 slew pins; hold -7.9 at sign-off),11,,,,26.1,,1.5,,0,lane_route_9.rst
 eco_6,ffe_lane,ECO round 2 on lane_route_9 (stopped in detailed route),11,,,,,,,,,lane_route_9.rst
 eco_7,ffe_lane,ECO round 3 on lane_route_9 (2 slew pins),11,,,,19.9,,1.5,,0,lane_route_9.rst
 eco_8,ffe_lane,ECO round 4 on lane_route_9 (4 slew pins; the final database),11,,,,10.1,,1.5,,0,lane_route_9.rst
 lane_grt_4,ffe_lane,global route (M2 to M6 blocked over the tile row; one crossing buffer legalized 115 um away),11,,,,13.1,0,20.0,0,,lane_grt_4.rst
 lane_grt_5,ffe_lane,global route (blockage; crossing nets 16x-driven and held from the stage's repairs),11,,,,20.6,0,19.7,0,,lane_grt_4.rst
-tile_release_1,ffe_tile,sign-off with the release bars at 75e53b4 (SIGNOFF PASS),11,"22,197",3232,60.5,22.0,0,6.2,0,0,tile_release_1.rst
-lane_route_10,ffe_lane,detailed route (slack before the ECO round; the round stopped twice on DRT-1231, then its fresh route on 12 threads at 43 GB with 2 violations),11,,,,2.9,0,-7.0,0,,lane_route_10.rst
-tile_release_2,ffe_tile,rebuilt from synthesis at 8c129ff (database equal to that of tile_route_4); sign-off recorded and with the release bars (SIGNOFF PASS),11,"22,197",3232,60.5,22.0,0,6.2,0,0,tile_release_2.rst
+tile_release_1,ffe_tile,sign-off with the release bars at 75e53b4 (SIGNOFF PASS),11,"24,431",3232,60.5,22.0,0,6.2,0,0,tile_release_1.rst
+lane_route_10,ffe_lane,"detailed route (slack before the ECO round; the round stopped twice on DRT-1231, then its fresh route on 12 threads at 43 GB with 2 violations)",11,,,,2.9,0,-7.0,0,,lane_route_10.rst
+tile_release_2,ffe_tile,rebuilt from synthesis at 8c129ff (database equal to that of tile_route_4); sign-off recorded and with the release bars (SIGNOFF PASS),11,"24,431",3232,60.5,22.0,0,6.2,0,0,tile_release_2.rst
 lane_route_11,ffe_lane,"sign-off (SIGNOFF OPEN: 2 slew pins, 0.3595 ns); rebuilt from synthesis at 8c129ff, ECO round with the crossing nets held at 85b1a14",11,"16,498",2200,54.5,8.0,0,1.1,0,0,lane_route_11.rst
 own_checks_7,both,"own checks on the rebuilt tile and lane_route_11: flat timing func/SS -19.5 ps and partial-load power 70.09% fail, the rest pass",11,"211,946",,54.5,-19.5,-56.9,1.1,,,own_checks_7.rst
 lane_route_12,ffe_lane,"sign-off (SIGNOFF FAIL: hold -0.2 ps at FF on one endpoint; 0 slew pins); global route with M7 over the tiles",11,,,,4.3,0,-0.2,0,0,lane_route_12.rst

@@ -90,9 +90,9 @@ Figures recorded in ``runs/signoff.csv``::
    * - wire length
      - 129,436 um
      - 115,360 um
-   * - placed cells
+   * - placed cells (sign-off's ``placed_cells``)
      - 24,854
-     - 22,197
+     - 24,431 (22,197 in sign-off's ``logic_cells``)
 
 Mutants of this run: the survivors are listed in the README. The clock slew
 row of the pending list was removed for this run, since its check passes.

@@ -1,5 +1,4 @@
-# Holds a placed tile database (CHECK_ODB) and the flow's settings to the
-# floorplan targets. Prints a line for each check and fails on any miss.
+# floorplan checks of a placed database (CHECK_ODB)
 read_db $::env(CHECK_ODB)
 
 set block [ord::get_db_block]

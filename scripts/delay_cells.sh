@@ -1,6 +1,5 @@
 #!/bin/bash
-# Stage delay at SS and clock power at TT of candidate delay cells, each in a
-# chain of 20, for the choice of the top clock tree's delay line cell.
+# slow-corner delay and typical clock power of delay cells, in chains of 20
 # usage: scripts/delay_cells.sh [--out DIR] [CELL ...]
 set -euo pipefail
 cd "$(dirname "$0")/.."

@@ -1,7 +1,5 @@
-# SLVT share, flops behind clock gates and utilization of one level's
-# database (MEASURE_ODB), run through scripts/measure_cells.sh. With the
-# tile's database as well (MEASURE_TILE_ODB), MEASURE_ODB is the top and the
-# whole macro is counted from the top's own cells and every tile instance.
+# cell counts of one level (MEASURE_ODB), or of the macro with the tile's
+# database in MEASURE_TILE_ODB
 
 proc limit {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {

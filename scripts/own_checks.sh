@@ -1,7 +1,5 @@
 #!/bin/bash
-# The project's own checks of what the signoff command does not measure, run
-# after whole sign-off runs of both levels. Each check runs even when another
-# fails; the last line counts them.
+# own checks, after the sign-off runs of both levels
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

@@ -1,6 +1,5 @@
 #!/bin/bash
-# The project's test command: function checks of both levels, the tile through placement,
-# early constraint checks of both levels and the floorplan checks. Prints one closing line.
+# test command of make test and CI
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

@@ -13,6 +13,11 @@ commit=$(git rev-parse HEAD)
 described=$(git describe --always --dirty --abbrev=7)
 echo "Hand-off views of ffe_lane and ffe_tile"
 echo "made by the checkout at $described ($commit)"
+for level in ffe_tile ffe_lane; do
+  database=build/$level/final/6_final.odb
+  [[ -s $database ]] || { echo "manifest: $database is missing" >&2; exit 1; }
+  echo "$level: run ${runs[$level]:-}, $database sha256 $(sha256sum <"$database" | cut -c1-16)"
+done
 echo
 printf '%-30s %-14s %-26s %10s  %s\n' file run "made from" bytes sha256
 

@@ -22,32 +22,29 @@ unit, `make pictures`); the routed tile of run `tile_route_4` is in
 belong to the floorplan records that name them (`lane_floorplan_3`,
 `lane_floorplan_4`, `tile_grt_4`).
 
-**Status: signed off, release 1.0.** Both levels end `SIGNOFF PASS` with
-the release bars (`runs/release_1.rst`, at `9609ece`): the tile on run
+**Status: not signed off.** Both levels end `SIGNOFF PASS` with the
+release bars (`runs/release_1.rst`, at `9609ece`): the tile on run
 `tile_route_4` (28 checks pass) and the top on run `lane_route_14` (30
-pass; 29 in the recorded run). The RTL is frozen at commit `4b624df`. The
-top's flow is that of `3b36a7e`: its tile views carry the constraints'
-derates on their setup and hold arcs, as the hand-off views do, and its ECO
-stage ends with a hold mend that swaps threshold flavours without touching
-a wire. The project's own checks pass except the partial-load power ratio
-(70.12% at TT and 72.2% at SS against 70%, `own_checks_8`, see Open), and flat timing of
-the whole macro passes at both corners in both modes. Tile figures come from
-`tile_route_4`, top figures from `lane_route_14`, own checks from
-`own_checks_8` and hand-off views from `handoff_6`, unless the table says
-otherwise. Figures of the top rest on the memory's typical-only timing
-view and are estimates.
+pass, 29 in the recorded run). Flat timing of the whole macro passes at
+both corners in both modes. The project's own checks pass except the
+partial-load power ratio (70.12% at TT and 72.2% at SS against 70%,
+`own_checks_8`), which three attempts have not brought under its limit,
+so the design is not signed off (see Open). Release 1.0 is made from these
+databases. The RTL is frozen at commit `4b624df`.
+
+Tile figures come from `tile_route_4`, top figures from `lane_route_14`,
+own checks from `own_checks_8` and hand-off views from `handoff_6`, unless
+the table says otherwise. Figures of the top rest on the memory's
+typical-only timing view and are estimates.
 
 The top's flow blocks M2 to M6 over the tile row, so that the nets between
 the bands cross on M7, with 16x drivers set before the global route
 (`runs/lane_grt_4.rst`). The tile's master takes the class CORE for each
 global route call, since the installed global router blocks M7 over an
 instance of class BLOCK (`runs/lane_route_12.rst`). The ECO round routes
-the die afresh along its guides with the crossing nets held from its
-repairs. The run `lane_route_14` was built from the tile's views onwards
-at `3b36a7e` (`runs/lane_route_14.rst`); its make was stopped once during
-the detailed route and finished by the stage's own commands, and a rebuild
-of the top from synthesis in a fresh checkout gave the same database
-(`runs/lane_route_15.rst`).
+the die afresh along its guides, with the crossing nets held from its
+repairs. A rebuild of the top from synthesis in a fresh checkout gave the
+database of `lane_route_14` again (`runs/lane_route_15.rst`).
 
 ## RTL freeze
 
@@ -57,20 +54,20 @@ registers into the tiles' clock-gate enables, `own_checks_2`), the top's
 setup (-63.3 ps into the engine's largest clock gate, `lane_route_2`) and
 partial-load power (91.3%, `own_checks_2`):
 
-- the tile registers its reset at the pin and again beside each clock-gate
+- The tile registers its reset at the pin and again beside each clock-gate
   group, and the engine takes its own reset copies, so that no reset path
-  crosses the tile row or a tile in one cycle; the tiles' state resets three
-  edges after the top's compute reset, and the minimum reset lengths are
-  unchanged (48 `clk` cycles, 4 `ring_clk` cycles);
-- a tile freeze bit (configuration address 10) holds the error path while
-  adaptation is frozen;
-- operand isolation by kit cells behind `rtl/ffe_isolation.sv`, which
-  synthesis keeps ahead of the Booth selection;
-- window slots that feed only disabled taps are held, and the capture
-  registers load only for rows that are written;
-- the workload's channel now covers the equalizer's whole reach, so that no
-  tap of any sub-channel converges to zero, and the partial-load case
-  disables taps 7 to 10.
+  crosses the tile row or a tile in one cycle. The tiles' state resets
+  three edges after the top's compute reset. The minimum reset lengths are
+  unchanged (48 `clk` cycles, 4 `ring_clk` cycles).
+- A tile freeze bit (configuration address 10) holds the error path while
+  adaptation is frozen.
+- Operand isolation uses kit cells behind `rtl/ffe_isolation.sv`, which
+  synthesis keeps ahead of the Booth selection.
+- Window slots that feed only disabled taps are held, and the capture
+  registers load only for rows that are written.
+- The workload's channel covers the equalizer's whole reach, so that no
+  tap of any sub-channel converges to zero. The partial-load case disables
+  taps 7 to 10.
 
 A later RTL change names the report, review finding or failing test that
 calls for it in its commit message.
@@ -81,9 +78,10 @@ of 12 rows for the feeder and gather, west band for the crossing, ring and
 reset logic, the engine above the memories in the east column, capture
 logic between the memory columns, islands of 2 rows along the tiles' north
 edges for the beat registers and repeaters), a south channel of 32 rows and
-a north channel of 22. Measured cell areas: tile 3,231.5 um2 in a core of
-5,345.1 um2 (60.5%, run `tile_route_4`); the top's own logic 2,216.6 um2
-and taps 76.4 um2 in rows of 4,176 um2 (54.9%, run `lane_route_14`).
+a north channel of 22. Measured cell areas: the tile's cells 3,231.5 um2 and
+taps 40.7 um2 in a core of 5,345.1 um2 (61.2%, run `tile_route_4`), and
+the top's own cells 2,216.6 um2 and taps 76.4 um2 in rows of 4,176 um2
+(54.9%, run `lane_route_14`).
 
 ## Targets and results
 
@@ -97,12 +95,12 @@ and taps 76.4 um2 in rows of 4,176 um2 (54.9%, run `lane_route_14`).
 | size | about 206,000 placed cells | 212,134 (8 x 24,431 + 16,686) | `tile_route_4`, `lane_route_14` (`scripts/measure_cells.sh`) |
 | outline | tile at most 5,700 um2, top at most 58,000 um2 | tile 5,445.9; top 55,684.5 | `tile_route_4`, `lane_route_14` |
 | taps per equalizer | 8 to 12 | 11 | `runs/taps_choice.rst` |
-| tile utilization | starts at 58% | 60.5% routed | `tile_route_4` |
+| tile utilization | starts at 58% | 61.2% routed with the taps (60.5% without) | `tile_route_4` |
 | top utilization | starts at 52% | 54.9% routed (own check window 49 to 60%) | `lane_route_14` |
 | SLVT share | at most 32% of cells | 23.6% of the macro (tile 25.0%, top 7.7%) | `lane_route_14` (`scripts/measure_cells.sh`) |
 | flops behind clock gates | at least 90% | 97.9% of the macro (top 95.5%) | `lane_route_14` (`scripts/measure_cells.sh`) |
-| idle power | at most 15% of full load | 6.9% of 92.8 mW (standard cells, workload, TT, sign-off parasitics; 6.6% with the memories, an estimate); 13.2% at SS | `own_checks_8` on `tile_route_4` and `lane_route_14` |
-| partial-load power | at most 70% of full load | 70.12% at TT, over the limit (66.8% with the memories, an estimate on their typical-only model); 72.2% at SS; 69.98% on `lane_route_9` (`own_checks_6`); was 91.3% on `31aef09` | `own_checks_8` on `tile_route_4` and `lane_route_14` |
+| idle power | at most 15% of full load | 6.9% of the workload's 92.8 mW of standard cells at TT with sign-off's parasitics (6.6% with the memories, an estimate), 13.2% at SS | `own_checks_8` on `tile_route_4` and `lane_route_14` |
+| partial-load power | at most 70% of full load | 70.12% at TT, over the limit (66.8% with the memories, an estimate on their typical-only model), 72.2% at SS. Under the limit at 69.98% on `lane_route_9` (`own_checks_6`), which missed sign-off's slew limit, and 91.3% on `31aef09` | `own_checks_8` on `tile_route_4` and `lane_route_14` |
 | static IR drop | 0.7% tile, 2.3% top | tile 0.34%, top 1.28% | `tile_route_4`, `lane_route_14` |
 | bench coverage | 90% of lines and branches | 100% and 100% on both levels | `tile_route_4`, `lane_route_14` |
 | bench mutants | 85% of 30, 70% of 20 in control | top 86.7% (26 of 30), 80% (16 of 20); tile 93.3% (28 of 30), 75% (15 of 20) with the tile bench, 86.7% and 70% by the lane bench alone | `lane_route_14`, `tile_route_4`, `release_1`, `runs/mutants_1.rst` |
@@ -148,7 +146,6 @@ NumPy.
     make handoff-check        # read the hand-off views back
     make pictures             # routed layout pictures of both levels into doc/pictures
     python3 model/gen_cases.py  # regenerate the bench cases from the model
-    scripts/delay_cells.sh    # SS delay and TT clock power of candidate delay cells
 
 `make test` took 12.7 minutes on a clean checkout of `bc2cf75` (CI, 9 of
 9 passed; the later commits change documents only), the top starting from the tile's
@@ -177,7 +174,9 @@ sign-off runs) cover what the signoff command does not measure:
 Hand-off views: `make -j 3 handoff` writes, for each level, the GDS (the
 top's with the tiles merged in), the netlist, SPEF, the committed SDC of each
 mode, a LEF abstract and Liberty views at the slow, typical and fast corners,
-and the pin order, with a manifest naming the run and commit of each file.
+and the pin order, with a manifest that gives the commit, each level's
+database checksum and run (`HANDOFF_TILE_RUN`, `HANDOFF_LANE_RUN`; `build`
+by default), and each file's size and checksum.
 The setup and hold arcs of the Liberty views carry the constraints' 5%
 derates, and their delay arcs are nominal for the user's own derates.
 `scripts/check_handoff.sh` reads them back (`runs/handoff_6.rst`). On the views of `tile_route_4`
@@ -203,120 +202,79 @@ integration notes.
 
 ## Closed
 
-- Specification, interface and design review documents (review findings
-  R1 to R27, the last six from the review of the compact top floorplan);
+- Specification, interface and design review (findings R1 to R27);
   reference model and twelve bench cases; full-size RTL of both levels,
-  frozen at `4b624df`; self-checking testbench passing all twelve runs with
-  the three locked bench goals met.
-- The tile: `SIGNOFF PASS` in run `tile_route_4` (`runs/tile_route_4.rst`),
-  its outline 5,445.9 um2 within the 5,700 goal.
-- The top: `SIGNOFF PASS` in run `lane_route_14` (`runs/lane_route_14.rst`),
-  and both levels with the release bars (`runs/release_1.rst`).
-- Hold at FF on `u_crossing.shadow_setting[104]/SI` (-0.2 ps in
-  `lane_route_12`): the ECO stage's hold mend (`flow/ffe_lane/eco_mend.tcl`)
-  takes the drivers of an endpoint still under 3 ps to a slower threshold
-  flavour of the same layout, so that no wire changes; on `lane_route_12`'s
-  database it gave +7.7 ps by one LVT to RVT swap (`runs/lane_route_13.rst`).
-  A buffer at the pin was tried first and its incremental detailed route
-  came to 329 violations about kept wires.
-- Flat timing (setup -18.9 ps at SS in the functional mode on
-  `lane_route_12`, into `u_tile_7`'s window-slot clock gate): the tile's
-  views for the top's flow and sign-off now carry the constraints' derates
-  on their setup and hold arcs and leave the view SDC's output load out,
-  so the top's flow repaired those paths; all four cases pass on
-  `lane_route_14` (setup +4.1 ps at SS, hold +8.9 ps at FF, `own_checks_8`).
-- Slew of the nets across the tile row (0.3595 ns in `lane_route_11`):
-  with M7 over the tiles for the global router they climb beside their
-  drivers and loads (`runs/lane_route_12.rst`); worst 0.282 ns in
-  `lane_route_14`.
-- The top's compact floorplan (`runs/lane_floorplan_4.rst`): 55,684.5 um2
-  within the 58,000 goal, the top's own cells at 54.9% of their rows within
-  the window of 49 to 60%, routed with no detailed-route violation (run
-  `lane_route_14`; first routed clean in `lane_route_9`).
-- The top's clock tree along the ring of bands (`flow/ffe_lane/ring_tree.tcl`,
-  `runs/lane_route_9.rst`, `doc/integration.rst`): a trunk from the port
-  both ways along the bands, a branch for each clock gate and each cluster
-  of free registers, and shared delay lines that bring every branch to one
-  mean arrival set by the tiles. It replaced the tree builder's H-tree,
-  whose taps fell on the tiles and left leaf nets of up to 230 um
-  (`lane_route_6` and `lane_route_8`). Port skew 43.2 ps at SS (97.2 ps in
-  `lane_route_6`), clock slew at the typical corner 39.9 ps against 60,
-  and the routed top meets setup and hold (`lane_route_14`).
-- The ECO stage reads the committed SDC again on the extracted parasitics,
-  so that the ports are timed from the register nearest the routed mean
-  arrival as sign-off chooses it (on `lane_route_9` the round had read
-  hold +1.5 ps at FF where sign-off read -7.9 ps).
-- The readback multiplexer's setup (-81.1 ps in `lane_route_4`, -37.5 ps in
-  `lane_route_6`): the result registers load three edges after the select
-  registers, so the constraints give those paths two periods, with a bench
-  assertion (`tb/readback_cycles_check.sv`, bound by
-  `scripts/rtl_checks.sh`, 268 readbacks in the twelve runs, seen to fail
-  on a damaged copy with `--early-result`).
-- The tile reset pins' hold (-31.2 ps at FF in `lane_route_4`), gone with
-  the tile trunk's delay buffers.
-- The memories' input hold (-23.7 ps at FF in `lane_route_6`): the
-  memories hang on the ring tree's leaves after the clock gates' leaf
-  buffering, so no leaf buffer lands at a memory's corner.
-- The beat repeaters' nets are named apart from their instances where
-  `flow/ffe_lane/rows.tcl` creates them.
-- Line and branch coverage at 100% on both levels; mutants at or above
-  both bars on both levels (`tile_route_4`, `lane_route_14`, `release_1`).
-- Scan: two chains in each tile, two `clk` chains and one `ring_clk` chain
-  at the top, stitched by placement; the scan shift simulation flushes
-  every chain of the final tile and of the final top with its tiles
-  (`own_checks_8`).
-- Four-state simulation: no control output unknown after each reset
-  (`scripts/four_state.sh`, `own_checks_8`).
-- SLVT share, flops behind clock gates and the top's utilization
-  (`scripts/measure_cells.sh` on `lane_route_14`).
+  frozen at `4b624df`; a self-checking testbench that passes all twelve
+  runs and the three locked bench goals.
+- `SIGNOFF PASS` on both levels: the tile in `tile_route_4`, the top in
+  `lane_route_14`, and both with the release bars in `release_1`. The
+  antenna check is not applicable at either level, because the kit has no
+  antenna rules.
+- Outline goals: tile 5,445.9 um2 (goal 5,700), top 55,684.5 um2 (goal
+  58,000) with the compact floorplan of `runs/lane_floorplan_4.rst`, the
+  top's own cells at 54.9% of their rows (`lane_route_14`).
+- Flat timing of the whole macro in both modes at both corners (setup
+  +4.1 ps at SS, hold +8.9 ps at FF, `own_checks_8`). The tile views for
+  the top carry the constraints' derates on their setup and hold arcs,
+  which closed the -18.9 ps of `lane_route_12` (`runs/lane_route_14.rst`).
+- Hold at FF: the ECO stage ends with a hold mend that swaps threshold
+  flavours without a wire change (`flow/ffe_lane/eco_mend.tcl`, -0.2 to
+  +7.7 ps in `runs/lane_route_13.rst`).
+- Slew of the nets across the tile row: M2 to M6 are blocked over the row,
+  so those nets cross on M7 with 16x drivers (worst 0.282 ns at SS in
+  `lane_route_14`, against 0.3595 ns in `lane_route_11`).
+- Clock trees: the top's tree along the ring of bands
+  (`flow/ffe_lane/ring_tree.tcl`) with shared delay lines that bring every
+  branch to the tiles' mean arrival; port skew 43.2 ps at SS (97.2 ps in
+  `lane_route_6`), clock slew 39.9 ps at TT (`lane_route_14`).
+- The readback multiplexer's two-period paths, with the bench assertion
+  `tb/readback_cycles_check.sv` (268 readbacks in the twelve runs, seen to
+  fail on a damaged copy).
+- An ECO stage on each level's routed database, which both final stages
+  read (`runs/eco_1.rst`, `runs/lane_route_11.rst`, `runs/lane_route_14.rst`).
+- Coverage at 100% of lines and branches on both levels, and mutants at or
+  above both bars on both levels (`release_1`).
+- Scan shift through every chain of the final tile and of the final top
+  with its tiles, the four-state simulation, SLVT share, flops behind clock
+  gates and utilization (`own_checks_8`).
 - Hand-off views of `tile_route_4` and `lane_route_14` and their read-back
-  checks (`runs/handoff_6.rst`, `runs/handoff_4.rst`): pins, ports, setup and clock-to-output
-  arcs read back; the integration notes. The setup arcs were 29.1 ps short
-  of flat timing at SS (`runs/handoff_3.rst`), because `write_timing_model`
-  leaves the derates out; the views now time their constraint arcs again
-  with them.
-- An ECO stage on the routed database of each level, which both final
-  stages read: its extraction runs in a session of its own, and the top's
-  round reads the committed SDC again on the extracted parasitics and gives
-  nets across the tile row 16x drivers, holds those nets from its repairs
-  and routes the die afresh along its guides, ending before the router's
-  stubborn tiles pass; on `lane_route_11` it routed to 0 violations with
-  setup and hold met (`runs/lane_route_11.rst`).
+  checks (`runs/handoff_6.rst`), and the integration notes.
 
 ## Open
 
-- Partial-load power at the typical corner: 70.12% of the
-  workload's standard-cell power on `lane_route_14` (`own_checks_8`), over
-  the 70% limit; listed in `signoff/pending` with its attempts (the design
-  as built, 91.3%; the four estimated changes and the disabled taps'
-  gating, 69.96 to 69.98% on `lane_route_6` and `lane_route_9`; 70.09% on
-  `lane_route_11`). The ring tree's 320 delay cells and its trunk sit in the
-  always-on part of the clock tree, which every case carries alike. Lines
-  of the cheapest allowed delay cell would save about 0.35 mW in every
-  case and leave 70.01% (an estimate from `scripts/delay_cells.sh`). Most
-  of the gap is in the tiles, whose clock tree and flops keep 78% and 73%
-  of their workload power in the partial case (`runs/own_checks_8.rst`).
-- Partial-load power at the slow corner: 72.2% of the workload on
-  `lane_route_14` (`own_checks_8`), listed in `signoff/pending`. At SS
-  leakage, about 7 times the typical, lifts every case alike. The project judges the ratios at the typical corner.
+- Partial-load power at the typical corner: 70.12% of the workload's
+  standard-cell power on `lane_route_14` (`own_checks_8`), over the 70%
+  limit, so the design is not signed off. It was under the limit on
+  `lane_route_6` (69.96%) and `lane_route_9` (69.98%), tops that missed
+  sign-off's setup and hold or slew, and the top's closure since then added
+  0.14 mW to the partial case and 0.01 mW to the workload. Most of the gap
+  is in the tiles, whose clock tree and flops keep 78% and 73% of their
+  workload power in the partial case. The top's 320 delay cells and its
+  hold buffers are clocked or toggled in every case, and lines of the
+  cheapest allowed delay cell would leave 70.01% (an estimate from
+  `scripts/delay_cells.sh`, `runs/own_checks_8.rst`). Listed in
+  `signoff/pending` with its attempts.
+- Partial-load power at the slow corner: 72.2% on `lane_route_14`
+  (`own_checks_8`), listed in `signoff/pending`. At SS the cells leak
+  about 7 times as much as at TT, the same few milliwatts in every case.
+  The project judges the ratios at the typical corner.
 - A single `make signoff` from an empty build folder, both levels in one
   command, has not been run at this commit. Each level was rebuilt on its
   own with the same database: the top from synthesis at `4086a4c`
   (`runs/lane_route_15.rst`, databases and netlist identical to
   `lane_route_14`, GDS equal but for its date fields) and the tile at
   `8c129ff` (`tile_release_2`).
-- Surviving mutants (`runs/mutants_1.rst`). The tile bench
-  `tb/ffe_tile_tb.sv` drives the tile on its own ports and catches the
-  freeze write's valid term, the level 3 reset value and the slicer reset,
-  which the lane bench cannot reach. It is an extra bench, so at a release
-  the tile counts 26 of 30 and 14 of 20, by the lane bench alone. Tile
-  survivors: a product clock gate's test enable, three window slot gate
-  terms, two reset values of a product register's `live` bit and a
-  product's zero-operand term. Top survivors: a window slot's `needed`
-  term, a window slot's reset term, a tile's step reset, the readback
-  acknowledge synchronizer's reset, a correlator reset loop bound and four
-  product-register terms. Each is either a power feature whose extra load
-  or lost clear is overwritten before it is read, or a reset value that the
+- Surviving mutants of `release_1`. The top keeps 4 of 30 and 4 of 20: a
+  window slot's `needed` term, a window slot's reset term, a tile's step
+  reset, the readback acknowledge synchronizer's reset, and four
+  product-register terms. The tile, by the lane bench alone, keeps 4 of 30
+  and 6 of 20. The tile bench `tb/ffe_tile_tb.sv` drives the tile on its
+  own ports and also catches the freeze write's valid term, the level 3
+  reset value and the slicer reset (`runs/mutants_1.rst`). It leaves a
+  product clock gate's test enable, three window slot gate terms, two
+  reset values of a product register's `live` bit and a product's
+  zero-operand term. Each survivor is a power feature whose extra load or
+  lost clear is overwritten before it is read, or a reset value that the
   first transfer or a minimum-length reset always replaces, so no bench at
   the ports can show it. The checks that `scripts/rtl_checks.sh` binds
   inside the design fail on copies patched like five of six survivors
