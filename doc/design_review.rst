@@ -345,8 +345,10 @@ statuses below give each finding's state at that trial.
        (``flow/ffe_lane/synth_blackbox.tcl`` sets keep on them).
      - count of ``tile_rst_n`` registers in the synthesized netlist
      - fixed in synthesis (eight ``u_reset.tile_rst_n`` registers and four
-       engine reset copies in the lane's synthesized netlist); placement
-       at the tiles still open
+       engine reset copies in the lane's synthesized netlist). The
+       registers are placed in the islands, up to about 45 um from their
+       tile's pin, and the paths to the tiles' ``rst_n`` pins meet their
+       budget at sign-off (``lane_route_14``)
    * - R25
      - Only ``upd_dir`` gets repeaters. ``upd_valid``, ``upd_tap`` and the
        shared beat-gate enable are single nets to all eight tiles, about
@@ -356,7 +358,9 @@ statuses below give each finding's state at that trial.
      - Repeat these six nets in the same islands (18 more BUFx4) and count
        them in the islands' area.
      - slew at the congestion stage of the next trial
-     - open
+     - not done as proposed. The flow's repair buffers ``upd_valid`` and
+       ``upd_tap``, and no pin is over the slew limit at sign-off (worst
+       0.282 ns at SS, ``lane_route_14``)
    * - R26
      - Island 5 holds 40 fixed repeaters, tile 5's beat registers and its
        reset register, 10.1 um2 on 14.04 um2 of rows (72%), and island 3
@@ -376,4 +380,5 @@ statuses below give each finding's state at that trial.
      - State in the specification that the regions are sized for 52% of
        the projected routed area, with the growth that sets it.
      - ``scripts/measure_cells.sh`` on the routed top
-     - open
+     - fixed in the specification (Floorplan and clocking, Regions); the
+       routed top fills 54.9% of its rows (``lane_route_14``)

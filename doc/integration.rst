@@ -210,7 +210,7 @@ therefore hold as given.
 Clocks
 ------
 
-``clk`` enters at the middle of the south edge, between ``adc_valid`` and
+``clk`` enters on the south edge at x 255.18 um, between ``adc_valid`` and
 ``dec_data[0]``. ``ring_clk`` enters on the west edge. Neither is divided or
 forwarded. The Liberty models count the insertion delay into every arc, so
 the integrator balances the lane's clock to the macro's pin only.

@@ -787,10 +787,11 @@ Reset pipeline
 The synchronized compute reset ``c_rst`` resets the top's units directly,
 apart from the adaptation engine, which takes its reset from registered
 copies of ``c_rst`` placed at its clock-gate groups. Each tile gets its
-reset from its own register in the top (``u_reset.tile_rst_n[t]``, placed at
-the tile). In the tile the ``rst_n`` pin is registered once at the pin and
-then once more for each large clock-gate group, and every tile register and
-every clock gate's reset term takes its group's copy. No reset path crosses
+reset from its own register in the top (``u_reset.tile_rst_n[t]``, placed in
+the islands of rows along the tiles' north edges). In the tile the
+``rst_n`` pin is registered once at the pin and then once more for each
+large clock-gate group, and every tile register and every clock gate's
+reset term takes its group's copy. No reset path crosses
 the tile row or a tile's depth in one cycle.
 
 With ``rst_n`` seen low at edge ``e0`` and seen high again at edge ``e1``:
@@ -888,74 +889,407 @@ that calls for it.
 Floorplan and clocking
 ----------------------
 
-The outline is a 2:1 rectangle with the long edge south. The eight tiles
-stand in one row, ``u_tile_0`` to ``u_tile_7`` from west to east, in R0.
-The south channel under the tiles holds the A1 flops at the ADC pins, the
-reorder wiring, the window drivers and the G1 flops at the decision pins.
-The north channel carries the configuration, update, readback, scan and
-reset buses. The west band holds the ring slice, the configuration crossing
-and the reset synchronizers. The east column holds the four SRAMs in two
-columns of two with their pin edges facing the engine between them, the
-decision gather and the adaptation engine.
+The outline is a 2:1 rectangle with the long edge south. Its height is the
+tile with a channel below and above it, and its width is twice that. The
+eight tiles stand in one row in R0, ``u_tile_0`` westmost. The top's own
+logic stands in regions of rows around the tile row: the south band along
+the pins, the west band, two rows of islands along the tiles' north edges,
+and the east column, where the engine stands above the four memories and
+the capture logic stands between their two columns. Everything outside the
+regions is plain channel without rows. ``flow/ffe_lane/plan.tcl`` computes
+every size and origin below from the tile and memory masters, and
+``make lane-check`` (``flow/ffe_lane/check.tcl``) holds a placed top to
+them.
 
-The ADC bus enters on the west part of the south edge, slot 0 westmost, then
-``clk``, then the decision bus on the east part with bit 0 westmost. Ring,
-reset and scan pins are on the west edge. The tiles route on M1 to M6, the
-top on M1 to M7, and M8 and M9 carry the top's power mesh.
+Sizes
+~~~~~
 
-Sizes at ``TAPS = 11``, from the first synthesis and placement of both
-levels:
+Cell counts of routed databases are those of ``scripts/measure_cells.sh``,
+with fill and taps aside.
 
-.. list-table::
+.. list-table:: Sizes at ``TAPS = 11``
    :header-rows: 1
 
    * - Item
      - Value
-   * - tile cells, synthesis and placement
-     - 23,724 and 23,001 (mean cell area 0.13 um2)
-   * - tile core at 58% start
-     - 5,378 um2; die 36.234 x 151.2 um (560 rows), supply pins on M6
-   * - top's own cells, synthesis and placement
-     - 9,332 and 10,105
-   * - placed cells, eight tiles and the top
-     - 194,113 before the clock tree and hold repair; 212,626 routed
-       (8 x 24,854 + 13,794, runs tile_route_3 and lane_route_2)
-   * - cell area, routed
-     - tile 3,282 um2 (61.3% of its core); top's own 1,984 um2 (32.8% of
-       its rows)
-   * - outline
-     - 344.52 x 172.26 um, core inset 0.54 um
-   * - south channel, north channel
-     - 44 rows (11.88 um); 30 rows (8.10 um), of which 4 hold repeaters
-   * - west band, east column
-     - 6.318 um; 27.324 um, 8.434 um between the memory columns
-   * - channels between tiles
-     - 41 sites (2.214 um)
-   * - macro origins
-     - tiles on a 0.432 um grid (sites and M5 tracks), memories on a
-       2.16 um grid (rows and M4 tracks)
+     - Run
+   * - tile die
+     - 36.018 x 151.2 um (5,445.9 um2, 560 rows)
+     - tile_route_4
+   * - tile core
+     - 657 sites x 558 rows (5,345.1 um2), one row inside the die on every
+       side
+     - tile_route_4
+   * - tile cells
+     - 23,571 synthesized, 3,102.1 um2 at the floorplan (58.0% of the
+       core), 24,431 routed (3,231.5 um2, 60.5%)
+     - tile_route_4
+   * - top outline
+     - 333.72 x 166.86 um (55,684.5 um2), core inset 0.54 um (10 sites,
+       2 rows)
+     - lane_route_14
+   * - top's own cells
+     - 9,518 synthesized, 1,571 um2 at the floorplan (37.6% of the rows),
+       16,686 routed (2,216.6 um2 and 76.4 um2 of taps, 54.9% of the rows),
+       5,005 of them hold buffers
+     - lane_route_14, own_checks_8
+   * - cells of the macro, routed
+     - 212,134 (8 x 24,431 + 16,686)
+     - own_checks_8
 
-The outline is set by the tile row and the 2:1 ratio. The top's own logic
-fills 32.8% of its placement area, not the 52% planned, because it came out
-at about 10,000 cells instead of 14,000. ``TAPS = 11`` was chosen because
-eight tiles and the top come nearest 206,000 cells once the clock tree and
-hold repair are in (about 8% at this kit); ``TAPS = 12`` would place about
-212,000 before them.
+``TAPS = 11`` was chosen from the first synthesis as the tap count nearest
+the planned 206,000 placed cells (``runs/taps_choice.rst``). The routed
+macro is 3% above that figure. Without its hold buffers the top's own logic
+stays below the 14,000 cells estimated.
 
-The top clock tree is built for the top's own registers. The tiles are fed
-by a trunk of their own from the ``clk`` port: a driver at the port, a
-buffer at the middle of the tile row, one buffer for each half of the row
-and one at each tile's clock pin. Every tile sees the same buffers and
-nearly the same wire, and the trunk reaches the tile pins ahead of the
-top's registers by about the tile's own insertion delay (about 280 ps at
-the slow corner), so top and tile registers see one mean arrival. Each
-memory is clocked by two buffers of its own, one beside a leaf buffer of
-the top's tree that no clock gate drives and one at the memory's clock pin.
-The beat registers that drive the tiles' update ports have one clock gate
-per tile, because they sit along the whole row.
-At both levels every clock gate is placed at the centre of its registers
-before the tree is built, so that it is clocked close to them, and ungated
-registers left on a long leaf get a buffer of their own after the tree.
+The core of the tile is sized for 58% of its synthesized cell area, in the
+proportion of the first plan (151.2 to 35.7 um), with an even number of
+rows so that its rails line up with the top's. Its height of 560 rows sets
+the top's height:
+
+.. code-block:: text
+
+   height = 2 x 0.54 (inset) + 8.64 (south, 32 rows) + 151.2 (tile)
+            + 5.94 (north, 22 rows)                        = 166.86 um
+   width  = 2 x height                                     = 333.72 um
+   west band + row = 5.238 + 8 x 36.018 + 9 x 1.566       = 307.476 um
+   east column = 333.72 - 2 x 0.54 - 307.476               =  25.164 um
+
+The east column takes what the west band and the tile row leave, and the
+memory block (two memories 8.36 um wide with a pin channel of 120 sites
+between them) takes 23.2 um of it. The channels' 54 rows are set by their
+cut counts below. They also keep the east column wide enough for the memory
+block, which would fit with three rows fewer but not with four. The outline
+stays within its goal of 58,000 um2 with a tile grown to 572 rows
+(57,868 um2).
+
+Regions
+~~~~~~~
+
+Each region's rows are sized so that its modules' projected routed area
+fills 52% of them. The projection is the synthesized area times the routed
+growth that ``lane_route_2`` gave each module, 1.28 overall, 1.52 for the
+feeder and 1.88 for the capture logic (``lane_floorplan_3``).
+``make lane-check`` holds every region to at most 60% once placed, and the
+own check holds the whole top to 49% to 60% once routed.
+
+.. list-table:: Regions of the top (``lane_route_14``, routed)
+   :header-rows: 1
+
+   * - Region
+     - Rows x sites
+     - Rows, um2
+     - Cells and taps, um2
+     - Utilization
+   * - south band (feeder, gather)
+     - 12 x 6,160
+     - 1,077.8
+     - 659.6
+     - 61.2%
+   * - west band (ring slice, crossing, reset synchronizers)
+     - 582 x 97
+     - 823.1
+     - 456.0
+     - 55.4%
+   * - islands (beat registers, tile resets, repeaters)
+     - 8 islands of 2 x 667
+     - 155.6
+     - 101.3
+     - 65.1%
+   * - engine
+     - 256 x 466
+     - 1,739.3
+     - 833.4
+     - 47.9%
+   * - capture, between the memory columns
+     - 326 x 80
+     - 380.2
+     - 242.6
+     - 63.8%
+   * - all
+     -
+     - 4,176.0
+     - 2,293.0
+     - 54.9%
+
+The south band, the islands and the capture rows end above 60%, because the
+clock tree, hold repair and the later repairs add cells after placement.
+The south band spans the core's width in its lowest 12 rows. The west band
+spans the height above the south channel, the engine the east column from
+y 97.2 um to the top of the core, and the capture rows the height from the
+south channel to the engine. Each island spans its tile.
+
+Channels
+~~~~~~~~
+
+No plain channel is wider than 12 um.
+
+.. list-table:: Channels (``lane_route_14``)
+   :header-rows: 1
+
+   * - Channel
+     - Size
+     - Contents
+   * - south channel
+     - 32 rows (8.64 um)
+     - the south band in the lowest 12 rows, then 20 plain rows for the
+       reorder and window wiring
+   * - north channel
+     - 22 rows (5.94 um)
+     - one row kept clear of the tiles, 2 rows of islands, 19 plain rows for
+       the configuration, readback, scan, reset, update and crossing buses
+   * - between tiles
+     - 29 sites (1.566 um)
+     - no signal wiring below M7
+   * - east of the row
+     - 3.51 um
+     - plain channel from ``u_tile_7`` to the west memory column
+   * - memory pin channel
+     - 120 sites (6.48 um)
+     - the capture rows (80 sites) between the memories' keep-outs
+
+The south channel carries the bit-reversed ADC samples from the pins to the
+tiles' south pins, where each tile needs a contiguous window, so most of
+the bus runs along the channel. At the centre of a tile, global route of
+``lane_floorplan_4`` (with the south band then 10 rows) put 299 nets across
+the south channel, on 116 of 255 M2 tracks, 119 of 191 M4 tracks and 65 of
+143 M6 tracks, and 146 nets across the north channel at ``u_tile_2``, on 71
+of 180 M2 tracks, 70 of 135 M4 tracks and 7 of 101 M6 tracks. The global
+router counts three quarters of each layer's tracks. A north channel of
+14 rows had overflowed at global route (``lane_floorplan_3``, design review
+R22). With a south band of 10 rows, one gcell of M2 at the band's centre
+was over its capacity after the clock tree and the incremental global route
+after repair failed on it, so the band has had 12 rows since
+``lane_route_3``. Both channels have an even number of rows, so the tiles
+start on an even row.
+
+Each channel between tiles is the narrowest one of at least 24 sites that
+puts the next tile origin on the 0.432 um grid common to the sites
+(0.054 um) and the M5 tracks (0.048 um). Off the M5 tracks the tiles' pins
+left the router without an access point (``lane_route_1``). The west band
+is 94 sites for its logic, rounded up to 97 for the same grid.
+
+Pins
+~~~~
+
+The AFE and the PCS gearbox sit below the block, so the south edge carries
+the ADC bus, ``clk`` and the decision bus, 291 pins on M5 at a pitch of
+1.104 um (23 tracks) centred on the edge. ``adc_data[0]`` is at x 6.78 um
+and ``dec_valid`` at x 326.94 um, so the ADC pins lie from the west end to
+``u_tile_6`` and the decision pins under ``u_tile_6``, ``u_tile_7`` and the
+east column. ``clk`` is at x 255.18 um, between ``adc_valid`` and
+``dec_data[0]``. The west edge carries the 108 ring, reset and scan pins on
+M4 at a pitch of 1.536 um, from y 1.26 um. The order of both edges is given
+in ``doc/integration.rst``.
+
+The tile's 113 south pins (M5) carry the window, ``clk`` at the centre of
+the edge, the decisions and the error signs. Its 56 north pins carry the
+reset, scan and configuration pins from the west band, then readback, then
+the update pins at the east end, towards the engine (``tile_route_4``).
+
+Macros
+~~~~~~
+
+``u_tile_t`` stands at x = 7.344 + 37.584 t um and y = 9.18 um, in R0,
+fixed. Its origin lies on the 0.432 um grid and on an even row.
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Instance
+     - Buffer
+     - Origin, um
+     - Orientation
+   * - ``u_capture.g_ram[0]``
+     - 0, sample signs
+     - 309.96, 10.80
+     - MY, pins east
+   * - ``u_capture.g_ram[1]``
+     - 1, error signs
+     - 324.81, 10.80
+     - R0, pins west
+   * - ``u_capture.g_ram[2]``
+     - 2, decisions low
+     - 309.96, 54.00
+     - MY, pins east
+   * - ``u_capture.g_ram[3]``
+     - 3, decisions high
+     - 324.81, 54.00
+     - R0, pins west
+
+The pin edges and clock pins of all four memories face the capture rows
+between the two columns. A keep-out of 20 sites across and 4 rows up and
+down (1.08 um each) holds cells off the memories. The memories' M4 pins lie
+on the M4 tracks only when the memory's origin does, so the origins step on
+2.16 um in y, the smallest multiple of the row height on the M4 grid
+(``lane_route_1``). The engine starts one keep-out above the upper pair.
+
+On the typical-only model of the memory, the worst setup into a memory pin
+at SS is +97.3 ps (``u_crossing.ready`` to ``g_ram[0]`` ``addr_in[3]``),
+the worst hold at FF +15.3 ps (``u_engine.lag[4]`` to ``g_ram[1]``
+``addr_in[4]``), and reads from a memory into the engine keep +559.5 ps at
+SS (``lane_route_14``, estimates). The top's worst setup path runs from
+``u_crossing.ready`` in the west band to the enable of the beat clock gate
+of ``u_tile_1``, +10.3 ps at SS (``lane_route_14``, estimate).
+
+Update beats
+~~~~~~~~~~~~
+
+``upd_valid`` and ``upd_tap`` are registered once in the engine and reach
+all eight tiles on shared nets, which the flow's repair buffers like any
+long net (design review R25). ``upd_dir`` has eight beat registers for each
+tile, one clock gate per tile, and a net of its own to each tile's north
+pins. The ``upd_dir`` bits of ``u_tile_0`` to ``u_tile_4`` are cut ahead of
+their beat registers by ``BUFx4_ASAP7_75t_R`` repeaters fixed in the
+islands of ``u_tile_5``, ``u_tile_3`` and ``u_tile_1``, about 75 um apart,
+72 in all (``lane_route_14``). In ``lane_route_14`` the placer put the beat
+registers of ``u_tile_0`` to ``u_tile_4`` in the islands and those of
+``u_tile_5`` to ``u_tile_7`` at the north-west corner of the engine. The
+beat registers of ``u_tile_3`` and ``u_tile_4`` are thus in the island of
+``u_tile_5``. Sign-off finds no slew over its limit on any of these nets.
+
+Layers
+~~~~~~
+
+The tiles route on M1 to M6, and their abstract obstructs M1 to M6 over the
+whole tile. The top routes signals on M2 to M7 and clocks on M4 to M7, and
+M8 and M9 carry only its power mesh.
+
+A net between the south and north channels crosses the tile row on M7.
+Before global route the flow blocks M2 to M6 over the whole row, the
+channels between the tiles included, from x 7.344 to 306.450 um and from
+y 9.680 to 159.880 um (``lane_route_14``). The blockage stops half a micron
+inside the tiles' south and north edges, where their M5 pins are reached
+from the channels. M7 has the lowest resistance of the signal layers
+(12.5 ohm/um against 36 ohm/um on M3, ``lane_grt_4``). Routed on M3 in the
+channels between the tiles, such nets ran about 160 um and four far ends
+stayed over the slew limit behind 16x drivers (0.454 ns at SS against
+0.32 ns, ``lane_route_9``). Each crossing net is given a 16x driver before
+global route and is held from that stage's repairs, because a buffer over
+the row has no row to stand in. The ECO stage repairs these nets on
+extracted wires. The installed global router blocks every layer of an
+instance of class BLOCK up to M7, although the abstract obstructs only M1
+to M6, so the tile master takes the class CORE for each global route call
+(``lane_route_12``).
+
+In ``lane_route_14``, 18 nets crossed the row, 15 of their drivers were
+made ``BUFx16f_ASAP7_75t_L``, and global route used 0.79% of M7. The row is
+299.1 um wide, 4,673 M7 tracks, of which the M7 power straps cover about a
+tenth. The clock trees do not cross the row. The tiles' trunk runs in the
+south channel, and the top's tree follows the bands around the row.
+
+Power grid
+~~~~~~~~~~
+
+The top's rails on M1 and M2 follow the rows, M5 and M6 straps on a 5.4 um
+pitch serve the channels, M7 straps of 0.544 um on a 10.8 um pitch reach
+the tiles' M6 supply pins, and an M8 and M9 mesh of 1.6 um straps on a
+10.8 um pitch carries the supply from the M9 pins. The memories join the
+grid from M4 to M5, and the tile's own grid is M1 and M2 rails with M5 and
+M6 straps on a 5.4 um pitch.
+
+Clock plan
+~~~~~~~~~~
+
+A tile's registers are clocked 282.3 ps after its clock pin at SS
+(``tile_route_4``), so ``clk`` reaches the tiles' pins early through a
+trunk of their own, and the top's tree is brought to the arrival of the
+tiles' registers. The top's registers are kept 10 ps ahead of the tiles',
+as in ``lane_route_6``, whose routed tiles ran 12.5 ps after the top at SS
+and 5.4 ps at FF with every path across the tile boundary meeting hold.
+
+At both levels each clock gate is placed at the centre of its registers
+before the tree is built, so that its gated tree starts beside them. After
+the tree each gate is sized to the loads that it drives itself (one drive
+step for every six loads, up to ``ICGx5``), and registers more than 35 um
+from their clock buffer get a ``BUFx4_ASAP7_75t_L`` of their own beside
+them. The tree builder keeps its clusters within 30 um at the top and 25 um
+in the tile, and repeats tree wires every 60 um and 40 um. Clock wires are
+estimated with the resistance and capacitance of M5, where the trees are
+routed. Inside the tile the tree is the tree builder's, from the clock pin
+at the centre of the south edge. Its port skew is 40.8 ps at SS and its
+clock slew 35.9 ps at TT (``release_1`` on the database of
+``tile_route_4``).
+
+The tiles' trunk starts at a ``BUFx16f_ASAP7_75t_L`` above the ``clk`` pin.
+It feeds a ``BUFx16f_ASAP7_75t_L`` at the centre of the row, a
+``BUFx12f_ASAP7_75t_L`` at the centre of each half of the row, and a
+``BUFx12f_ASAP7_75t_L`` below each tile's clock pin. Every tile therefore
+sees the same buffers and nearly the same wire. The buffers below the tiles
+stand in the top rows of the south band. ``TILE_TRUNK_DELAY`` can add delay
+buffers after the first one, and none are set.
+
+The top's own registers all stand in the bands around the tile row, and the
+tree builder's H-tree over the whole die put its taps on the tiles, where
+no buffer can stand. Leaf nets then ran up to 230 um (``lane_route_6``,
+``lane_route_8``) and the port skew was 97.2 ps at SS (``lane_route_6``).
+The tree above the clock gates and the free registers is therefore rebuilt
+along a ring through the centres of the bands
+(``flow/ffe_lane/ring_tree.tcl``), and the gates' own trees stay as the
+tree builder made them:
+
+- A trunk leaves a ``BUFx16f_ASAP7_75t_L`` at the port's point of the ring
+  in both directions, with a ``BUFx12f_ASAP7_75t_L`` repeater every
+  80 um.
+- Each clock gate is a branch, and so is each cluster of up to 12 free
+  registers within 10 um of one another, on a ``BUFx8_ASAP7_75t_L`` at its
+  centre. A branch hangs on the trunk net that passes its point of the
+  ring.
+- Branches within 25 um of one another on one trunk net share a line of
+  ``BUFx4_ASAP7_75t_L`` delay cells at their mean point. Each branch takes
+  its clock from the point of the line that brings the mean arrival at its
+  registers to the target. Delays are set from arrivals on the placement
+  at SS, in up to eight rounds, until every branch is within 8 ps of the
+  target or no count changes.
+- The target is the later of two arrivals, the latest branch without
+  delay cells and the tiles' registers (their pins' arrival plus 282 ps)
+  less 10 ps. When the second falls more than 8 ps before the first, up
+  to eight delay buffers are added to the tiles' trunk.
+
+On the placement of ``lane_route_8`` a trunk pitch of 80 um gave the
+earliest latest branch (431 ps at SS, against 476 ps at 50 um and 446 ps at
+120 um).
+
+In the tree stage of ``lane_route_14`` (SS, placement estimates) the ring
+line ran at x 3.16 and 320.60 um and at y 2.16 and 160.92 um, 952 um
+around, with five repeaters each way from the port. The tree had 72
+branches (48 clock gates and 24 clusters of 98 free registers) and 320
+delay cells in 36 lines. The tiles' clock pins were reached at 198.4 ps
+with no delay buffers in their trunk, and the latest branch without delay
+cells at 441.4 ps, so the target was 470.4 ps (198.4 + 282 - 10). After
+five rounds of changes the branches lay from 12.9 ps before to 17.4 ps
+after the target, and the top's free and gated ``clk`` registers had mean
+arrivals of 477.4 and 467.2 ps.
+
+Routed, flat timing with sign-off's parasitics has the tiles' registers
+clocked 12.4 ps ahead of the top's mean at SS and 2.8 ps ahead at FF. The
+``clk`` port skew is 43.2 ps at SS against 50 ps, and the clock slew
+39.9 ps at TT against 60 ps (``lane_route_14``, estimates). The arrival
+ranges are given in ``doc/integration.rst``. The trunk and the delay lines
+are clocked in every load case, and the delay cells alone draw 0.865 mW at
+TT (``own_checks_8``).
+
+The beat registers that drive the tiles' ``upd_dir`` pins have one clock
+gate per tile, because they stand along the whole row, where the tree of a
+single gate would clock them late.
+
+The memories and the tiles are taken off the clock net before the tree is
+built. On the tree builder's macro tree the memories were clocked long
+before the capture registers. After the ring tree, each memory is clocked
+by two ``BUFx12f_ASAP7_75t_L`` of its own. The first stands beside the
+nearest clock buffer that drives ungated registers alone, on that buffer's
+input net, and the second stands at the memory's clock pin. A memory is
+thus clocked with that buffer's registers, and the leaf net carries no long
+wire. In ``lane_route_14`` each memory hangs beside a ring leaf buffer 2.4
+to 8.8 um away. The memories hang on the tree after the clock gates' leaf
+buffering, so no leaf buffer stands at a memory's corner, where one had
+made the memories' inputs miss hold by 23.7 ps at FF (``lane_route_6``).
+
+``ring_clk`` enters on the west edge and has the tree builder's tree. Its
+385 registers (the ring slice, the ring side of the crossing and its reset
+synchronizer) stand at the west edge, in the west band and the west end of
+the south band. Its port skew is 41.7 ps at SS (``lane_route_14``,
+estimate).
 
 Crossing detail
 ---------------

@@ -89,6 +89,54 @@ Tiles less top, mean clock arrival: -12.4 ps at SS, -2.8 ps at FF. Top to
 tile setup at SS: worst 173.3 ps (``u_crossing.cfg_data[13]`` to
 ``u_tile_7``'s threshold register).
 
+Floorplan as built
+------------------
+
+The floorplan and global-route stages' lines::
+
+   floorplan: die 333.72 166.86 um, core 0.54 0.54 333.18 166.32 um, tiles 36.018 x 151.2 um, south channel 32 rows, north channel 22 rows, west band 5.238 um, east column 25.164 um, memory pin channel 6.48 um, engine from y 97.2 um
+   row_crossings: 15 drivers of nets across the tile row swapped for BUFx16f, 0 such buffers inserted
+   pre_grt: 18 nets across the tile row held from the stage's repairs
+   M7              895494          7083            0.79%             0 /  0 /  0
+
+Utilization of each region's rows by the routed cells and taps, from
+sign-off's placement survey (``placement/survey.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Rows, um2
+     - Cells and taps, um2
+     - Utilization
+   * - south band
+     - 1,077.8
+     - 659.6
+     - 61.2%
+   * - west band
+     - 823.1
+     - 456.0
+     - 55.4%
+   * - islands
+     - 155.6
+     - 101.3
+     - 65.1%
+   * - engine
+     - 1,739.3
+     - 833.4
+     - 47.9%
+   * - capture
+     - 380.2
+     - 242.6
+     - 63.8%
+
+Memory paths in sign-off's timing (``timing/func/SS`` and ``FF``,
+estimates on the memory's typical-only view): worst setup into a memory
++97.3 ps at SS (``u_crossing.ready`` to ``g_ram[0]``'s ``addr_in[3]``),
+worst hold into a memory +15.3 ps at FF (``u_engine.lag[4]`` to
+``g_ram[1]``'s ``addr_in[4]``), and memory reads into the engine +559.5 ps
+at SS.
+
 Clock tree
 ----------
 

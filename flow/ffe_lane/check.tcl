@@ -70,7 +70,7 @@ puts "channels: south [um $south_height] um, north [um $north_height] um, betwee
 verdict channels $misses
 
 # macros: tiles in one row, R0, on an even row and a whole site; memories in
-# two columns, pins facing the engine
+# two columns, pins facing the capture rows between them
 set misses {}
 for {set index 0} {$index < 8} {incr index} {
   set tile [$block findInst u_tile_$index]
