@@ -121,6 +121,15 @@ Delay lines of ``BUFx2_ASAP7_75t_R`` in place of ``BUFx4_ASAP7_75t_L``
 would give the same delay for 59% of the power, a saving of about
 0.35 mW in every case. The ratio would then be 70.01%, still over the
 limit, so the top was not rebuilt for it.
+
+The tile's tree builder adds 108 dummy loads to each tile to balance its
+tree (``CTS-0207``, the instances ``clkload*``): 864 buffers and inverters
+that draw 1.491 mW in the workload and 1.110 mW in the partial case (74%).
+Without them the ratio would be 70.05%, and with the cheaper delay lines
+as well 69.94%. Both need the tile's tree and the top rebuilt and signed
+off again, so they are left for a later round, and the margin of 0.06
+points would be within the spread of 69.98% to 70.12% that rebuilds of the
+top gave.
 The tiles carry most of the gap: their clock tree keeps 78% and their flops
 73% of the workload's power in the partial case, against 67% for their
 logic, and both are fixed by the frozen RTL and the tile's tree.

@@ -252,8 +252,11 @@ integration notes.
   workload power in the partial case. The top's 320 delay cells and its
   hold buffers are clocked or toggled in every case, and lines of the
   cheapest allowed delay cell would leave 70.01% (an estimate from
-  `scripts/delay_cells.sh`, `runs/own_checks_8.rst`). Listed in
-  `signoff/pending` with its attempts.
+  `scripts/delay_cells.sh`). The tile's tree builder adds 108 dummy loads
+  to each tile, and without them as well the ratio would be 69.94%, a
+  margin within the spread that rebuilds of the top gave
+  (`runs/own_checks_8.rst`). Listed in `signoff/pending` with its
+  attempts.
 - Partial-load power at the slow corner: 72.2% on `lane_route_14`
   (`own_checks_8`), listed in `signoff/pending`. At SS the cells leak
   about 7 times as much as at TT, the same few milliwatts in every case.
