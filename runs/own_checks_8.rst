@@ -125,6 +125,7 @@ limit, so the top was not rebuilt for it.
 The tile's tree builder adds 108 dummy loads to each tile to balance its
 tree (``CTS-0207``, the instances ``clkload*``): 864 buffers and inverters
 that draw 1.491 mW in the workload and 1.110 mW in the partial case (74%).
+The tree builder leaves them out with ``-dont_use_dummy_load``.
 Without them the ratio would be 70.05%, and with the cheaper delay lines
 as well 69.94%. Both need the tile's tree and the top rebuilt and signed
 off again, so they are left for a later round, and the margin of 0.06
