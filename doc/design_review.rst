@@ -371,7 +371,11 @@ statuses below give each finding's state at that trial.
        logic, each island checked on its own.
      - ``make lane-check`` (utilization per region)
      - fixed in the plan: islands span each tile (``lane_floorplan_4``:
-       north islands 49.1% placed, every region checked on its own)
+       north islands 49.1% placed, every region checked on its own). In
+       ``lane_route_14`` the island of ``u_tile_5`` holds the first
+       repeater of the 40 ``upd_dir`` nets of tiles 0 to 4 and the beat
+       registers of tiles 3 and 4, more than the 16 repeaters set here,
+       and the islands end at 65.1% routed
    * - R27
      - Rows sized for 52% of the synthesized cells end at about 66%
        routed (growth 1.28), over the own check's ceiling of 60%, so the
@@ -382,3 +386,95 @@ statuses below give each finding's state at that trial.
      - ``scripts/measure_cells.sh`` on the routed top
      - fixed in the specification (Floorplan and clocking, Regions); the
        routed top fills 54.9% of its rows (``lane_route_14``)
+
+Top clock tree and blockage over the tile row
+---------------------------------------------
+
+The top's clock tree along the ring of bands and the blockage of M2 to M6
+over the tile row were added while the compact floorplan was closed
+(``lane_route_9`` to ``lane_route_14``), and they were reviewed only after
+they were built. One reader with no part in them, given the requirements
+and the specification's floorplan and clocking, worked cases through the
+plan as built. The outline (55,684.5 um2, exactly 2:1), every region's
+utilization, the tile channels on the 0.432 um grid, the plain channels
+under 12 um, the track counts of both channels, the pin positions, the M7
+capacity over the row (18 crossing nets against about 4,200 free tracks),
+the slew of a crossing net on M7 (about 0.16 ns, scaled from the M3 trial)
+and the absence of any net that must cross where no layer is left held.
+The fixes are left to a later round, so each finding is open with its
+figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 25 22 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Covered by
+     - Status
+   * - R28
+     - The 320 delay cells of the ring tree are clocked in every load case
+       and draw 0.865 mW at TT. Without them the partial case would be
+       64.194 of 91.911 mW, 69.84%, against 70.12% with them, so they alone
+       carry the partial-load miss, and the plan bounds neither their count
+       nor their power.
+     - serious
+     - A budget of 0.45 mW at TT for the delay cells, reached by the
+       target of R29, a smaller delay cell (``BUFx2_ASAP7_75t_R`` gives a
+       picosecond for 59% of the power, ``scripts/delay_cells.sh``) and
+       delay placed after the gates of the engine and the capture logic,
+       which are closed in the partial and idle cases.
+     - ``scripts/power_ratios.sh`` on the partial case and the workload;
+       delay cell count and power at the tree stage
+     - open (``power_partial`` in ``signoff/pending``)
+   * - R29
+     - The target takes the tiles' registers at 198.4 + 282 ps at SS, with
+       the insertion delay of the tile's own sign-off run. Routed, the
+       tiles' registers are clocked from 409.7 to 483.4 ps (mean 428.8 ps)
+       and the top's at a mean of 441.2 ps, so the top ends 12.4 ps after
+       the tiles instead of 10 ps ahead. With the tiles' mean, the target
+       would fall below the latest branch without delay (441.4 ps), and
+       the 29 ps that every line adds to reach 470.4 ps are not needed.
+     - minor
+     - Take the tiles' term from their mean arrival inside the top, state
+       the allowed offset between the means, and set the lines again on
+       extracted wires in the ECO stage.
+     - flat timing's clock report at SS and FF, with setup and hold across
+       the tile boundary
+     - open; flat timing passes (setup +4.1 ps at SS, hold +8.9 ps at FF,
+       ``own_checks_8``)
+   * - R30
+     - A memory takes its clock beside the nearest buffer that drives only
+       free registers, while its address registers (for example
+       ``u_engine.lag[4]``) stand behind clock gates, whose registers the
+       tree stage put 10.2 ps earlier (467.2 against 477.4 ps). The memory
+       is thus clocked at least one buffer stage after the registers that
+       drive its pins, and the worst hold at a memory pin is +15.3 ps at FF
+       on the memory's typical-only model.
+     - minor
+     - Clock each memory from the delay line of the gate that clocks its
+       address and data registers, about 20 ps ahead of them, out of the
+       97.3 ps of spare setup.
+     - flat hold at FF and SS at every memory pin, and each memory's clock
+       arrival against its address registers
+     - open; sign-off hold at the memory pins +15.3 ps at FF
+       (``lane_route_14``, estimate)
+   * - R31
+     - The plan bounds skew only at the port registers. The top's 2,168
+       ``clk`` registers are clocked from 412.6 to 506.8 ps at SS, a spread
+       of 94.2 ps, which the extra buffer for registers over 35 um from
+       their buffer, the memories' two stages and branches left from
+       -12.9 to +17.4 ps of the target widen. The routed top carries 5,005
+       hold buffers, 30% of its 16,686 cells, and its south band, islands
+       and capture rows end at 61.2%, 65.1% and 63.8%.
+     - minor
+     - A bound on the arrival range of all of the top's ``clk`` registers
+       (for example 50 ps at SS), clusters split rather than far registers
+       given a stage of their own, and the hold buffer count stated as a
+       figure of the plan.
+     - flat timing's clock report, the hold buffer count of
+       ``scripts/measure_cells.sh`` and each region's utilization
+     - open; port skew 43.2 ps at SS and sign-off timing pass
+       (``lane_route_14``)

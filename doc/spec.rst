@@ -956,8 +956,9 @@ the top's height:
    east column = 333.72 - 2 x 0.54 - 307.476               =  25.164 um
 
 The east column takes what the west band and the tile row leave, and the
-memory block (two memories 8.36 um wide with a pin channel of 120 sites
-between them) takes 23.2 um of it. The channels' 54 rows are set by their
+memory block takes 23.21 um of it: two memories 8.36 um wide, 6.49 um
+apart, that is the pin channel of 120 sites and 0.01 um, since the east
+memories stand flush with the core's east edge. The channels' 54 rows are set by their
 cut counts below. They also keep the east column wide enough for the memory
 block, which would fit with three rows fewer but not with four. The outline
 stays within its goal of 58,000 um2 with a tile grown to 572 rows
@@ -971,7 +972,10 @@ fills 52% of them. The projection is the synthesized area times the routed
 growth that ``lane_route_2`` gave each module, 1.28 overall, 1.52 for the
 feeder and 1.88 for the capture logic (``lane_floorplan_3``).
 ``make lane-check`` holds every region to at most 60% once placed, and the
-own check holds the whole top to 49% to 60% once routed.
+own check holds the whole top to 49% to 60% once routed. Two regions
+depart from the 52% rule. The south band has 12 rows since a band of 10
+overflowed on M2 (``lane_route_3``), and the engine fills the east column
+above the memories, so it ends at 47.9%.
 
 .. list-table:: Regions of the top (``lane_route_14``, routed)
    :header-rows: 1
@@ -981,12 +985,12 @@ own check holds the whole top to 49% to 60% once routed.
      - Rows, um2
      - Cells and taps, um2
      - Utilization
-   * - south band (feeder, gather)
+   * - south band (feeder, gather, compute reset synchronizer)
      - 12 x 6,160
      - 1,077.8
      - 659.6
      - 61.2%
-   * - west band (ring slice, crossing, reset synchronizers)
+   * - west band (ring slice, crossing, the other reset synchronizers)
      - 582 x 97
      - 823.1
      - 456.0
@@ -1164,8 +1168,10 @@ from the channels. M7 has the lowest resistance of the signal layers
 (12.5 ohm/um against 36 ohm/um on M3, ``lane_grt_4``). Routed on M3 in the
 channels between the tiles, such nets ran about 160 um and four far ends
 stayed over the slew limit behind 16x drivers (0.454 ns at SS against
-0.32 ns, ``lane_route_9``). Each crossing net is given a 16x driver before
-global route and is held from that stage's repairs, because a buffer over
+0.32 ns, ``lane_route_9``). Before global route every crossing net gets a
+driver of at least 12x, a smaller buffer being swapped for
+``BUFx16f_ASAP7_75t_L`` and any other driver followed by one, and the net
+is held from that stage's repairs, because a buffer over
 the row has no row to stand in. The ECO stage repairs these nets on
 extracted wires. The installed global router blocks every layer of an
 instance of class BLOCK up to M7, although the abstract obstructs only M1
@@ -1194,9 +1200,13 @@ Clock plan
 A tile's registers are clocked 282.3 ps after its clock pin at SS
 (``tile_route_4``), so ``clk`` reaches the tiles' pins early through a
 trunk of their own, and the top's tree is brought to the arrival of the
-tiles' registers. The top's registers are kept 10 ps ahead of the tiles',
-as in ``lane_route_6``, whose routed tiles ran 12.5 ps after the top at SS
-and 5.4 ps at FF with every path across the tile boundary meeting hold.
+tiles' registers. The target puts the top's registers 10 ps ahead of the
+tiles' on placement estimates, as in ``lane_route_6``, whose routed tiles
+ran 12.5 ps after the top at SS and 5.4 ps at FF with every path across
+the tile boundary meeting hold. Routed, the tiles of ``lane_route_14`` are
+clocked 12.4 ps ahead of the top's mean at SS instead, because the target
+takes the tile's insertion delay from its own sign-off run, which is longer
+than inside the top (design review R29).
 
 At both levels each clock gate is placed at the centre of its registers
 before the tree is built, so that its gated tree starts beside them. After
@@ -1215,7 +1225,8 @@ The tiles' trunk starts at a ``BUFx16f_ASAP7_75t_L`` above the ``clk`` pin.
 It feeds a ``BUFx16f_ASAP7_75t_L`` at the centre of the row, a
 ``BUFx12f_ASAP7_75t_L`` at the centre of each half of the row, and a
 ``BUFx12f_ASAP7_75t_L`` below each tile's clock pin. Every tile therefore
-sees the same buffers and nearly the same wire. The buffers below the tiles
+sees the same buffers, and the wires from the half-row buffers to the tile
+buffers run about 19 to 56 um, by the tile origins. The buffers below the tiles
 stand in the top rows of the south band. ``TILE_TRUNK_DELAY`` can add delay
 buffers after the first one, and none are set.
 

@@ -242,6 +242,14 @@ integration notes.
 
 ## Open
 
+- Design review findings R28 to R31 (`doc/design_review.rst`), from the
+  review of the top's clock tree and the blockage over the tile row, which
+  took place after they were built: the delay lines' always-on power
+  (R28), a target that takes the tile's insertion delay from its own
+  sign-off run (R29), the memories' clock source (R30) and the spread of
+  the top's register clocks with its 5,005 hold buffers (R31). The design
+  passes sign-off and flat timing with each of them.
+
 - Partial-load power at the typical corner: 70.12% of the workload's
   standard-cell power on `lane_route_14` (`own_checks_8`), over the 70%
   limit, so the design is not signed off. It was under the limit on
