@@ -147,8 +147,8 @@ NumPy.
     make pictures             # routed layout pictures of both levels into doc/pictures
     python3 model/gen_cases.py  # regenerate the bench cases from the model
 
-`make test` took 12.7 minutes on a clean checkout of `bc2cf75` (CI, 9 of
-9 passed; the later commits change documents only), the top starting from the tile's
+`make test` took 13.9 minutes on a clean checkout of `e4ce4f9` (CI, 9 of
+9 passed), the top starting from the tile's
 floorplan views (`views_floorplan`) while the tile places. `make signoff`
 takes about two and a half hours on 8 threads, as timed on the machine of
 `tile_release_2` and `lane_route_14`: the tile to its views 55 minutes,
