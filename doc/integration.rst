@@ -508,9 +508,16 @@ on ``lane_route_14``.
        gave its own
      - ``lane_route_15``, ``tile_release_2``
    * - surviving mutants
-     - both levels meet the bars; the survivors and the reasons why no
-       bench at the ports can catch them are in ``runs/mutants_1.rst``
+     - both levels meet the bars; the survivors are listed in the README,
+       and the reasons why no bench at the ports can catch them are in
+       ``runs/mutants_1.rst``
      - ``release_1``
+   * - design review R28 to R31
+     - the delay lines' always-on power, the clock tree's target, the
+       memories' clock source and the spread of the top's register clocks,
+       found after the top was built (``doc/design_review.rst``); sign-off
+       and flat timing pass with each of them
+     - ``lane_route_14``, ``ring_tree_trials_2``
 
 Read-back checks
 ----------------
