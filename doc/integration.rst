@@ -485,7 +485,9 @@ Open items
 
 The two power items are listed as pending in ``signoff/pending``. Flat
 timing of the whole macro and the top's hold at the fast corner are closed
-on ``lane_route_14``.
+on ``lane_route_14``. One ``make signoff`` in a clean checkout rebuilt
+both levels to the same databases, by sha256, with the same verdicts and
+own-check figures (``full_build_1``).
 
 .. list-table::
    :header-rows: 1
@@ -501,12 +503,6 @@ on ``lane_route_14``.
      - 72.2% of the workload's standard-cell power (58.030 of 80.407 mW)
        against 70%; the ratios are judged at the typical corner
      - ``own_checks_8``
-   * - clean rebuild
-     - a single ``make signoff`` from an empty build folder has not been
-       run at the top's commit; the top rebuilt from synthesis in a fresh
-       checkout gave the same database and netlist, and the tile's rebuild
-       gave its own
-     - ``lane_route_15``, ``tile_release_2``
    * - surviving mutants
      - both levels meet the bars; the survivors are listed in the README,
        and the reasons why no bench at the ports can catch them are in

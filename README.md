@@ -43,8 +43,10 @@ the bands cross on M7, with 16x drivers set before the global route
 global route call, since the installed global router blocks M7 over an
 instance of class BLOCK (`runs/lane_route_12.rst`). The ECO round routes
 the die afresh along its guides, with the crossing nets held from its
-repairs. A rebuild of the top from synthesis in a fresh checkout gave the
-database of `lane_route_14` again (`runs/lane_route_15.rst`).
+repairs. One `make signoff` in a clean checkout rebuilt both levels from
+synthesis to the databases of `tile_route_4` and `lane_route_14`, equal by
+sha256, and gave the same sign-off verdicts and own-check figures
+(`runs/full_build_1.rst`).
 
 ## RTL freeze
 
@@ -109,7 +111,10 @@ the top's own cells 2,216.6 um2 and taps 76.4 um2 in rows of 4,176 um2
 
 Release 1.0 is tagged `v1.0` at commit `148c3bf`. Its release runs (`runs/release_1.rst`) ran
 at commit `9609ece`; the commits after it up to the tag change records,
-documents, pictures and the own-check rows of `signoff/pending` only.
+documents, pictures and the own-check rows of `signoff/pending` only. One
+`make signoff` in a clean checkout of `9acd37f`, whose flow is that of the
+tag, rebuilt both databases exactly and gave the same verdicts
+(`runs/full_build_1.rst`).
 
 | Level | Run | Verdict with `signoff run --release` |
 |---|---|---|
@@ -148,15 +153,14 @@ NumPy.
     python3 model/gen_cases.py  # regenerate the bench cases from the model
 
 `make test` took 13.9 minutes on a clean checkout of `e4ce4f9` (CI, 9 of
-9 passed), the top starting from the tile's
-floorplan views (`views_floorplan`) while the tile places. `make signoff`
-takes about two and a half hours on 8 threads, as timed on the machine of
-`tile_release_2` and `lane_route_14`: the tile to its views 55 minutes,
-the top 50 (28 from synthesis to the routed database, 20 of them in
-detailed routing, and 21 for its ECO round, most of it the fresh detailed
-route), the tile's `signoff run` 16 minutes and the top's 17, and the own
-checks about 50 minutes, most of it the power simulation (`own_checks_8`). `build/` receives every database; each stage reruns only when
-the content of one of its inputs changes.
+9 passed), the top starting from the tile's floorplan views
+(`views_floorplan`) while the tile places. `make signoff NUM_CORES=8`
+took 213 minutes in a clean checkout (`runs/full_build_1.rst`): the tile
+to its views 48 minutes, the top to GDS 68 (28 of them in detailed
+routing and 30 in the ECO round), the tile's `signoff run` 12 minutes, the
+top's 23, and the own checks 62, most of them the power simulation.
+`build/` receives every database, and each stage reruns only when the
+content of one of its inputs changes.
 
 The own checks (`scripts/own_checks.sh`, run by `make signoff` after both
 sign-off runs) cover what the signoff command does not measure:
@@ -237,8 +241,13 @@ integration notes.
 - Scan shift through every chain of the final tile and of the final top
   with its tiles, the four-state simulation, SLVT share, flops behind clock
   gates and utilization (`own_checks_8`).
+- One `make signoff` from a clean checkout (`runs/full_build_1.rst`, at
+  `9acd37f`): both levels built from synthesis to the recorded databases,
+  `SIGNOFF PASS` on both, and the own checks with the figures of
+  `own_checks_8`.
 - Hand-off views of `tile_route_4` and `lane_route_14` and their read-back
-  checks (`runs/handoff_6.rst`), and the integration notes.
+  checks (`runs/handoff_6.rst`), built again from the clean build in
+  `full_build_1`, and the integration notes.
 
 ## Open
 
@@ -269,12 +278,6 @@ integration notes.
   (`own_checks_8`), listed in `signoff/pending`. At SS the cells leak
   about 7 times as much as at TT, the same few milliwatts in every case.
   The project judges the ratios at the typical corner.
-- A single `make signoff` from an empty build folder, both levels in one
-  command, has not been run at this commit. Each level was rebuilt on its
-  own with the same database: the top from synthesis at `4086a4c`
-  (`runs/lane_route_15.rst`, databases and netlist identical to
-  `lane_route_14`, GDS equal but for its date fields) and the tile at
-  `8c129ff` (`tile_release_2`).
 - Surviving mutants of `release_1`. The top keeps 4 of 30 and 4 of 20: a
   window slot's `needed` term, a window slot's reset term, a tile's step
   reset, the readback acknowledge synchronizer's reset, and four
