@@ -43,9 +43,9 @@ and holds the crossing nets from the stage's ``repair_design`` and
 ``repair_timing`` (dont-touch), freeing them again after the repair; the ECO
 stage repairs them on extracted wires.
 
-=========================  ===================  ===============  ===============
+==========================  ==================  ===============  ===============
 global route stage          lane_route_9         lane_grt_4       lane_grt_5
-=========================  ===================  ===============  ===============
+==========================  ==================  ===============  ===============
 overflow                    0                    0                0
 crossing nets on M7         0 of 17              16 of 16         17 of 17
 slew violators (3 corners)  0                    1 (0.538 ns)     0
@@ -53,7 +53,7 @@ largest legalization move   not recorded         114.9 um         8.4 um
 setup WNS                   +26.8 ps             +13.1 ps         +20.6 ps
 hold WNS (margin 20 ps)     +20.0 ps             +20.0 ps         +19.7 ps
 hold buffers inserted       not recorded         97               188
-=========================  ===================  ===============  ===============
+==========================  ==================  ===============  ===============
 
 ``lane_grt_5`` went on to detailed route as ``lane_route_10``. The hold
 buffers nearly doubled: the faster crossing drivers and M7 shorten some

@@ -1,5 +1,5 @@
 Top rebuilt from synthesis, and its ECO round's long M7 violations
-=================================================================
+==================================================================
 
 Run ``lane_route_11``: on a machine with an empty ``build/``, ``make
 lane-final NUM_CORES=8`` at ``8c129ff`` against the views of the rebuilt

@@ -50,5 +50,6 @@ above::
 
    flat func/SS: top to tile setup worst slack -5.2 ps, 1 failing of 1000 endpoints searched, u_feeder.g_group[4].slot_sample[2]$_SDFF_PN0_/QN to u_tile_7/g_sub[3].samples[2]$_SDFF_PN0_/D (249 s)
    FAIL flat_timing/func/SS: setup slack -149.9 ps; hold slack -127.7 ps (447 s)
- The shift mode was not run again, since the change
+
+The shift mode was not run again, since the change
 applies to func mode only.

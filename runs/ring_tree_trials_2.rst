@@ -1,5 +1,5 @@
 Tree-stage trials of the delay lines on lane_route_14's placement
-================================================================
+=================================================================
 
 Run ``ring_tree_trials_2``: the top's tree stage (``do-cts``, 2 threads)
 run again in a scratch copy of ``lane_route_14``'s build folder at
