@@ -109,9 +109,10 @@ the top's own cells 2,216.6 um2 and taps 76.4 um2 in rows of 4,176 um2
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0` at commit `148c3bf`. Its release runs (`runs/release_1.rst`) ran
-at commit `9609ece`; the commits after it up to the tag change records,
-documents, pictures and the own-check rows of `signoff/pending` only. One
+Release 1.0 is tagged `v1.0` at commit `148c3bf`. Its release runs
+(`runs/release_1.rst`) ran at commit `9609ece`, and the commits after it
+up to the tag change records, documents, pictures and the own-check rows
+of `signoff/pending` only. One
 `make signoff` in a clean checkout of `9acd37f`, whose flow is that of the
 tag, rebuilt both databases exactly and gave the same verdicts
 (`runs/full_build_1.rst`).
@@ -229,7 +230,7 @@ integration notes.
   `lane_route_14`, against 0.3595 ns in `lane_route_11`).
 - Clock trees: the top's tree along the ring of bands
   (`flow/ffe_lane/ring_tree.tcl`) with shared delay lines that bring every
-  branch to the tiles' mean arrival; port skew 43.2 ps at SS (97.2 ps in
+  branch to one target arrival set from the tiles' clock; port skew 43.2 ps at SS (97.2 ps in
   `lane_route_6`), clock slew 39.9 ps at TT (`lane_route_14`).
 - The readback multiplexer's two-period paths, with the bench assertion
   `tb/readback_cycles_check.sv` (268 readbacks in the twelve runs, seen to
@@ -258,7 +259,6 @@ integration notes.
   sign-off run (R29), the memories' clock source (R30) and the spread of
   the top's register clocks with its 5,005 hold buffers (R31). The design
   passes sign-off and flat timing with each of them.
-
 - Partial-load power at the typical corner: 70.12% of the workload's
   standard-cell power on `lane_route_14` (`own_checks_8`), over the 70%
   limit, so the design is not signed off. It was under the limit on
@@ -267,11 +267,11 @@ integration notes.
   0.14 mW to the partial case and 0.01 mW to the workload. Most of the gap
   is in the tiles, whose clock tree and flops keep 78% and 73% of their
   workload power in the partial case. The top's 320 delay cells and its
-  hold buffers are clocked or toggled in every case. Tree-stage trials with
-  cheaper delay lines and a lower target leave 69.97% at best, an estimate
-  (`runs/ring_tree_trials_2.rst`). The tile's tree builder adds 108 dummy loads
-  to each tile, and without them as well the ratio would be 69.94%, a
-  margin within the spread that rebuilds of the top gave
+  hold buffers are clocked or toggled in every case. Tree-stage trials
+  with cheaper delay lines and a lower target leave 69.97% at best, an
+  estimate (`runs/ring_tree_trials_2.rst`). The tile's tree builder adds
+  108 dummy loads to each tile, and without them as well the ratio would
+  be 69.94%, a margin within the spread that rebuilds of the top gave
   (`runs/own_checks_8.rst`). Listed in `signoff/pending` with its
   attempts.
 - Partial-load power at the slow corner: 72.2% on `lane_route_14`
