@@ -125,7 +125,8 @@ tag, rebuilt both databases exactly and gave the same verdicts
 Pending rows (`signoff/pending`), both of the project's own power check:
 `power_partial` (70.12% at TT against 70%) and `power_partial_slow`
 (72.2% at SS), both from `own_checks_8` on `tile_route_4` and
-`lane_route_14`. No row names a sign-off item.
+`lane_route_14`. No row names a sign-off item. Because the partial-load
+target is missed, release 1.0 is not signed off.
 
 Hand-off views: `make -j 3 handoff` and `make handoff-check` (run
 `handoff_6`) build and read back the GDS, netlist, SPEF at three corners,
