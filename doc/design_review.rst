@@ -429,7 +429,8 @@ figure.
      - ``scripts/power_ratios.sh`` on the partial case and the workload;
        delay cell count and power at the tree stage
      - open (``power_partial`` in ``signoff/pending``); tree-stage trials
-       of the fix estimate 69.97% at best (``runs/ring_tree_trials_2.rst``)
+       of the fix estimate 69.97% at best (``runs/ring_tree_trials_2.rst``),
+       and a routed trial read 69.97% (``runs/lane_power_trial_1.rst``)
    * - R29
      - The target takes the tiles' registers at 198.4 + 282 ps at SS, with
        the insertion delay of the tile's own sign-off run. Routed, the

@@ -268,9 +268,11 @@ integration notes.
   0.14 mW to the partial case and 0.01 mW to the workload. Most of the gap
   is in the tiles, whose clock tree and flops keep 78% and 73% of their
   workload power in the partial case. The top's 320 delay cells and its
-  hold buffers are clocked or toggled in every case. Tree-stage trials
-  with cheaper delay lines and a lower target leave 69.97% at best, an
-  estimate (`runs/ring_tree_trials_2.rst`). The tile's tree builder adds
+  hold buffers are clocked or toggled in every case. A routed trial of the
+  top with cheaper delay lines and a lower tree target read 69.97%, under
+  the limit by 0.03 points, without a sign-off run
+  (`runs/lane_power_trial_1.rst`, from `runs/ring_tree_trials_2.rst`), and
+  the flow is not changed on it alone. The tile's tree builder adds
   108 dummy loads to each tile, and without them as well the ratio would
   be 69.94%, a margin within the spread that rebuilds of the top gave
   (`runs/own_checks_8.rst`). Listed in `signoff/pending` with its
