@@ -154,8 +154,8 @@ NumPy.
     make pictures             # routed layout pictures of both levels into doc/pictures
     python3 model/gen_cases.py  # regenerate the bench cases from the model
 
-`make test` took 12.6 minutes on a clean checkout of `552ee82` (CI, 9 of
-9 passed; the later commits change the README only), the top starting from the tile's floorplan views
+`make test` took 9.7 minutes on a clean checkout of `c55df48` (CI, 9 of
+9 passed), the top starting from the tile's floorplan views
 (`views_floorplan`) while the tile places. `make signoff NUM_CORES=8`
 took 213 minutes in a clean checkout (`runs/full_build_1.rst`): the tile
 to its views 48 minutes, the top to GDS 68 (28 of them in detailed
