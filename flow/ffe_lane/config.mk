@@ -61,12 +61,23 @@ export CTS_BUF_DISTANCE = 60
 # and the ring tree adds what its latest branch needs
 export TILE_TRUNK_DELAY ?= 0
 # the ring tree's target (flow/ffe_lane/ring_tree.tcl): the tiles' registers
-# are clocked TILE_CLOCK_LATENCY after their clock pin (tile_route_4's
-# sign-off: 282.3 ps at SS), and the top's registers TILE_CLOCK_LEAD ahead of
-# them, as in lane_route_6, whose routed tiles ran 12.5 ps after the top at
-# SS and 5.4 ps at FF with every path across the tile boundary meeting hold
-export TILE_CLOCK_LATENCY = 282
-export TILE_CLOCK_LEAD = 10
+# are clocked TILE_CLOCK_LATENCY after their clock pin, which the ring tree
+# reads from the tile's slow view (its max_clock_tree_path rise, 280.0 ps for
+# tile_route_4, where a constant of 282 ps stood) unless it is set here, and
+# the top's registers TILE_CLOCK_LEAD ahead of them. A lead of 10 ps, as in
+# lane_route_6 (tiles 12.5 ps after the top at SS, 5.4 ps at FF, every path
+# across the tile boundary meeting hold), put the tiles' term above the
+# latest branch, so every delay line carried about 29 ps that no branch
+# needed (R29); at 40 ps the target is the latest branch, 278 delay cells in
+# place of 320 (ring_tree_trials_2)
+export TILE_CLOCK_LATENCY ?=
+export TILE_CLOCK_LEAD = 40
+# the delay lines' cell: BUFx2_ASAP7_75t_R gives a picosecond of delay for
+# 59% of the power of BUFx4_ASAP7_75t_L (scripts/delay_cells.sh), and the
+# lines draw the same power in every load case (R28); with the lead above,
+# 267 cells, and a partial-load ratio of 69.97% against 70.12% on the same
+# placement (lane_power_trial_1)
+export RING_TREE_DELAY_CELL = BUFx2_ASAP7_75t_R
 
 # repair margins
 # hold repaired to 10 ps left 50 endpoints at FF up to 10.6 ps short after

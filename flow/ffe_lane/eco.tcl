@@ -98,11 +98,15 @@ foreach command {repair_design repair_timing} {
 # the new nets tracks beside the old ones. The crossing nets are therefore
 # held from the round's repairs (below), as the global route stage holds
 # them, so that they keep the guides with which the route stage routed them
-# clean. One clean-up round stays for other violations; its route ends
-# at pass 3, before the stubborn tiles pass, which grew to 33 GB.
+# clean. Clean-up rounds stay for other violations; each route ends at
+# pass 3, before the stubborn tiles pass, which grew to 33 GB. In
+# lane_power_trial_1 the fresh route left 1 violation and its one clean-up
+# round 2 (M3 spacing between a signal net and a VSS strap at the west
+# edge), which sign-off's routing check failed on; up to three rounds now
+# run while violations remain, each about 8 minutes.
 set eco_route_passes 5
 set eco_clean_passes 3
-set eco_clean_rounds 1
+set eco_clean_rounds 3
 # violations of a detailed route report: {count nets boxes}, with boxes a
 # list of {layer xmin ymin xmax ymax} in um
 proc drc_report_violations {report} {

@@ -271,6 +271,24 @@ proc ring_tree_trim_lines {} {
   return $removed
 }
 
+# the latest clock arrival at a tile's registers after its clock pin, in ps:
+# the rise value of the clock pin's max_clock_tree_path in the tile's view
+proc ring_tree_view_latency {view} {
+  set handle [open $view]
+  set text [read $handle]
+  close $handle
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    error "ring tree: $view does not give its times in ps"
+  }
+  if {![regexp {pin\("clk"\)\s*\{(.*?)\n    \}} $text -> pin]} {
+    error "ring tree: $view has no clk pin"
+  }
+  if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\);} $pin -> latency]} {
+    error "ring tree: the clk pin of $view has no max_clock_tree_path rise value"
+  }
+  return $latency
+}
+
 # mean clock arrival at the tiles' clock pins
 proc ring_tree_tile_arrival {} {
   set pins {}
@@ -314,7 +332,11 @@ proc build_ring_tree {} {
   set radius [expr {round([ring_tree_env RING_TREE_RADIUS 10] * $dbu)}]
   set cluster_size [ring_tree_env RING_TREE_CLUSTER 12]
   set target [ring_tree_env RING_TREE_TARGET 0]
-  set tile_latency $::env(TILE_CLOCK_LATENCY)
+  set tile_latency [ring_tree_env TILE_CLOCK_LATENCY ""]
+  if {$tile_latency eq ""} {
+    set tile_latency [ring_tree_view_latency [file join $::env(TILE_VIEWS) ffe_tile_slow.lib]]
+  }
+  puts "ring tree: the tiles' registers [format %.1f $tile_latency] ps after their clock pin"
   set tile_lead $::env(TILE_CLOCK_LEAD)
   set window [ring_tree_env RING_TREE_WINDOW 8]
   set ::ring_tree_delay_master [ring_tree_env RING_TREE_DELAY_CELL BUFx4_ASAP7_75t_L]

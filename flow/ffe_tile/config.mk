@@ -37,6 +37,21 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # limit at TT, so leaves are kept small and long tree wires get repeaters
 export CTS_CLUSTER_DIAMETER = 25
 export CTS_BUF_DISTANCE = 40
+# the tree builder's arguments as the platform's script makes them from the
+# settings above, with two more for partial-load power, where every always
+# clocked cell weighs (tile_tree_trials_1):
+# - no dummy loads: the builder balanced each tile with 108 of them
+#   (CTS-0207), 1.491 mW of the workload's power over the eight tiles and
+#   1.110 mW of the partial case's (own_checks_8);
+# - the 91 clock gates clustered up to 8 within 50 um on a leaf buffer, not
+#   up to 4: 12 always clocked leaf buffers in place of 23, and 8 delay
+#   buffers in place of 12, for a setup skew of 214.5 ps against 209.1 ps at
+#   the tree stage (SS, placement estimates)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -buf_list {$(CTS_BUF_LIST)} \
+  -dont_use_dummy_load -macro_clustering_size 8 -macro_clustering_max_diameter 50
 
 # repair margins
 # flat timing across the hierarchy reads hold inside a block 4 to 6 ps worse
