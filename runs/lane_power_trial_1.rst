@@ -49,6 +49,31 @@ on this database.
      - 70.12%
      - 69.97%
 
+Sign-off of the trial's database
+--------------------------------
+
+The signoff command was run on this database afterwards, in a scratch
+worktree of ``404fb23`` with ``TILE_CLOCK_LEAD = 40`` (``signoff run
+signoff/ffe_lane.toml``, 11 minutes)::
+
+   PASS  slack        36 of 36 items passed, 57 s
+   PASS  electrical   13 of 13 items passed, 56 s
+   PASS  power        4 of 4 items passed, 183 s
+   FAIL  routing      5 of 6 items passed, 203 s
+           fail rules/Metal_Spacing/M3: 1 in .../signoff/ffe_lane/routing/violations.txt: VSS and _01005_ at 0.893 68.040 um
+   PASS  drc          3 of 3 items passed, 673 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail ffe_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       24 of 25 items passed, 0 s
+           fail power_mw: 28.451, recorded as 111.33 (within 2.23)
+   SIGNOFF FAIL ffe_lane (not signed off): 26 passed; failed: routing, levels, record
+
+Timing passed at every corner in both modes. The routing check failed on
+the M3 spacing that the ECO round's clean-up left (a signal net beside a
+VSS strap at the west edge). The levels and record failures come from the
+scratch folder, which held no sign-off run of the tile, so that the top's
+power summed its own cells only.
+
 The partial case comes under its limit by 0.03 points, with 0.531 mW less
 in the workload and 0.519 mW less in the partial case. The lower target
 made one setup path fail by 35.1 ps at SS before the ECO round, which its

@@ -63,4 +63,5 @@ release_1,both,"signoff run --release on both levels at 9609ece: SIGNOFF PASS (t
 lane_route_15,ffe_lane,"rebuild of lane_route_14 from synthesis in a fresh checkout of 4086a4c: databases and netlist identical, GDS equal but for its date fields",11,"16,686",2217,54.9,10.3,0,8.9,0,0,lane_route_15.rst
 ring_tree_trials_2,ffe_lane,"tree stage trials on lane_route_14's placement (target at the latest branch; BUFx2 and BUFx4 RVT delay cells): 213 to 305 delay cells, partial-load ratio estimated at 69.97% at best",11,,,,,,,,,ring_tree_trials_2.rst
 full_build_1,both,"make signoff NUM_CORES=8 in a clean checkout of 9acd37f (213 min): both databases equal tile_route_4 and lane_route_14 by sha256, SIGNOFF PASS on both levels (27 and 29, lock not applicable outside the project folder), own checks 8 of 9 (partial-load power 70.12%); hand-off views at 61e9fa9 read back PASS",11,"212,134",,54.9,4.1,0,8.9,0,0,full_build_1.rst
-lane_power_trial_1,ffe_lane,"routed trial from lane_route_14's placement with TILE_CLOCK_LEAD=40 and BUFx2_ASAP7_75t_R delay cells (not in the flow): ECO setup +21.8 ps, hold +11.9 ps, 2 route violations; partial-load ratio 69.97% at TT",11,,,,21.8,0,11.9,0,2,lane_power_trial_1.rst
+lane_power_trial_1,ffe_lane,"routed trial from lane_route_14's placement with TILE_CLOCK_LEAD=40 and BUFx2_ASAP7_75t_R delay cells (not in the flow): ECO setup +21.8 ps, hold +11.9 ps, 2 route violations; partial-load ratio 69.97% at TT; its sign-off run failed routing on 1 M3 spacing, timing passed",11,,,,21.8,0,11.9,0,2,lane_power_trial_1.rst
+tile_tree_trials_1,ffe_tile,"tree stage trials on tile_route_4's placement: no dummy loads and clock gates clustered up to 8 on a leaf buffer give 24 leaf and trunk buffers and 8 delay buffers above the gates in place of 35 and 12, and no dummy loads in place of 108; setup skew 214.5 ps against 209.1 ps (SS, placement estimates)",11,,,,,,,,,tile_tree_trials_1.rst
