@@ -31,6 +31,17 @@ set eco_mend_setup_room 10.0
 # more endpoints than this means the round's own repair went wrong
 set eco_mend_most 20
 
+# setup mend: the round's setup repair takes no clock gating check as an
+# endpoint, so an enable path into a clock gate that misses setup is left
+# as it is. In full_build_2 the round read the compute reset's path into
+# u_capture.u_result_gate.u_icg/ENA at -6.1 ps at SS before its repairs and
+# said that no setup violation was found; after its fresh route the path was
+# at -29.7 ps, the only failing endpoint. Endpoints below this setup slack,
+# in ps, at any corner are mended, to at least the same figure, by the same
+# flavour swaps the other way (R to L to SL), each kept only if every hold
+# path through the cell keeps the hold target
+set eco_mend_setup_target 10.0
+
 proc eco_mend_ps {time} {
   return [sta::time_sta_ui $time]
 }
@@ -75,6 +86,125 @@ proc eco_mend_slower {cell} {
   return $slower
 }
 
+# the same cell in each faster threshold flavour, fastest last
+proc eco_mend_faster {cell} {
+  set order {R L SL}
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $cell -> stem flavour]} {
+    return {}
+  }
+  set faster {}
+  foreach next [lrange $order [expr {[lsearch -exact $order $flavour] + 1}] end] {
+    if {[llength [get_lib_cells -quiet */$stem$next]]} {
+      lappend faster $stem$next
+    }
+  }
+  return $faster
+}
+
+# worst hold slack, in ps, of the paths through a cell's output pins
+proc eco_mend_hold_through {inst} {
+  set outputs [get_pins -of_objects $inst -filter "direction==output"]
+  set worst ""
+  foreach end [find_timing_paths -through $outputs -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+    set slack [eco_mend_ps [$end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# setup endpoints under the target, worst first, by name
+proc eco_mend_setup_endpoints {} {
+  set found {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                 -slack_max $::eco_mend_setup_target -sort_by_slack] {
+    set name [get_full_name [[$end path] pin]]
+    if {$name ni $found} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+# the drivers on an endpoint's worst setup path, from the endpoint back to
+# the launching register's output
+proc eco_mend_setup_drivers {name} {
+  set end [lindex [find_timing_paths -to [get_pins $name] -path_delay max -group_path_count 1 -endpoint_path_count 1] 0]
+  set drivers {}
+  foreach pin [lrange [[$end path] pins] 1 end] {
+    set inst [$pin instance]
+    if {$inst eq "NULL"} {
+      break
+    }
+    if {[get_property $pin is_register_clock]} {
+      break
+    }
+    if {[$pin is_driver]} {
+      lappend drivers [get_full_name $inst]
+    }
+  }
+  return $drivers
+}
+
+proc eco_mend_setup {} {
+  set endpoints [eco_mend_setup_endpoints]
+  puts "eco mend: [llength $endpoints] setup endpoints under $::eco_mend_setup_target ps"
+  if {![llength $endpoints]} {
+    return 0
+  }
+  if {[llength $endpoints] > $::eco_mend_most} {
+    error "eco mend: [llength $endpoints] setup endpoints under the target, more than the $::eco_mend_most that a mend serves"
+  }
+  set swapped 0
+  foreach name $endpoints {
+    set pin [get_pins $name]
+    set setup [eco_mend_slack_to $pin max]
+    if {$setup >= $::eco_mend_setup_target} {
+      continue
+    }
+    foreach driver [eco_mend_setup_drivers $name] {
+      set inst [get_cells $driver]
+      set original [get_name [$inst cell]]
+      set kept $original
+      foreach cell [eco_mend_faster $original] {
+        replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+        set now [eco_mend_slack_to $pin max]
+        set hold [eco_mend_hold_through $inst]
+        if {$hold ne "" && $hold < $::eco_mend_hold_target} {
+          puts [format "eco mend: %s as %s leaves hold %.1f ps through it, under the %.1f ps target" $driver $cell $hold $::eco_mend_hold_target]
+          break
+        }
+        if {$now <= $setup} {
+          break
+        }
+        set kept $cell
+        puts [format "eco mend: %s from %s to %s: %s setup %.1f to %.1f ps, hold through it %s ps" \
+          $driver $original $cell $name $setup $now [expr {$hold eq "" ? "unconstrained" : [format %.1f $hold]}]]
+        set setup $now
+        if {$now >= $::eco_mend_setup_target} {
+          break
+        }
+      }
+      if {$kept ne [get_name [$inst cell]]} {
+        replace_cell $inst [lindex [get_lib_cells */$kept] 0]
+      }
+      if {$kept ne $original} {
+        incr swapped
+      }
+      set setup [eco_mend_slack_to $pin max]
+      if {$setup >= $::eco_mend_setup_target} {
+        break
+      }
+    }
+    if {$setup < $::eco_mend_setup_target} {
+      puts [format "eco mend: %s left at setup %.1f ps" $name $setup]
+    }
+  }
+  puts "eco mend: $swapped cells swapped for a faster flavour, no wire changed"
+  return $swapped
+}
+
 # hold endpoints under the target, worst first, by name
 proc eco_mend_endpoints {} {
   set found {}
@@ -110,10 +240,15 @@ proc eco_mend_drivers {name} {
   return $drivers
 }
 
-proc eco_mend_hold {} {
+proc eco_mend_hold {{faster 0}} {
   set endpoints [eco_mend_endpoints]
   puts "eco mend: [llength $endpoints] hold endpoints under $::eco_mend_hold_target ps"
   if {![llength $endpoints]} {
+    if {$faster} {
+      write_db $::env(RESULTS_DIR)/6_1_fill.odb
+      write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+      report_eco mended
+    }
     return 0
   }
   if {[llength $endpoints] > $::eco_mend_most} {
@@ -160,7 +295,7 @@ proc eco_mend_hold {} {
       puts [format "eco mend: %s left at hold %.1f ps" $name $hold]
     }
   }
-  if {$swapped} {
+  if {$swapped || $faster} {
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
     write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
   }
@@ -169,4 +304,4 @@ proc eco_mend_hold {} {
   return $swapped
 }
 
-eco_mend_hold
+eco_mend_hold [eco_mend_setup]
