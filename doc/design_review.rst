@@ -401,8 +401,8 @@ under 12 um, the track counts of both channels, the pin positions, the M7
 capacity over the row (18 crossing nets against about 4,200 free tracks),
 the slew of a crossing net on M7 (about 0.16 ns, scaled from the M3 trial)
 and the absence of any net that must cross where no layer is left held.
-The fixes are left to a later round, so each finding is open with its
-figure.
+R28 and R29 were fixed in the flow at ``cc3b8a0`` and built in
+``full_build_2``; R30 and R31 stay open with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -428,9 +428,12 @@ figure.
        which are closed in the partial and idle cases.
      - ``scripts/power_ratios.sh`` on the partial case and the workload;
        delay cell count and power at the tree stage
-     - open (``power_partial`` in ``signoff/pending``); tree-stage trials
-       of the fix estimate 69.97% at best (``runs/ring_tree_trials_2.rst``),
-       and a routed trial read 69.97% (``runs/lane_power_trial_1.rst``)
+     - fixed at ``cc3b8a0``: ``BUFx2_ASAP7_75t_R`` delay cells with the
+       target of R29, 238 cells in 33 lines drawing 0.419 mW at TT, under
+       the 0.45 mW budget (``full_build_2``), and the
+       tile's tree without dummy loads and with fewer leaf buffers above
+       its gates (``runs/tile_tree_trials_1.rst``); the partial case
+       reads 69.73% at TT (``own_checks_9``)
    * - R29
      - The target takes the tiles' registers at 198.4 + 282 ps at SS, with
        the insertion delay of the tile's own sign-off run. Routed, the
@@ -445,8 +448,13 @@ figure.
        extracted wires in the ECO stage.
      - flat timing's clock report at SS and FF, with setup and hold across
        the tile boundary
-     - open; flat timing passes (setup +4.1 ps at SS, hold +8.9 ps at FF,
-       ``own_checks_8``)
+     - fixed at ``cc3b8a0`` by the other route: the tiles' term is read
+       from the tile's slow view and the top's registers are kept 40 ps
+       ahead of it, so the latest branch sets the target (443.1 ps against
+       the tiles' 439.5 ps in ``full_build_2``) and no line carries delay
+       that no branch needs. The allowed offset between the means and a
+       second setting of the lines on extracted wires are not built; flat
+       timing passes (setup +10.4 ps at SS, hold +5.6 ps at FF, ``own_checks_9``)
    * - R30
      - A memory takes its clock beside the nearest buffer that drives only
        free registers, while its address registers (for example

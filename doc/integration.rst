@@ -7,61 +7,60 @@ integration receives it as the views that ``make -j 3 handoff`` writes to
 ``build/handoff/`` from the final databases of both levels. The manifest
 there gives the commit of the checkout that wrote the views, the checksum
 of each level's database with the run named on make's command line, and
-every file's size and checksum. The databases of ``tile_route_4`` and
-``lane_route_14`` have the checksums ``1611ab745b553eff`` and
-``008ece7703e2f419`` (the first 16 digits of sha256). ``scripts/check_handoff.sh`` reads the
+every file's size and checksum. The databases of ``full_build_2`` have the checksums
+``588e829db8a543ae`` (tile) and ``3ab9b38d8e566613`` (top), the first 16
+digits of sha256. ``scripts/check_handoff.sh`` reads the
 views back (see `Read-back checks`_).
 
-The macro is not signed off, because its partial-load power misses the
-target (see `Open items`_). Both levels end ``SIGNOFF PASS`` with the
-release bars in run ``release_1`` (``runs/release_1.rst``), the tile on the
-database of ``tile_route_4`` and the top on that of ``lane_route_14``. The
-figures below name their run: ``tile_route_4`` for the tile,
-``lane_route_14`` for the top, ``own_checks_8`` for the project's own
-checks and ``handoff_6`` for the hand-off views. A figure from an earlier
+The macro is signed off at the typical corner: both levels end ``SIGNOFF
+PASS`` with the release bars in run ``release_2`` (``runs/release_2.rst``)
+on the databases of ``full_build_2``, and the project's own checks pass
+(``own_checks_9``). The partial-load power ratio at the slow corner stays
+open (see `Open items`_). The figures below name their run:
+``full_build_2`` for both levels, ``own_checks_9`` for the project's own
+checks and ``handoff_7`` for the hand-off views. A figure from an earlier
 run says so, and the records of all runs are in ``runs/``. A figure that
 rests on the memory's typical-only timing view or on a timing abstract of
-the tile is marked as an estimate. The own checks pass except the
-partial-load power ratio, which is just over its limit.
+the tile is marked as an estimate.
 
 .. list-table:: Sign-off figures
    :header-rows: 1
 
    * - Figure
-     - ``ffe_tile`` (``tile_route_4``)
-     - ``ffe_lane`` (``lane_route_14``)
+     - ``ffe_tile`` (``full_build_2``)
+     - ``ffe_lane`` (``full_build_2``)
    * - setup at SS
-     - +22.0 ps
-     - +10.3 ps; flat, with the tiles, +4.1 ps
+     - +22.7 ps
+     - +10.4 ps; flat, with the tiles, +10.4 ps
    * - hold at FF
      - +6.2 ps
-     - +8.9 ps; flat, with the tiles, +8.9 ps
+     - +14.7 ps (+11.9 ps at TT); flat, with the tiles, +5.6 ps (+1.1 ps in the shift mode)
    * - ``clk`` port skew at SS (limit 50 ps)
-     - 40.8 ps
-     - 43.2 ps
+     - 41.6 ps
+     - 40.2 ps
    * - clock slew at TT (limit 60 ps)
-     - 35.9 ps
-     - 39.9 ps
+     - 36.2 ps
+     - 39.1 ps
    * - signal slew at SS (limit 0.32 ns)
-     - 0 pins over, worst 0.261 ns
-     - 0 pins over, worst 0.282 ns
+     - 0 pins over, worst 0.241 ns
+     - 0 pins over, worst 0.283 ns
    * - static IR drop
-     - 0.34% (limit 0.7%)
+     - 0.30% ``VDD``, 0.28% ``VSS`` (limit 0.7%)
      - 1.02% ``VDD``, 1.28% ``VSS`` (limit 2.3%)
    * - outline
      - 5,445.9 um2
      - 55,684.5 um2
    * - cells, fill and taps aside (``scripts/measure_cells.sh``)
-     - 24,431
-     - 16,686 of the top's own, 212,134 in the macro
+     - 24,298
+     - 16,172 of the top's own, 210,556 in the macro
 
 The top's timing and IR drop figures are estimates, because every path
 through a memory is timed on its typical-only view, the memories' power
 comes from that model, and the top's sign-off times the tiles through their
 timing models. The flat figures come from ``scripts/flat_timing.sh`` on
 both netlists and sign-off's parasitics, in both modes. The tile's skew
-and slew figures are those of its release run in ``release_1``, on the
-same database. Neither level has an antenna check, because the kit has no
+and slew figures are those of its recorded sign-off run on the same
+database. Neither level has an antenna check, because the kit has no
 antenna rules.
 
 Views
@@ -106,7 +105,7 @@ every derate out, so ``flow/common/view_arcs.tcl`` times each constraint
 arc again with the derates and writes that value in its place. It first
 checks that the same search without derates gives the model's own value for
 every constraint arc (1,080 in the top's model, 552 in the tile's,
-``handoff_6``). The user must therefore derate the macro's cell delays by
+``handoff_7``). The user must therefore derate the macro's cell delays by
 5% and its constraint arcs not at all, as the committed constraints do.
 
 The tile's views that the top's own flow and sign-off read (``make
@@ -201,10 +200,10 @@ no driver, so the integrator's own driver and load apply.
      - 400 ps to the synchronizer, bounded to 1,000 ps in all, no hold
      - same
 
-Every ``clk`` port register is clocked within 43.2 ps of the mean arrival
-at the slow corner, 37.2 ps at the typical and 33.4 ps at the fast one,
+Every ``clk`` port register is clocked within 40.2 ps of the mean arrival
+at the slow corner, 32.8 ps at the typical and 28.2 ps at the fast one,
 against sign-off's limit of 50 ps, and every ``ring_clk`` port register
-within 41.7 ps at the slow corner (``lane_route_14``). The budgets above
+within 40.7 ps at the slow corner (``full_build_2``). The budgets above
 therefore hold as given.
 
 Clocks
@@ -223,23 +222,23 @@ the integrator balances the lane's clock to the macro's pin only.
      - typical
      - fast
    * - ``clk``, every register of top and tiles
-     - 405.4 ps
-     - 308.6 ps
-     - 252.6 ps
+     - 398.1 ps
+     - 302.7 ps
+     - 247.5 ps
    * - ``ring_clk``
-     - 193.2 ps
-     - 142.7 ps
-     - 114.0 ps
+     - 194.4 ps
+     - 143.6 ps
+     - 114.7 ps
 
 These come from ``scripts/check_handoff.sh`` on the hand-off netlists and
-SPEF files of ``tile_route_4`` and ``lane_route_14`` (``handoff_6``), with
-no driver at the clock pin. They are estimates, because the memories' clock
-pins load the tree through their typical-only model. Flat timing with
-sign-off's own parasitics and a ``BUFx2_ASAP7_75t_R`` at the pin
-(``lane_route_14``) has the tiles' registers clocked 12.4 ps ahead of the
-top's mean at the slow corner and 2.8 ps ahead at the fast one. With the
-tile trunk's two delay buffers of ``lane_route_4`` they were 97.9 and
-54.3 ps after it.
+SPEF files of ``full_build_2`` (``handoff_7``), with no driver at the clock
+pin. They are estimates, because the memories' clock pins load the tree
+through their typical-only model. Flat timing with sign-off's own
+parasitics and a ``BUFx2_ASAP7_75t_R`` at the pin (``own_checks_9``) has
+the tiles' registers clocked 16.8 ps after the top's mean at the slow
+corner (425.3 against 408.5 ps) and 31.2 ps after it at the fast one. In
+``lane_route_14``, with a lead of 10 ps and the tile's insertion from its
+own sign-off run, they were 12.4 ps ahead at SS and 2.8 ps ahead at FF.
 
 The top's own registers stand in the bands around the tile row, so its
 clock tree follows them. A trunk leaves the ``clk`` port both ways along the
@@ -248,18 +247,18 @@ above the tiles and the memory channel of the east column, with a
 ``BUFx12f_ASAP7_75t_L`` repeater every 80 um. Each clock gate, and each
 cluster of up to 12 free registers within 10 um of one another, is a branch
 on the trunk net that passes its point of the ring. Branches within 25 um of
-one another on a trunk net share a line of ``BUFx4_ASAP7_75t_L`` delay
+one another on a trunk net share a line of ``BUFx2_ASAP7_75t_R`` delay
 cells, and each branch takes its clock from the point of that line that
 brings the mean arrival at its registers to one target. The target is the
 later of the latest branch without delay and the tiles' registers (their
-clock pins' arrival and the tile's 282 ps insertion delay at SS) less
-10 ps. The clock gates' own trees are the tree builder's. The tiles have a
+clock pins' arrival and the tile's insertion delay at SS, the
+``max_clock_tree_path`` of its slow view, 280.8 ps) less 40 ps. The clock gates' own trees are the tree builder's. The tiles have a
 trunk of their own from the port, with one buffer for each half of the row
 and one at each tile pin. A pitch of 50 um made the latest branch 476 ps
 at SS on the placement of ``lane_route_8``, with 682 delay cells, and a
 pitch of 120 um made it 446 ps on longer wires; 80 um gave 431 to 444 ps.
 
-.. list-table:: Clock tree of ``lane_route_14`` (tree stage, SS, placement estimates)
+.. list-table:: Clock tree of ``full_build_2`` (tree stage, SS, placement estimates)
    :header-rows: 1
 
    * - Item
@@ -267,22 +266,22 @@ pitch of 120 um made it 446 ps on longer wires; 80 um gave 431 to 444 ps.
    * - trunk repeaters
      - 10 (5 each way)
    * - branches
-     - 72 (48 clock gates, 24 clusters of 98 free registers)
+     - 71 (48 clock gates, 23 clusters of 98 free registers)
    * - delay cells
-     - 320 in 36 lines
+     - 238 ``BUFx2_ASAP7_75t_R`` in 33 lines
    * - target
-     - 470.4 ps (tile clock pins at 198.4 ps, latest branch without delay
-       441.4 ps)
+     - 443.1 ps, the latest branch without delay (the tiles' term 439.5 ps:
+       clock pins at 198.7 ps, 280.8 ps inside, 40 ps lead)
    * - branch means against the target
-     - -12.9 to +17.4 ps
+     - -26.0 to +28.1 ps
    * - mean arrival at the top's ``clk`` registers
-     - 477.4 ps free, 467.2 ps behind clock gates
+     - 454.8 ps free, 437.8 ps behind clock gates
 
 Routed, with sign-off's parasitics and a ``BUFx2_ASAP7_75t_R`` at the pin,
-the top's 2,168 ``clk`` registers are clocked from 412.6 to 506.8 ps at SS
-(mean 441.2 ps) and the tiles' 14,680 from 409.7 to 483.4 ps (mean
-428.8 ps), by flat timing of ``lane_route_14``. These are estimates for the
-reason given above.
+the top's 2,168 ``clk`` registers are clocked from 377.2 to 477.5 ps at SS
+(mean 408.5 ps) and the tiles' 14,680 from 408.3 to 484.7 ps (mean
+425.3 ps), by flat timing of ``full_build_2`` (``own_checks_9``). These are
+estimates for the reason given above.
 
 ``ring_clk`` is asynchronous to ``clk`` and runs at 125 MHz. Configuration
 crosses from ``ring_clk`` to ``clk`` as held data with a request toggle, and
@@ -356,21 +355,20 @@ length shifts it out true.
    * - two in each tile ``t``
      - ``scan_in[2t+1:2t]``, ``scan_out[2t+1:2t]``
      - ``clk``
-     - 1,835 a tile, 917 and 918 a chain (``tile_route_4``)
+     - 1,835 a tile, 917 and 918 a chain (``full_build_2``)
    * - top, two chains
      - ``scan_in[17:16]``, ``scan_out[17:16]``
      - ``clk``
-     - 1,084 a chain (``lane_route_14``)
+     - 1,084 a chain (``full_build_2``)
    * - top, ring chain
      - ``scan_in[18]``, ``scan_out[18]``
      - ``ring_clk``
-     - 385 (``lane_route_14``)
+     - 385 (``full_build_2``)
 
-The scan shift simulation of ``own_checks_8`` traced and flushed all 19
-chains of the final top of ``lane_route_14`` with its eight tiles, 17,233
+The scan shift simulation of ``own_checks_9`` traced and flushed all 19
+chains of the final top of ``full_build_2`` with its eight tiles, 17,233
 flops (1,835 in each tile, 2,553 at the top), every flop on a chain. It
-flushed the two chains of the final tile of ``tile_route_4`` on their own
-as well.
+flushed the two chains of the final tile on their own as well.
 
 Power grid
 ----------
@@ -395,13 +393,13 @@ above the M9 pins is outside that budget.
      - Run
    * - ``ffe_tile``
      - 0.7%
-     - 0.34%
-     - ``tile_route_4``
+     - 0.30% on ``VDD`` and 0.28% on ``VSS``
+     - ``full_build_2``
    * - ``ffe_lane``
      - 2.3%
      - 1.28% on ``VSS`` and 1.02% on ``VDD``, with 2 mW a memory
        (estimate)
-     - ``lane_route_14``
+     - ``full_build_2``
 
 Routing over the macro
 ----------------------
@@ -416,10 +414,10 @@ Power
 -----
 
 Standard-cell power of the whole macro comes from three windows of the same
-testbench on the final netlists of ``tile_route_4`` and ``lane_route_14``,
-with sign-off's parasitics of each level (``own_checks_8``). One zero-delay
-simulation of the netlists gives the activity (SAIF, every one of 749,142
-pins annotated). The slow corner reads the same activity with the kit's SS
+testbench on the final netlists of ``full_build_2``, with sign-off's
+parasitics of each level (``own_checks_9``). One zero-delay simulation of
+the netlists gives the activity (SAIF, every one of 745,986 pins
+annotated). The slow corner reads the same activity with the kit's SS
 Liberty and the SS parasitics (``scripts/power_ratios.sh --liberty-corner
 SS --saif-from``). The memories' power comes from their typical-only model
 and is an estimate at both corners.
@@ -433,34 +431,34 @@ and is an estimate at both corners.
      - Slow corner: standard cells (leakage)
      - Share of full load, slow
    * - workload (full load), 38,399 ns
-     - 92.776 mW (17.594, 0.966, 21.364, 52.891), memories 4.654 mW
+     - 89.702 mW (14.774, 0.967, 21.343, 52.719), memories 4.654 mW
      - 100%
-     - 80.407 mW (4.167), memories 4.654 mW
+     - 77.846 mW (4.146), memories 4.654 mW
      - 100%
    * - idle (ADC valid low, state kept), 3,184 ns
-     - 6.436 mW (4.763, 0.293, 0.491, 0.895), memories 0
-     - 6.9% (limit 15%)
-     - 10.588 mW (6.131)
-     - 13.2%
+     - 5.291 mW (3.615, 0.293, 0.491, 0.896), memories 0
+     - 5.9% (limit 15%)
+     - 9.594 mW (6.087)
+     - 12.3%
    * - partial (taps 7 to 10 disabled, adaptation frozen), 4,538 ns
-     - 65.059 mW (13.772, 0.758, 14.747, 35.820), memories 0
-     - 70.12% (limit 70%), over the limit
-     - 58.030 mW (5.080)
-     - 72.2%, over the limit
+     - 62.545 mW (11.384, 0.759, 14.731, 35.675), memories 0
+     - 69.73% (limit 70%)
+     - 55.985 mW (5.045)
+     - 71.9%, over the limit
 
 The project judges the ratios at the typical corner, the corner of
-sign-off's power check. There the partial case is 0.12 points over its
-limit (66.8% with the memories, an estimate), and it is listed as open.
-The ring tree's trunk and delay lines are clocked in every case, so they
-weigh on the partial case as on the workload. At the slow corner the cells
-leak about 7 times as much, the same few milliwatts in every case, which
-takes the partial case further over. The partial case read 69.98% at the
-typical corner on ``lane_route_9`` (``own_checks_6``) and 70.09% on
-``lane_route_11`` (``own_checks_7``), and the earlier RTL of ``31aef09``
-read 91.3% (``own_checks_2``).
+sign-off's power check. There the partial case is 0.27 points under its
+limit (66.3% with the memories, an estimate). The ring tree's trunk and
+delay lines, and the tiles' trees above their clock gates, are clocked in
+every case, so they weigh on the partial case as on the workload. At the
+slow corner the cells leak about 6 times as much, the same few milliwatts
+in every case, which takes the partial case over its limit; it is listed
+as open. On the databases of release 1.0 (``lane_route_14``,
+``own_checks_8``) the partial case read 70.12% at the typical corner and
+72.2% at the slow one.
 
-Sign-off's own power check reads 111.3 mW for the top at the typical
-corner (``lane_route_14``). It counts each tile at the 10.29 mW of the
+Sign-off's own power check reads 108.3 mW for the top at the typical
+corner (``full_build_2``). It counts each tile at the 9.99 mW of the
 tile's own sign-off run, so it is an estimate and is not compared with the
 table above.
 
@@ -474,7 +472,7 @@ Estimates and abstractions
   which carry derated setup and hold arcs and no output load, so the top's
   own slack leaves out paths inside the tiles. Only flat timing
   (``scripts/flat_timing.sh``) sees them, and it passes in both modes at
-  both corners on ``lane_route_14``.
+  both corners on ``full_build_2``.
 - The top's hand-off models are written against the tile's hand-off
   models, not the tile's netlist.
 - The three SPEF files of a level come from the kit's one set of extraction
@@ -483,11 +481,9 @@ Estimates and abstractions
 Open items
 ----------
 
-The two power items are listed as pending in ``signoff/pending``. Flat
-timing of the whole macro and the top's hold at the fast corner are closed
-on ``lane_route_14``. One ``make signoff`` in a clean checkout rebuilt
-both levels to the same databases, by sha256, with the same verdicts and
-own-check figures (``full_build_1``).
+The slow-corner power item is listed as pending in ``signoff/pending``.
+Flat timing of the whole macro, the top's hold at the fast corner and the
+partial-load ratio at the typical corner are closed on ``full_build_2``.
 
 .. list-table::
    :header-rows: 1
@@ -495,25 +491,25 @@ own-check figures (``full_build_1``).
    * - Item
      - Figure
      - Run
-   * - partial-load power, typical corner
-     - 70.12% of the workload's standard-cell power (65.059 of 92.776 mW)
-       against 70%
-     - ``own_checks_8``
    * - partial-load power, slow corner
-     - 72.2% of the workload's standard-cell power (58.030 of 80.407 mW)
+     - 71.9% of the workload's standard-cell power (55.985 of 77.846 mW)
        against 70%; the ratios are judged at the typical corner
-     - ``own_checks_8``
+     - ``own_checks_9``
    * - surviving mutants
      - both levels meet the bars; the survivors are listed in the README,
        and the reasons why no bench at the ports can catch them are in
        ``runs/mutants_1.rst``
-     - ``release_1``
-   * - design review R28 to R31
-     - the delay lines' always-on power, the clock tree's target, the
-       memories' clock source and the spread of the top's register clocks,
-       found after the top was built (``doc/design_review.rst``); sign-off
-       and flat timing pass with each of them
-     - ``lane_route_14``, ``ring_tree_trials_2``
+     - ``release_2``
+   * - design review R30 and R31
+     - the memories' clock source and the spread of the top's register
+       clocks, found after the top was built (``doc/design_review.rst``);
+       sign-off and flat timing pass with each of them
+     - ``full_build_2``
+   * - thinnest margins
+     - flat hold +1.1 ps in the shift mode at FF on the output budget of
+       ``dec_data[49]``; the tile's hold +6.2 ps at FF; the top's setup
+       +10.4 ps at SS into the capture unit's result gate
+     - ``own_checks_9``, ``full_build_2``
 
 Read-back checks
 ----------------
@@ -534,9 +530,8 @@ user would, and fails when a check fails or cannot run:
   derates of the committed constraints, which scale the model's delay arcs
   as they would in the lane's timing.
 
-On the views of ``tile_route_4`` and ``lane_route_14`` (``handoff_6``)
-every check passes, as it did on the earlier views of ``handoff_4`` and
-``handoff_5``:
+On the views of ``full_build_2`` (``handoff_7``) every check passes, as
+it did on the earlier views of ``handoff_4`` to ``handoff_6``:
 
 .. list-table::
    :header-rows: 1
@@ -548,14 +543,14 @@ every check passes, as it did on the earlier views of ``handoff_4`` and
      - Difference
    * - setup, ``adc_data[0]``
      - slow, typical, fast
-     - -167.70, -155.40, -142.77 ps
-     - -167.70, -155.40, -142.77 ps
+     - -141.64, -125.66, -110.43 ps
+     - -141.64, -125.66, -110.43 ps
      - 0, 0, 0 ps
    * - clock to output, ``dec_data[0]``
      - slow, typical, fast
-     - 587.70, 420.06, 323.33 ps
-     - 588.05, 420.40, 323.65 ps
-     - -0.35, -0.34, -0.32 ps
+     - 588.80, 401.30, 295.23 ps
+     - 589.39, 401.89, 295.82 ps
+     - -0.59, -0.59, -0.59 ps
 
 The views of ``handoff_3``, written before the constraint arcs carried the
 derates and with the constraints' loads in the arrivals, fail this check at
@@ -567,4 +562,4 @@ swapped in the top's LEF (order and DEF check), ``dec_data[5]`` removed from
 the top's typical model (port check), and the setup arc of ``adc_data[0]``
 moved by 40 ps in the slow model (arc check, ``handoff_3``) and by 6 ps
 (``handoff_4``). These cases were not repeated on the views of
-``handoff_6``.
+``handoff_6`` or ``handoff_7``.

@@ -1197,16 +1197,16 @@ M6 straps on a 5.4 um pitch.
 Clock plan
 ~~~~~~~~~~
 
-A tile's registers are clocked 282.3 ps after its clock pin at SS
-(``tile_route_4``), so ``clk`` reaches the tiles' pins early through a
-trunk of their own, and the top's tree is brought to the arrival of the
-tiles' registers. The target puts the top's registers 10 ps ahead of the
-tiles' on placement estimates, as in ``lane_route_6``, whose routed tiles
-ran 12.5 ps after the top at SS and 5.4 ps at FF with every path across
-the tile boundary meeting hold. Routed, the tiles of ``lane_route_14`` are
-clocked 12.4 ps ahead of the top's mean at SS instead, because the target
-takes the tile's insertion delay from its own sign-off run, which is longer
-than inside the top (design review R29).
+A tile's registers are clocked up to 280.8 ps after its clock pin at SS,
+by the ``max_clock_tree_path`` of the tile's slow view (``full_build_2``),
+so ``clk`` reaches the tiles' pins early through a trunk of their own, and
+the top's tree is brought to the arrival of the tiles' registers. The ring
+tree reads that figure from the view, and its target puts the top's
+registers 40 ps ahead of it: the tiles' term then falls below the top's
+latest branch, which sets the target, and no delay line carries delay
+that no branch needs (design review R29). With a lead of 10 ps and the
+tile's figure from its sign-off run (``lane_route_14``), every line carried
+about 29 ps more.
 
 At both levels each clock gate is placed at the centre of its registers
 before the tree is built, so that its gated tree starts beside them. After
@@ -1217,9 +1217,13 @@ them. The tree builder keeps its clusters within 30 um at the top and 25 um
 in the tile, and repeats tree wires every 60 um and 40 um. Clock wires are
 estimated with the resistance and capacitance of M5, where the trees are
 routed. Inside the tile the tree is the tree builder's, from the clock pin
-at the centre of the south edge. Its port skew is 40.8 ps at SS and its
-clock slew 35.9 ps at TT (``release_1`` on the database of
-``tile_route_4``).
+at the centre of the south edge, without dummy loads, and with the 91
+clock gates clustered up to eight within 50 um on a leaf buffer: 12 leaf
+buffers and 8 delay buffers above the gates, where the builder's defaults
+gave 23 and 12 and 108 dummy loads (``tile_tree_trials_1``). Every cell
+above the gates is clocked in every load case, so each one weighs on the
+partial-load ratio. Its port skew is 41.6 ps at SS and its
+clock slew 36.2 ps at TT (``full_build_2``).
 
 The tiles' trunk starts at a ``BUFx16f_ASAP7_75t_L`` above the ``clk`` pin.
 It feeds a ``BUFx16f_ASAP7_75t_L`` at the centre of the row, a
@@ -1247,38 +1251,42 @@ tree builder made them:
   centre. A branch hangs on the trunk net that passes its point of the
   ring.
 - Branches within 25 um of one another on one trunk net share a line of
-  ``BUFx4_ASAP7_75t_L`` delay cells at their mean point. Each branch takes
+  ``BUFx2_ASAP7_75t_R`` delay cells at their mean point, the library's
+  cheapest delay per unit of power (``scripts/delay_cells.sh``: 59% of
+  the power of ``BUFx4_ASAP7_75t_L`` for the same delay; design review
+  R28). Each branch takes
   its clock from the point of the line that brings the mean arrival at its
   registers to the target. Delays are set from arrivals on the placement
   at SS, in up to eight rounds, until every branch is within 8 ps of the
   target or no count changes.
 - The target is the later of two arrivals, the latest branch without
-  delay cells and the tiles' registers (their pins' arrival plus 282 ps)
-  less 10 ps. When the second falls more than 8 ps before the first, up
+  delay cells and the tiles' registers (their pins' arrival plus the
+  tile view's ``max_clock_tree_path``) less 40 ps. When the second falls more than 8 ps before the first, up
   to eight delay buffers are added to the tiles' trunk.
 
 On the placement of ``lane_route_8`` a trunk pitch of 80 um gave the
 earliest latest branch (431 ps at SS, against 476 ps at 50 um and 446 ps at
 120 um).
 
-In the tree stage of ``lane_route_14`` (SS, placement estimates) the ring
+In the tree stage of ``full_build_2`` (SS, placement estimates) the ring
 line ran at x 3.16 and 320.60 um and at y 2.16 and 160.92 um, 952 um
-around, with five repeaters each way from the port. The tree had 72
-branches (48 clock gates and 24 clusters of 98 free registers) and 320
-delay cells in 36 lines. The tiles' clock pins were reached at 198.4 ps
-with no delay buffers in their trunk, and the latest branch without delay
-cells at 441.4 ps, so the target was 470.4 ps (198.4 + 282 - 10). After
-five rounds of changes the branches lay from 12.9 ps before to 17.4 ps
-after the target, and the top's free and gated ``clk`` registers had mean
-arrivals of 477.4 and 467.2 ps.
+around, with five repeaters each way from the port. The tree had 71
+branches (48 clock gates and 23 clusters of 98 free registers). The
+tiles' clock pins were reached at 198.7 ps with no delay buffers in their
+trunk, so the tiles' term was 439.5 ps (198.7 + 280.8 - 40), and the latest
+branch without delay cells at 443.1 ps set the target. After six rounds
+the branches lay from 26.0 ps before to 28.1 ps after the target, with 238
+delay cells in 33 lines, and the top's free and gated ``clk`` registers
+had mean arrivals of 454.8 and 437.8 ps.
 
-Routed, flat timing with sign-off's parasitics has the tiles' registers
-clocked 12.4 ps ahead of the top's mean at SS and 2.8 ps ahead at FF. The
-``clk`` port skew is 43.2 ps at SS against 50 ps, and the clock slew
-39.9 ps at TT against 60 ps (``lane_route_14``, estimates). The arrival
-ranges are given in ``doc/integration.rst``. The trunk and the delay lines
-are clocked in every load case, and the delay cells alone draw 0.865 mW at
-TT (``own_checks_8``).
+Routed, flat timing with sign-off's parasitics has the tiles' registers clocked
+16.8 ps after the top's mean at SS and 31.2 ps after it at FF (``own_checks_9``).
+The ``clk`` port skew is 40.2 ps at SS against 50 ps, and the clock
+slew 39.1 ps at TT against 60 ps (``full_build_2``, estimates).
+The arrival ranges are given in ``doc/integration.rst``. The trunk and the
+delay lines are clocked in every load case, and the delay cells draw
+0.419 mW at TT (``full_build_2``, against 0.865 mW for the 320
+``BUFx4_ASAP7_75t_L`` of ``lane_route_14``).
 
 The beat registers that drive the tiles' ``upd_dir`` pins have one clock
 gate per tile, because they stand along the whole row, where the tree of a
@@ -1291,8 +1299,8 @@ by two ``BUFx12f_ASAP7_75t_L`` of its own. The first stands beside the
 nearest clock buffer that drives ungated registers alone, on that buffer's
 input net, and the second stands at the memory's clock pin. A memory is
 thus clocked with that buffer's registers, and the leaf net carries no long
-wire. In ``lane_route_14`` each memory hangs beside a ring leaf buffer 2.4
-to 8.8 um away. The memories hang on the tree after the clock gates' leaf
+wire. In ``full_build_2`` each memory hangs beside a ring leaf buffer 2.4
+to 7.6 um away. The memories hang on the tree after the clock gates' leaf
 buffering, so no leaf buffer stands at a memory's corner, where one had
 made the memories' inputs miss hold by 23.7 ps at FF (``lane_route_6``).
 

@@ -16,26 +16,30 @@ once and placed eight times.
 
 ![ffe_lane routed: eight tiles in a row, the engine above the memories in the east column, crossing and reset logic in the west band, feeder and gather along the south edge](doc/pictures/ffe_lane_routed.png)
 
-The picture is the routed top of run `lane_route_14` (cells coloured by
-unit, `make pictures`); the routed tile of run `tile_route_4` is in
+The picture is the routed top of run `full_build_2` (cells coloured by
+unit, `make pictures`); the routed tile of the same run is in
 `doc/pictures/ffe_tile_routed.png`. The other pictures in `doc/pictures`
 belong to the floorplan records that name them (`lane_floorplan_3`,
 `lane_floorplan_4`, `tile_grt_4`).
 
-**Status: not signed off.** Both levels end `SIGNOFF PASS` with the
-release bars (`runs/release_1.rst`, at `9609ece`): the tile on run
-`tile_route_4` (28 checks pass) and the top on run `lane_route_14` (30
-pass, 29 in the recorded run). Flat timing of the whole macro passes at
-both corners in both modes. The project's own checks pass except the
-partial-load power ratio (70.12% at TT and 72.2% at SS against 70%,
-`own_checks_8`), which three attempts have not brought under its limit,
-so the design is not signed off (see Open). Release 1.0 is made from these
-databases. The RTL is frozen at commit `4b624df`.
+**Status: signed off at the typical corner.** Both levels end
+`SIGNOFF PASS` with the release bars (`runs/release_2.rst`): the tile on
+the database of run `full_build_2` (28 checks pass) and the top on that of
+the same run (30 pass). Flat timing of the whole macro passes at both
+corners in both modes, and the project's own checks pass, 9 of 9
+(`own_checks_9`), the partial-load power ratio among them at 69.73% of
+the workload against 70%. Measured at the slow corner, the partial-load
+ratio is 71.9%, over the limit; the project judges the ratios at the
+typical corner, the corner of sign-off's power check, and lists the
+slow-corner figure as open in `signoff/pending` (see Open). Release 1.1 is
+made from these databases. The RTL is frozen at commit `4b624df`.
 
-Tile figures come from `tile_route_4`, top figures from `lane_route_14`,
-own checks from `own_checks_8` and hand-off views from `handoff_6`, unless
-the table says otherwise. Figures of the top rest on the memory's
-typical-only timing view and are estimates.
+Tile and top figures come from run `full_build_2` (a clean checkout of
+`cc3b8a0`, with the ECO stage's setup mend of `0d7a9d2`), its recorded
+sign-off runs at `ab47397`, own checks from `own_checks_9` and
+hand-off views from `handoff_7`, unless the table says otherwise. Figures
+of the top rest on the memory's typical-only timing view and are
+estimates.
 
 The top's flow blocks M2 to M6 over the tile row, so that the nets between
 the bands cross on M7, with 16x drivers set before the global route
@@ -43,10 +47,9 @@ the bands cross on M7, with 16x drivers set before the global route
 global route call, since the installed global router blocks M7 over an
 instance of class BLOCK (`runs/lane_route_12.rst`). The ECO round routes
 the die afresh along its guides, with the crossing nets held from its
-repairs. One `make signoff` in a clean checkout rebuilt both levels from
-synthesis to the databases of `tile_route_4` and `lane_route_14`, equal by
-sha256, and gave the same sign-off verdicts and own-check figures
-(`runs/full_build_1.rst`).
+repairs, and ends with two mends that swap threshold flavours without a
+wire change: setup on paths into clock gates, which the round's setup
+repair does not take as endpoints, and hold.
 
 ## RTL freeze
 
@@ -80,60 +83,65 @@ of 12 rows for the feeder and gather, west band for the crossing, ring and
 reset logic, the engine above the memories in the east column, capture
 logic between the memory columns, islands of 2 rows along the tiles' north
 edges for the beat registers and repeaters), a south channel of 32 rows and
-a north channel of 22. Measured cell areas: the tile's cells 3,231.5 um2 and
-taps 40.7 um2 in a core of 5,345.1 um2 (61.2%, run `tile_route_4`), and
-the top's own cells 2,216.6 um2 and taps 76.4 um2 in rows of 4,176 um2
-(54.9%, run `lane_route_14`).
+a north channel of 22. Measured cell areas: the tile's cells 3,213.7 um2 and
+taps 40.7 um2 in a core of 5,345.1 um2 (60.9%), and the top's own cells
+2,167.3 um2 and taps 76.4 um2 in rows of 4,176 um2 (53.7%), both in run
+`full_build_2` (`own_checks_9`).
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| port skew | at most 50 ps at every corner | top 43.2 ps at SS, 37.2 at TT, 33.4 at FF | `lane_route_14` |
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | tile setup +22.0 ps, hold +6.2 ps; top setup +10.3 ps (SS), hold +8.9 ps (FF); flat setup +4.1 ps (SS), hold +8.9 ps (FF) | `tile_route_4`, `lane_route_14`, flat in `own_checks_8` |
-| throughput | 32 symbols per cycle | 32 | bench `workload` in `tile_route_4`, `lane_route_14` |
-| ADC to decision latency | at most 11 cycles | 8 | bench `workload` in `lane_route_14` (`scripts/latency.sh`) |
-| adaptation round | at most 1,536 cycles | 1,536 | bench `workload` in `tile_route_4`, `lane_route_14` |
-| size | about 206,000 placed cells | 212,134 (8 x 24,431 + 16,686) | `tile_route_4`, `lane_route_14` (`scripts/measure_cells.sh`) |
-| outline | tile at most 5,700 um2, top at most 58,000 um2 | tile 5,445.9; top 55,684.5 | `tile_route_4`, `lane_route_14` |
+| port skew | at most 50 ps at every corner | top 40.2 ps at SS, 32.8 at TT, 28.2 at FF; tile 41.6, 32.3, 27.3 | `full_build_2` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | tile setup +22.7 ps, hold +6.2 ps; top setup +10.4 ps (SS), hold +11.9 ps (TT; +14.7 at FF); flat setup +10.4 ps (SS), hold +5.6 ps (FF; +1.1 ps in the shift mode) | `full_build_2`, flat in `own_checks_9` |
+| throughput | 32 symbols per cycle | 32 | bench `workload` in `full_build_2` |
+| ADC to decision latency | at most 11 cycles | 8 | bench `workload` in `full_build_2` (`scripts/latency.sh`) |
+| adaptation round | at most 1,536 cycles | 1,536 | bench `workload` in `full_build_2` |
+| size | about 206,000 placed cells | 210,556 (8 x 24,298 + 16,172) | `full_build_2` (`scripts/measure_cells.sh`) |
+| outline | tile at most 5,700 um2, top at most 58,000 um2 | tile 5,445.9; top 55,684.5 | `full_build_2` |
 | taps per equalizer | 8 to 12 | 11 | `runs/taps_choice.rst` |
-| tile utilization | starts at 58% | 61.2% routed with the taps (60.5% without) | `tile_route_4` |
-| top utilization | starts at 52% | 54.9% routed (own check window 49 to 60%) | `lane_route_14` |
-| SLVT share | at most 32% of cells | 23.6% of the macro (tile 25.0%, top 7.7%) | `lane_route_14` (`scripts/measure_cells.sh`) |
-| flops behind clock gates | at least 90% | 97.9% of the macro (top 95.5%) | `lane_route_14` (`scripts/measure_cells.sh`) |
-| idle power | at most 15% of full load | 6.9% of the workload's 92.8 mW of standard cells at TT with sign-off's parasitics (6.6% with the memories, an estimate), 13.2% at SS | `own_checks_8` on `tile_route_4` and `lane_route_14` |
-| partial-load power | at most 70% of full load | 70.12% at TT, over the limit (66.8% with the memories, an estimate on their typical-only model), 72.2% at SS. Under the limit at 69.98% on `lane_route_9` (`own_checks_6`), which missed sign-off's slew limit, and 91.3% on `31aef09` | `own_checks_8` on `tile_route_4` and `lane_route_14` |
-| static IR drop | 0.7% tile, 2.3% top | tile 0.34%, top 1.28% | `tile_route_4`, `lane_route_14` |
-| bench coverage | 90% of lines and branches | 100% and 100% on both levels | `tile_route_4`, `lane_route_14` |
-| bench mutants | 85% of 30, 70% of 20 in control | top 86.7% (26 of 30), 80% (16 of 20); tile 93.3% (28 of 30), 75% (15 of 20) with the tile bench, 86.7% and 70% by the lane bench alone | `lane_route_14`, `tile_route_4`, `release_1`, `runs/mutants_1.rst` |
+| tile utilization | starts at 58% | 60.9% routed with the taps (60.1% without) | `full_build_2` |
+| top utilization | starts at 52% | 53.7% routed (own check window 49 to 60%) | `full_build_2` |
+| SLVT share | at most 32% of cells | 23.7% of the macro (tile 25.1%, top 7.9%) | `full_build_2` (`scripts/measure_cells.sh`) |
+| flops behind clock gates | at least 90% | 97.9% of the macro (tile 98.4%, top 95.5%) | `full_build_2` (`scripts/measure_cells.sh`) |
+| idle power | at most 15% of full load | 5.9% of the workload's 89.7 mW of standard cells at TT with sign-off's parasitics (5.6% with the memories, an estimate), 12.3% at SS | `own_checks_9` on `full_build_2` |
+| partial-load power | at most 70% of full load | 69.73% at TT (62.545 of 89.702 mW; 66.3% with the memories, an estimate on their typical-only model); 71.9% at SS, over the limit and open | `own_checks_9` on `full_build_2` |
+| static IR drop | 0.7% tile, 2.3% top | tile 0.30%, top 1.28% | `full_build_2` |
+| bench coverage | 90% of lines and branches | 100% and 100% on both levels | `full_build_2` |
+| bench mutants | 85% of 30, 70% of 20 in control | top 86.7% (26 of 30), 80% (16 of 20); tile 93.3% (28 of 30), 75% (15 of 20) with the tile bench, 86.7% and 70% by the lane bench alone | `full_build_2`, `release_2`, `runs/mutants_1.rst` |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is tagged `v1.0` at commit `148c3bf`. Its release runs
-(`runs/release_1.rst`) ran at commit `9609ece`, and the commits after it
-up to the tag change records, documents, pictures and the own-check rows
-of `signoff/pending` only. One
-`make signoff` in a clean checkout of `9acd37f`, whose flow is that of the
-tag, rebuilt both databases exactly and gave the same verdicts
-(`runs/full_build_1.rst`).
+Release 1.1 is tagged `v1.1`. Its databases are those of run
+`full_build_2`, built in a clean checkout of `cc3b8a0` with the ECO
+stage's setup mend of `0d7a9d2` (`runs/full_build_2.rst`); the flow, RTL
+and constraints of the tag are those of `0d7a9d2`. Its recorded sign-off
+runs and release runs (`runs/release_2.rst`) ran at `ab47397` with
+uncommitted documents only, and the commits after it up to the tag change
+records, documents, pictures and `signoff/pending`.
 
 | Level | Run | Verdict with `signoff run --release` |
 |---|---|---|
-| `ffe_tile` | `tile_route_4` | `SIGNOFF PASS`, 28 passed |
-| `ffe_lane` | `lane_route_14` | `SIGNOFF PASS`, 30 passed |
+| `ffe_tile` | `full_build_2` | `SIGNOFF PASS`, 28 passed |
+| `ffe_lane` | `full_build_2` | `SIGNOFF PASS`, 30 passed |
 
-Pending rows (`signoff/pending`), both of the project's own power check:
-`power_partial` (70.12% at TT against 70%) and `power_partial_slow`
-(72.2% at SS), both from `own_checks_8` on `tile_route_4` and
-`lane_route_14`. No row names a sign-off item. Because the partial-load
-target is missed, release 1.0 is not signed off.
+Own checks: 9 of 9 pass (`own_checks_9`). Pending row (`signoff/pending`),
+of the project's own power check: `power_partial_slow`, the partial-load
+ratio at the slow corner (71.9% against 70%); the project judges the
+ratios at the typical corner, where the release reads 69.73%. No row
+names a sign-off item.
 
 Hand-off views: `make -j 3 handoff` and `make handoff-check` (run
-`handoff_6`) build and read back the GDS, netlist, SPEF at three corners,
+`handoff_7`) build and read back the GDS, netlist, SPEF at three corners,
 SDC of both modes, LEF abstract and Liberty views at three corners of both
 levels, and the pin order; `doc/integration.rst` is the integration
 reference. Power, IR drop and every path through a memory rest on the
 memory's typical-only model and are estimates.
+
+Release 1.0 (`v1.0` at `148c3bf`, `runs/release_1.rst`) was made from the
+databases of `tile_route_4` and `lane_route_14`, which also passed
+sign-off with the release bars; it was not signed off, because its
+partial-load ratio was 70.12% at the typical corner.
 
 ## Using the repository
 
@@ -157,10 +165,12 @@ NumPy.
 `make test` took 9.7 minutes on a clean checkout of `c55df48` (CI, 9 of
 9 passed), the top starting from the tile's floorplan views
 (`views_floorplan`) while the tile places. `make signoff NUM_CORES=8`
-took 213 minutes in a clean checkout (`runs/full_build_1.rst`): the tile
-to its views 48 minutes, the top to GDS 68 (28 of them in detailed
-routing and 30 in the ECO round), the tile's `signoff run` 12 minutes, the
-top's 23, and the own checks 62, most of them the power simulation.
+took 213 minutes in a clean checkout of the release 1.0 flow
+(`runs/full_build_1.rst`): the tile to its views 48 minutes, the top to
+GDS 68, the tile's `signoff run` 12 minutes, the top's 23, and the own
+checks 62, most of them the power simulation. With the flow of release
+1.1 the two levels took 86 minutes to GDS (`runs/full_build_2.rst`: the
+tile to its views 36, the top 50) and the own checks 49.
 `build/` receives every database, and each stage reruns only when the
 content of one of its inputs changes.
 
@@ -185,11 +195,11 @@ database checksum and run (`HANDOFF_TILE_RUN`, `HANDOFF_LANE_RUN`; `build`
 by default), and each file's size and checksum.
 The setup and hold arcs of the Liberty views carry the constraints' 5%
 derates, and their delay arcs are nominal for the user's own derates.
-`scripts/check_handoff.sh` reads them back (`runs/handoff_6.rst`). On the views of `tile_route_4`
-and `lane_route_14` the pins and ports read back equal to the DEF, the pin
-order file and the netlists, the top's setup arcs from `adc_data[0]` equal
-flat timing at all three corners, and its clock-to-output arcs agree within
-0.4 ps. The tile's views for the top's own flow and sign-off
+`scripts/check_handoff.sh` reads them back (`runs/handoff_7.rst`). On the
+views of `full_build_2` the pins and ports read back equal to the DEF, the
+pin order file and the netlists, the top's setup arcs from `adc_data[0]`
+equal flat timing at all three corners, and its clock-to-output arcs agree
+within 0.6 ps. The tile's views for the top's own flow and sign-off
 (`make tile-views`) time their constraint arcs with the derates in the same
 way (`flow/common/view_arcs.tcl`). `doc/integration.rst` holds the
 integration notes.
@@ -208,80 +218,84 @@ integration notes.
 
 ## Closed
 
-- Specification, interface and design review (findings R1 to R27);
+- Specification, interface and design review (findings R1 to R29);
   reference model and twelve bench cases; full-size RTL of both levels,
   frozen at `4b624df`; a self-checking testbench that passes all twelve
   runs and the three locked bench goals.
-- `SIGNOFF PASS` on both levels: the tile in `tile_route_4`, the top in
-  `lane_route_14`, and both with the release bars in `release_1`. The
-  antenna check is not applicable at either level, because the kit has no
-  antenna rules.
+- `SIGNOFF PASS` on both levels with the release bars (`release_2`, on the
+  databases of `full_build_2`). The antenna check is not applicable at
+  either level, because the kit has no antenna rules.
+- Partial-load power at the typical corner: 69.73% of the workload's
+  standard-cell power (`own_checks_9`), from 70.12% on `lane_route_14`.
+  The tile's clock tree is built without dummy loads and with its clock
+  gates clustered up to eight on a leaf buffer
+  (`runs/tile_tree_trials_1.rst`), and the top's ring tree keeps its
+  registers 40 ps ahead of the latest tile register that the tile's view
+  gives, with delay lines of `BUFx2_ASAP7_75t_R` (238 cells drawing
+  0.419 mW, against 320 drawing 0.865 mW), which closes design review
+  findings R28 and R29. The tiles' clock trees draw 2.35 mW less in the
+  workload and 1.92 mW less in the partial case.
 - Outline goals: tile 5,445.9 um2 (goal 5,700), top 55,684.5 um2 (goal
   58,000) with the compact floorplan of `runs/lane_floorplan_4.rst`, the
-  top's own cells at 54.9% of their rows (`lane_route_14`).
+  top's own cells at 53.7% of their rows (`full_build_2`).
 - Flat timing of the whole macro in both modes at both corners (setup
-  +4.1 ps at SS, hold +8.9 ps at FF, `own_checks_8`). The tile views for
-  the top carry the constraints' derates on their setup and hold arcs,
-  which closed the -18.9 ps of `lane_route_12` (`runs/lane_route_14.rst`).
-- Hold at FF: the ECO stage ends with a hold mend that swaps threshold
-  flavours without a wire change (`flow/ffe_lane/eco_mend.tcl`, -0.2 to
-  +7.7 ps in `runs/lane_route_13.rst`).
+  +10.4 ps at SS, hold +5.6 ps at FF, +1.1 ps in the shift mode,
+  `own_checks_9`). The tile views for the top carry the constraints'
+  derates on their setup and hold arcs (`runs/lane_route_14.rst`).
+- Setup and hold after the ECO round: the round ends with two mends that
+  swap threshold flavours without a wire change
+  (`flow/ffe_lane/eco_mend.tcl`): setup on paths into clock gates, which
+  the round's setup repair does not take as endpoints (-29.7 to +10.4 ps
+  in `full_build_2`), and hold (`runs/lane_route_13.rst`).
 - Slew of the nets across the tile row: M2 to M6 are blocked over the row,
-  so those nets cross on M7 with 16x drivers (worst 0.282 ns at SS in
-  `lane_route_14`, against 0.3595 ns in `lane_route_11`).
+  so those nets cross on M7 with 16x drivers (worst 0.283 ns at SS in
+  `full_build_2`, against 0.3595 ns in `lane_route_11`).
 - Clock trees: the top's tree along the ring of bands
   (`flow/ffe_lane/ring_tree.tcl`) with shared delay lines that bring every
-  branch to one target arrival set from the tiles' clock; port skew 43.2 ps at SS (97.2 ps in
-  `lane_route_6`), clock slew 39.9 ps at TT (`lane_route_14`).
+  branch to one target arrival; port skew 40.2 ps at SS (97.2 ps in
+  `lane_route_6`), clock slew 39.1 ps at TT (`full_build_2`).
 - The readback multiplexer's two-period paths, with the bench assertion
   `tb/readback_cycles_check.sv` (268 readbacks in the twelve runs, seen to
   fail on a damaged copy).
 - An ECO stage on each level's routed database, which both final stages
-  read (`runs/eco_1.rst`, `runs/lane_route_11.rst`, `runs/lane_route_14.rst`).
+  read (`runs/eco_1.rst`, `runs/lane_route_11.rst`, `runs/full_build_2.rst`).
 - Coverage at 100% of lines and branches on both levels, and mutants at or
-  above both bars on both levels (`release_1`).
+  above both bars on both levels (`release_2`).
 - Scan shift through every chain of the final tile and of the final top
   with its tiles, the four-state simulation, SLVT share, flops behind clock
-  gates and utilization (`own_checks_8`).
-- One `make signoff` from a clean checkout (`runs/full_build_1.rst`, at
-  `9acd37f`): both levels built from synthesis to the recorded databases,
-  `SIGNOFF PASS` on both, and the own checks with the figures of
-  `own_checks_8`.
-- Hand-off views of `tile_route_4` and `lane_route_14` and their read-back
-  checks (`runs/handoff_6.rst`), built again from the clean build in
-  `full_build_1`, and the integration notes.
+  gates and utilization (`own_checks_9`).
+- A clean checkout builds both levels: `full_build_1` rebuilt release
+  1.0's databases exactly with one `make signoff`, and `full_build_2`
+  built release 1.1's from a clean checkout of `cc3b8a0`, its ECO and
+  final stages run again in the same folder after the setup mend.
+- Hand-off views of `full_build_2` and their read-back checks
+  (`runs/handoff_7.rst`), and the integration notes.
 
 ## Open
 
-- Design review findings R28 to R31 (`doc/design_review.rst`), from the
-  review of the top's clock tree and the blockage over the tile row, which
-  took place after they were built: the delay lines' always-on power
-  (R28), a target that takes the tile's insertion delay from its own
-  sign-off run (R29), the memories' clock source (R30) and the spread of
-  the top's register clocks with its 5,005 hold buffers (R31). The design
-  passes sign-off and flat timing with each of them.
-- Partial-load power at the typical corner: 70.12% of the workload's
-  standard-cell power on `lane_route_14` (`own_checks_8`), over the 70%
-  limit, so the design is not signed off. It was under the limit on
-  `lane_route_6` (69.96%) and `lane_route_9` (69.98%), tops that missed
-  sign-off's setup and hold or slew, and the top's closure since then added
-  0.14 mW to the partial case and 0.01 mW to the workload. Most of the gap
-  is in the tiles, whose clock tree and flops keep 78% and 73% of their
-  workload power in the partial case. The top's 320 delay cells and its
-  hold buffers are clocked or toggled in every case. A routed trial of the
-  top with cheaper delay lines and a lower tree target read 69.97%, under
-  the limit by 0.03 points, without a sign-off run
-  (`runs/lane_power_trial_1.rst`, from `runs/ring_tree_trials_2.rst`), and
-  the flow is not changed on it alone. The tile's tree builder adds
-  108 dummy loads to each tile, and without them as well the ratio would
-  be 69.94%, a margin within the spread that rebuilds of the top gave
-  (`runs/own_checks_8.rst`). Listed in `signoff/pending` with its
-  attempts.
-- Partial-load power at the slow corner: 72.2% on `lane_route_14`
-  (`own_checks_8`), listed in `signoff/pending`. At SS the cells leak
-  about 7 times as much as at TT, the same few milliwatts in every case.
+- Partial-load power at the slow corner: 71.9% of the workload's
+  standard-cell power on `full_build_2` (`own_checks_9`; 72.2% on
+  `lane_route_14`), listed in `signoff/pending`. At SS the cells leak
+  about 6 times as much as at TT, the same few milliwatts in every case.
   The project judges the ratios at the typical corner.
-- Surviving mutants of `release_1`. The top keeps 4 of 30 and 4 of 20: a
+- One uninterrupted `make signoff` of the release 1.1 flow in a clean
+  checkout: `full_build_2` built the release databases from a clean
+  checkout, but was stopped for the ECO stage's setup mend and had its
+  sign-off runs and own checks run in the project folder
+  (`runs/full_build_2.rst`). `full_build_3`, one `make signoff` in a
+  clean checkout of `ab47397`, had not ended when these figures were
+  written.
+- Design review findings R30 and R31 (`doc/design_review.rst`): the
+  memories' clock source (R30) and the spread of the top's register
+  clocks with its hold buffers (R31; 4,625 in `full_build_2`, against
+  5,005). The design passes sign-off and flat timing with each of them.
+- The thinnest margins: flat hold +1.1 ps in the shift mode at FF on the
+  output budget of `dec_data[49]` (flat timing drives the clock pin
+  through a `BUFx2_ASAP7_75t_R`; sign-off's own hold is +14.7 ps there),
+  the tile's hold +6.2 ps at FF, and setup +10.4 ps at SS, after the
+  setup mend, on the compute reset's path into the capture unit's result
+  gate.
+- Surviving mutants of `release_2`, the same as in `release_1`. The top keeps 4 of 30 and 4 of 20: a
   window slot's `needed` term, a window slot's reset term, a tile's step
   reset, the readback acknowledge synchronizer's reset, and four
   product-register terms. The tile, by the lane bench alone, keeps 4 of 30
