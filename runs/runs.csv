@@ -68,3 +68,4 @@ tile_tree_trials_1,ffe_tile,"tree stage trials on tile_route_4's placement: no d
 full_build_2,both,"clean checkout of cc3b8a0 built to GDS in 86 minutes (tile tree without dummy loads and gates clustered up to 8; ring tree 40 ps lead, BUFx2_ASAP7_75t_R delay lines, 238 cells); ECO setup mend added at 0d7a9d2 (-29.7 to +10.4 ps on a clock gate enable) and ECO and final run again; SIGNOFF PASS on both levels (27 and 29, recorded at ab47397)",11,"210,556",,53.7,10.4,0,11.9,0,0,full_build_2.rst
 own_checks_9,both,"own checks on full_build_2: 9 of 9 pass; partial-load power 69.73% at TT (71.9% at SS, open); flat setup +10.4 ps at SS, hold +5.6 ps at FF (+1.1 ps in shift)",11,"210,556",,53.7,10.4,0,5.6,,,own_checks_9.rst
 release_2,both,"signoff run --release on both levels on full_build_2's databases at ab47397: SIGNOFF PASS (tile 28, top 30)",11,,,,,,,,0,release_2.rst
+handoff_7,both,"hand-off views of full_build_2 at a53892f, read-back checks PASS",11,,,,,,,,,handoff_7.rst
