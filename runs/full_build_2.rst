@@ -110,8 +110,8 @@ reset's tree, which does not toggle in any of the three windows.
 Sign-off and own checks
 -----------------------
 
-In the project folder at ``ab47397`` (the recorded figures committed
-there), with uncommitted documents only::
+In the project folder at ``0d7a9d2``, with uncommitted documents only;
+the figures that the runs recorded were committed as ``ab47397``::
 
    signoff run signoff/ffe_tile.toml --record -j 7
    SIGNOFF PASS ffe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record

@@ -1,7 +1,8 @@
 Own checks on full_build_2
 ==========================
 
-``scripts/own_checks.sh`` at ``0d7a9d2`` (documents aside), after the
+``scripts/own_checks.sh`` at ``0d7a9d2`` (uncommitted documents and
+recorded figures aside), after the
 recorded sign-off runs of both levels on the databases of ``full_build_2``
 (tile ``588e829db8a543ae``, top ``3ab9b38d8e566613``), on sign-off's
 netlists and parasitics (49 minutes, most of it the power simulation)::

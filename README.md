@@ -36,7 +36,7 @@ made from these databases. The RTL is frozen at commit `4b624df`.
 
 Tile and top figures come from run `full_build_2` (a clean checkout of
 `cc3b8a0`, with the ECO stage's setup mend of `0d7a9d2`), its recorded
-sign-off runs at `ab47397`, own checks from `own_checks_9` and
+sign-off runs (figures committed at `ab47397`), own checks from `own_checks_9` and
 hand-off views from `handoff_7`, unless the table says otherwise. Figures
 of the top rest on the memory's typical-only timing view and are
 estimates.
@@ -112,11 +112,12 @@ taps 40.7 um2 in a core of 5,345.1 um2 (60.9%), and the top's own cells
 
 ## Release 1.1
 
-Release 1.1 is tagged `v1.1`. Its databases are those of run
+Release 1.1 is tagged `v1.1` at commit `2f87d4b`. Its databases are those of run
 `full_build_2`, built in a clean checkout of `cc3b8a0` with the ECO
 stage's setup mend of `0d7a9d2` (`runs/full_build_2.rst`); the flow, RTL
 and constraints of the tag are those of `0d7a9d2`. Its recorded sign-off
-runs and release runs (`runs/release_2.rst`) ran at `ab47397` with
+runs ran at `0d7a9d2` (their figures committed as `ab47397`) and its
+release runs (`runs/release_2.rst`) at `ab47397`, each with
 uncommitted documents only, and the commits after it up to the tag change
 records, documents, pictures and `signoff/pending`.
 
