@@ -69,3 +69,4 @@ full_build_2,both,"clean checkout of cc3b8a0 built to GDS in 86 minutes (tile tr
 own_checks_9,both,"own checks on full_build_2: 9 of 9 pass; partial-load power 69.73% at TT (71.9% at SS, open); flat setup +10.4 ps at SS, hold +5.6 ps at FF (+1.1 ps in shift)",11,"210,556",,53.7,10.4,0,5.6,,,own_checks_9.rst
 release_2,both,"signoff run --release on both levels on full_build_2's databases at ab47397: SIGNOFF PASS (tile 28, top 30)",11,,,,,,,,0,release_2.rst
 handoff_7,both,"hand-off views of full_build_2 at a53892f, read-back checks PASS",11,,,,,,,,,handoff_7.rst
+full_build_3,both,"make signoff NUM_CORES=8 in a clean checkout of ab47397 (flow of v1.1): both databases and netlists equal full_build_2's by sha256, GDS equal but for header times, in 91 minutes to GDS; its sign-off runs and own checks not recorded",11,"210,556",,53.7,10.4,0,11.9,0,0,full_build_3.rst

@@ -266,9 +266,11 @@ integration notes.
   with its tiles, the four-state simulation, SLVT share, flops behind clock
   gates and utilization (`own_checks_9`).
 - A clean checkout builds both levels: `full_build_1` rebuilt release
-  1.0's databases exactly with one `make signoff`, and `full_build_2`
-  built release 1.1's from a clean checkout of `cc3b8a0`, its ECO and
-  final stages run again in the same folder after the setup mend.
+  1.0's databases exactly with one `make signoff`; `full_build_2` built
+  release 1.1's from a clean checkout of `cc3b8a0`, its ECO and final
+  stages run again in the same folder after the setup mend; and
+  `full_build_3`, one `make signoff` in a clean checkout of `ab47397`,
+  built them again, equal by sha256, in 91 minutes to GDS.
 - Hand-off views of `full_build_2` and their read-back checks
   (`runs/handoff_7.rst`), and the integration notes.
 
@@ -279,13 +281,14 @@ integration notes.
   `lane_route_14`), listed in `signoff/pending`. At SS the cells leak
   about 6 times as much as at TT, the same few milliwatts in every case.
   The project judges the ratios at the typical corner.
-- One uninterrupted `make signoff` of the release 1.1 flow in a clean
-  checkout: `full_build_2` built the release databases from a clean
-  checkout, but was stopped for the ECO stage's setup mend and had its
-  sign-off runs and own checks run in the project folder
-  (`runs/full_build_2.rst`). `full_build_3`, one `make signoff` in a
-  clean checkout of `ab47397`, had not ended when these figures were
-  written.
+- The verdicts of one uninterrupted `make signoff` of the release 1.1
+  flow. `full_build_2` built the release databases from a clean checkout,
+  but was stopped for the ECO stage's setup mend and had its sign-off runs
+  and own checks run in the project folder (`runs/full_build_2.rst`).
+  `full_build_3`, one `make signoff` in a clean checkout of `ab47397`,
+  built both databases equal to them by sha256 (`runs/full_build_3.rst`);
+  its own sign-off runs and own checks had not ended when these figures
+  were written.
 - Design review findings R30 and R31 (`doc/design_review.rst`): the
   memories' clock source (R30) and the spread of the top's register
   clocks with its hold buffers (R31; 4,625 in `full_build_2`, against
