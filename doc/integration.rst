@@ -237,7 +237,7 @@ through their typical-only model. Flat timing with sign-off's own
 parasitics and a ``BUFx2_ASAP7_75t_R`` at the pin (``own_checks_9``) has
 the tiles' registers clocked 16.8 ps after the top's mean at the slow
 corner (425.3 against 408.5 ps) and 31.2 ps after it at the fast one. In
-``lane_route_14``, with a lead of 10 ps and the tile's insertion from its
+``lane_route_14``, with an offset of 10 ps and the tile's insertion from its
 own sign-off run, they were 12.4 ps ahead at SS and 2.8 ps ahead at FF.
 
 The top's own registers stand in the bands around the tile row, so its
@@ -271,7 +271,7 @@ pitch of 120 um made it 446 ps on longer wires; 80 um gave 431 to 444 ps.
      - 238 ``BUFx2_ASAP7_75t_R`` in 33 lines
    * - target
      - 443.1 ps, the latest branch without delay (the tiles' term 439.5 ps:
-       clock pins at 198.7 ps, 280.8 ps inside, 40 ps lead)
+       clock pins at 198.7 ps, 280.8 ps inside, 40 ps offset)
    * - branch means against the target
      - -26.0 to +28.1 ps
    * - mean arrival at the top's ``clk`` registers

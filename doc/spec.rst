@@ -1204,7 +1204,7 @@ the top's tree is brought to the arrival of the tiles' registers. The ring
 tree reads that figure from the view, and its target puts the top's
 registers 40 ps ahead of it: the tiles' term then falls below the top's
 latest branch, which sets the target, and no delay line carries delay
-that no branch needs (design review R29). With a lead of 10 ps and the
+that no branch needs (design review R29). With an offset of 10 ps and the
 tile's figure from its sign-off run (``lane_route_14``), every line carried
 about 29 ps more.
 

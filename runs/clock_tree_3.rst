@@ -118,7 +118,7 @@ reset input, whose input delay counts from the mean arrival::
    u_reset.u_compute_sync.stage1$_DFF_P_/D   977.51  1005.79  -28.28 (VIOLATED)
    400.0  951.5 ^ input external delay
 
-The large gates still lead their loads (``u_engine.u_correlate_gate``, 768
+The large gates are still clocked ahead of their loads (``u_engine.u_correlate_gate``, 768
 loads, 211 ps at SS against 224), since their own trees are deep.
 
 Trunk

@@ -15,7 +15,7 @@ order of ``scripts/own_checks.sh``, each on the final databases of
    power_ratios      POWER RATIOS PASS at Liberty TT (SPEF of the flow, and again with sign-off's TT SPEF from the same activity)
    latency           PASS latency: 8 cycles, limit 11
 
-``rtl_checks`` ran at ``d1adeed`` (``/var/cache`` work folder); the RTL and
+``rtl_checks`` ran at ``d1adeed`` (in a scratch work folder); the RTL and
 the bound checks are unchanged since. ``flat_timing`` read the top's final
 netlist and sign-off's SS and FF parasitics of ``lane_route_6``. Flat timing
 in detail (``build/flat_timing``)::

@@ -57,7 +57,7 @@ Flat timing
 
 The tiles' registers are now clocked after the top's (16.8 ps at SS,
 31.2 ps at FF), where ``lane_route_14``'s were 12.4 and 2.8 ps ahead: the
-top keeps 40 ps of lead on the latest tile register that the tile's view
+top keeps 40 ps of offset on the latest tile register that the tile's view
 gives, and the tiles' mean lies earlier than their latest register. Every
 path across the tile boundary keeps at least 18.4 ps of hold. The worst
 flat hold, +1.1 ps in the shift mode at FF, is the output budget of

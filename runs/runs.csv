@@ -65,7 +65,7 @@ ring_tree_trials_2,ffe_lane,"tree stage trials on lane_route_14's placement (tar
 full_build_1,both,"make signoff NUM_CORES=8 in a clean checkout of 9acd37f (213 min): both databases equal tile_route_4 and lane_route_14 by sha256, SIGNOFF PASS on both levels (27 and 29, lock not applicable outside the project folder), own checks 8 of 9 (partial-load power 70.12%); hand-off views at 61e9fa9 read back PASS",11,"212,134",,54.9,4.1,0,8.9,0,0,full_build_1.rst
 lane_power_trial_1,ffe_lane,"routed trial from lane_route_14's placement with TILE_CLOCK_LEAD=40 and BUFx2_ASAP7_75t_R delay cells (not in the flow): ECO setup +21.8 ps, hold +11.9 ps, 2 route violations; partial-load ratio 69.97% at TT; its sign-off run failed routing on 1 M3 spacing, timing passed",11,,,,21.8,0,11.9,0,2,lane_power_trial_1.rst
 tile_tree_trials_1,ffe_tile,"tree stage trials on tile_route_4's placement: no dummy loads and clock gates clustered up to 8 on a leaf buffer give 24 leaf and trunk buffers and 8 delay buffers above the gates in place of 35 and 12, and no dummy loads in place of 108; setup skew 214.5 ps against 209.1 ps (SS, placement estimates)",11,,,,,,,,,tile_tree_trials_1.rst
-full_build_2,both,"clean checkout of cc3b8a0 built to GDS in 86 minutes (tile tree without dummy loads and gates clustered up to 8; ring tree 40 ps lead, BUFx2_ASAP7_75t_R delay lines, 238 cells); ECO setup mend added at 0d7a9d2 (-29.7 to +10.4 ps on a clock gate enable) and ECO and final run again; SIGNOFF PASS on both levels (27 and 29, recorded at ab47397)",11,"210,556",,53.7,10.4,0,11.9,0,0,full_build_2.rst
+full_build_2,both,"clean checkout of cc3b8a0 built to GDS in 86 minutes (tile tree without dummy loads and gates clustered up to 8; ring tree 40 ps offset, BUFx2_ASAP7_75t_R delay lines, 238 cells); ECO setup mend added at 0d7a9d2 (-29.7 to +10.4 ps on a clock gate enable) and ECO and final run again; SIGNOFF PASS on both levels (27 and 29, recorded at ab47397)",11,"210,556",,53.7,10.4,0,11.9,0,0,full_build_2.rst
 own_checks_9,both,"own checks on full_build_2: 9 of 9 pass; partial-load power 69.73% at TT (71.9% at SS, open); flat setup +10.4 ps at SS, hold +5.6 ps at FF (+1.1 ps in shift)",11,"210,556",,53.7,10.4,0,5.6,,,own_checks_9.rst
 release_2,both,"signoff run --release on both levels on full_build_2's databases at ab47397: SIGNOFF PASS (tile 28, top 30)",11,,,,,,,,0,release_2.rst
 handoff_7,both,"hand-off views of full_build_2 at a53892f, read-back checks PASS",11,,,,,,,,,handoff_7.rst

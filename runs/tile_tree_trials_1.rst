@@ -88,6 +88,14 @@ mc12 (13 delay buffers): the option does not remove these buffers.
      - 17.16
      - 12.06
 
+A further trial on the settings of mc8 with ``-sink_clustering_buffer
+BUFx4_ASAP7_75t_L`` (a smaller buffer at every leaf, gated trees
+included) gave 24 buffers and 12 delay buffers above the gates drawing
+0.268 mW, a setup skew of 224.4 ps, worst setup 18.07 ps and hold
+12.02 ps. Above the gates it saves almost nothing against mc8, and its
+saving in the gated trees, which this activity does not clock, was not
+measured, so the flow does not take it.
+
 The base trial gave the tree as built (12 delay buffers and 108 dummy
 loads, as in ``tile_route_4``). The flow takes mc8: the lowest power above
 the gates, and skew and slack within a few picoseconds of the tree as

@@ -64,7 +64,7 @@ export TILE_TRUNK_DELAY ?= 0
 # are clocked TILE_CLOCK_LATENCY after their clock pin, which the ring tree
 # reads from the tile's slow view (its max_clock_tree_path rise, 280.0 ps for
 # tile_route_4, where a constant of 282 ps stood) unless it is set here, and
-# the top's registers TILE_CLOCK_LEAD ahead of them. A lead of 10 ps, as in
+# the top's registers TILE_CLOCK_LEAD ahead of them. An offset of 10 ps, as in
 # lane_route_6 (tiles 12.5 ps after the top at SS, 5.4 ps at FF, every path
 # across the tile boundary meeting hold), put the tiles' term above the
 # latest branch, so every delay line carried about 29 ps that no branch
@@ -74,7 +74,7 @@ export TILE_CLOCK_LATENCY ?=
 export TILE_CLOCK_LEAD = 40
 # the delay lines' cell: BUFx2_ASAP7_75t_R gives a picosecond of delay for
 # 59% of the power of BUFx4_ASAP7_75t_L (scripts/delay_cells.sh), and the
-# lines draw the same power in every load case (R28); with the lead above,
+# lines draw the same power in every load case (R28); with the offset above,
 # 267 cells, and a partial-load ratio of 69.97% against 70.12% on the same
 # placement (lane_power_trial_1)
 export RING_TREE_DELAY_CELL = BUFx2_ASAP7_75t_R

@@ -513,7 +513,7 @@ proc build_ring_tree {} {
     }
     if {$round == 0} {
       # the target: the latest branch, or the tiles' registers less the
-      # lead that the top keeps on them, whichever is later; tiles that
+      # offset that the top keeps on them, whichever is later; tiles that
       # would run ahead of the latest branch get delay buffers of their own
       set latest [tcl::mathfunc::max {*}$arrivals]
       set tiles [ring_tree_tile_arrival]
