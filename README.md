@@ -163,7 +163,7 @@ NumPy.
     make pictures             # routed layout pictures of both levels into doc/pictures
     python3 model/gen_cases.py  # regenerate the bench cases from the model
 
-`make test` took 12.2 minutes on a clean checkout of `c21f29b` (CI, 9 of
+`make test` took 11.8 minutes on a clean checkout of `8f6544a` (CI, 9 of
 9 passed), the top starting from the tile's floorplan views
 (`views_floorplan`) while the tile places. `make signoff NUM_CORES=8`
 took 213 minutes in a clean checkout of the release 1.0 flow
