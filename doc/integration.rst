@@ -419,8 +419,10 @@ parasitics of each level (``own_checks_9``). One zero-delay simulation of
 the netlists gives the activity (SAIF, every one of 745,986 pins
 annotated). The slow corner reads the same activity with the kit's SS
 Liberty and the SS parasitics (``scripts/power_ratios.sh --liberty-corner
-SS --saif-from``). The memories' power comes from their typical-only model
-and is an estimate at both corners.
+SS --saif-from``); its split by class is that of ``power_ss_1``, the same
+run on the equal databases of ``full_build_4``, which gave the same totals.
+The memories' power comes from their typical-only model and is an estimate
+at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -428,22 +430,22 @@ and is an estimate at both corners.
    * - Case, window
      - Typical corner: standard cells (clock tree, clock gates, flops, logic)
      - Share of full load, typical
-     - Slow corner: standard cells (leakage)
+     - Slow corner: standard cells (clock tree, clock gates, flops, logic; leakage)
      - Share of full load, slow
    * - workload (full load), 38,399 ns
      - 89.702 mW (14.774, 0.967, 21.343, 52.719), memories 4.654 mW
      - 100%
-     - 77.846 mW (4.146), memories 4.654 mW
+     - 77.846 mW (12.012, 0.765, 17.795, 47.393; leakage 4.146), memories 4.654 mW
      - 100%
    * - idle (ADC valid low, state kept), 3,184 ns
      - 5.291 mW (3.615, 0.293, 0.491, 0.896), memories 0
      - 5.9% (limit 15%)
-     - 9.594 mW (6.087)
+     - 9.594 mW (3.024, 0.247, 0.813, 5.511; leakage 6.087)
      - 12.3%
    * - partial (taps 7 to 10 disabled, adaptation frozen), 4,538 ns
      - 62.545 mW (11.384, 0.759, 14.731, 35.675), memories 0
      - 69.73% (limit 70%)
-     - 55.985 mW (5.045)
+     - 55.985 mW (9.286, 0.605, 12.419, 33.631; leakage 5.045)
      - 71.9%, over the limit
 
 The project judges the ratios at the typical corner, the corner of

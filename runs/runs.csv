@@ -73,3 +73,4 @@ full_build_3,both,"make signoff NUM_CORES=8 in a clean checkout of ab47397 (flow
 full_build_4,both,"make signoff NUM_CORES=8 in a clean checkout of 8905df6 on a new machine, uninterrupted, exit 0 in 184 minutes: databases and netlists equal full_build_2's by sha256; SIGNOFF PASS tile 27, top 29; own checks 9 of 9",11,"210,556",,53.7,10.4,0,11.9,0,0,full_build_4.rst
 leakage_1,both,"threshold-flavour swaps on copies of full_build_4's databases, not in the flow (tile 6,785 cells, top 2,467): setup and hold no worse; partial-load ratio 70.5% at SS (71.9% before), 69.73% at TT (unchanged); SS workload 77.846 to 70.395 mW",11,,,,,,,,,leakage_1.rst
 handoff_8,both,"make -j 3 handoff and make handoff-check in full_build_4's clean checkout after its make signoff: read-back checks PASS",11,,,,,,,,,handoff_8.rst
+power_ss_1,both,"slow-corner power of own_checks_9 run again on full_build_4's equal databases and activity: same totals (workload 77.846, idle 9.594, partial 55.985 mW; partial 71.9%, FAIL), with the idle and partial cases split by class",11,,,,,,,,,power_ss_1.rst

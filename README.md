@@ -305,7 +305,10 @@ integration notes.
   leakage by two thirds, but the ratio read 70.5%, since the slower cells
   also lower the workload's logic power more than the partial case's
   (69.73% at TT, unchanged). The project judges the ratios at the typical
-  corner.
+  corner. By class (`runs/power_ss_1.rst`), the partial case's clock tree
+  is 77% of the workload's at both corners, since the buffers above the
+  clock gates run in every case, and its logic 67.7% at TT against 71.0%
+  at SS, where the logic holds most of the leakage.
 - Design review findings R30 and R31 (`doc/design_review.rst`): the
   memories' clock source (R30) and the spread of the top's register
   clocks with its hold buffers (R31; 4,625 in `full_build_2`, against
