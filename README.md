@@ -172,7 +172,7 @@ NumPy.
     make tile-leakage-trial lane-leakage-trial  # threshold-swap trial netlists (runs/leakage_1.rst), not in the flow
     python3 model/gen_cases.py  # regenerate the bench cases from the model
 
-`make test` took 12.0 minutes on a clean checkout of `290ec79` (CI, 9 of
+`make test` took 12.4 minutes on a clean checkout of `0f32552` (CI, 9 of
 9 passed), the top starting from the tile's floorplan views
 (`views_floorplan`) while the tile places. `make signoff NUM_CORES=8`
 took 213 minutes in a clean checkout of the release 1.0 flow
