@@ -245,9 +245,10 @@ integration notes.
   (`runs/tile_tree_trials_1.rst`), and the top's ring tree keeps its
   registers 40 ps ahead of the latest tile register that the tile's view
   gives, with delay lines of `BUFx2_ASAP7_75t_R` (238 cells drawing
-  0.419 mW, against 320 drawing 0.865 mW), which closes design review
-  findings R28 and R29. The tiles' clock trees draw 2.35 mW less in the
-  workload and 1.92 mW less in the partial case.
+  0.419 mW in `full_build_2`, against 320 drawing 0.865 mW in
+  `lane_route_14`), which closes design review findings R28 and R29. The
+  tiles' clock trees draw 2.35 mW less in the workload and 1.92 mW less
+  in the partial case (`own_checks_9` against `own_checks_8`).
 - Outline goals: tile 5,445.9 um2 (goal 5,700), top 55,684.5 um2 (goal
   58,000) with the compact floorplan of `runs/lane_floorplan_4.rst`, the
   top's own cells at 53.7% of their rows (`full_build_2`).
@@ -312,13 +313,14 @@ integration notes.
 - Design review findings R30 and R31 (`doc/design_review.rst`): the
   memories' clock source (R30) and the spread of the top's register
   clocks with its hold buffers (R31; 4,625 in `full_build_2`, against
-  5,005). The design passes sign-off and flat timing with each of them.
+  5,005 in `lane_route_14`). The design passes sign-off and flat timing with each of them.
 - The thinnest margins: flat hold +1.1 ps in the shift mode at FF on the
   output budget of `dec_data[49]` (flat timing drives the clock pin
   through a `BUFx2_ASAP7_75t_R`; sign-off's own hold is +14.7 ps there),
   the tile's hold +6.2 ps at FF, and setup +10.4 ps at SS, after the
   setup mend, on the compute reset's path into the capture unit's result
-  gate.
+  gate (flat figures from `own_checks_9`, the others from
+  `full_build_2`).
 - Surviving mutants of `release_2`, the same as in `release_1`. The top keeps 4 of 30 and 4 of 20: a
   window slot's `needed` term, a window slot's reset term, a tile's step
   reset, the readback acknowledge synchronizer's reset, and four
