@@ -165,20 +165,20 @@ signoff:
 	scripts/own_checks.sh; own=$$?; \
 	[ $$tile -eq 0 ] && [ $$lane -eq 0 ] && [ $$own -eq 0 ]
 
-# layout pictures of the routed levels for the README and the records:
-# instance boxes from scripts/layout_boxes.tcl, drawn by
-# scripts/layout_picture.py with cells coloured by unit
-lane_picture_groups := feeder=^u_feeder;gather=^u_gather;capture=^u_capture;engine=^u_engine;ring=^u_ring;crossing=^u_crossing;reset=^u_reset;beat repeaters=^beat_repeater;clock tree=^(ring_|clk_tile_|clk_memory_)
-tile_picture_groups := sub-channels=^g_sub;integrators=^u_integrators;configuration=^u_config;slicer=^u_slicer
+# layout pictures of the routed levels for the README and the records
+# cells whose names match no unit below take the unit of the registers that
+# they drive, or the clock tree (scripts/layout_boxes.tcl)
+lane_picture_groups := feeder=^u_feeder;gather=^u_gather;capture=^u_capture;engine=^u_engine;ring=^u_ring;crossing=^u_crossing;reset=^u_reset;beat repeaters=^beat_repeater
+tile_picture_groups := window slots=^g_sub\[[0-9]+\]\.samples|^g_slot;equalizer 0=^g_sub\[0\];equalizer 1=^g_sub\[1\];equalizer 2=^g_sub\[2\];equalizer 3=^g_sub\[3\];tap integrators=^u_integrators|^beat_|^u_beat_gate;slicers=^u_slicer;configuration=^u_config
 
 .PHONY: pictures
 pictures:
 	@mkdir -p build/pictures
 	PICTURE_ODB=build/ffe_lane/final/6_final.odb PICTURE_BOXES=build/pictures/ffe_lane.txt \
-	  openroad -no_init -exit -no_splash scripts/layout_boxes.tcl
+	  PICTURE_GROUPS="$(lane_picture_groups)" openroad -no_init -exit -no_splash scripts/layout_boxes.tcl
 	klayout -zz -r scripts/layout_picture.py -rd boxes=build/pictures/ffe_lane.txt \
-	  -rd out=doc/pictures/ffe_lane_routed.png -rd width=900 -rd groups="$(lane_picture_groups)"
+	  -rd out=doc/pictures/ffe_lane_routed.png -rd width=900
 	PICTURE_ODB=build/ffe_tile/final/6_final.odb PICTURE_BOXES=build/pictures/ffe_tile.txt \
-	  openroad -no_init -exit -no_splash scripts/layout_boxes.tcl
+	  PICTURE_GROUPS="$(tile_picture_groups)" openroad -no_init -exit -no_splash scripts/layout_boxes.tcl
 	klayout -zz -r scripts/layout_picture.py -rd boxes=build/pictures/ffe_tile.txt \
-	  -rd out=doc/pictures/ffe_tile_routed.png -rd width=400 -rd groups="$(tile_picture_groups)"
+	  -rd out=doc/pictures/ffe_tile_routed.png -rd width=400

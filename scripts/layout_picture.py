@@ -1,12 +1,9 @@
-# Draws the boxes from layout_boxes.tcl as a placement picture, cells colored by unit.
+# draws the boxes from layout_boxes.tcl, cells coloured by unit, with a legend
+# under the die
 # usage: klayout -zz -r scripts/layout_picture.py -rd boxes=X.txt -rd out=X.png -rd width=800
-#        -rd groups="name=regex;name=regex;..."
-import re
-
 import pya
 
 size = int(globals().get("width", "800"))
-rules = [item.split("=", 1) for item in globals().get("groups", "").split(";") if "=" in item]
 colors = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2, 0x17becf, 0xbcbd22]
 
 layout = pya.Layout()
@@ -26,21 +23,53 @@ def box(values):
     return pya.DBox(x0, y0, x1, y1)
 
 
+units = []
 with open(boxes) as stream:
     for line in stream:
         words = line.split()
         if words[0] == "die":
             die = box(words[1:5])
             top.shapes(layer("die")).insert(die)
-            continue
-        name = words[5].replace("\\", "")
-        group = "macro" if words[0] == "macro" else "other"
-        if group != "macro":
-            for label, pattern in rules:
-                if re.search(pattern, name):
-                    group = label
-                    break
-        top.shapes(layer(group)).insert(box(words[1:5]))
+        elif words[0] == "unit":
+            units.append(" ".join(words[1:]))
+        else:
+            top.shapes(layer(" ".join(words[6:]))).insert(box(words[1:5]))
+
+# styles
+styles = {
+    "die": (0x000000, 0xffffff, 1),
+    "fill": (0xe6e6e6, 0xe6e6e6, 0),
+    "macro": (0x404040, 0xa0a0a0, 0),
+    "other": (0x404040, 0x404040, 0),
+    "swatch": (0x404040, 0x404040, 1),
+    "legend": (0x000000, 0x000000, 0),
+}
+for number, unit in enumerate(units):
+    styles[unit] = (colors[number % len(colors)], colors[number % len(colors)], 0)
+
+# legend
+# the legend is laid out in pixels of the final image and drawn as polygons in
+# um, so that its text keeps its size whatever the die.
+frame = die.enlarged(die.width() / 100, die.height() / 100)
+pixel = frame.width() / size
+labels = {"fill": "filler cells", "macro": "macros"}
+entries = [name for name in units + ["other", "macro", "fill"] if name in layers]
+font = pya.TextGenerator.default_generator()
+ink = layer("legend")
+x = frame.left + 6 * pixel
+y = frame.bottom - 22 * pixel
+for name in entries:
+    text = font.text(labels.get(name, name), layout.dbu, 16 * pixel)
+    advance = 26 * pixel + text.bbox().width() * layout.dbu
+    if x + advance > frame.right and x > frame.left + 6 * pixel:
+        x = frame.left + 6 * pixel
+        y -= 22 * pixel
+    swatch = pya.DBox(x, y, x + 14 * pixel, y + 14 * pixel)
+    top.shapes(layer(name)).insert(swatch)
+    top.shapes(layer("swatch")).insert(swatch)
+    top.shapes(ink).insert(text.moved(pya.DVector(x + 20 * pixel, y + 2 * pixel).to_itype(layout.dbu)))
+    x += advance + 16 * pixel
+picture = frame + pya.DBox(frame.left, y - 8 * pixel, frame.right, frame.top)
 
 view = pya.LayoutView()
 index = view.create_layout(True)
@@ -49,33 +78,16 @@ view.cellview(index).cell_name = "picture"
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 
-order = ["die", "macro", "other"] + [label for label, _ in rules]
-for number, name in enumerate(order):
+for name in ["die", "fill", "macro", "other"] + units + ["swatch", "legend"]:
     if name not in layers:
         continue
     props = pya.LayerPropertiesNode()
     props.source = f"{layout.get_info(layers[name]).layer}/0@{index + 1}"
     props.name = name
-    if name == "die":
-        props.frame_color = 0x000000
-        props.fill_color = 0xffffff
-        props.dither_pattern = 1
-    elif name == "macro":
-        props.frame_color = 0x404040
-        props.fill_color = 0xa0a0a0
-        props.dither_pattern = 0
-    elif name == "other":
-        props.frame_color = 0xc8c8c8
-        props.fill_color = 0xc8c8c8
-        props.dither_pattern = 0
-    else:
-        color = colors[(number - 3) % len(colors)]
-        props.frame_color = color
-        props.fill_color = color
-        props.dither_pattern = 0
+    props.frame_color, props.fill_color, props.dither_pattern = styles[name]
     view.insert_layer(view.end_layers(), props)
 
 view.max_hier()
-height = max(100, int(size * die.height() / die.width()))
-view.zoom_box(die.enlarged(die.width() / 100, die.height() / 100))
-view.save_image(out, size, height)
+height = int(size * picture.height() / picture.width())
+view.zoom_box(picture)
+view.save_image_with_options(out, size, height, 0, 2, 0, picture, False)

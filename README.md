@@ -16,12 +16,16 @@ once and placed eight times.
 
 ![ffe_lane routed: eight tiles in a row, the engine above the memories in the east column, crossing and reset logic in the west band, feeder and gather along the south edge](doc/pictures/ffe_lane_routed.png)
 
-The picture is the routed top of run `full_build_2` (cells coloured by
-unit, `make pictures`; the equal databases of `full_build_4` draw both
-pictures again byte for byte); the routed tile of the same run is in
-`doc/pictures/ffe_tile_routed.png`. The other pictures in `doc/pictures`
-belong to the floorplan records that name them (`lane_floorplan_3`,
-`lane_floorplan_4`, `tile_grt_4`).
+The picture is the routed top of run `full_build_2`, drawn by
+`make pictures` from its database, which equals that of `full_build_4`.
+The routed tile of the same run is in `doc/pictures/ffe_tile_routed.png`,
+with its four equalizers, tap integrators, slicers, window slots and
+configuration. Cells are coloured by unit, as the legend under each picture
+gives. A cell that keeps its RTL name takes the unit from the name, and any
+other cell takes the unit held by most of the registers that its output
+reaches, or the clock tree when it drives clock pins. The other pictures in
+`doc/pictures` belong to the floorplan records that name them
+(`lane_floorplan_3`, `lane_floorplan_4`, `tile_grt_4`).
 
 **Status: signed off at the typical corner.** Both levels end
 `SIGNOFF PASS` with the release bars (`runs/release_2.rst`): the tile on
