@@ -1200,13 +1200,8 @@ Clock plan
 A tile's registers are clocked up to 280.8 ps after its clock pin at SS,
 by the ``max_clock_tree_path`` of the tile's slow view (``full_build_2``),
 so ``clk`` reaches the tiles' pins early through a trunk of their own, and
-the top's tree is brought to the arrival of the tiles' registers. The ring
-tree reads that figure from the view, and its target puts the top's
-registers 40 ps ahead of it: the tiles' term then falls below the top's
-latest branch, which sets the target, and no delay line carries delay
-that no branch needs (design review R29). With an offset of 10 ps and the
-tile's figure from its sign-off run (``lane_route_14``), every line carried
-about 29 ps more.
+the top's tree is brought to the arrival of the tiles' registers less an
+offset of 40 ps (see Tile boundary below).
 
 At both levels each clock gate is placed at the centre of its registers
 before the tree is built, so that its gated tree starts beside them. After
@@ -1234,75 +1229,205 @@ buffers run about 19 to 56 um, by the tile origins. The buffers below the tiles
 stand in the top rows of the south band. ``TILE_TRUNK_DELAY`` can add delay
 buffers after the first one, and none are set.
 
+Top tree
+^^^^^^^^
+
 The top's own registers all stand in the bands around the tile row, and the
 tree builder's H-tree over the whole die put its taps on the tiles, where
 no buffer can stand. Leaf nets then ran up to 230 um (``lane_route_6``,
 ``lane_route_8``) and the port skew was 97.2 ps at SS (``lane_route_6``).
 The tree above the clock gates and the free registers is therefore rebuilt
 along a ring through the centres of the bands
-(``flow/ffe_lane/ring_tree.tcl``), and the gates' own trees stay as the
-tree builder made them:
+(``flow/ffe_lane/ring_tree.tcl``):
 
 - A trunk leaves a ``BUFx16f_ASAP7_75t_L`` at the port's point of the ring
   in both directions, with a ``BUFx12f_ASAP7_75t_L`` repeater every
   80 um.
-- Each clock gate is a branch, and so is each cluster of up to 12 free
-  registers within 10 um of one another, on a ``BUFx8_ASAP7_75t_L`` at its
-  centre. A branch hangs on the trunk net that passes its point of the
-  ring.
-- Branches within 25 um of one another on one trunk net share a line of
+- Each cluster of up to 12 free registers within 10 um of one another is a
+  branch, on a ``BUFx8_ASAP7_75t_L`` at its centre.
+- A clock gate whose own tree, as the tree builder made it, clocks its
+  registers within 10 ps of one another at SS is a branch. Any other gate
+  is split. Its tree is taken out, its registers are clustered, up to 16
+  within 12 um, and each cluster gets a copy of the gate at its centre,
+  which drives the cluster alone and is a branch. A far register thus
+  joins a cluster beside it instead of getting a buffer stage of its own.
+- Each memory is a branch (see Memories below).
+- A branch hangs on the trunk net that passes its point of the ring.
+  Branches within 25 um of one another on one trunk net share a line of
   ``BUFx2_ASAP7_75t_R`` delay cells at their mean point, the library's
   cheapest delay per unit of power (``scripts/delay_cells.sh``: 59% of
   the power of ``BUFx4_ASAP7_75t_L`` for the same delay; design review
-  R28). Each branch takes
-  its clock from the point of the line that brings the mean arrival at its
-  registers to the target. Delays are set from arrivals on the placement
-  at SS, in up to eight rounds, until every branch is within 8 ps of the
-  target or no count changes.
+  R28). Each branch takes its clock from the point of the line that
+  brings the mean arrival at its registers nearest to its target.
+- Delays are set from arrivals on the placement at SS. Each round measures
+  the delay of one cell on the lines themselves, and the rounds, at most
+  twelve, end when every branch is within half a cell of its target.
 - The target is the later of two arrivals, the latest branch without
   delay cells and the tiles' registers (their pins' arrival plus the
-  tile view's ``max_clock_tree_path``) less 40 ps. When the second falls more than 8 ps before the first, up
-  to eight delay buffers are added to the tiles' trunk.
+  tile view's ``max_clock_tree_path``) less 40 ps. When the second falls
+  more than 8 ps before the first, up to eight delay buffers are added to
+  the tiles' trunk.
 
 On the placement of ``lane_route_8`` a trunk pitch of 80 um gave the
 earliest latest branch (431 ps at SS, against 476 ps at 50 um and 446 ps at
-120 um).
+120 um). The beat registers that drive the tiles' ``upd_dir`` pins have one
+clock gate per tile, because they stand along the whole row, where the
+tree of a single gate would clock them late.
 
-In the tree stage of ``full_build_2`` (SS, placement estimates) the ring
-line ran at x 3.16 and 320.60 um and at y 2.16 and 160.92 um, 952 um
-around, with five repeaters each way from the port. The tree had 71
-branches (48 clock gates and 23 clusters of 98 free registers). The
-tiles' clock pins were reached at 198.7 ps with no delay buffers in their
-trunk, so the tiles' term was 439.5 ps (198.7 + 280.8 - 40), and the latest
-branch without delay cells at 443.1 ps set the target. After six rounds
-the branches lay from 26.0 ps before to 28.1 ps after the target, with 238
-delay cells in 33 lines, and the top's free and gated ``clk`` registers
-had mean arrivals of 454.8 and 437.8 ps.
+Arrival range
+^^^^^^^^^^^^^
 
-Routed, flat timing with sign-off's parasitics has the tiles' registers clocked
-16.8 ps after the top's mean at SS and 31.2 ps after it at FF (``own_checks_9``).
-The ``clk`` port skew is 40.2 ps at SS against 50 ps, and the clock
-slew 39.1 ps at TT against 60 ps (``full_build_2``, estimates).
-The arrival ranges are given in ``doc/integration.rst``. The trunk and the
-delay lines are clocked in every load case, and the delay cells draw
-0.419 mW at TT (``full_build_2``, against 0.865 mW for the 320
-``BUFx4_ASAP7_75t_L`` of ``lane_route_14``).
+Every ``clk`` register of the top, free or gated, must be clocked within
+50 ps of every other at SS. The range is measured at the tree stage on
+placement estimates (``scripts/clock_spread.tcl``, ``make
+lane-clock-spread``) and on the routed macro by flat timing with sign-off's
+parasitics (``scripts/flat_timing.sh``). Both fail beyond 50 ps. The range
+is shared out as follows: each branch within half a delay cell (about
+10 ps) of its target, each register within 10 ps of its branch's mean,
+and 10 ps for the routed wires.
 
-The beat registers that drive the tiles' ``upd_dir`` pins have one clock
-gate per tile, because they stand along the whole row, where the tree of a
-single gate would clock them late.
+The range bounds the skew of every path between two of the top's
+registers, and with it the hold repair that those paths need. Before this
+bound the tree stage of ``full_build_2`` clocked the top's 2,168 ``clk``
+registers from 398.9 to 516.3 ps (117.4 ps, ``clock_plan_1``), and
+routed, flat timing clocked them from 377.2 to 477.5 ps (100.3 ps,
+``own_checks_9``). Three causes set that spread. The delay lines stopped
+with branches 26.0 ps before and 28.1 ps after the target, because the
+rounds took the delay of one cell from branches that had also moved for
+other reasons (61.5 ps in the last round, where a cell gives 25.8 ps). The
+trees of the feeder's order gates, which span up to 157 um of the south
+band, and of the capture unit's result gate clocked their own registers
+over up to 46 and 50 ps. And the memories' buffers, hung on leaf inputs after
+the rounds, clocked three clusters of the east column 38 ps late.
+
+Memories
+^^^^^^^^
 
 The memories and the tiles are taken off the clock net before the tree is
 built. On the tree builder's macro tree the memories were clocked long
-before the capture registers. After the ring tree, each memory is clocked
-by two ``BUFx12f_ASAP7_75t_L`` of its own. The first stands beside the
-nearest clock buffer that drives ungated registers alone, on that buffer's
-input net, and the second stands at the memory's clock pin. A memory is
-thus clocked with that buffer's registers, and the leaf net carries no long
-wire. In ``full_build_2`` each memory hangs beside a ring leaf buffer 2.4
-to 7.6 um away. The memories hang on the tree after the clock gates' leaf
-buffering, so no leaf buffer stands at a memory's corner, where one had
-made the memories' inputs miss hold by 23.7 ps at FF (``lane_route_6``).
+before the capture registers. Each memory is a branch of the ring tree
+with a ``BUFx12f_ASAP7_75t_L`` at its clock pin. It hangs on the delay line
+of the branch that clocks the most registers driving its address, data,
+mask and enable pins, and its target is 30 ps before that branch's. A
+memory is thus clocked ahead of the registers that feed it, which the
+memory's hold time of 50 ps needs, at the cost of 30 ps of setup into its
+pins (97.3 ps spare in ``lane_route_14``) and with 30 ps more for its reads
+into the engine (559.5 ps spare). In ``full_build_2`` each memory hung
+beside the nearest buffer that drives only free registers, one stage
+after its address registers behind clock gates, and the tree stage put
+170 hold buffers on the memories' pins (design review R30).
+
+Tile boundary
+^^^^^^^^^^^^^
+
+The tiles' registers are clocked up to 40 ps after the top's. The offset
+lets the latest branch without delay set the target, so that no delay
+line carries delay that no branch needs (design review R29). The tiles
+sit at the offset's full 40 ps only when their term sets the target. In
+``full_build_2`` the tiles' term was 439.5 ps (198.7 + 280.8 - 40) and the
+latest branch 443.1 ps, so the tiles' registers were clocked 36.4 ps after
+the target at the tree stage and 16.8 ps after the top's mean in routed
+flat timing (``own_checks_9``).
+
+The offset is paid for in hold on the feeder's paths into the tiles (the
+window, 98 bits a tile), and on the configuration, update and reset paths
+from the islands into the tiles' north pins. Before hold repair at the
+tree stage of ``full_build_2``, 4 endpoints at the tiles' pins lay within
+the 20 ps hold margin, none below zero, and the routed top has 5 hold
+buffers at tile pins (``clock_plan_1``). The window registers stand at the
+tiles' south pins behind up to 320 um of wire from the feeder's order
+registers, and the tiles' inputs reach their first registers through the
+tile's own wires, which covers the offset. The same offset gives the paths
+from the tiles into the gather and capture registers 36 ps more hold and
+costs them as much setup.
+
+.. list-table:: Ways of closing the tile boundary
+   :header-rows: 1
+
+   * - Way
+     - Hold into the tiles
+     - Cost
+   * - The top 40 ps ahead of the tiles' term (built)
+     - 5 hold buffers at tile pins (``clock_plan_1``)
+     - tile-to-top paths lose up to 40 ps of setup
+   * - The top at the tiles' term (offset 0)
+     - no skew across the boundary
+     - every delay line carries about 36 ps more, about 1.4 ``BUFx2_ASAP7_75t_R``
+       cells a branch; at an offset of 10 ps the lines held 320 cells
+       where 40 ps needed 278 (``ring_tree_trials_2``)
+   * - Windows launched from registers on the tiles' trunk
+     - no skew on the 784 window bits
+     - the trunk reaches the tile pins at 198.7 ps, so those registers need
+       a delay line of about 280 ps each tile, clocked in every load case,
+       and the skew moves to the feeder's own paths into them
+
+The first way is built, because it costs the fewest cells that run in
+every load case.
+
+Scan order
+^^^^^^^^^^
+
+The top's three chains are stitched after placement and ordered again once
+the tree is built (``flow/ffe_lane/scan_order.tcl``). A cluster is the set
+of registers on one leaf clock net. Each chain visits its clusters from
+the latest mean arrival to the earliest, in bands of 5 ps, and within a
+band the nearest cluster next. Inside a cluster it takes the nearest
+register next. Every link inside a cluster therefore joins two registers
+on one net, and every link between clusters runs from a later cluster to
+an earlier one or to one at most 5 ps later. The ``clk`` registers are
+split between ``scan_in[16]`` and ``scan_in[17]`` by their x position, the
+western half on the first, and ``scan_in[18]`` takes the 385 ``ring_clk``
+registers. No chain ends on a synchronizer's first stage.
+
+In ``full_build_2`` the chains ran in bands of 10 rows across the die
+without regard to the clock. Before hold repair at the tree stage, 1,743
+scan inputs lay within the 20 ps hold margin, 318 of them below zero, and
+1,218 of those 1,743 between 10 and 20 ps (``clock_plan_1``).
+
+Hold repair
+^^^^^^^^^^^
+
+Hold is repaired to a margin of 20 ps at the tree stage and at global
+route, and to 15 ps in the ECO round, since routing moves the arrivals of
+separate leaf nets apart. A scan input whose chain link comes from a
+register on its own leaf net is repaired to 5 ps instead, at every stage:
+its launch and capture share one net, and the routed link only adds delay.
+This settles the links inside clusters, which start between 10 and 20 ps
+of hold slack at FF on placement estimates.
+
+The routed top may hold at most 2,000 hold buffers, as counted by
+``scripts/measure_cells.sh`` by what they drive. ``full_build_2`` holds
+4,625, 28.6% of its 16,172 cells: 2,071 that drive only scan inputs, 2,379
+that drive logic, 170 that drive memory pins and 5 that drive tile pins
+(``clock_plan_1``).
+
+.. list-table:: Figures of the top's clock plan
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - ``full_build_2``
+   * - range of the ``clk`` registers' arrivals at SS, tree stage
+     - 50 ps
+     - 117.4 ps (``clock_plan_1``)
+   * - the same, routed, flat timing
+     - 50 ps
+     - 100.3 ps (``own_checks_9``)
+   * - ``clk`` port skew at SS
+     - 50 ps
+     - 40.2 ps
+   * - hold buffers in the routed top
+     - 2,000
+     - 4,625 (``clock_plan_1``)
+   * - memory clock against its feeding branch, tree stage
+     - 30 ps ahead
+     - 4.9 to 38.5 ps after it, estimates (``clock_plan_1``)
+
+The trunk and the delay lines are clocked in every load case. The delay
+cells drew 0.419 mW at TT in ``full_build_2``, against 0.865 mW for the
+320 ``BUFx4_ASAP7_75t_L`` of ``lane_route_14``. The ``clk`` port skew was
+40.2 ps at SS against 50 ps, and the clock slew 39.1 ps at TT against
+60 ps (``full_build_2``, estimates).
 
 ``ring_clk`` enters on the west edge and has the tree builder's tree. Its
 385 registers (the ring slice, the ring side of the crossing and its reset
