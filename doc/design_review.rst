@@ -488,3 +488,139 @@ R28 and R29 were fixed in the flow at ``cc3b8a0`` and built in
        ``scripts/measure_cells.sh`` and each region's utilization
      - open; port skew 43.2 ps at SS and sign-off timing pass
        (``lane_route_14``)
+
+Top clock plan of release 1.2
+-----------------------------
+
+The clock plan of the specification's Floorplan and clocking section
+(arrival range, split clock gates, memories on delay lines, tile boundary,
+scan order and hold repair) was reviewed before it was built, by one
+reader with no part in it, given the requirements and the plan. Cases were
+worked on the databases of ``full_build_2`` (tree stage and routed, with
+sign-off's parasitics) at SS and FF. Held without a fault: hold and setup
+across the tile boundary (top to tile hold +18.4 ps at FF, worst into
+``u_tile_7/beat_dir[3]``; tile to top hold +27.8 ps at SS and +52.7 ps at
+FF; top to tile setup +187.9 ps at SS), the memories' reads into the
+capture and engine registers, enable timing and gating coverage of split
+clock gates (95.5% of the top's flops behind gates either way), and the
+clock power that runs in every load case (a ``BUFx12f_ASAP7_75t_L`` at a
+memory pin 13.7 uW, a gate copy 0.4 to 1.6 uW, a ``BUFx2_ASAP7_75t_R``
+delay cell 1.76 uW at TT).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 25 22 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Covered by
+     - Status
+   * - R32
+     - The arrival range is bounded and measured at SS only, while hold is
+       repaired and signed off at FF. Delay cells, clock gates, buffers and
+       wires scale differently between the corners (FF over SS: 0.498 for
+       ``BUFx2_ASAP7_75t_R``, 0.455 for ``ICGx1_ASAP7_75t_R``, 0.56 for
+       ``BUFx8_ASAP7_75t_L`` and ``BUFx12f_ASAP7_75t_L``, about 1.0 for
+       wire), so leaf nets scale from 0.506 to 0.619. At the tree stage of
+       ``full_build_2`` the leaves of ``u_gather.g_tile[1].gather_clk``
+       (434.7 ps SS, 219.9 ps FF) and ``u_engine.g_beat[1].tile_clk``
+       (436.2 ps, 270.2 ps) are 1.5 ps apart at SS and 50.3 ps at FF; a
+       50 ps window at SS can spread to about 78 ps at FF. On the placement
+       at FF, 193 logic endpoints lie under the 20 ps hold margin at zero
+       skew and 636, 1,068, 1,703 and 1,992 at 10, 20, 30 and 40 ps of
+       adverse skew, so the range at SS does not bound the hold repair.
+     - serious
+     - Bound the range at FF as well, and let the spread check and flat
+       timing's clock report fail at either corner; set the delay lines
+       from both corners, or keep branches that exchange data alike in
+       their mix of cells and wire.
+     - ``scripts/clock_spread.tcl`` at SS and FF, flat timing's clock
+       report at FF, the hold-buffer count of ``scripts/measure_cells.sh``
+     - open
+   * - R33
+     - The range's shares add up to more than 50 ps: a branch within half
+       a delay cell of its target is within 12.9 ps for the plan's 25.8 ps
+       cell, so two branches may be 25.8 ps apart, and with registers
+       10 ps either side of their branch's mean and 10 ps for the wires the
+       range is 55.8 ps. The ``BUFx2_ASAP7_75t_R`` cells of the tree stage
+       of ``full_build_2`` give 31.4 ps on average at SS (24.6 to 51.6 ps),
+       so 61.4 ps.
+     - minor
+     - A finer last step (a smaller delay cell, or two cell types) or
+       registers within 7 ps of their branch's mean, and the shares
+       restated with the measured step.
+     - ``scripts/clock_spread.tcl``'s branch report against half the
+       measured cell delay
+     - open
+   * - R34
+     - A memory 30 ps ahead of its feeding branch at SS is about 15 ps
+       ahead at FF, since the lead is made of delay cells (FF over SS
+       0.498), while the memory's 50 ps hold time comes from its
+       typical-only view and does not scale. On the placement at FF with
+       no skew, 35 of the 168 memory input pins have negative hold slack,
+       the worst ``u_capture.g_ram[0].u_sram.u_ram/wd_in[25]`` from
+       ``u_capture.sign_capture[25]`` at -12.1 ps. The address pins come
+       from another branch: ``u_engine.position[4]`` to ``addr_in[4]`` has
+       8.2 ps at no skew, and with that branch up to 50 ps ahead of the
+       ``sign_capture`` branch it reads 8.2 + (30 - 50) x 0.5 = -1.8 ps.
+     - minor
+     - Size the lead from hold at FF (about 32 ps at FF, about 65 ps at
+       SS), or keep 30 ps and budget about 50 hold buffers on memory pins,
+       and state the memory's lead against every branch that drives its
+       pins.
+     - flat hold at FF at every memory pin, each memory's clock arrival
+       against every driving register (estimates, typical-only memory
+       model)
+     - open
+   * - R35
+     - The plan takes 97.3 ps of setup into the memory pins from
+       ``lane_route_14``. In ``full_build_2`` the path
+       ``u_crossing.ready`` to ``g_ram[0]/addr_in[3]`` has 43.7 ps at SS,
+       and ``g_ram[0]`` is clocked at 479.8 ps against 443.8 ps for the
+       ``sign_capture`` registers, so a memory 30 ps ahead of that branch
+       moves 66 ps earlier, and the path ends at 43.7 - 66 = -22.3 ps
+       unless the hold buffers on it (``hold4050`` to ``hold4052``,
+       114.7 ps) go. ``addr_in[1]`` falls from 84.8 to about 18.8 ps.
+     - serious
+     - Take the move from the current build, not from the lead, and
+       recompute setup into the memory pins at SS with the lead and the
+       memory hold buffers that remain; if a path stays short, move the
+       logic of ``u_crossing.ready`` or register the address beside the
+       memories.
+     - flat setup at SS into every memory pin after the tree with the new
+       lead (estimate)
+     - open
+   * - R36
+     - The scan chains are ordered by arrival at SS, while shift hold is
+       signed off at FF. Allowed links run from an earlier cluster to a
+       later one at FF: ``ring_leaf_1_net`` (439.4 ps SS, 233.9 ps FF) to
+       the ``u_engine.g_beat[0].tile_clk`` leaf (443.9, 274.3) is -4.5 ps
+       at SS and -40.5 ps at FF, and the ``u_gather.g_tile[1].gather_clk``
+       leaf to the ``g_beat[3].tile_clk`` leaf -3.7 ps and -43.0 ps. At no
+       skew 1,348 of 2,528 scan inputs already lie under 20 ps at FF, so
+       each such link takes hold buffers.
+     - minor
+     - A lock-up latch on each link between clusters (shift runs at
+       100 MHz), or an order by arrival at FF with a band that holds at
+       both corners.
+     - flat hold at FF in the shift mode, the count of hold buffers that
+       drive only scan inputs
+     - open
+   * - R37
+     - "The tiles' registers are clocked up to 40 ps after the top's" does
+       not hold: the tile's slow view gives 207.0 ps for
+       ``min_clock_tree_path`` and 280.8 ps for ``max_clock_tree_path``
+       (122.5 and 172.3 ps at FF), so against a target of the tiles' pins
+       plus 280.8 - 40 ps the tiles' earliest registers are 33.8 ps ahead
+       of the top's, and tile-to-top paths do not all gain 36 ps of hold.
+       The offset nearly doubles at FF (tiles after the top's mean 16.8 ps
+       at SS and 31.2 ps at FF in flat timing, ``own_checks_9``). No
+       failing path was found from it.
+     - minor
+     - State the offset as a range from both of the view's clock tree
+       paths, at SS and FF.
+     - flat timing's clock report for each tile against the top at SS and
+       FF
+     - open
