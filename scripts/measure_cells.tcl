@@ -229,6 +229,65 @@ if {[limit MEASURE_BYPASS_GATES 0]} {
 set level [count_block $block]
 set dbu [[[$block getDb] getTech] getDbUnitsPerMicron]
 report_level $name $level
+
+# hold buffers by what they drive, through further hold buffers: tile pins,
+# memory pins, logic, or scan inputs alone
+proc hold_buffer {inst} {
+  string match hold* [$inst getName]
+}
+
+proc hold_class {inst} {
+  set kinds {}
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set buffer [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$buffer getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set other [$load getInst]
+        set master [$other getMaster]
+        if {[hold_buffer $other]} {
+          lappend queue $other
+        } elseif {[$master getName] eq "ffe_tile"} {
+          dict set kinds tile 1
+        } elseif {[$master isBlock]} {
+          dict set kinds memory 1
+        } elseif {[[$load getMTerm] getName] eq "SI"} {
+          dict set kinds scan 1
+        } else {
+          dict set kinds logic 1
+        }
+      }
+      foreach bterm [[$iterm getNet] getBTerms] {
+        dict set kinds port 1
+      }
+    }
+  }
+  foreach kind {tile memory port logic scan} {
+    if {[dict exists $kinds $kind]} {
+      return $kind
+    }
+  }
+  return none
+}
+
+set hold_counts [dict create tile 0 memory 0 port 0 logic 0 scan 0 none 0]
+foreach inst [$block getInsts] {
+  if {[hold_buffer $inst]} {
+    dict incr hold_counts [hold_class $inst]
+  }
+}
+set hold_total [tcl::mathop::+ {*}[dict values $hold_counts]]
+puts [format "%s: %d hold buffers (%.1f%% of cells): %d to tile pins, %d to memory pins, %d to ports, %d to logic, %d to scan inputs alone%s" \
+  $name $hold_total [percent $hold_total [dict get $level cells]] [dict get $hold_counts tile] [dict get $hold_counts memory] \
+  [dict get $hold_counts port] [dict get $hold_counts logic] [dict get $hold_counts scan] \
+  [expr {[dict get $hold_counts none] ? ", [dict get $hold_counts none] driving nothing" : ""}]]
 judge_shares $name [dict get $level slvt] [dict get $level cells] [dict get $level gated] [dict get $level flops]
 
 # utilization as the floorplan checks define it: the tile's cells and taps

@@ -14,8 +14,8 @@ set eco_cap_margin 10
 # route below (lane_route_10) kept 2 violations into the router's stubborn
 # tiles iterations, where it grew past 43 GB, and was stopped; the route
 # stage, on 8, ended at 0 in its fifth pass at under 10 GB, so the top's
-# round runs on 8 as well
-set eco_threads 8
+# round runs on the route stage's thread count
+set eco_threads $::env(NUM_CORES)
 
 # M7 over the tiles for the global router (flow/ffe_lane/grt_tiles.tcl)
 source [file join [file dirname [info script]] grt_tiles.tcl]
@@ -63,6 +63,18 @@ foreach command {repair_design repair_timing} {
   if {![llength [info procs orfs_$command]]} {
     rename $command orfs_$command
     proc $command {args} "with_row_crossings_held orfs_$command {*}\$args"
+  }
+}
+
+# scan links within a leaf net to their own margin (flow/ffe_lane/hold_repair.tcl)
+source [file join [file dirname [info script]] hold_repair.tcl]
+if {![llength [info procs eco_repair_timing]]} {
+  rename repair_timing eco_repair_timing
+  proc repair_timing {args} {
+    if {"-hold" ni $args} {
+      return [eco_repair_timing {*}$args]
+    }
+    repair_with_scan_links [list eco_repair_timing {*}$args] [list eco_repair_timing]
   }
 }
 

@@ -48,12 +48,14 @@ $(eval $(call stage,ffe_lane,congestion,place, \
 
 $(eval $(call stage,ffe_lane,cts,place, \
   $(lane_config) $(lane_sdc) flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/clock_leaves.tcl \
-  flow/ffe_lane/pre_cts.tcl flow/ffe_lane/post_cts.tcl flow/ffe_lane/ring_tree.tcl, \
+  flow/ffe_lane/pre_cts.tcl flow/ffe_lane/post_cts.tcl flow/ffe_lane/ring_tree.tcl \
+  flow/ffe_lane/scan_order.tcl flow/ffe_lane/scan_domains.tcl flow/ffe_lane/hold_repair.tcl, \
   do-cts, \
   4_*.odb 4_cts.sdc))
 
 $(eval $(call stage,ffe_lane,grt,cts, \
-  $(lane_config) flow/ffe_lane/pre_grt.tcl flow/ffe_lane/row_crossings.tcl flow/ffe_lane/grt_tiles.tcl, \
+  $(lane_config) flow/ffe_lane/pre_grt.tcl flow/ffe_lane/row_crossings.tcl flow/ffe_lane/grt_tiles.tcl \
+  flow/ffe_lane/hold_repair.tcl, \
   do-grt, \
   5_1_grt.odb 5_1_grt.sdc))
 
@@ -65,7 +67,8 @@ $(eval $(call stage,ffe_lane,route,grt, \
 # repair round on the routed top: repairs only what fails on the extracted
 # wires, and keeps the routed database when nothing does
 $(eval $(call stage,ffe_lane,eco,route, \
-  $(lane_config) flow/ffe_lane/eco.tcl flow/ffe_lane/eco_mend.tcl flow/ffe_lane/row_crossings.tcl flow/ffe_lane/grt_tiles.tcl flow/common/eco.tcl flow/common/eco_extract.tcl, \
+  $(lane_config) flow/ffe_lane/eco.tcl flow/ffe_lane/eco_mend.tcl flow/ffe_lane/row_crossings.tcl flow/ffe_lane/grt_tiles.tcl \
+  flow/ffe_lane/hold_repair.tcl flow/common/eco.tcl flow/common/eco_extract.tcl, \
   run RUN_SCRIPT=$(CURDIR)/flow/ffe_lane/eco.tcl RUN_LOG_NAME_STEM=5_4_eco, \
   6_1_fill.odb 6_1_fill.sdc))
 
@@ -106,3 +109,10 @@ lane-leakage-trial: build/ffe_lane/stamps/final.done
 .PHONY: lane-clean
 lane-clean:
 	rm -rf build/ffe_lane
+
+# clock arrival range of the top's clk registers on the tree stage's
+# database (scripts/clock_spread.tcl)
+.PHONY: lane-clock-spread
+lane-clock-spread: build/ffe_lane/stamps/cts.done
+	$(call orfs,ffe_lane) run RUN_SCRIPT=$(CURDIR)/scripts/clock_spread.tcl RUN_LOG_NAME_STEM=clock_spread \
+	  CLOCK_SPREAD_ODB=$(CURDIR)/build/ffe_lane/cts/4_cts.odb

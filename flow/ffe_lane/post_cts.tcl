@@ -73,99 +73,6 @@ estimate_parasitics -placement
 lassign [register_latencies] free_latency gated_latency
 puts [format "cts: tree builder's tree: free registers at %.1f ps, gated registers at %.1f ps (SS mean)" $free_latency $gated_latency]
 
-# a buffer that the clk port reaches through buffers alone, with no clock
-# gate on the way, since a memory must see every clock edge
-proc ungated {buffer} {
-  set net [[$buffer findITerm A] getNet]
-  while {![llength [$net getBTerms]]} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL" || ![string match {BUF*} [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
-}
-
-# memories on the register tree
-# each memory is clocked beside the nearest clock buffer whose loads are
-# flops alone, so that it sees the capture registers' clock edge
-proc hang_memories {} {
-  set block [ord::get_db_block]
-  set leaves {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match BUF* [$master getName]] || [[$inst findITerm A] getNet] eq "NULL"} {
-      continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set flops 0
-    set others 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        if {[[[$iterm getInst] getMaster] isSequential] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-          incr flops
-        } else {
-          incr others
-        }
-      }
-    }
-    if {$flops && !$others && [ungated $inst]} {
-      lappend leaves [list $inst $net]
-    }
-  }
-  if {![llength $leaves]} {
-    error "cts: no leaf clock net for the memories"
-  }
-  # each memory gets two buffers of its own: one beside that leaf's buffer, on
-  # the same input net, and one at the memory's clock pin, so that the memory
-  # is clocked with the leaf's flops and the leaf net carries no long wire
-  set memory_offset [[[lindex [$block getRows] 0] getSite] getHeight]
-  set index 0
-  foreach pin $::memory_clock_pins {
-    set box [$pin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best {}
-    set best_distance {}
-    foreach leaf $leaves {
-      lassign [[lindex $leaf 0] getLocation] bx by
-      set distance [expr {abs($bx - $x) + abs($by - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
-    }
-    set leaf_buffer [lindex $best 0]
-    set wire [odb::dbNet_create $block clk_memory_${index}_wire]
-    $wire setSigType CLOCK
-    set source [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clk_memory_${index}_source]
-    [$source findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-    [$source findITerm Y] connect $wire
-    lassign [$leaf_buffer getLocation] bx by
-    $source setLocation $bx [expr {$by + $memory_offset}]
-    $source setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clk_memory_$index]
-    $net setSigType CLOCK
-    set sink [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clk_memory_${index}_sink]
-    [$sink findITerm A] connect $wire
-    [$sink findITerm Y] connect $net
-    $pin connect $net
-    $sink setLocation [expr {[$box xMin] - 2 * [[$sink getMaster] getWidth]}] [expr {$y / $memory_offset * $memory_offset}]
-    $sink setPlacementStatus PLACED
-    puts "cts: [[$pin getInst] getName]/clk from [$source getName] beside [$leaf_buffer getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
-    incr index
-  }
-}
-
 # tile clock trunk
 # a tile's registers are clocked its insertion delay (about 280 ps at the
 # slow corner) after its clock pin, so the tiles are fed from the clock port
@@ -236,21 +143,26 @@ foreach half {0 1} {
 # share of a fifth of the instances (4,767 in lane_route_6; 4,344 with the
 # ring tree on the placement of lane_route_8, whose arrivals at clk's
 # registers then spread from 437 to 518 ps at SS on estimates)
+source [file join [file dirname [info script]] hold_repair.tcl]
 if {![llength [info procs orfs_repair_timing_helper]]} {
   rename repair_timing_helper orfs_repair_timing_helper
   proc repair_timing_helper {args} {
-    orfs_repair_timing_helper -max_buffer_percent 60 {*}$args
+    report_hold_endpoints "cts: before repair" $::env(HOLD_SLACK_MARGIN)
+    repair_with_scan_links [list orfs_repair_timing_helper -max_buffer_percent 60 {*}$args] \
+      [list repair_timing -max_buffer_percent 60]
   }
 }
 
-# the ring tree and the memories, after the clock gates' sizing and leaf
-# buffering in flow/common/post_cts.tcl and ahead of its first repair; the
-# memories hang on the ring tree's leaves, so no leaf buffering reaches them
+# the ring tree, its memories and the scan order, after the clock gates'
+# sizing and leaf buffering in flow/common/post_cts.tcl and ahead of its
+# first repair; the memories hang on the ring tree's lines, so no leaf
+# buffering reaches them
+source [file join [file dirname [info script]] scan_order.tcl]
 if {![llength [info procs orfs_repair_design_helper]]} {
   rename repair_design_helper orfs_repair_design_helper
   proc repair_design_helper {} {
     build_ring_tree
-    hang_memories
+    order_scan_chains
     estimate_parasitics -placement
     lassign [register_latencies] free_latency gated_latency
     puts [format "cts: ring tree: free registers at %.1f ps, gated registers at %.1f ps (SS mean)" $free_latency $gated_latency]

@@ -86,10 +86,12 @@ proc drive_and_hold_row_crossings {} {
   puts "pre_grt: [llength $::row_crossings_held] nets across the tile row held from the stage's repairs"
 }
 drive_and_hold_row_crossings
+source [file join [file dirname [info script]] hold_repair.tcl]
 if {![llength [info procs orfs_repair_timing_helper]]} {
   rename repair_timing_helper orfs_repair_timing_helper
   proc repair_timing_helper {args} {
-    orfs_repair_timing_helper {*}$args
+    report_hold_endpoints "grt: before repair" $::env(HOLD_SLACK_MARGIN)
+    repair_with_scan_links [list orfs_repair_timing_helper {*}$args] [list repair_timing]
     foreach net $::row_crossings_held {
       $net setDoNotTouch 0
     }
