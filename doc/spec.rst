@@ -1258,15 +1258,21 @@ along a ring through the centres of the bands
   cheapest delay per unit of power (``scripts/delay_cells.sh``: 59% of
   the power of ``BUFx4_ASAP7_75t_L`` for the same delay; design review
   R28). Each branch takes its clock from the point of the line that
-  brings the mean arrival at its registers nearest to its target.
-- Delays are set from arrivals on the placement at SS. Each round measures
-  the delay of one cell on the lines themselves, and the rounds, at most
-  twelve, end when every branch is within half a cell of its target.
+  brings the mean arrival at its registers nearest to its target, through
+  a delay cell of its own at the line, so that no branch's wire loads the
+  line.
+- Delays are set from arrivals on the placement at SS. Each round takes
+  the delay of one cell from the branch's own line and moves every branch
+  that lies more than half a cell from its target. A branch that would
+  return to a count already tried keeps the better one. The rounds, at
+  most forty, end when no branch moves.
 - The target is the later of two arrivals, the latest branch without
   delay cells and the tiles' registers (their pins' arrival plus the
-  tile view's ``max_clock_tree_path``) less 40 ps. When the second falls
-  more than 8 ps before the first, up to eight delay buffers are added to
-  the tiles' trunk.
+  tile view's ``max_clock_tree_path``) less 40 ps. Once the rounds settle,
+  the target comes down by whole cells while every branch keeps at least
+  one. When the tiles' term then falls more than 8 ps before the target,
+  delay buffers are added to the tiles' trunk, each only if it brings the
+  term nearer the target.
 
 On the placement of ``lane_route_8`` a trunk pitch of 80 um gave the
 earliest latest branch (431 ps at SS, against 476 ps at 50 um and 446 ps at

@@ -294,6 +294,7 @@ proc arrivals {label pins} {
     return ""
   }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set ::arrival_range($label) [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
   puts [format "flat %s: clock arrival %-18s %6d pins, min %7s max %7s mean %7s ps%s" $::session $label \
     [llength $times] [ps [tcl::mathfunc::min {*}$times]] [ps [tcl::mathfunc::max {*}$times]] [ps $mean] \
     [expr {$missing ? ", $missing unreached" : ""}]]
@@ -331,6 +332,16 @@ foreach clock [lmap object [all_clocks] {get_name $object}] {
     }
   }
   set top_mean [arrivals "$clock top" [clock_pins $mine(top)]]
+
+  # the specification's bound on the range of the top's clk registers, at
+  # the slow corner
+  if {$clock eq "clk" && $corner eq "SS" && [info exists ::arrival_range(clk top)]} {
+    set range $::arrival_range(clk top)
+    puts "flat $session: clock arrival range clk top [ps $range] ps, bound 50 ps"
+    if {[ps $range] > 50.0} {
+      lappend misses "clk top arrival range [ps $range] ps over 50 ps"
+    }
+  }
   if {[llength $mine(tiles)]} {
     set tile_mean [arrivals "$clock tiles" [clock_pins $mine(tiles)]]
     foreach tile $tiles {
