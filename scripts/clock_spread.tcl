@@ -1,9 +1,16 @@
 # clock arrival at the top's clk registers on a placed database
-# (CLOCK_SPREAD_ODB), at the slow corner on placement estimates with the
-# clock wires on M5, against the bound CLOCK_SPREAD_BOUND in ps (50)
+# (CLOCK_SPREAD_ODB), at one corner (CLOCK_SPREAD_CORNER, slow or fast) on
+# placement estimates with the clock wires on M5, against the bound
+# CLOCK_SPREAD_BOUND in ps (50)
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set corner slow
+if {[info exists ::env(CLOCK_SPREAD_CORNER)] && $::env(CLOCK_SPREAD_CORNER) ne ""} {
+  set corner $::env(CLOCK_SPREAD_CORNER)
+}
+set label [dict get {slow SS fast FF} $corner]
+foreach file $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $file
+}
 read_db $::env(CLOCK_SPREAD_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -88,8 +95,8 @@ set times [lmap entry $registers {lindex $entry 0}]
 set low [lindex $times 0]
 set high [lindex $times end]
 set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-puts [format "clock spread: %d clk registers at SS from %.1f to %.1f ps, mean %.1f ps, range %.1f ps" \
-  [llength $registers] $low $high $mean [expr {$high - $low}]]
+puts [format "clock spread: %d clk registers at %s from %.1f to %.1f ps, mean %.1f ps, range %.1f ps" \
+  [llength $registers] $label $low $high $mean [expr {$high - $low}]]
 
 # memories and tiles
 foreach inst [[ord::get_db_block] getInsts] {
@@ -122,7 +129,7 @@ foreach entry [concat [lrange $registers 0 4] [lrange $registers end-4 end]] {
 
 set range [expr {$high - $low}]
 if {$range > $bound} {
-  puts [format "FAIL clock_spread: range %.1f ps, bound %.1f ps" $range $bound]
+  puts [format "FAIL clock_spread: range %.1f ps at %s, bound %.1f ps" $range $label $bound]
   exit 1
 }
-puts [format "PASS clock_spread: range %.1f ps, bound %.1f ps" $range $bound]
+puts [format "PASS clock_spread: range %.1f ps at %s, bound %.1f ps" $range $label $bound]

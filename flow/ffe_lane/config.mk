@@ -72,12 +72,14 @@ export TILE_TRUNK_DELAY ?= 0
 # place of 320 (ring_tree_trials_2)
 export TILE_CLOCK_LATENCY ?=
 export TILE_CLOCK_LEAD = 40
-# the delay lines' cell: BUFx2_ASAP7_75t_R gives a picosecond of delay for
-# 59% of the power of BUFx4_ASAP7_75t_L (scripts/delay_cells.sh), and the
-# lines draw the same power in every load case (R28); with the offset above,
-# 267 cells, and a partial-load ratio of 69.97% against 70.12% on the same
-# placement (lane_power_trial_1)
-export RING_TREE_DELAY_CELL = BUFx2_ASAP7_75t_R
+# the delay lines' cell: the lines draw the same power in every load case
+# (R28), and BUFx2_ASAP7_75t_R gives a picosecond for the least power
+# (scripts/delay_cells.sh), but its delay at FF is 0.455 of that at SS
+# against about 0.6 for the trunk's buffers and wires, so branches balanced
+# at SS spread over 65.6 ps at FF (design review R32). BUFx2_ASAP7_75t_L
+# scales by 0.509 for 1.40 times the power per picosecond, and kept the
+# registers within 23.7 ps at SS and 44.4 ps at FF (clock_plan_2)
+export RING_TREE_DELAY_CELL = BUFx2_ASAP7_75t_L
 
 # repair margins
 # hold repaired to 10 ps left 50 endpoints at FF up to 10.6 ps short after

@@ -35,7 +35,10 @@ proc scan_order_nearest {entries x y} {
 
 # order of one chain: clusters (the registers of one leaf clock net) from
 # the latest mean arrival to the earliest, in bands of band ps, the nearest
-# cluster next within a band and the nearest register next within a cluster
+# cluster next within a band and the nearest register next within a cluster.
+# Arrivals are the early ones of the fast corner, where hold is signed off:
+# ordered by the slow corner, links between clusters ran up to 43 ps from
+# early to late at FF (design review R36)
 proc scan_order_flops {in flops band} {
   set block [ord::get_db_block]
   set clusters {}
@@ -48,7 +51,7 @@ proc scan_order_flops {in flops band} {
     set sx 0
     set sy 0
     foreach flop $members {
-      set sum [expr {$sum + [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]}]
+      set sum [expr {$sum + [get_property [get_pins [$flop getName]/CLK] arrival_min_rise]}]
       lassign [scan_order_centre $flop] x y
       incr sx $x
       incr sy $y
@@ -197,13 +200,13 @@ proc order_scan_chains {{band 5.0}} {
         incr inside
         continue
       }
-      set skew [expr {[get_property [get_pins [$to getName]/CLK] arrival_max_rise] - [get_property [get_pins [$from getName]/CLK] arrival_max_rise]}]
+      set skew [expr {[get_property [get_pins [$to getName]/CLK] arrival_min_rise] - [get_property [get_pins [$from getName]/CLK] arrival_min_rise]}]
       if {$skew > 0} {
         incr later
         set worst [expr {max($worst, $skew)}]
       }
     }
-    puts [format "scan order: %s to %s through %d flops, %d links within a leaf net, %d of the other %d to a later register (at most %.1f ps)" \
+    puts [format "scan order: %s to %s through %d flops, %d links within a leaf net, %d of the other %d to a later register at FF (at most %.1f ps)" \
       $in $out [llength $order] $inside $later [expr {[llength $order] - 1 - $inside}] $worst]
   }
   puts "scan order: [scan_order_sweep] buffers left without a load removed"
