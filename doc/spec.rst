@@ -1284,13 +1284,21 @@ Arrival range
 ^^^^^^^^^^^^^
 
 Every ``clk`` register of the top, free or gated, must be clocked within
-50 ps of every other at SS. The range is measured at the tree stage on
-placement estimates (``scripts/clock_spread.tcl``, ``make
-lane-clock-spread``) and on the routed macro by flat timing with sign-off's
-parasitics (``scripts/flat_timing.sh``). Both fail beyond 50 ps. The range
-is shared out as follows: each branch within half a delay cell (about
-10 ps) of its target, each register within 10 ps of its branch's mean,
-and 10 ps for the routed wires.
+50 ps of every other, at SS and at FF. The range is measured at the tree
+stage on placement estimates at both corners (``scripts/clock_spread.tcl``,
+``make lane-clock-spread``) and on the routed macro by flat timing with
+sign-off's parasitics (``scripts/flat_timing.sh``). Both fail beyond 50 ps
+at either corner. At SS the range is shared out as follows: each branch
+within half a delay cell of its target (10.4 ps of a 20.8 ps cell), each
+register within 5.4 ps of its branch's mean, and the remaining 18.4 ps for
+the routed wires (``clock_plan_2``).
+
+The delay lines are set at SS. Their cell, ``BUFx2_ASAP7_75t_L``, has 0.509
+of its SS delay at FF, nearer the 0.6 of the trunk's buffers and wires than
+the 0.455 of ``BUFx2_ASAP7_75t_R``, so the branches balanced at SS stay
+within the bound at FF. At the tree stage the registers spanned 44.4 ps at
+FF with it and 65.6 ps with ``BUFx2_ASAP7_75t_R``, for 1.40 times the power
+per picosecond (``clock_plan_2``, design review R32).
 
 The range bounds the skew of every path between two of the top's
 registers, and with it the hold repair that those paths need. Before this
@@ -1314,11 +1322,18 @@ built. On the tree builder's macro tree the memories were clocked long
 before the capture registers. Each memory is a branch of the ring tree
 with a ``BUFx12f_ASAP7_75t_L`` at its clock pin. It hangs on the delay line
 of the branch that clocks the most registers driving its address, data,
-mask and enable pins, and its target is 30 ps before that branch's. A
-memory is thus clocked ahead of the registers that feed it, which the
-memory's hold time of 50 ps needs, at the cost of 30 ps of setup into its
-pins (97.3 ps spare in ``lane_route_14``) and with 30 ps more for its reads
-into the engine (559.5 ps spare). In ``full_build_2`` each memory hung
+mask and enable pins, and its target is 30 ps before that branch's at SS.
+The parts of a split gate count as one gate, and the memory takes the part
+nearest to it. A memory is thus clocked ahead of the registers that feed
+it, which the memory's hold time of 50 ps needs, and its reads into the
+engine gain as much (559.5 ps spare in ``lane_route_14``). The lead is made
+of delay cells, so it is about 15 ps at FF, while the hold time comes from
+the memory's typical-only view and does not scale. The memories' pins
+therefore keep some hold buffers, 44 at the tree stage (``clock_plan_2``),
+against a budget of 60 (design review R34). The lead also costs setup into
+the memory pins, since the memories move from 5 to 39 ps after the
+registers that feed them (``clock_plan_1``) to ahead of them. The flow's
+repairs take that setup back where it runs short (design review R35). In ``full_build_2`` each memory hung
 beside the nearest buffer that drives only free registers, one stage
 after its address registers behind clock gates, and the tree stage put
 170 hold buffers on the memories' pins (design review R30).
@@ -1377,7 +1392,8 @@ The top's three chains are stitched after placement and ordered again once
 the tree is built (``flow/ffe_lane/scan_order.tcl``). A cluster is the set
 of registers on one leaf clock net. Each chain visits its clusters from
 the latest mean arrival to the earliest, in bands of 5 ps, and within a
-band the nearest cluster next. Inside a cluster it takes the nearest
+band the nearest cluster next. Arrivals are the early ones of the fast
+corner, where shift hold is signed off (design review R36). Inside a cluster it takes the nearest
 register next. Every link inside a cluster therefore joins two registers
 on one net, and every link between clusters runs from a later cluster to
 an earlier one or to one at most 5 ps later. The ``clk`` registers are

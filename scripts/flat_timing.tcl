@@ -333,9 +333,8 @@ foreach clock [lmap object [all_clocks] {get_name $object}] {
   }
   set top_mean [arrivals "$clock top" [clock_pins $mine(top)]]
 
-  # the specification's bound on the range of the top's clk registers, at
-  # the slow corner
-  if {$clock eq "clk" && $corner eq "SS" && [info exists ::arrival_range(clk top)]} {
+  # the specification's bound on the range of the top's clk registers
+  if {$clock eq "clk" && [info exists ::arrival_range(clk top)]} {
     set range $::arrival_range(clk top)
     puts "flat $session: clock arrival range clk top [ps $range] ps, bound 50 ps"
     if {[ps $range] > 50.0} {

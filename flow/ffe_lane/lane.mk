@@ -111,8 +111,10 @@ lane-clean:
 	rm -rf build/ffe_lane
 
 # clock arrival range of the top's clk registers on the tree stage's
-# database (scripts/clock_spread.tcl)
+# database at both corners (scripts/clock_spread.tcl)
 .PHONY: lane-clock-spread
 lane-clock-spread: build/ffe_lane/stamps/cts.done
-	$(call orfs,ffe_lane) run RUN_SCRIPT=$(CURDIR)/scripts/clock_spread.tcl RUN_LOG_NAME_STEM=clock_spread \
-	  CLOCK_SPREAD_ODB=$(CURDIR)/build/ffe_lane/cts/4_cts.odb
+	for corner in slow fast; do \
+	  $(call orfs,ffe_lane) run RUN_SCRIPT=$(CURDIR)/scripts/clock_spread.tcl RUN_LOG_NAME_STEM=clock_spread_$$corner \
+	    CLOCK_SPREAD_ODB=$(CURDIR)/build/ffe_lane/cts/4_cts.odb CLOCK_SPREAD_CORNER=$$corner || exit 1; \
+	done
