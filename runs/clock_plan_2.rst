@@ -51,7 +51,7 @@ Built tree and the delay cell
 
    ring tree: u_capture.u_result_gate.u_icg split into 11 for a spread of 50.3 ps over 96 registers
    ring tree: u_feeder.g_group\[1\].u_order_gate.u_icg split into 7 for a spread of 46.0 ps over 28 registers
-   ring tree: trunk of 10 repeaters every 80 um (5 east, 5 west of the port), 116 branches in 36 groups: 85 clock gates (7 split into 37 more), 23 clusters of 98 free registers, 4 memories
+   ring tree: trunk of 10 repeaters every 80 um (5 east, 5 west of the port), 112 branches in 36 groups: 85 clock gates (7 split into 37 more), 23 clusters of 98 free registers, 4 memories
    ring tree: round 4, target 446.3 ps, branches from -15.0 to +16.7 ps of their targets, registers' mean +0.2 ps, 0 to change, 27.9 ps a delay buffer
    ring tree: 270 delay buffers in 36 delay lines
    cts: before repair: hold endpoints under 20 ps: tile pins 1 (0 below zero, worst 19.6 ps), memory pins 112 (25 below zero, worst -15.2 ps), scan links within a leaf net 1197 (0 below zero, worst 14.4 ps), other scan inputs 188 (30 below zero, worst -37.0 ps), logic 541 (294 below zero, worst -38.0 ps)
@@ -100,8 +100,8 @@ The flow takes the last trial (``flow/ffe_lane/config.mk``).
      - -10.3 to +9.7 ps
    * - delay cells (lines and taps)
      - 238
-     - 270 and 116
-     - 358 and 116
+     - 270 and 112
+     - 358 and 112
    * - hold buffers at the tree stage
      - 4,175
      - 1,524
