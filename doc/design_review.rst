@@ -469,8 +469,11 @@ R28 and R29 were fixed in the flow at ``cc3b8a0`` and built in
        97.3 ps of spare setup.
      - flat hold at FF and SS at every memory pin, and each memory's clock
        arrival against its address registers
-     - open; sign-off hold at the memory pins +15.3 ps at FF
-       (``lane_route_14``, estimate)
+     - fixed in the flow at ``51bd02f``: each memory hangs on the line of
+       the nearest part of its feeding gate, 30 ps ahead at SS; memory pins
+       take 44 hold buffers at the tree stage (170 in ``full_build_2``),
+       45 in the routed top (``lane_route_16``, estimates); sign-off
+       timing of that top not yet run
    * - R31
      - The plan bounds skew only at the port registers. The top's 2,168
        ``clk`` registers are clocked from 412.6 to 506.8 ps at SS, a spread
@@ -486,8 +489,13 @@ R28 and R29 were fixed in the flow at ``cc3b8a0`` and built in
        figure of the plan.
      - flat timing's clock report, the hold buffer count of
        ``scripts/measure_cells.sh`` and each region's utilization
-     - open; port skew 43.2 ps at SS and sign-off timing pass
-       (``lane_route_14``)
+     - fixed in the flow at ``51bd02f``: the ``clk`` registers span
+       23.7 ps at SS and 44.4 ps at FF at the tree stage (117.4 ps at SS
+       in ``full_build_2``, ``clock_plan_1`` and ``clock_plan_2``);
+       the routed top holds 1,786 hold buffers (4,625 in ``full_build_2``),
+       within the plan's 2,000, and meets setup and hold on the flow's
+       extraction before its ECO round (``lane_route_16``); routed range
+       by flat timing not yet measured
 
 Top clock plan of release 1.2
 -----------------------------
@@ -538,7 +546,10 @@ delay cell 1.76 uW at TT).
        their mix of cells and wire.
      - ``scripts/clock_spread.tcl`` at SS and FF, flat timing's clock
        report at FF, the hold-buffer count of ``scripts/measure_cells.sh``
-     - open
+     - fixed at ``51bd02f``: the range is bounded and checked at both
+       corners, and delay cells of ``BUFx2_ASAP7_75t_L`` keep it at
+       23.7 ps at SS and 44.4 ps at FF at the tree stage (65.6 ps at FF
+       with ``BUFx2_ASAP7_75t_R``, ``clock_plan_2``)
    * - R33
      - The range's shares add up to more than 50 ps: a branch within half
        a delay cell of its target is within 12.9 ps for the plan's 25.8 ps
@@ -553,7 +564,9 @@ delay cell 1.76 uW at TT).
        restated with the measured step.
      - ``scripts/clock_spread.tcl``'s branch report against half the
        measured cell delay
-     - open
+     - fixed in the specification: 10.4 ps for the branches (half a
+       20.8 ps cell), 5.4 ps for the registers about their branch's mean
+       and 18.4 ps for the wires (``clock_plan_2``)
    * - R34
      - A memory 30 ps ahead of its feeding branch at SS is about 15 ps
        ahead at FF, since the lead is made of delay cells (FF over SS
@@ -573,7 +586,9 @@ delay cell 1.76 uW at TT).
      - flat hold at FF at every memory pin, each memory's clock arrival
        against every driving register (estimates, typical-only memory
        model)
-     - open
+     - fixed in the plan by the second way: the lead stays 30 ps at SS
+       with a budget of 60 hold buffers on memory pins; 44 at the tree
+       stage, 45 routed (``lane_route_16``, estimates)
    * - R35
      - The plan takes 97.3 ps of setup into the memory pins from
        ``lane_route_14``. In ``full_build_2`` the path
@@ -591,7 +606,10 @@ delay cell 1.76 uW at TT).
        memories.
      - flat setup at SS into every memory pin after the tree with the new
        lead (estimate)
-     - open
+     - the flow's repairs close setup into the memory pins: global route
+       ends at +7.2 ps at SS and the routed top at +0.3 ps before its ECO
+       round, all endpoints (``lane_route_16``, estimates); the memory
+       pins' own worst figure is not yet read
    * - R36
      - The scan chains are ordered by arrival at SS, while shift hold is
        signed off at FF. Allowed links run from an earlier cluster to a
@@ -607,7 +625,10 @@ delay cell 1.76 uW at TT).
        both corners.
      - flat hold at FF in the shift mode, the count of hold buffers that
        drive only scan inputs
-     - open
+     - fixed at ``51bd02f``: the chains are ordered by the fast corner's
+       early arrival; 113 links between clusters run to a later one at FF,
+       none by more than 5.4 ps, and 249 hold buffers drive only scan
+       inputs (2,071 in ``full_build_2``, ``lane_route_16``)
    * - R37
      - "The tiles' registers are clocked up to 40 ps after the top's" does
        not hold: the tile's slow view gives 207.0 ps for
@@ -623,4 +644,23 @@ delay cell 1.76 uW at TT).
        paths, at SS and FF.
      - flat timing's clock report for each tile against the top at SS and
        FF
-     - open
+     - open: the specification still states the offset against the
+       view's latest path only; flat timing of ``lane_route_16`` was not
+       yet run
+   * - R38
+     - The plan adds a tile trunk buffer when the tiles' term falls more
+       than 8 ps before the target, and one buffer adds about 51 ps. In a
+       tree-stage trial the tiles' term was 437.4 ps against a target of
+       446.3 ps, one buffer moved it to 488.6 ps, the tiles' registers ran
+       42 ps after the top's target, and 135 tile pins lay under the hold
+       margin before repair, 9 of them below zero (``clock_plan_2``).
+     - minor
+     - A tile trunk buffer is kept only where it brings the tiles' term
+       nearer the target.
+     - the tree stage's line of the tiles' term and the hold endpoints at
+       tile pins before repair
+     - fixed at ``6c6c860``; no buffer is added and no tile pin lies under
+       the margin before repair at the tree stage (``clock_plan_2``)
+
+R38 was found while the plan was built, in the tree-stage trials of
+``clock_plan_2``.

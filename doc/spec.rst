@@ -1429,25 +1429,34 @@ that drive logic, 170 that drive memory pins and 5 that drive tile pins
    * - Figure
      - Bound
      - ``full_build_2``
-   * - range of the ``clk`` registers' arrivals at SS, tree stage
-     - 50 ps
-     - 117.4 ps (``clock_plan_1``)
-   * - the same, routed, flat timing
+     - ``lane_route_16``
+   * - range of the ``clk`` registers' arrivals, tree stage, SS and FF
+     - 50 ps each
+     - 117.4 ps and not measured (``clock_plan_1``)
+     - 23.7 and 44.4 ps
+   * - the same, routed, flat timing at SS
      - 50 ps
      - 100.3 ps (``own_checks_9``)
-   * - ``clk`` port skew at SS
-     - 50 ps
-     - 40.2 ps
+     - not measured
    * - hold buffers in the routed top
      - 2,000
      - 4,625 (``clock_plan_1``)
-   * - memory clock against its feeding branch, tree stage
+     - 1,786
+   * - of them on memory pins
+     - 60
+     - 170
+     - 45
+   * - memory clock against its feeding branch, tree stage, SS
      - 30 ps ahead
-     - 4.9 to 38.5 ps after it, estimates (``clock_plan_1``)
+     - 4.9 to 38.5 ps after it (``clock_plan_1``)
+     - 30 ps ahead within half a cell
+
+Memory figures are estimates on the memory's typical-only model.
 
 The trunk and the delay lines are clocked in every load case. The delay
 cells drew 0.419 mW at TT in ``full_build_2``, against 0.865 mW for the
-320 ``BUFx4_ASAP7_75t_L`` of ``lane_route_14``. The ``clk`` port skew was
+320 ``BUFx4_ASAP7_75t_L`` of ``lane_route_14``. ``lane_route_16`` has 470
+delay cells (358 in lines and 112 taps); their power was not simulated. The ``clk`` port skew was
 40.2 ps at SS against 50 ps, and the clock slew 39.1 ps at TT against
 60 ps (``full_build_2``, estimates).
 

@@ -74,3 +74,5 @@ full_build_4,both,"make signoff NUM_CORES=8 in a clean checkout of 8905df6 on a 
 leakage_1,both,"threshold-flavour swaps on copies of full_build_4's databases, not in the flow (tile 6,785 cells, top 2,467): setup and hold no worse; partial-load ratio 70.5% at SS (71.9% before), 69.73% at TT (unchanged); SS workload 77.846 to 70.395 mW",11,,,,,,,,,leakage_1.rst
 handoff_8,both,"make -j 3 handoff and make handoff-check in full_build_4's clean checkout after its make signoff: read-back checks PASS",11,,,,,,,,,handoff_8.rst
 power_ss_1,both,"slow-corner power of own_checks_9 run again on full_build_4's equal databases and activity: same totals (workload 77.846, idle 9.594, partial 55.985 mW; partial 71.9%, FAIL), with the idle and partial cases split by class",11,,,,,,,,,power_ss_1.rst
+clock_plan_1,ffe_lane,"measurements of full_build_2's tree-stage and final top against the clock plan: clk registers over 117.4 ps at SS at the tree stage, 4,625 hold buffers (2,071 to scan inputs alone, 2,379 to logic, 170 to memory pins, 5 to tile pins)",11,"16,172",2167,53.7,,,,,,clock_plan_1.rst
+clock_plan_2,ffe_lane,"tree-stage trials of the clock plan on full_build_2's placement (split gates, memories on feeding lines, tap cells, scan order, delay cell): clk registers within 23.7 ps at SS and 44.4 ps at FF with BUFx2_ASAP7_75t_L lines, 1,744 hold buffers at the tree stage",11,,,,,,,,,clock_plan_2.rst
