@@ -97,3 +97,33 @@ was not made here.
    * - setup at SS, hold at FF before the ECO round (flow's extraction)
      - -6.1 ps, -9.3 ps
      - +0.3 ps, +8.3 ps
+
+ECO round
+---------
+
+The round's fresh route along the guides ended its fifth pass at 2
+violations; its clean-up rounds read::
+
+   [INFO DRT-0199]   Number of violations = 4188.
+   [INFO DRT-0199]   Number of violations = 2.
+   eco: clean-up 1: 2 violations, 2 of their nets lose their wires and are routed again
+   eco: clean-up 2: 4 violations, 2 of their nets lose their wires and are routed again
+   eco: clean-up 3: 6 violations, 2 of their nets lose their wires and are routed again
+
+Each clean-up round reroutes the whole die to its third pass and took
+about 26 minutes on 6 threads. The third round was still running when
+this record was written.
+
+Unchecked
+---------
+
+Not run on this top: the ECO round's end and the final stage, sign-off
+(``signoff run signoff/ffe_lane.toml --only timing`` included), flat
+timing and its clock range, the scan shift simulation of the reordered
+chains, the power ratios and the own checks. The tile's ``signoff run
+signoff/ffe_tile.toml --only timing --out build/signoff_tile_timing -j 1``
+ran for flat timing's tile SPEF: ``SIGNOFF PARTIAL ffe_tile``, 8 passed,
+setup +22.7 ps, hold +6.2 ps. The routed figures above are the flow's
+own, on the route stage's database, and the memory figures are
+estimates. The utilization of the top's rows (48.5%) fails the own
+check's window.

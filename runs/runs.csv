@@ -76,3 +76,4 @@ handoff_8,both,"make -j 3 handoff and make handoff-check in full_build_4's clean
 power_ss_1,both,"slow-corner power of own_checks_9 run again on full_build_4's equal databases and activity: same totals (workload 77.846, idle 9.594, partial 55.985 mW; partial 71.9%, FAIL), with the idle and partial cases split by class",11,,,,,,,,,power_ss_1.rst
 clock_plan_1,ffe_lane,"measurements of full_build_2's tree-stage and final top against the clock plan: clk registers over 117.4 ps at SS at the tree stage, 4,625 hold buffers (2,071 to scan inputs alone, 2,379 to logic, 170 to memory pins, 5 to tile pins)",11,"16,172",2167,53.7,,,,,,clock_plan_1.rst
 clock_plan_2,ffe_lane,"tree-stage trials of the clock plan on full_build_2's placement (split gates, memories on feeding lines, tap cells, scan order, delay cell): clk registers within 23.7 ps at SS and 44.4 ps at FF with BUFx2_ASAP7_75t_L lines, 1,744 hold buffers at the tree stage",11,,,,,,,,,clock_plan_2.rst
+lane_route_16,ffe_lane,"make lane-final NUM_CORES=6 at 51bd02f with the bounded clock plan: routed with 0 violations, setup +0.3 ps at SS and hold +8.3 ps at FF before the ECO round (flow extraction), 1,786 hold buffers (4,625), rows 48.5% (own check floor 49%); ECO clean-up rounds left 2 to 6 violations, final stage, sign-off and flat timing not reached",11,"13,292",1948,48.5,0.3,0,8.3,0,,lane_route_16.rst
