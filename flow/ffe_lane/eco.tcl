@@ -14,8 +14,10 @@ set eco_cap_margin 10
 # route below (lane_route_10) kept 2 violations into the router's stubborn
 # tiles iterations, where it grew past 43 GB, and was stopped; the route
 # stage, on 8, ended at 0 in its fifth pass at under 10 GB, so the top's
-# round runs on the route stage's thread count
-set eco_threads $::env(NUM_CORES)
+# round runs on 8 as well, whatever NUM_CORES is, so that it repeats; on 6
+# threads the round of lane_route_16 ended its clean-up routes at 2, 4 and 6
+# violations
+set eco_threads 8
 
 # M7 over the tiles for the global router (flow/ffe_lane/grt_tiles.tcl)
 source [file join [file dirname [info script]] grt_tiles.tcl]
