@@ -258,3 +258,366 @@ if {!$failing_setup && !$failing_hold && !$failing_electrical} {
   extract_corners $::env(RESULTS_DIR)/6_1_fill.odb $spef
   report_eco after
 }
+
+# threshold flavours
+# A level that sets eco_threshold_room gives each cell with setup room the
+# same cell in a slower threshold flavour, whose layout differs only in its
+# threshold implant layers, so no pin or wire moves and the extracted wires
+# stay valid. A swap stays only if every path through the cell keeps the room
+# at every corner, the drivers of its inputs keep their setup and hold, and no
+# pin comes over 90% of the kit's 320 ps slew limit. Cells on clock nets, the
+# cells that the level's ports reach and the flops beside the port budgets'
+# reference register are left as they are, so the clock tree and the timing
+# views that the level above reads do not change.
+#
+# Cells that a load case holds still do not take part when the level names
+# that case (eco_threshold_case): a slower flavour lowers a cell's internal
+# power as well as its leakage, so swapping logic that only the full load
+# runs would lower the full load's power more than the other case's and
+# raise their ratio (leakage_1). The timer propagates activity from the
+# pins and ports that the case holds; a cell whose output toggles in it at
+# less than half its full-load rate is left as it is.
+if {[info exists eco_threshold_room]} {
+  set ::eco_threshold_room $eco_threshold_room
+  if {![info exists eco_threshold_sequential]} {
+    set eco_threshold_sequential 0
+  }
+  set ::eco_threshold_slew [expr {0.9 * 320.0}]
+
+  proc eco_threshold_worst {side} {
+    set worst ""
+    foreach corner $::env(CORNERS) {
+      set slack [worst_slack $corner $side]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    return $worst
+  }
+
+  # slower flavours of a cell, slowest first
+  proc eco_threshold_slower {cell} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $cell -> stem flavour]} {
+      return {}
+    }
+    set slower {}
+    foreach next [expr {$flavour eq "SL" ? {R L} : {R}}] {
+      if {[llength [get_lib_cells -quiet */$stem$next]]} {
+        lappend slower $stem$next
+      }
+    }
+    return $slower
+  }
+
+  proc eco_threshold_slack {pin side} {
+    set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+    if {$slack eq "" || $slack eq "INF"} {
+      return 1e9
+    }
+    return $slack
+  }
+
+  # pins whose slack a swap may not take below min(before, floor), with the
+  # slack before: every pin of the cell and the outputs that drive its inputs
+  proc eco_threshold_watched {inst} {
+    set watched {}
+    foreach pin [get_pins -of_objects $inst] {
+      lappend watched [list $pin [eco_threshold_slack $pin max] [eco_threshold_slack $pin min]]
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      foreach net [get_nets -quiet -of_objects $pin] {
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+          lappend watched [list $driver [eco_threshold_slack $driver max] [eco_threshold_slack $driver min]]
+        }
+      }
+    }
+    return $watched
+  }
+
+  proc eco_threshold_kept {watched hold_floor} {
+    foreach entry $watched {
+      lassign $entry pin setup hold
+      if {[eco_threshold_slack $pin max] < min($setup, $::eco_threshold_room)} {
+        return 0
+      }
+      if {[eco_threshold_slack $pin min] < min($hold, $hold_floor)} {
+        return 0
+      }
+    }
+    return 1
+  }
+
+  # the cell's own pins and the loads of its outputs, with their slew before
+  proc eco_threshold_slews {inst} {
+    set pins [get_pins -of_objects $inst]
+    foreach out [get_pins -of_objects $inst -filter "direction==output"] {
+      foreach net [get_nets -quiet -of_objects $out] {
+        lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction==input"]
+      }
+    }
+    set slews {}
+    foreach pin $pins {
+      set slew [get_property $pin slew_max]
+      lappend slews [list $pin [expr {$slew eq "" ? 0 : $slew}]]
+    }
+    return $slews
+  }
+
+  proc eco_threshold_slews_kept {slews} {
+    foreach entry $slews {
+      lassign $entry pin before
+      set now [get_property $pin slew_max]
+      if {$now ne "" && $now > max($::eco_threshold_slew, $before) + 0.01} {
+        return 0
+      }
+    }
+    return 1
+  }
+
+  # activity of each cell's output, in transitions per second
+  proc eco_threshold_activities {cells} {
+    set activities [dict create]
+    foreach inst $cells {
+      set total 0.0
+      foreach out [get_pins -of_objects $inst -filter "direction==output"] {
+        set total [expr {$total + [lindex [get_property $out activity] 0]}]
+      }
+      dict set activities [get_full_name $inst] $total
+    }
+    return $activities
+  }
+
+  # candidates, most setup slack first and by name among equals
+  # scan_en reaches every flop, but sign-off holds it in each mode
+  set functional_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "scan_en"} {
+      lappend functional_inputs $port
+    }
+  }
+  set port_cells [dict create]
+  foreach inst [concat [get_fanin -to [all_outputs] -only_cells -flat] \
+                  [get_fanout -from $functional_inputs -only_cells -flat]] {
+    dict set port_cells [get_full_name $inst] 1
+  }
+  # the port budgets count from a reference register's clock pin, whose
+  # arrival moves with the clock pin loads of the flops that share its net
+  set handle [open $::env(RESULTS_DIR)/5_route.sdc]
+  set budgets [read $handle]
+  close $handle
+  foreach {match pin} [regexp -all -inline {reference_pin \[get_pins \{([^\}]+)\}\]} $budgets] {
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $pin]]] {
+      if {[$load instance] ne "NULL"} {
+        dict set port_cells [get_full_name [$load instance]] 1
+      }
+    }
+  }
+
+  set candidates {}
+  set left [dict create clock 0 ports 0 "no room" 0]
+  foreach inst [get_cells *] {
+    set cell [get_property $inst ref_name]
+    if {![llength [eco_threshold_slower $cell]]} {
+      continue
+    }
+    set sequential [regexp {^(DFF|SDF)} $cell]
+    if {[regexp {^(ICG|DHL|DLL|TAPCELL|FILLER|DECAP)} $cell] || ($sequential && !$eco_threshold_sequential)} {
+      continue
+    }
+    set name [get_full_name $inst]
+    if {[dict exists $port_cells $name]} {
+      dict incr left ports
+      continue
+    }
+    set db [sta::sta_to_db_inst $inst]
+    if {[$db isDoNotTouch]} {
+      continue
+    }
+    set clocked 0
+    foreach iterm [$db getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && !($sequential && [[$iterm getMTerm] getName] eq "CLK")} {
+        set clocked 1
+      }
+    }
+    if {$clocked} {
+      dict incr left clock
+      continue
+    }
+    set slack 1e9
+    foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+      set slack [expr {min($slack, [eco_threshold_slack $pin max])}]
+    }
+    if {$sequential} {
+      foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+        if {![get_property $pin is_register_clock]} {
+          set slack [expr {min($slack, [eco_threshold_slack $pin max])}]
+        }
+      }
+    }
+    if {$slack < $eco_threshold_room} {
+      dict incr left "no room"
+      continue
+    }
+    lappend candidates [list $slack $name]
+  }
+  set candidates [lsort -real -decreasing -index 0 [lsort -index 1 $candidates]]
+
+  # cells that the level's load case holds still
+  # the timer's activity propagation ignores case analysis, so a held pin or
+  # port gets no activity and the duty of its value; eco_threshold_quiet
+  # holds those that keep still in every case
+  proc eco_threshold_hold {held} {
+    foreach {duty patterns} $held {
+      set pins [get_pins -quiet $patterns]
+      set ports [get_ports -quiet $patterns]
+      if {![llength $pins] && ![llength $ports]} {
+        error "eco threshold: $patterns match no pin or port"
+      }
+      if {[llength $pins]} {
+        set_power_activity -pins $pins -activity 0 -duty $duty
+      }
+      if {[llength $ports]} {
+        set_power_activity -input_ports $ports -activity 0 -duty $duty
+      }
+    }
+  }
+
+  proc eco_threshold_release {held} {
+    foreach {duty patterns} $held {
+      set pins [get_pins -quiet $patterns]
+      set ports [get_ports -quiet $patterns]
+      if {[llength $pins]} {
+        unset_power_activity -pins $pins
+      }
+      if {[llength $ports]} {
+        unset_power_activity -input_ports $ports
+      }
+    }
+  }
+
+  if {[info exists eco_threshold_case]} {
+    set cells [lmap entry $candidates {get_cells [lindex $entry 1]}]
+    eco_threshold_hold $eco_threshold_quiet
+    set full [eco_threshold_activities $cells]
+    eco_threshold_hold $eco_threshold_case
+    set reduced [eco_threshold_activities $cells]
+    eco_threshold_release $eco_threshold_case
+    eco_threshold_release $eco_threshold_quiet
+    set still 0
+    set kept {}
+    foreach entry $candidates {
+      set name [lindex $entry 1]
+      if {[dict get $full $name] > 0 && [dict get $reduced $name] < 0.5 * [dict get $full $name]} {
+        incr still
+        continue
+      }
+      lappend kept $entry
+    }
+    set candidates $kept
+    dict set left "held still" $still
+  }
+  puts "eco threshold: [llength $candidates] cells with room; left as they are: [join [lmap {key value} $left {string cat $value " " $key}] {, }]"
+
+  report_eco threshold_before
+  set hold_floor [expr {[eco_threshold_worst min] + $eco_hold_margin}]
+  set setup_before [eco_threshold_worst max]
+  set hold_before [eco_threshold_worst min]
+  set slew_before [sta::max_slew_violation_count]
+  set cap_before [sta::max_capacitance_violation_count]
+  report_power -corner [lindex $::env(CORNERS) 0]
+
+  set swapped [dict create]
+  set originals [dict create]
+  set started [clock seconds]
+  foreach entry $candidates {
+    set inst [get_cells [lindex $entry 1]]
+    set original [get_property $inst ref_name]
+    set watched [eco_threshold_watched $inst]
+    set slews [eco_threshold_slews $inst]
+    set kept $original
+    foreach cell [eco_threshold_slower $original] {
+      replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+      if {[eco_threshold_kept $watched $hold_floor] && [eco_threshold_slews_kept $slews]} {
+        set kept $cell
+        break
+      }
+    }
+    if {$kept ne [get_property $inst ref_name]} {
+      replace_cell $inst [lindex [get_lib_cells */$kept] 0]
+    }
+    if {$kept ne $original} {
+      set kind [expr {[regexp {^(DFF|SDF)} $original] ? "flop " : ""}]
+      dict incr swapped $kind[regsub {^.*_ASAP7_75t_} $original {}]_to_[regsub {^.*_ASAP7_75t_} $kept {}]
+      dict set originals [get_full_name $inst] $original
+    }
+  }
+
+  # every arrival found again, since the checks above read the incremental
+  # timer, which can be off by a picosecond; a path that then lies under its
+  # bound gets back the flavours of the swapped cells on it and on its nets
+  set setup_bound [expr {min($setup_before, $eco_threshold_room) - 0.01}]
+  set hold_bound [expr {$hold_before - 0.01}]
+  set reverted 0
+  for {set round 0} {$round < 5} {incr round} {
+    sta::delays_invalid
+    # each search frees the paths of the one before, so each is read at once
+    set names {}
+    foreach {side bound} [list max $setup_bound min $hold_bound] {
+      foreach end [find_timing_paths -path_delay $side -group_path_count 200 -endpoint_path_count 1 -slack_max $bound] {
+        foreach pin [[$end path] pins] {
+          set net [get_nets -quiet -of_objects $pin]
+          foreach other [concat $pin [get_pins -quiet -of_objects $net]] {
+            set inst [$other instance]
+            if {$inst eq "NULL"} {
+              continue
+            }
+            lappend names [get_full_name $inst]
+            # a flop's flavour sets its clock pin's load, and with it the
+            # clock arrival at the registers that share its clock net
+            foreach clock [get_pins -of_objects $inst] {
+              if {![get_property $clock is_register_clock]} {
+                continue
+              }
+              foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $clock]] {
+                if {[$load instance] ne "NULL"} {
+                  lappend names [get_full_name [$load instance]]
+                }
+              }
+            }
+          }
+        }
+      }
+    }
+    set count 0
+    foreach name [lsort -unique $names] {
+      if {[dict exists $originals $name]} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $originals $name]] 0]
+        dict unset originals $name
+        incr count
+      }
+    }
+    if {!$count} {
+      break
+    }
+    incr reverted $count
+  }
+  puts [format "eco threshold: %d cells tried in %d s, swapped: %s; %d given back on the full update, %d kept" \
+    [llength $candidates] [expr {[clock seconds] - $started}] \
+    [join [lmap {key value} $swapped {string cat $key " " $value}] {, }] $reverted [dict size $originals]]
+  report_eco threshold_after
+  report_power -corner [lindex $::env(CORNERS) 0]
+  if {[eco_threshold_worst max] < $setup_bound} {
+    error "eco threshold: the worst setup slack fell from $setup_before to [eco_threshold_worst max] ps"
+  }
+  if {[eco_threshold_worst min] < $hold_bound} {
+    error "eco threshold: the worst hold slack fell from $hold_before to [eco_threshold_worst min] ps"
+  }
+  if {[sta::max_slew_violation_count] > $slew_before || [sta::max_capacitance_violation_count] > $cap_before} {
+    error "eco threshold: the swaps brought pins over their slew or capacitance limit"
+  }
+
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+}
