@@ -74,3 +74,4 @@ full_build_4,both,"make signoff NUM_CORES=8 in a clean checkout of 8905df6 on a 
 leakage_1,both,"threshold-flavour swaps on copies of full_build_4's databases, not in the flow (tile 6,785 cells, top 2,467): setup and hold no worse; partial-load ratio 70.5% at SS (71.9% before), 69.73% at TT (unchanged); SS workload 77.846 to 70.395 mW",11,,,,,,,,,leakage_1.rst
 handoff_8,both,"make -j 3 handoff and make handoff-check in full_build_4's clean checkout after its make signoff: read-back checks PASS",11,,,,,,,,,handoff_8.rst
 power_ss_1,both,"slow-corner power of own_checks_9 run again on full_build_4's equal databases and activity: same totals (workload 77.846, idle 9.594, partial 55.985 mW; partial 71.9%, FAIL), with the idle and partial cases split by class",11,,,,,,,,,power_ss_1.rst
+tile_threshold_1,ffe_tile,"ECO and final stages on full_build_2's routed tile with the threshold step (4,970 cells a tile to slower flavours, 385 of them flops); sign-off timing PASS; with release 1.1's top: partial-load ratio 69.01% at TT and 69.95% at SS (69.73% and 71.92% before), workload 87.378 mW at TT and 72.711 mW at SS; SLVT 11.1% of the tile",11,"24,298",3213.7,60.9,22.7,0,6.2,,,tile_threshold_1.rst
