@@ -142,6 +142,9 @@ read the worst hold 0.05 ps under its value before the swaps, from flops on
 the clock net of the port budgets' reference register; those flops are now
 left as they are.
 
-Not run: the tile's views, the top built on them, flat timing and the rest of
-sign-off on this tile. The step keeps the cells that the ports reach, so the
-views' arcs should not move, but that was not checked.
+The tile's views were written again from this database (``make tile-views``,
+2 minutes). Their arcs move by at most 0.33 ps at the slow corner, 0.22 ps at
+the typical and 0.06 ps at the fast one, and the slow view's
+``max_clock_tree_path`` stays at 280.7 ps, since the step keeps the cells
+that the ports reach. Not run: the top built on these views, flat timing and
+the rest of sign-off on this tile.
