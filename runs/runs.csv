@@ -75,3 +75,4 @@ leakage_1,both,"threshold-flavour swaps on copies of full_build_4's databases, n
 handoff_8,both,"make -j 3 handoff and make handoff-check in full_build_4's clean checkout after its make signoff: read-back checks PASS",11,,,,,,,,,handoff_8.rst
 power_ss_1,both,"slow-corner power of own_checks_9 run again on full_build_4's equal databases and activity: same totals (workload 77.846, idle 9.594, partial 55.985 mW; partial 71.9%, FAIL), with the idle and partial cases split by class",11,,,,,,,,,power_ss_1.rst
 tile_threshold_1,ffe_tile,"ECO and final stages on full_build_2's routed tile with the threshold step (4,970 cells a tile to slower flavours, 385 of them flops); sign-off timing PASS; with release 1.1's top: partial-load ratio 69.01% at TT and 69.95% at SS (69.73% and 71.92% before), workload 87.378 mW at TT and 72.711 mW at SS; SLVT 11.1% of the tile",11,"24,298",3213.7,60.9,22.7,0,6.2,,,tile_threshold_1.rst
+window_hold_1,ffe_tile,"tree to final stage in a separate work folder: gates of input registers drive them without a tree (25 gates, 75 tree buffers), window hold buffers 181 to 1 a tile, hold buffers 836 to 673; with the threshold step and release 1.1's top: partial 68.94% at TT and 69.81% at SS, workload 85.509 and 71.194 mW; sign-off timing FAIL on clock slew at TT (81.7 ps on 6 readback-select pins, limit 60)",11,"24,060",,,25.1,0,9.3,,,window_hold_1.rst
