@@ -30,8 +30,8 @@ Fix
 
 After the tree, a clock gate whose registers all take an input port drives
 them itself, and the buffers below it are removed. The slot registers then
-lie 34 to 46 ps before the tile's mean at SS, inside the 50 ps port skew
-limit, and the hold repair leaves the window path without hold buffers.
+lie up to 46.1 ps before the tile's mean at SS (sign-off's port skew, limit
+50 ps), and the hold repair leaves the window path without hold buffers.
 
 .. list-table:: Buffers a tile, release 1.1 and ``window_hold_1`` (TT, mW, workload and partial)
    :header-rows: 1
@@ -137,7 +137,7 @@ Failed and unchecked
 The database fails sign-off, so it is not taken. A second build that
 collapses only gates whose registers all lie within 5 um (15 gates: the 14
 slots and the step gate; 645 hold buffers at the tree stage) was started and
-did not reach sign-off in the time of this record; its power would differ from
+was stopped during its detailed route, before its ECO stage; its power would differ from
 the figures above only by the configuration gates' trees, which switch only on
 configuration writes. A first form that took the trees out with raw database
 edits crashed the next repair (signal 11 in ``repair_design``), and
