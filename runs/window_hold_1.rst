@@ -5,7 +5,7 @@ Run ``window_hold_1``: the tile from its clock tree stage to its final stage,
 with the step below in ``flow/common/post_cts.tcl`` and the threshold step of
 ``tile_threshold_1``, built in a separate work folder from release 1.1's
 placement with the flow's own targets (``do-cts`` to ``do-gds``,
-``NUM_CORES=6``, 50 minutes). Its final databases were copied into
+``NUM_CORES=6``, 68 minutes). Its final databases were copied into
 ``build/ffe_tile/final`` for the tile's sign-off timing
 (``--out build/signoff_tile_timing_a2``), and the power runs took its
 netlist and sign-off parasitics with release 1.1's top, as in
