@@ -79,3 +79,4 @@ clock_plan_2,ffe_lane,"tree-stage trials of the clock plan on full_build_2's pla
 lane_route_16,ffe_lane,"make lane-final NUM_CORES=6 at 51bd02f with the bounded clock plan: routed with 0 violations, setup +0.3 ps at SS and hold +8.3 ps at FF before the ECO round (flow extraction), 1,786 hold buffers (4,625), rows 48.5% (own check floor 49%); ECO clean-up rounds left 2 to 6 violations, final stage, sign-off and flat timing not reached",11,"13,292",1948,48.5,0.3,0,8.3,0,,lane_route_16.rst
 tile_threshold_1,ffe_tile,"ECO and final stages on full_build_2's routed tile with the threshold step (4,970 cells a tile to slower flavours, 385 of them flops); sign-off timing PASS; with release 1.1's top: partial-load ratio 69.01% at TT and 69.95% at SS (69.73% and 71.92% before), workload 87.378 mW at TT and 72.711 mW at SS; SLVT 11.1% of the tile",11,"24,298",3213.7,60.9,22.7,0,6.2,,,tile_threshold_1.rst
 window_hold_1,ffe_tile,"tree to final stage in a separate work folder: gates of input registers drive them without a tree (25 gates, 75 tree buffers), window hold buffers 181 to 1 a tile, hold buffers 836 to 673; with the threshold step and release 1.1's top: partial 68.94% at TT and 69.81% at SS, workload 85.509 and 71.194 mW; sign-off timing FAIL on clock slew at TT (81.7 ps on 6 readback-select pins, limit 60)",11,"24,060",,,25.1,0,9.3,,,window_hold_1.rst
+tile_threshold_2,ffe_tile,"ECO, final and view stages on full_build_2's routed tile with the threshold step taking every cell with 25 ps of room (7,184 cells a tile, 465 of them flops); sign-off timing PASS; with release 1.1's top: partial-load ratio 69.58% at TT and 70.42% at SS (FAIL), workload 86.325 mW at TT and 70.273 mW at SS; SLVT 3.8% of the tile",11,"24,298",3213.7,60.9,22.7,0,6.3,,,tile_threshold_2.rst

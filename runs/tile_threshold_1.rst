@@ -148,3 +148,11 @@ the typical and 0.06 ps at the fast one, and the slow view's
 ``max_clock_tree_path`` stays at 280.7 ps, since the step keeps the cells
 that the ports reach. Not run: the top built on these views, flat timing and
 the rest of sign-off on this tile.
+
+Outcome
+-------
+
+The flow does not keep the rule that leaves cells that the partial load
+holds still in their fast flavours: it holds the full load's power and
+every case's leakage up only to keep the ratio down. ``tile_threshold_2``
+runs the step on every cell with room and reads 70.42% at SS.
