@@ -27,7 +27,8 @@ reaches, or the clock tree when it drives clock pins. The other pictures in
 `doc/pictures` belong to the floorplan records that name them
 (`lane_floorplan_3`, `lane_floorplan_4`, `tile_grt_4`).
 
-**Status: signed off at the typical corner.** Both levels end
+**Status: release 1.1 is signed off at the typical corner, and release
+1.2 is in preparation (see below).** In release 1.1 both levels end
 `SIGNOFF PASS` with the release bars (`runs/release_2.rst`): the tile on
 the database of run `full_build_2` (28 checks pass) and the top on that of
 the same run (30 pass). Flat timing of the whole macro passes at both
@@ -62,6 +63,43 @@ the die afresh along its guides, with the crossing nets held from its
 repairs, and ends with two mends that swap threshold flavours without a
 wire change: setup on paths into clock gates, which the round's setup
 repair does not take as endpoints, and hold.
+
+## Release 1.2 in preparation
+
+The flow on `main` has moved past release 1.1 and is not yet built end to
+end. Release 1.1 is rebuilt from its own commit: `git checkout 2f87d4b`,
+`build/` emptied or linked to an empty folder, then `make signoff`. Its
+testbench and limits are the locked ones of today.
+
+Two changes are in the flow, each built so far on the other level of
+release 1.1:
+
+- The top's clock plan (specification, Clock plan; design review R30 to
+  R38). Clock gates whose own tree spreads their registers over more than
+  10 ps are split into clusters with a copy of the gate each, every branch
+  of the ring tree takes its delay line through a cell of its own, the
+  delay lines use `BUFx2_ASAP7_75t_L`, each memory hangs on the delay line
+  of the gate that feeds it, 30 ps ahead of it (R30), and the scan chains
+  are stitched again after the tree, cluster by cluster in the order of the
+  fast corner's arrival. The top's `clk` registers span 23.7 ps at SS and
+  44.4 ps at FF at the tree stage against a bound of 50 ps at both
+  corners (117.4 ps at SS in `full_build_2`, `runs/clock_plan_2.rst`).
+  Routed (`runs/lane_route_16.rst`), the top holds 1,786 hold buffers
+  against a bound of 2,000 (4,625 in `full_build_2`; 249 drive only scan
+  inputs, against 2,071), 13,292 cells against 16,172, and 470 delay
+  cells against 238. Its ECO round and sign-off have not run to the end.
+- The tile's ECO stage gives every cell and flop with 25 ps of setup room
+  a slower threshold flavour, without a wire change
+  (`runs/tile_threshold_2.rst`): 7,184 cells a tile, the tile's SLVT share
+  3.8% (25.1% in release 1.1), its sign-off timing unchanged (setup
+  +22.7 ps, hold +6.3 ps). With release 1.1's top, the workload draws
+  86.325 mW at TT and 70.273 mW at SS (89.702 and 77.846 in release 1.1),
+  and the partial-load ratio is 69.58% at TT and 70.42% at SS.
+
+A trial that clocked the tile's window registers straight from their gates
+removed 181 hold buffers a tile but broke the clock slew limit and was
+taken out again (`runs/window_hold_1.rst`). What stays open for the
+release is listed under Open below.
 
 ## RTL freeze
 
@@ -300,24 +338,29 @@ integration notes.
 ## Open
 
 - Partial-load power at the slow corner: 71.9% of the workload's
-  standard-cell power on `full_build_2` (`own_checks_9`; 72.2% on
-  `lane_route_14`), listed in `signoff/pending`. At SS the cells leak
-  about 6 times as much as at TT, the same few milliwatts in every case;
-  without leakage the figures would give 69.1%. A fourth attempt,
-  `leakage_1`, swapped 9,252 combinational cells with setup room for
-  slower threshold flavours on copies of the final databases (not in the
-  flow, no sign-off run on it): the slow-corner power fell 9.6% and the
-  leakage by two thirds, but the ratio read 70.5%, since the slower cells
-  also lower the workload's logic power more than the partial case's
-  (69.73% at TT, unchanged). The project judges the ratios at the typical
-  corner. By class (`runs/power_ss_1.rst`), the partial case's clock tree
-  is 77% of the workload's at both corners, since the buffers above the
-  clock gates run in every case, and its logic 67.7% at TT against 71.0%
-  at SS, where the logic holds most of the leakage.
-- Design review findings R30 and R31 (`doc/design_review.rst`): the
-  memories' clock source (R30) and the spread of the top's register
-  clocks with its hold buffers (R31; 4,625 in `full_build_2`, against
-  5,005 in `lane_route_14`). The design passes sign-off and flat timing with each of them.
+  standard-cell power in release 1.1 (`own_checks_9`), listed in
+  `signoff/pending`. At SS the cells leak about 6 times as much as at TT,
+  and more in the partial case than in the workload. The fifth attempt,
+  the tile's threshold step now in the flow (`tile_threshold_2`), takes
+  two thirds of the leakage and 9.7% of the workload's power away at SS
+  and reads 70.42% with release 1.1's top (69.58% at TT). Without leakage
+  the same figures would give 69.4%. By class (`runs/power_ss_1.rst`),
+  the partial case's clock tree is 77% of the workload's at both corners,
+  since the buffers above the clock gates run in every case. A variant
+  that kept the cells that the partial load holds still in their fast
+  flavours read 69.95% (`tile_threshold_1`); the flow does not take it,
+  since it keeps the full load's power up only to hold the ratio down.
+- Release 1.2's top: the ECO round of `lane_route_16` on 6 threads ended
+  its three clean-up routes at 2, 4 and 6 violations, so the round is back
+  on 8 threads, as in release 1.1, and is run again. Sign-off, flat timing
+  with the routed arrival range, the scan shift of the reordered chains and
+  the power ratios have not run on the new top. Its cells fill 48.5% of
+  the top's rows, under the own check's window of 49 to 60%, because the
+  removed hold buffers took 220 um2 of cells (listed in `signoff/pending`);
+  the regions are still sized for release 1.1's cells.
+- Design review findings R35 (setup into the memory pins with the 30 ps
+  lead, met by the flow's repairs, not yet read at the pins) and R37 (the
+  tiles' offset to be stated as a range at SS and FF from flat timing).
 - The thinnest margins: flat hold +1.1 ps in the shift mode at FF on the
   output budget of `dec_data[49]` (flat timing drives the clock pin
   through a `BUFx2_ASAP7_75t_R`; sign-off's own hold is +14.7 ps there),
