@@ -1399,7 +1399,8 @@ on one net, and every link between clusters runs from a later cluster to
 an earlier one or to one at most 5 ps later. The ``clk`` registers are
 split between ``scan_in[16]`` and ``scan_in[17]`` by their x position, the
 western half on the first, and ``scan_in[18]`` takes the 385 ``ring_clk``
-registers. No chain ends on a synchronizer's first stage.
+registers. No chain ends on a synchronizer's first stage. The chains hold
+1,084, 1,084 and 385 registers, as before the reorder (``lane_route_16``).
 
 In ``full_build_2`` the chains ran in bands of 10 rows across the die
 without regard to the clock. Before hold repair at the tree stage, 1,743
