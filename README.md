@@ -101,6 +101,10 @@ removed 181 hold buffers a tile but broke the clock slew limit and was
 taken out again (`runs/window_hold_1.rst`). What stays open for the
 release is listed under Open below.
 
+The specification's clock plan describes the top as release 1.2 will
+build it, while `doc/integration.rst`, the targets table and the hand-off
+views describe release 1.1.
+
 ## RTL freeze
 
 The RTL of commit `4b624df` is frozen. It follows the freeze at `31aef09`
