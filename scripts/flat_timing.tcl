@@ -334,11 +334,15 @@ foreach clock [lmap object [all_clocks] {get_name $object}] {
   set top_mean [arrivals "$clock top" [clock_pins $mine(top)]]
 
   # the specification's bound on the range of the top's clk registers
-  if {$clock eq "clk" && [info exists ::arrival_range(clk top)]} {
-    set range $::arrival_range(clk top)
-    puts "flat $session: clock arrival range clk top [ps $range] ps, bound 50 ps"
-    if {[ps $range] > 50.0} {
-      lappend misses "clk top arrival range [ps $range] ps over 50 ps"
+  if {$clock eq "clk"} {
+    if {![info exists {::arrival_range(clk top)}]} {
+      lappend misses "no clock arrival range of the top's clk registers"
+    } else {
+      set range [set {::arrival_range(clk top)}]
+      puts "flat $session: clock arrival range clk top [ps $range] ps, bound 50 ps"
+      if {[ps $range] > 50.0} {
+        lappend misses "clk top arrival range [ps $range] ps over 50 ps"
+      }
     }
   }
   if {[llength $mine(tiles)]} {
