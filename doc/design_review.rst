@@ -494,8 +494,8 @@ R28 and R29 were fixed in the flow at ``cc3b8a0`` and built in
        in ``full_build_2``, ``clock_plan_1`` and ``clock_plan_2``);
        the routed top holds 1,786 hold buffers (4,625 in ``full_build_2``),
        within the plan's 2,000, and meets setup and hold on the flow's
-       extraction before its ECO round (``lane_route_16``); routed range
-       by flat timing not yet measured
+       extraction before its ECO round (``lane_route_16``); routed, flat
+       timing reads 46.7 ps at SS and 42.7 ps at FF (``lane_route_17``)
 
 Top clock plan of release 1.2
 -----------------------------
@@ -644,9 +644,10 @@ delay cell 1.76 uW at TT).
        paths, at SS and FF.
      - flat timing's clock report for each tile against the top at SS and
        FF
-     - open: the specification still states the offset against the
-       view's latest path only; flat timing of ``lane_route_16`` was not
-       yet run
+     - open in the specification's text; measured in flat timing of
+       ``lane_route_17``: the tiles' registers are clocked 6.1 to 80.6 ps
+       after the top's mean at SS and 12.6 to 66.5 ps after it at FF, and
+       the worst hold across the boundary is +5.8 ps at FF
    * - R38
      - The plan adds a tile trunk buffer when the tiles' term falls more
        than 8 ps before the target, and one buffer adds about 51 ps. In a
