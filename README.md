@@ -87,7 +87,13 @@ release 1.1:
   Routed (`runs/lane_route_16.rst`), the top holds 1,786 hold buffers
   against a bound of 2,000 (4,625 in `full_build_2`; 249 drive only scan
   inputs, against 2,071), 13,292 cells against 16,172, and 470 delay
-  cells against 238. Its ECO round and sign-off have not run to the end.
+  cells against 238. On its ECO round's database (`runs/lane_route_17.rst`)
+  sign-off timing passes (setup +11.0 ps at SS, hold +7.4 ps at FF, port
+  skew 36.7 ps), and flat timing with the tile below passes in both modes
+  at both corners, the `clk` registers within 46.7 ps at SS and 42.7 ps at
+  FF (100.3 ps at SS in release 1.1) and shift hold +5.8 ps at FF (+1.1 ps).
+  The round's clean-up routes do not converge and leave 8 routing
+  violations, so the rest of sign-off was not run.
 - The tile's ECO stage gives every cell and flop with 25 ps of setup room
   a slower threshold flavour, without a wire change
   (`runs/tile_threshold_2.rst`): 7,184 cells a tile, the tile's SLVT share
@@ -354,14 +360,14 @@ integration notes.
   that kept the cells that the partial load holds still in their fast
   flavours read 69.95% (`tile_threshold_1`); the flow does not take it,
   since it keeps the full load's power up only to hold the ratio down.
-- Release 1.2's top: the ECO round of `lane_route_16` on 6 threads ended
-  its three clean-up routes at 2, 4 and 6 violations, so the round is back
-  on 8 threads, as in release 1.1, and is run again. Sign-off, flat timing
-  with the routed arrival range, the scan shift of the reordered chains and
-  the power ratios have not run on the new top. Its cells fill 48.5% of
-  the top's rows, under the own check's window of 49 to 60%, because the
-  removed hold buffers took 220 um2 of cells (listed in `signoff/pending`);
-  the regions are still sized for release 1.1's cells.
+- Release 1.2's top: the ECO round's clean-up routes do not converge on
+  the new top (2, 4, 6 violations on 6 threads in `lane_route_16`; 2, 4, 6
+  and 8 on 8 threads in `lane_route_17`), so its database ends with 8
+  routing violations; the record names the next trials. The scan shift of
+  the reordered chains and the rest of sign-off have not run on it. Its
+  cells fill 48.6% of the top's rows, under the own check's window of 49
+  to 60%, because the removed hold buffers took 220 um2 of cells (listed in
+  `signoff/pending`); the regions are still sized for release 1.1's cells.
 - Design review findings R35 (setup into the memory pins with the 30 ps
   lead, met by the flow's repairs, not yet read at the pins) and R37 (the
   tiles' offset to be stated as a range at SS and FF from flat timing).
