@@ -89,9 +89,10 @@ release 1.1:
   inputs, against 2,071), 13,292 cells against 16,172, and 470 delay
   cells against 238. On its ECO round's database (`runs/lane_route_17.rst`)
   sign-off timing passes (setup +11.0 ps at SS, hold +7.4 ps at FF, port
-  skew 36.7 ps), and flat timing with the tile below passes in both modes
-  at both corners, the `clk` registers within 46.7 ps at SS and 42.7 ps at
-  FF (100.3 ps at SS in release 1.1) and shift hold +5.8 ps at FF (+1.1 ps).
+  skew 36.7 ps), and flat timing with the tile of `tile_threshold_2`
+  passes in both modes at both corners, the `clk` registers within
+  46.7 ps at SS and 42.7 ps at FF (100.3 ps at SS in release 1.1) and
+  shift hold +5.8 ps at FF (+1.1 ps).
   The round's clean-up routes do not converge and leave 8 routing
   violations, so the rest of sign-off was not run.
 - The tile's ECO stage gives every cell and flop with 25 ps of setup room
