@@ -81,3 +81,4 @@ tile_threshold_1,ffe_tile,"ECO and final stages on full_build_2's routed tile wi
 window_hold_1,ffe_tile,"tree to final stage in a separate work folder: gates of input registers drive them without a tree (25 gates, 75 tree buffers), window hold buffers 181 to 1 a tile, hold buffers 836 to 673; with the threshold step and release 1.1's top: partial 68.94% at TT and 69.81% at SS, workload 85.509 and 71.194 mW; sign-off timing FAIL on clock slew at TT (81.7 ps on 6 readback-select pins, limit 60)",11,"24,060",,,25.1,0,9.3,,,window_hold_1.rst
 tile_threshold_2,ffe_tile,"ECO, final and view stages on full_build_2's routed tile with the threshold step taking every cell with 25 ps of room (7,184 cells a tile, 465 of them flops); sign-off timing PASS; with release 1.1's top: partial-load ratio 69.58% at TT and 70.42% at SS (FAIL), workload 86.325 mW at TT and 70.273 mW at SS; SLVT 3.8% of the tile",11,"24,298",3213.7,60.9,22.7,0,6.3,,,tile_threshold_2.rst
 lane_route_17,ffe_lane,"ECO and final stages of lane_route_16 again with the round on 8 threads: clean-up routes 2, 4, 6 and 8 violations (not converging); sign-off timing PASS (setup +11.0 ps SS, hold +7.4 ps FF, port skew 36.7 ps, clock slew 50.2 ps TT); 1,786 hold buffers; flat timing of the clk registers 378.9 to 425.6 ps at SS and 215.2 to 258.0 ps at FF; utilization 48.6%",11,"13,355",1954.1,48.6,11.0,0,7.4,0,8,lane_route_17.rst
+power_combined_1,both,"power ratios of lane_route_17's top with tile_threshold_2's tile (trial, the top's route ends with 8 violations): partial-load ratio 69.74% at TT and 70.39% at SS (FAIL), idle 5.8% and 8.2%; workload 86.024 mW at TT and 70.146 mW at SS",11,"207,739",,,,,,,,power_combined_1.rst

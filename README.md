@@ -103,6 +103,12 @@ release 1.1:
   86.325 mW at TT and 70.273 mW at SS (89.702 and 77.846 in release 1.1),
   and the partial-load ratio is 69.58% at TT and 70.42% at SS.
 
+With both new levels together (`runs/power_combined_1.rst`, a trial on the
+top of `lane_route_17`), the workload draws 86.024 mW at TT and 70.146 mW
+at SS, and the partial-load ratio is 69.74% at TT and 70.39% at SS: the
+new top's gate copies and delay cells take back at TT what its removed hold
+buffers saved.
+
 A trial that clocked the tile's window registers straight from their gates
 removed 181 hold buffers a tile but broke the clock slew limit and was
 taken out again (`runs/window_hold_1.rst`). What stays open for the
