@@ -569,7 +569,7 @@ delay cell 1.76 uW at TT).
        and 18.4 ps for the wires (``clock_plan_2``)
    * - R34
      - A memory 30 ps ahead of its feeding branch at SS is about 15 ps
-       ahead at FF, since the lead is made of delay cells (FF over SS
+       ahead at FF, since the memory's lead is made of delay cells (FF over SS
        0.498), while the memory's 50 ps hold time comes from its
        typical-only view and does not scale. On the placement at FF with
        no skew, 35 of the 168 memory input pins have negative hold slack,
@@ -579,14 +579,14 @@ delay cell 1.76 uW at TT).
        8.2 ps at no skew, and with that branch up to 50 ps ahead of the
        ``sign_capture`` branch it reads 8.2 + (30 - 50) x 0.5 = -1.8 ps.
      - minor
-     - Size the lead from hold at FF (about 32 ps at FF, about 65 ps at
+     - Size the memory's lead from hold at FF (about 32 ps at FF, about 65 ps at
        SS), or keep 30 ps and budget about 50 hold buffers on memory pins,
        and state the memory's lead against every branch that drives its
        pins.
      - flat hold at FF at every memory pin, each memory's clock arrival
        against every driving register (estimates, typical-only memory
        model)
-     - fixed in the plan by the second way: the lead stays 30 ps at SS
+     - fixed in the plan by the second way: the memory's lead stays 30 ps at SS
        with a budget of 60 hold buffers on memory pins; 44 at the tree
        stage, 45 routed (``lane_route_16``, estimates)
    * - R35
@@ -599,8 +599,8 @@ delay cell 1.76 uW at TT).
        unless the hold buffers on it (``hold4050`` to ``hold4052``,
        114.7 ps) go. ``addr_in[1]`` falls from 84.8 to about 18.8 ps.
      - serious
-     - Take the move from the current build, not from the lead, and
-       recompute setup into the memory pins at SS with the lead and the
+     - Take the move from the current build, not from the memory's lead, and
+       recompute setup into the memory pins at SS with that lead and the
        memory hold buffers that remain; if a path stays short, move the
        logic of ``u_crossing.ready`` or register the address beside the
        memories.
