@@ -231,9 +231,9 @@ NumPy.
     make tile-leakage-trial lane-leakage-trial  # threshold-swap trial netlists (runs/leakage_1.rst), not in the flow
     python3 model/gen_cases.py  # regenerate the bench cases from the model
 
-`make test` took 14.2 minutes on a clean checkout of `8183ea9` (CI, 9 of
-9 passed, with an 8-thread route running beside it), the top starting from
-the tile's floorplan views (`views_floorplan`) while the tile places. `make signoff NUM_CORES=8`
+`make test` took 12.4 minutes on a clean checkout of `d2e486f` (CI, 9 of
+9 passed), the top starting from the tile's floorplan views
+(`views_floorplan`) while the tile places. `make signoff NUM_CORES=8`
 took 213 minutes in a clean checkout of the release 1.0 flow
 (`runs/full_build_1.rst`): the tile to its views 48 minutes, the top to
 GDS 68, the tile's `signoff run` 12 minutes, the top's 23, and the own
