@@ -50,7 +50,8 @@
       "+test=freeze",
       "+test=gaps",
       "+test=extremes",
-      "+test=tap_hold"
+      "+test=tap_hold",
+      "+test=rst_select"
     ]
   },
   "spec": "doc/spec.rst",

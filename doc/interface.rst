@@ -714,11 +714,13 @@ Ring frames and resets
    * - frame during ``rst_n``
      - forwarded and served, registers kept. A write to registers 0 to 9
        is applied and carried by the first transfer after the release. A
-       write to register 10 is dropped while status bit 4 reads 1
+       write to register 10 is dropped while status bit 4 reads 1, and
+       register 11 then reads 0 with bit 2 set and bit 5 clear, as after
+       an abandoned readback
    * - frame in the first ring cycle after ``rst_n`` is released
      - forwarded and served. Status bit 4 still reads 1, because the ring
        needs at least two further ring edges to see the release, so a
-       write to register 10 is still dropped
+       write to register 10 is still dropped, with the same outcome
    * - frame while the compute domain has entered reset but status bit 4
        does not yet show it (up to three ring cycles)
      - forwarded and served. Bits 0 and 3 may report a transfer as complete

@@ -1499,7 +1499,8 @@ Ring side, at each ring edge:
        if r_rclk:
            req <= 0, ack1 <= 0, ack2 <= 0, busy <= 0, loaded <= 0, dirty <= 1
            rreq <= 0, rack1 <= 0, rack2 <= 0, rbusy <= 0, rsettle <= 0
-           if rbusy: rb_data <= 0, rb_refused <= 1, rb_complete <= 0
+           if rbusy or write to register 10:
+               rb_data <= 0, rb_refused <= 1, rb_complete <= 0
            (a write to register 10 is dropped)
        else:
            ack1 <= ack; ack2 <= ack1; rack1 <= rack; rack2 <= rack1

@@ -832,8 +832,8 @@ class FfeLane:
         if r_rclk:
             self.req = self.ack1 = self.ack2 = self.busy = self.loaded = 0
             self.dirty = 1
-            # a readback in flight is abandoned, also after its arrival
-            if self.rbusy:
+            # a readback in flight is abandoned, also after its arrival, and so is a dropped select
+            if self.rbusy or write_select:
                 self.reg_rb_data = 0
                 self.reg_rb_known = True
                 self.rb_refused = 1

@@ -122,6 +122,7 @@ class Bench:
         self.accepted = []
         self.marks = {}
         self.pick = None
+        self.release_row = None
 
         # what the model did, for the generator's own checks
         self.row_symbol = {}
@@ -158,6 +159,8 @@ class Bench:
             raise RuntimeError(f"{self.name}: row {self.row} is already past the planned row {self.row + count}")
         for _ in range(count):
             k = self.row
+            if k == self.release_row:
+                self.rst_n = 1
             if k % 8 == 0:
                 if self.frames:
                     item = self.frames.popleft()
@@ -650,6 +653,98 @@ def readback_after_reset(bench, kind, start, answer, status):
     return "abandoned after a cleared arrival"
 
 
+def read_after_select(bench, select):
+    # the documented readback steps from the select write on
+    written = bench.write(REG_SELECT, select)
+    bench.wait(written, "on")
+    while True:
+        status = bench.status("on")
+        if status is not None and not status & 2:
+            break
+    data = bench.wait(bench.read(REG_RB_DATA), "on")
+    if data is None:
+        raise RuntimeError(f"{bench.name}: unchecked register 11 after the select at row {written.row}")
+    return written.row // 8, data & 0xFFFF, status
+
+
+def run_rst_select(bench):
+    ring_in_reset = {}
+
+    def note(k):
+        if (k + 1) % 8 == 0:
+            ring_in_reset[(k + 1) // 8] = not bench.model.p2
+
+    def check_dropped(edge, before, previous, data, status, seen):
+        if before is None or before & 0x12 != seen or not ring_in_reset[edge]:
+            raise RuntimeError(f"{bench.name}: select at ring edge {edge} not written as planned")
+        if previous.status & 4 or (data, status & 0x24) != (0, 0x04):
+            raise RuntimeError(f"{bench.name}: select dropped at ring edge {edge} left {data:04x}, "
+                               f"status {status:02x}")
+
+    def check_pulse(low):
+        levels = [(bench.stim[k] >> 259) & 1 for k in range(low - 1, low + RST_N_MIN + 1)]
+        if levels != [1] + [0] * RST_N_MIN + [1]:
+            raise RuntimeError(f"{bench.name}: rst_n from row {low} not low for exactly {RST_N_MIN} rows")
+
+    bench.watch = note
+    start_traffic(bench, rounds=1)
+    dropped = 0
+
+    # rst_n first seen by the ring at the edge of the select, after a status read with bits 1 and 4 at 0
+    previous = None
+    for phase, sub in enumerate((0, 5, 9, 14, 18, 23, 27, 31)):
+        if phase % 2 == 0:
+            previous = bench.readback(round_count_select(), "on")
+        bench.align("on")
+        edge = bench.row // 8 + 4
+        low = 8 * edge - 25 + phase
+        bench.tick(low - bench.row, adc="on")
+        bench.rst_n = 0
+        bench.release_row = low + RST_N_MIN
+        bench.tick(8 * (edge - 2) + 1 - bench.row, adc="on")
+        before = bench.status("on")
+        taken, data, status = read_after_select(bench, integrator_select(sub, PRE))
+        if taken != edge or ring_in_reset[edge - 1]:
+            raise RuntimeError(f"{bench.name}: the ring saw rst_n before ring edge {edge}")
+        check_dropped(edge, before, previous, data, status, 0x00)
+        dropped += 1
+
+        # repeated once bit 4 has read 1 and then 0
+        bench.wait_ready("on")
+        check_pulse(low)
+        previous = bench.readback(integrator_select(sub, PRE), "on")
+        if previous.status & 4:
+            raise RuntimeError(f"{bench.name}: repeated readback of sub-channel {sub} refused")
+
+    # select in the first ring cycles after the release, with status bit 4 still at 1
+    for phase, sub in enumerate((2, 7, 11, 16, 20, 25, 28, 30)):
+        previous = bench.readback(integrator_select(sub, PRE), "on")
+        bench.align("on")
+        low = bench.row + 16 + phase
+        bench.tick(low - bench.row, adc="on")
+        bench.rst_n = 0
+        release = low + RST_N_MIN
+        bench.release_row = release
+
+        # first frame after the release, and the ring edge that first sees the release
+        first = -(-release // 8)
+        clear = -(-(release + 2) // 8) + 2
+        edge = first if phase % 2 == 0 else clear - 1
+        bench.tick(8 * (edge - 2) + 1 - bench.row, adc="on")
+        before = bench.status("on")
+        taken, data, status = read_after_select(bench, integrator_select(sub, PRE))
+        check_dropped(edge, before, previous, data, status, 0x10)
+        dropped += 1
+        bench.wait_ready("on")
+        check_pulse(low)
+        if taken != edge or edge < first or not ring_in_reset[clear - 1] or ring_in_reset[clear]:
+            raise RuntimeError(f"{bench.name}: the ring did not see the release of row {release} at ring edge {clear}")
+
+    bench.tick(64, adc="on")
+    bench.drain()
+    return {"dropped_selects": dropped}
+
+
 def run_ring(bench):
     bench.power_up()
 
@@ -1118,6 +1213,7 @@ RUNS = {
     "gaps": (run_gaps, 20, SHORT_REACH),
     "extremes": (run_extremes, 21, SHORT_REACH),
     "tap_hold": (run_tap_hold, 24, SHORT_REACH),
+    "rst_select": (run_rst_select, 25, SHORT_REACH),
 }
 
 

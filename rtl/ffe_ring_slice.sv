@@ -309,10 +309,11 @@ module ffe_ring_slice
     end
   end
 
-  // an abandoned readback leaves 0 with the refused bit
+  // an abandoned readback, and a select write dropped while the ring sees
+  // the compute reset, leave 0 with the refused bit
   ffe_clock_gate u_return_gate (
     .clk        (ring_clk),
-    .enable     (readback_return || (r_rclk && rbusy) || r_rst),
+    .enable     (readback_return || (r_rclk && (rbusy || (write_strobe && address == ADDRESS_SELECT))) || r_rst),
     .test_enable(scan_en),
     .gated_clk  (return_clk)
   );
