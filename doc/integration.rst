@@ -289,7 +289,7 @@ readback crosses back as a held result with an acknowledge toggle. Both
 toggles and both reset states pass two-flop synchronizers. The constraints
 bound every crossing path to 1,000 ps with ``set_max_delay
 -ignore_clock_latency`` and remove its hold check. The lane needs no
-relation between the two clocks.
+phase relation between the two clocks.
 
 Resets
 ------
@@ -328,7 +328,8 @@ that sees ``rst_n`` high.
    * - first cycle of service
      - the first ``adc_valid`` accepted is at edge ``s + 10``, where ``s``
        is the start of the first configuration transfer after the ring sees
-       the release; status bit 3 reads 1 from then on
+       the release; status bit 3 reads 1 once the ring has seen the transfer
+       complete, a few ring cycles after ``s + 10``
      - the first ring frame is registered at the third ``ring_clk`` edge
        that sees the pin high; ``clk`` traffic continues throughout
 

@@ -202,7 +202,7 @@ decisions and error signs after edge ``e + 4``. A configuration write seen
 at edge ``e`` takes effect at that edge. An update beat seen at edge ``e`` is
 registered at the tile's north edge and moves the integrators at edge
 ``e + 1``. A moved integrator
-is first used by the product registers at edge ``e + 1``. ``rb_data`` is
+is first used by the product registers at edge ``e + 2``. ``rb_data`` is
 registered at every edge from the integrator that the readback select held
 before that edge, and it is 0 for a tap number of ``TAPS`` or more.
 
@@ -272,6 +272,10 @@ Modes
      - 100 MHz
      - high
 
+In ``func`` only the rated 125 MHz of ``ring_clk`` is supported, at any
+phase against ``clk``, because the minimum reset lengths (see `Resets`_)
+are derived for that frequency.
+
 ``scan_en`` is held low in ``func``, where ``scan_in`` is ignored and
 ``scan_out`` shows the last flop of each chain, with its output delay
 guaranteed only in ``shift``. While ``scan_en`` is high,
@@ -299,7 +303,9 @@ accepted cycle are on ``dec_data`` with ``dec_valid`` high after edge
 therefore 8 cycles against the limit of 11, and the block takes and returns
 32 symbols in every cycle with no gap needed. ``dec_valid`` after edge
 ``m + 7`` is high when cycle ``m`` was accepted and no reset intervened, and
-low otherwise. ``dec_data`` holds its last value while ``dec_valid`` is low.
+low otherwise. ``dec_data`` holds its last value while ``dec_valid`` is low,
+apart from a compute reset. With ``rst_n`` seen low at edge ``e0``,
+``dec_data`` reads 0 after edge ``e0 + 2``.
 In the testbench, whose inputs of row ``k`` are seen at edge ``k + 1``, the
 decisions of row ``k`` are checked in row ``k + 9``.
 
@@ -486,6 +492,8 @@ Bits 15..14 of the readback select choose the source.
      - 0
      - ``0xC000``
 
+Other bits of the select are ignored.
+
 .. list-table::
    :header-rows: 1
 
@@ -644,7 +652,9 @@ Resets
 for at least 4 ``ring_clk`` cycles. The two may be asserted and released in
 any order. Each pin is seen by its own domain two edges later, and each
 domain sees the other's reset state two or three of its own edges after
-that.
+that. ``ring_clk`` must run while ``rst_n`` is low, so that the ring sees
+every compute reset. It may stop at other times, and a transfer or
+readback in flight then completes once the clock runs again.
 
 .. list-table::
    :header-rows: 1
@@ -655,8 +665,8 @@ that.
    * - ``rst_n`` seen low at ``clk`` edge ``e0``
      - compute registers reset from edge ``e0 + 2``, the adaptation engine
        from ``e0 + 3`` and the tile state from ``e0 + 5``, ``dec_valid`` low
-       after ``e0 + 2``, samples ignored, engine stopped, taps, round count
-       and shadows at reset values
+       and ``dec_data`` at 0 after edge ``e0 + 2``, samples ignored, engine
+       stopped, taps, round count and shadows at reset values
      - frames forwarded and served, registers kept, status bit 4 reads 1
        and any transfer or readback in flight is abandoned once the ring
        sees the reset

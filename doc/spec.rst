@@ -487,6 +487,8 @@ decisions once after D1, next to the memories, so both sides move by one
 cycle and the distance ``LC = 5`` between them is unchanged. Buffers 1 to 3
 are written with the same row, ``LC`` edges after every buffer-0 write, also
 when the engine stops in between. Only ``rst_n`` cancels these writes.
+With ``rst_n`` seen low at edge ``e0``, a write due at edge ``e0 + 2``
+still lands, and later ones are cancelled.
 These capture registers load only for rows that are then written, which
 saves power and changes no row.
 
@@ -1527,7 +1529,8 @@ Compute side, at each ``clk`` edge:
        every compute register to its reset value (ready <= 0)
    elif c_rring:
        req1, req2, ack, rreq1, rreq2, rack <= 0; transfer and readback
-       sequences idle; cfg_valid <= 0; shadows, ready and traffic kept
+       sequences idle; cfg_valid <= 0, apart from the tile freeze write
+       of a loaded freeze shadow; shadows, ready and traffic kept
    else:
        req1 <= req; req2 <= req1; rreq1 <= rreq; rreq2 <= rreq1
        transfer start at s: idle and req2 != ack

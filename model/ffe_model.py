@@ -466,8 +466,7 @@ class FfeLane:
                 self.stale_errors.append((self.edge, row))
             for buffer, value in zip((1, 2, 3), words):
                 self.mem[buffer][row] = value
-                # a write at a reset edge is left undefined rather than guessed
-                self.mem_known[buffer][row] = not c_rst
+                self.mem_known[buffer][row] = True
             if row == ROWS - 1:
                 self.block_flag = 1
 
