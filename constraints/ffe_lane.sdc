@@ -21,10 +21,10 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode
-if {$mode eq "shift"} {
-  # shift: scan_en high selects the scan inputs of every flop and opens every clock gate
-  set_case_analysis 1 [get_ports scan_en]
-} else {
+# scan_en is left free in shift, because the timer passes no clock edge
+# through a clock gate whose SE pin is held at 1; every register is then
+# timed on both its inputs, and scan_en itself to every SE pin
+if {$mode ne "shift"} {
   # functional: scan_en low keeps the scan inputs out of every path
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -129,8 +129,8 @@ if {$mode ne "shift"} {
 # value whatever the select holds. A path from the select to the result
 # therefore has two periods; tb/readback_cycles_check.sv, bound into every
 # run of scripts/rtl_checks.sh, fails any run in which the result loads one
-# edge after the select. The functional mode alone: in the shift mode every
-# register takes its scan input
+# edge after the select. The functional mode alone: the shift mode's period
+# of 10 ns holds the path in one cycle
 if {$mode ne "shift"} {
   set readback_select [get_cells {u_crossing.selected*}]
   set readback_result [get_cells {u_crossing.readback_result* u_crossing.readback_complete$*}]

@@ -18,10 +18,10 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # mode
-if {$mode eq "shift"} {
-  # shift: scan_en high selects the scan inputs of every flop and opens every clock gate
-  set_case_analysis 1 [get_ports scan_en]
-} else {
+# scan_en is left free in shift, because the timer passes no clock edge
+# through a clock gate whose SE pin is held at 1; every register is then
+# timed on both its inputs, and scan_en itself to every SE pin
+if {$mode ne "shift"} {
   # functional: scan_en low keeps the scan inputs out of every path
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -50,7 +50,9 @@ set_output_delay {*}$outside -max [expr {0.65 * $period}] $decisions
 set_output_delay {*}$outside -min 0 $decisions
 
 # configuration and tap updates, from top registers over the north channel
-# the tile needs most of the cycle here: an update reaches every integrator adder
+# upd_valid and upd_tap reach all eight tiles on shared nets; in the tile the
+# pins pass the tap and address decoders and the beat gate's enable to the
+# registers at the north edge, which take the rest of the cycle
 set control [get_ports {cfg_valid cfg_addr[*] cfg_data[*] upd_valid upd_tap[*] upd_dir[*]}]
 set_input_delay {*}$outside -max [expr {0.4 * $period}] $control
 set_input_delay {*}$outside -min 0 $control

@@ -114,8 +114,8 @@ derated setup and hold arcs and no output load in the arrivals, so the
 top's flow and its sign-off run use the same tile arcs that the hand-off
 views carry. The kit has one set of extraction rules, so the three SPEF
 files of a level carry the same values. The flow's own ``6_final.sdc`` is
-not handed off, because it holds a false path on ``scan_en`` that only its
-timing repair uses.
+not handed off, because it holds a setup false path on ``scan_en`` that
+only its timing repair uses.
 
 Outline and pins
 ----------------
@@ -186,7 +186,11 @@ no driver, so the integrator's own driver and load apply.
      - ``ring_clk``
      - output 3.6 ns (45%) max, 0 min
      - 40%
-   * - ``scan_en``, ``scan_in[17:0]``, ``scan_out[17:0]``
+   * - ``scan_en``
+     - ``clk``
+     - held low, not timed
+     - input 40% max, 0 min, to every scan flop and clock gate SE pin
+   * - ``scan_in[17:0]``, ``scan_out[17:0]``
      - ``clk``
      - 40%; setup of ``scan_in[15:0]`` into the tiles and of every
        ``scan_out`` is timed in ``shift`` only
@@ -340,8 +344,13 @@ in flight, which the master sees in the status register.
 Scan
 ----
 
-``scan_en`` is held low in ``func`` and high in ``shift``. It selects the
-scan input of every flop and opens every clock gate. The scan flop has
+``scan_en`` is low in ``func`` and high while the chains shift. It
+selects the scan input of every flop and opens every clock gate. The
+``func`` constraints hold it low. The ``shift`` constraints leave it free,
+because the timer passes no clock edge through a clock gate whose SE pin
+is held at 1, so every register is timed on both its inputs at 100 MHz,
+and ``scan_en`` itself is timed to every SE pin, which covers the
+transitions between shift and capture. The scan flop has
 only an inverted output, so a chain of odd length (each tile's chain of 917
 flops, and the ring chain) shifts its data out inverted, and a chain of even
 length shifts it out true.

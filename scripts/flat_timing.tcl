@@ -162,28 +162,6 @@ if {$mode ne "shift"} {
   puts "flat $session: func-mode setup false from [llength $chain_inputs] chain inputs through [llength $tile_scan_pins] tile scan pins"
 }
 
-# OpenSTA passes no edge through an ICG whose SE is held at 1, which would
-# leave every gated register untimed in shift. scan_en is held at the scan
-# flops' SE pins instead, and the gates' SE pins are left free with their
-# checks off, since scan_en stays still throughout shift.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set select {}
-  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
-  foreach inst [all_registers -cells] {
-    if {[string match SDF* [get_property $inst ref_name]]} {
-      foreach pin [get_pins -of_objects $inst] {
-        if {[get_property $pin lib_pin_name] eq "SE"} {
-          lappend select $pin
-        }
-      }
-    }
-  }
-  set_case_analysis 1 $select
-  set_disable_timing -from CLK -to SE $gates
-  puts "flat $session: scan_en held at [llength $select] scan flop SE pins, [llength $gates] clock gates left open"
-}
-
 # added uncertainty for the failing case
 if {[info exists ::env(FLAT_EXTRA_UNCERTAINTY)] && $::env(FLAT_EXTRA_UNCERTAINTY) ne ""} {
   set extra $::env(FLAT_EXTRA_UNCERTAINTY)
@@ -220,6 +198,44 @@ foreach {side label} {max setup min hold} {
   }
   report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -format end
   report_checks -path_delay $side -format full_clock_expanded -fields {fanout cap slew} -digits 1
+}
+
+# scan_en in shift, to the SE pin of every scan flop and clock gate, top
+# and tiles; a pin that scan_en reaches without a check is a miss
+if {$mode eq "shift"} {
+  set enables {}
+  foreach inst [get_cells -hierarchical -filter "ref_name =~ SDF*||ref_name =~ ICG*" *] {
+    lappend enables [get_pins -of_objects $inst -filter "lib_pin_name == SE"]
+  }
+  set enables [concat {*}$enables]
+  set untimed {}
+  set worst(max) ""
+  set worst(min) ""
+  foreach pin $enables {
+    foreach side {max min} {
+      set slack [get_property $pin slack_$side]
+      if {![string is double -strict $slack] || abs($slack) > 1e9} {
+        lappend untimed [get_full_name $pin]
+        break
+      }
+      if {$worst($side) eq "" || $slack < $worst($side)} {
+        set worst($side) $slack
+      }
+    }
+  }
+  if {![llength $enables]} {
+    lappend misses "no SE pin found"
+  } elseif {[llength $untimed]} {
+    lappend misses "[llength $untimed] of [llength $enables] SE pins untimed, first [lrange $untimed 0 2]"
+  } else {
+    puts "flat $session: scan_en to [llength $enables] SE pins, setup $worst(max) ps, hold $worst(min) ps"
+    foreach side {max min} {
+      if {$worst($side) < 0} {
+        lappend misses "scan_en slack_$side $worst($side) ps"
+      }
+    }
+    report_checks -from [get_ports scan_en] -path_delay min_max -format full_clock_expanded -fields {fanout cap slew} -digits 1
+  }
 }
 
 # paths across the tile boundary, both ways; the worst 1,000 endpoints of

@@ -368,7 +368,7 @@ if {[info exists eco_threshold_room]} {
   }
 
   # candidates, most setup slack first and by name among equals
-  # scan_en reaches every flop, but sign-off holds it in each mode
+  # scan_en reaches every flop, and its setup is timed at the shift clock alone
   set functional_inputs {}
   foreach port [all_inputs -no_clocks] {
     if {[get_full_name $port] ne "scan_en"} {

@@ -4,15 +4,15 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 
-# sign-off holds scan_en by case analysis in each mode, which hides its net
-# from repair, so the flow frees it from here on: its tree is then buffered,
-# and shift paths get hold repair with the functional ones
+# the functional SDC holds scan_en low, which hides its net from repair, so
+# the flow frees it from here on: its tree is then buffered, and the shift
+# paths and scan_en itself get hold repair with the functional ones
 unset_case_analysis [get_ports scan_en]
 
-# the enable changes only between shift and capture, and sign-off times it in
-# the shift mode at 10 ns, so the flow, which times one mode at 1 ns, keeps
-# it for slew, capacitance and fanout repair alone
-set_false_path -from [get_ports scan_en]
+# scan_en changes only between shift and capture, and sign-off times its
+# setup in the shift mode at 10 ns, so the flow, which times one mode at
+# 1 ns, takes it out of setup repair alone
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # clock gate drive

@@ -10,6 +10,10 @@ read_db $::env(VIEW_SOURCE)
 # own load axis, where the top adds its real load again
 set ::env(TIMING_VIEW) 1
 read_sdc $::env(SDC_FILE)
+
+# scan_en is freed, so that the view carries its checks and the shift paths
+# for the top's shift mode; the top holds it low in the functional mode
+unset_case_analysis [get_ports scan_en]
 set_load 0 [all_outputs]
 source $::env(PLATFORM_DIR)/setRC.tcl
 

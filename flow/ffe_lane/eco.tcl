@@ -232,7 +232,7 @@ if {![llength [info procs orfs_read_spef]]} {
       read_sdc $::env(PROJECT_SDC)
       set_propagated_clock [all_clocks]
       unset_case_analysis [get_ports scan_en]
-      set_false_path -from [get_ports scan_en]
+      set_false_path -setup -from [get_ports scan_en]
       puts "eco: $::env(PROJECT_SDC) read again on the extracted parasitics"
     }
   }

@@ -9,8 +9,9 @@ include $(PROJECT_ROOT)/flow/common/asap7.mk
 include $(PROJECT_ROOT)/flow/ffe_tile/rtl.mk
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/,$(ffe_tile_rtl))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/ffe_tile.sdc
-# ABC sees no port delays, so it is given the 600 ps that the update ports
-# leave after their 400 ps budget; at 1000 ps it maps that path for area
+# ABC sees no port delays, so it is given the 600 ps that the control ports
+# leave after their 400 ps budget; at 1000 ps it maps their decoders ahead of
+# the north-edge registers for area
 export ABC_CLOCK_PERIOD_IN_PS = 600
 export POST_SYNTH_TCL = $(PROJECT_ROOT)/flow/ffe_tile/synth.tcl
 
