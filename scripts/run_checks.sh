@@ -49,11 +49,14 @@ tile_place() {
 }
 step_bg tile_place_checks tile_place
 step lane_synth make NUM_CORES=4 TILE_VIEW_SOURCE=floorplan lane-synth
-step_bg lane_early signoff run signoff/ffe_lane.toml -j 2 -D tile_views=views_floorplan --early build/ffe_lane/synth/1_synth.v --out "$out/lane_early"
 step lane_floorplan_check make NUM_CORES=4 TILE_VIEW_SOURCE=floorplan lane-check
+
+# the top's early check reads the placed top, whose chains are stitched and
+# whose exceptions name the flops that the scan swap made
+step lane_early signoff run signoff/ffe_lane.toml -j 4 -D tile_views=views_floorplan --early build/ffe_lane/place/3_place.odb --out "$out/lane_early"
 wait
 
-for name in lane_function tile_function tile_place_checks lane_early; do
+for name in lane_function tile_function tile_place_checks; do
   rc=$(cat "$out/$name.rc" 2>/dev/null || echo 1)
   if [ "$rc" = 0 ]; then
     passed=$((passed + 1))
