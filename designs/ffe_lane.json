@@ -50,8 +50,7 @@
       "+test=freeze",
       "+test=gaps",
       "+test=extremes",
-      "+test=tap_hold",
-      "+test=rst_select"
+      "+test=tap_hold"
     ]
   },
   "spec": "doc/spec.rst",

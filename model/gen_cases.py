@@ -501,8 +501,9 @@ def run_rst_compute(bench):
     compute_reset_in_traffic(bench, frame(0, 1, REG_TH0 + 1, 32))
     bench.readback(integrator_select(12, 2), "on")
     bench.tick(ROUND, adc="on")
+    dropped = dropped_selects(bench)
     bench.drain()
-    return {"taps_after_reset": [f"{value & 0xFFFF:04x}" for value in reset_taps]}
+    return {"taps_after_reset": [f"{value & 0xFFFF:04x}" for value in reset_taps], "dropped_selects": dropped}
 
 
 def run_rst_ring(bench):
@@ -667,7 +668,7 @@ def read_after_select(bench, select):
     return written.row // 8, data & 0xFFFF, status
 
 
-def run_rst_select(bench):
+def dropped_selects(bench):
     ring_in_reset = {}
 
     def note(k):
@@ -687,7 +688,6 @@ def run_rst_select(bench):
             raise RuntimeError(f"{bench.name}: rst_n from row {low} not low for exactly {RST_N_MIN} rows")
 
     bench.watch = note
-    start_traffic(bench, rounds=1)
     dropped = 0
 
     # rst_n first seen by the ring at the edge of the select, after a status read with bits 1 and 4 at 0
@@ -741,8 +741,8 @@ def run_rst_select(bench):
             raise RuntimeError(f"{bench.name}: the ring did not see the release of row {release} at ring edge {clear}")
 
     bench.tick(64, adc="on")
-    bench.drain()
-    return {"dropped_selects": dropped}
+    bench.watch = None
+    return dropped
 
 
 def run_ring(bench):
@@ -1213,7 +1213,6 @@ RUNS = {
     "gaps": (run_gaps, 20, SHORT_REACH),
     "extremes": (run_extremes, 21, SHORT_REACH),
     "tap_hold": (run_tap_hold, 24, SHORT_REACH),
-    "rst_select": (run_rst_select, 25, SHORT_REACH),
 }
 
 
