@@ -118,9 +118,17 @@ if {![llength [info procs eco_repair_timing]]} {
 # round 2 (M3 spacing between a signal net and a VSS strap at the west
 # edge), which sign-off's routing check failed on; up to three rounds now
 # run while violations remain, each about 8 minutes.
+#
+# In lane_route_16 and lane_route_17 each clean-up route freed only the two
+# nets that the report named; the router's first pass of an incremental
+# route routes only unrouted nets around the rest, and each round ended
+# with two violations more than it began. A clean-up round therefore frees
+# every net whose guides come within 1 um of a violation as well, and runs
+# two passes more, in which the router may move the nets beside them.
 set eco_route_passes 5
-set eco_clean_passes 3
+set eco_clean_passes 5
 set eco_clean_rounds 3
+set eco_clean_window 1.0
 # violations of a detailed route report: {count nets boxes}, with boxes a
 # list of {layer xmin ymin xmax ymax} in um
 proc drc_report_violations {report} {
@@ -188,7 +196,43 @@ if {![llength [info procs orfs_detailed_route]]} {
       if {$count == 0} {
         break
       }
+      file copy -force $report $report.$round
       set cleared 0
+
+      # every signal net with a guide within the window of a violation is
+      # routed again with the nets that the report names, so that the
+      # router can move the neighbours too
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      set window [expr {round($::eco_clean_window * $dbu)}]
+      set areas {}
+      foreach box $boxes {
+        lassign $box layer x0 y0 x1 y1
+        lappend areas [list [expr {round($x0 * $dbu) - $window}] [expr {round($y0 * $dbu) - $window}] \
+          [expr {round($x1 * $dbu) + $window}] [expr {round($y1 * $dbu) + $window}]]
+      }
+      set neighbours 0
+      foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+          continue
+        }
+        foreach guide [$net getGuides] {
+          set rect [$guide getBox]
+          set hit 0
+          foreach area $areas {
+            lassign $area ax0 ay0 ax1 ay1
+            if {[$rect xMin] <= $ax1 && [$rect xMax] >= $ax0 && [$rect yMin] <= $ay1 && [$rect yMax] >= $ay0} {
+              set hit 1
+              break
+            }
+          }
+          if {$hit} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+            incr neighbours
+            break
+          }
+        }
+      }
       foreach name $names {
         # the database keeps the netlist's escaped brackets, which the
         # report may or may not print
@@ -207,7 +251,7 @@ if {![llength [info procs orfs_detailed_route]]} {
           incr cleared
         }
       }
-      puts "eco: clean-up $round: $count violations, $cleared of their nets lose their wires and are routed again"
+      puts "eco: clean-up $round: $count violations, $cleared nets lose their wires and are routed again, $neighbours of them by their guides within $::eco_clean_window um"
       if {!$cleared} {
         break
       }
