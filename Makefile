@@ -79,7 +79,7 @@ $(eval $(call stage,ffe_tile,route,grt, \
 # repair round on the routed tile; it writes the finish step's input
 # (6_1_fill), so the final stage starts at its report
 $(eval $(call stage,ffe_tile,eco,route, \
-  $(tile_config) flow/ffe_tile/eco.tcl flow/common/eco.tcl flow/common/eco_extract.tcl, \
+  $(tile_config) flow/ffe_tile/eco.tcl flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/route_cleanup.tcl, \
   run RUN_SCRIPT=$(CURDIR)/flow/ffe_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco, \
   6_1_fill.odb 6_1_fill.sdc))
 

@@ -106,11 +106,48 @@ if {$::env(USE_FILL)} {
   error "eco: USE_FILL is set, but the finish stage's density fill does not run after the ECO"
 }
 
+# violations that the route stage left
+source [file join [file dirname [file normalize [info script]]] route_cleanup.tcl]
+foreach {name value} {eco_clean_passes 5 eco_clean_rounds 3 eco_clean_window 1.0} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $route_report]} {
+  error "eco: no violation report of the route stage ($route_report)"
+}
+set route_violations [lindex [drc_report_violations $route_report] 0]
+puts "eco: the route stage left $route_violations detailed-route violations"
+
+proc eco_route_args {} {
+  set route_args [eco_route_args]
+  return $route_args
+}
+
 # a database with nothing failing is kept as it was routed
-if {!$failing_setup && !$failing_hold && !$failing_electrical} {
+if {!$failing_setup && !$failing_hold && !$failing_electrical && !$route_violations} {
   puts "eco: nothing fails, the routed database is kept as it is"
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+} elseif {!$failing_setup && !$failing_hold && !$failing_electrical} {
+  # timing holds, so only the nets at the violations are routed again, with
+  # the cells and the other wires left as they are
+  file copy -force $route_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  set route_command [expr {[llength [info procs orfs_detailed_route]] ? "orfs_detailed_route" : "detailed_route"}]
+  set drc [clean_route_violations $::env(REPORTS_DIR)/5_4_eco_drc.rpt $route_command [eco_route_args] \
+    $eco_clean_passes $eco_clean_rounds $eco_clean_window]
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+  }
+  puts "eco: $drc detailed-route violations"
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+  set spef $::env(OBJECTS_DIR)/5_4_eco_after.spef
+  file delete $spef
+  extract_corners $::env(RESULTS_DIR)/6_1_fill.odb $spef
+  report_eco after
 } else {
   remove_fillers
   source $::env(FASTROUTE_TCL)
@@ -173,11 +210,7 @@ if {!$failing_setup && !$failing_hold && !$failing_electrical} {
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-  append_env_var route_args dbProcessNode -db_process_node 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  set route_args [eco_route_args]
 
   # the router can stop on a pin without an access point (DRT-1231) on a net
   # that was not touched; that net's wires are destroyed too and the route
@@ -233,18 +266,16 @@ if {!$failing_setup && !$failing_hold && !$failing_electrical} {
     incr antenna_rounds
   }
   check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+  # a level that wraps detailed_route runs its own clean-up routes
+  if {![llength [info procs orfs_detailed_route]]} {
+    clean_route_violations $::env(REPORTS_DIR)/5_4_eco_drc.rpt detailed_route $route_args \
+      $eco_clean_passes $eco_clean_rounds $eco_clean_window
+  }
   if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
   }
-
-  set drc 0
-  set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-  foreach line [split [read $report] \n] {
-    if {[string match "violation type:*" $line]} {
-      incr drc
-    }
-  }
-  close $report
+  set drc [lindex [drc_report_violations $::env(REPORTS_DIR)/5_4_eco_drc.rpt] 0]
   puts "eco: $drc detailed-route violations"
 
   filler_placement $::env(FILL_CELLS)

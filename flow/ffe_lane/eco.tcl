@@ -112,8 +112,7 @@ if {![llength [info procs eco_repair_timing]]} {
 # the new nets tracks beside the old ones. The crossing nets are therefore
 # held from the round's repairs (below), as the global route stage holds
 # them, so that they keep the guides with which the route stage routed them
-# clean. Clean-up rounds stay for other violations; each route ends at
-# pass 3, before the stubborn tiles pass, which grew to 33 GB. In
+# clean. Clean-up rounds stay for other violations. In
 # lane_power_trial_1 the fresh route left 1 violation and its one clean-up
 # round 2 (M3 spacing between a signal net and a VSS strap at the west
 # edge), which sign-off's routing check failed on; up to three rounds now
@@ -123,40 +122,15 @@ if {![llength [info procs eco_repair_timing]]} {
 # nets that the report named; the router's first pass of an incremental
 # route routes only unrouted nets around the rest, and each round ended
 # with two violations more than it began. A clean-up round therefore frees
-# every net whose guides come within 1 um of a violation as well, and runs
-# two passes more, in which the router may move the nets beside them.
+# every net whose guides come within 1 um of a violation as well
+# (flow/common/route_cleanup.tcl), and runs five passes, in which the
+# router may move the nets beside them; the stubborn tiles passes among
+# them grew to 33 GB in lane_route_11, so the round's memory is watched.
 set eco_route_passes 5
 set eco_clean_passes 5
 set eco_clean_rounds 3
 set eco_clean_window 1.0
-# violations of a detailed route report: {count nets boxes}, with boxes a
-# list of {layer xmin ymin xmax ymax} in um
-proc drc_report_violations {report} {
-  set nets {}
-  set boxes {}
-  set count 0
-  set handle [open $report]
-  foreach line [split [read $handle] \n] {
-    if {[string match "violation type:*" $line]} {
-      incr count
-    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source [split [string trim $sources]] {
-        if {[regexp {^net:(.+)$} $source -> name]} {
-          dict set nets $name 1
-        }
-      }
-    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
-      lappend boxes [list $layer $x0 $y0 $x1 $y1]
-    } elseif {[string match "*bbox*" $line]} {
-      error "eco: unparsed line in $report: $line"
-    }
-  }
-  close $handle
-  if {[llength $boxes] != $count} {
-    error "eco: $report lists $count violations and [llength $boxes] boxes"
-  }
-  return [list $count [dict keys $nets] $boxes]
-}
+source [file join [file dirname [info script]] .. common route_cleanup.tcl]
 if {![llength [info procs orfs_detailed_route]]} {
   rename detailed_route orfs_detailed_route
   proc detailed_route {args} {
@@ -191,72 +165,7 @@ if {![llength [info procs orfs_detailed_route]]} {
     }
     puts "eco: the fresh route ends after pass $::eco_route_passes, its clean-up routes after pass $::eco_clean_passes"
     orfs_detailed_route {*}$args -droute_end_iter $::eco_route_passes
-    for {set round 1} {$round <= $::eco_clean_rounds} {incr round} {
-      lassign [drc_report_violations $report] count names boxes
-      if {$count == 0} {
-        break
-      }
-      file copy -force $report $report.$round
-      set cleared 0
-
-      # every signal net with a guide within the window of a violation is
-      # routed again with the nets that the report names, so that the
-      # router can move the neighbours too
-      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-      set window [expr {round($::eco_clean_window * $dbu)}]
-      set areas {}
-      foreach box $boxes {
-        lassign $box layer x0 y0 x1 y1
-        lappend areas [list [expr {round($x0 * $dbu) - $window}] [expr {round($y0 * $dbu) - $window}] \
-          [expr {round($x1 * $dbu) + $window}] [expr {round($y1 * $dbu) + $window}]]
-      }
-      set neighbours 0
-      foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-          continue
-        }
-        foreach guide [$net getGuides] {
-          set rect [$guide getBox]
-          set hit 0
-          foreach area $areas {
-            lassign $area ax0 ay0 ax1 ay1
-            if {[$rect xMin] <= $ax1 && [$rect xMax] >= $ax0 && [$rect yMin] <= $ay1 && [$rect yMax] >= $ay0} {
-              set hit 1
-              break
-            }
-          }
-          if {$hit} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-            incr neighbours
-            break
-          }
-        }
-      }
-      foreach name $names {
-        # the database keeps the netlist's escaped brackets, which the
-        # report may or may not print
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          set net [$block findNet [string map {"\\" ""} $name]]
-        }
-        if {$net eq "NULL"} {
-          error "eco: the violation report names net $name, which is not in the database"
-        }
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-          continue
-        }
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
-        }
-      }
-      puts "eco: clean-up $round: $count violations, $cleared nets lose their wires and are routed again, $neighbours of them by their guides within $::eco_clean_window um"
-      if {!$cleared} {
-        break
-      }
-      orfs_detailed_route {*}$args -droute_end_iter $::eco_clean_passes
-    }
+    clean_route_violations $report orfs_detailed_route $args $::eco_clean_passes $::eco_clean_rounds $::eco_clean_window
   }
 }
 

@@ -68,7 +68,7 @@ $(eval $(call stage,ffe_lane,route,grt, \
 # wires, and keeps the routed database when nothing does
 $(eval $(call stage,ffe_lane,eco,route, \
   $(lane_config) flow/ffe_lane/eco.tcl flow/ffe_lane/eco_mend.tcl flow/ffe_lane/row_crossings.tcl flow/ffe_lane/grt_tiles.tcl \
-  flow/ffe_lane/hold_repair.tcl flow/common/eco.tcl flow/common/eco_extract.tcl, \
+  flow/ffe_lane/hold_repair.tcl flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/route_cleanup.tcl, \
   run RUN_SCRIPT=$(CURDIR)/flow/ffe_lane/eco.tcl RUN_LOG_NAME_STEM=5_4_eco, \
   6_1_fill.odb 6_1_fill.sdc))
 
