@@ -85,15 +85,17 @@ Views
    * - ``LEVEL.lef``
      - abstract: signal pins, supply pins and obstructions
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - timing model of the functional mode, one corner a file
+     - timing model of both modes, one corner a file
    * - ``pin_order.txt``
      - the top's pin order, written by ``scripts/pin_order.tcl``
 
 Each timing model is written in an OpenROAD session that has only its own
 corner loaded, from the functional constraints with every
 ``set_driving_cell`` and ``set_load`` removed, so that no arc counts an
-input driver or an output load of the constraints. The top's models are
-written against the tile's hand-off models.
+input driver or an output load of the constraints, and with ``scan_en``
+left free, so that the model carries the shift paths and the checks of
+``scan_en`` for the user's shift mode. The top's models are written
+against the tile's hand-off models.
 
 The delay arcs of a model (clock to output, and the clock tree paths) are
 nominal, and the user's own 5% cell derates apply to them as to any cell.

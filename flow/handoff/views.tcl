@@ -22,6 +22,10 @@ read_spef $folder/${design}_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
+
+# scan_en is freed, so that the view carries its checks and the shift
+# paths for the user's shift mode; the functional mode holds it low there
+unset_case_analysis [get_ports scan_en]
 set_clock_latency -source 0 [all_clocks]
 report_parasitic_annotation
 set model $folder/${design}_$corner.lib
