@@ -166,7 +166,10 @@ proc ring_tree_take_down {port_net} {
         # the tiles' own trunk (flow/ffe_lane/post_cts.tcl)
         continue
       }
-      if {[string match BUF* $name] || [string match INV* $name]} {
+      if {[string match clkload* [$inst getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
+        # a dummy load that balanced the builder's tree goes with that tree
+        lappend buffers $inst
+      } elseif {[string match BUF* $name] || [string match INV* $name]} {
         set out [$inst findITerm Y]
         set onet [$out getNet]
         if {$onet ne "NULL" && [string match INV* $name]} {
