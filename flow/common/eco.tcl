@@ -121,7 +121,11 @@ set route_violations [lindex [drc_report_violations $route_report] 0]
 puts "eco: the route stage left $route_violations detailed-route violations"
 
 proc eco_route_args {} {
-  set route_args [eco_route_args]
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   return $route_args
 }
 
