@@ -100,6 +100,36 @@ foreach corner $::env(CORNERS) {
 }
 set failing_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 
+# input ports that the level names must meet a buffer alone: buffer_ports
+# skips an input under case analysis, such as scan_en, which the shift
+# mode times
+if {![info exists eco_port_buffers]} {
+  set eco_port_buffers {}
+}
+set unbuffered {}
+foreach name $eco_port_buffers {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "eco: no port $name"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend unbuffered $name
+      break
+    }
+  }
+}
+if {[llength $unbuffered]} {
+  puts "eco: ports that meet logic with no buffer between: $unbuffered"
+  set failing_electrical 1
+}
+
+# a level whose round routes every net afresh repairs slew and capacitance
+# on every round, with its margins, since every wire changes
+if {![info exists eco_repair_design_always]} {
+  set eco_repair_design_always 0
+}
+
 # the finish stage starts from this stage's database, so a density fill would
 # be skipped
 if {$::env(USE_FILL)} {
@@ -158,8 +188,20 @@ if {!$failing_setup && !$failing_hold && !$failing_electrical && !$route_violati
   global_route -start_incremental
   set before [cell_states]
 
+  # port buffers, each at its port
+  foreach name $unbuffered {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set box [$bterm getBBox]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $eco_port_buffer_cell -net [[$bterm getNet] getName] -location [list $x $y] \
+      -buffer_name ${name}_port_buffer -net_name ${name}_port_load
+    puts "eco: $eco_port_buffer_cell inserted after port $name"
+  }
+
   # repair on the extracted wires; new nets are estimated until routed
-  if {$failing_electrical} {
+  if {$failing_electrical || $eco_repair_design_always} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
   }
   if {$failing_setup} {

@@ -9,6 +9,16 @@ set eco_hold_margin 15
 set eco_slew_margin 30
 set eco_cap_margin 10
 
+# the round routes the die afresh, so it repairs slew and capacitance with
+# these margins whenever it runs: in lane_route_18 its repair ran for hold
+# alone, and the fresh route left net2506 (118 loads behind a BUFx10 in the
+# engine) at 324.5 ps at SS against 320 ps
+set eco_repair_design_always 1
+
+# scan_en meets its buffer tree through a buffer of its own (flow/common/eco.tcl)
+set eco_port_buffers {scan_en}
+set eco_port_buffer_cell BUFx4_ASAP7_75t_R
+
 # the detailed route's first pass covers the whole die, about 25 minutes of
 # the 80 that the round took on 4 threads (eco_3). On 12 threads, the fresh
 # route below (lane_route_10) kept 2 violations into the router's stubborn

@@ -304,4 +304,66 @@ proc eco_mend_hold {{faster 0}} {
   return $swapped
 }
 
-eco_mend_hold [eco_mend_setup]
+# slew mend: the round's repairs read the wires from before its fresh route,
+# which can leave a net over the kit's slew limit. In lane_route_18 the
+# fresh route left net2506 (118 loads behind one BUFx10_ASAP7_75t_L in the
+# engine) up to 324.5 ps at SS against 320 ps on 12 of its loads. The
+# driver of each net with a load over its limit takes a faster flavour,
+# with no wire changed, kept only if every hold path through it keeps the
+# hold target
+proc eco_mend_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc eco_mend_slew {} {
+  set over [sta::max_slew_violation_count]
+  puts "eco mend: $over pins over their slew limit"
+  if {!$over} {
+    return 0
+  }
+  set pins [eco_mend_slew_pins]
+  if {![llength $pins]} {
+    error "eco mend: $over pins over their slew limit, and none read from report_check_types"
+  }
+  set drivers {}
+  foreach name $pins {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"] {
+      lappend drivers [get_full_name [$pin instance]]
+    }
+  }
+  set swapped 0
+  foreach driver [lsort -unique $drivers] {
+    set inst [get_cells $driver]
+    set original [get_name [$inst cell]]
+    set kept $original
+    foreach cell [eco_mend_faster $original] {
+      replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+      set hold [eco_mend_hold_through $inst]
+      if {$hold ne "" && $hold < $::eco_mend_hold_target} {
+        puts [format "eco mend: %s as %s leaves hold %.1f ps through it, under the %.1f ps target" $driver $cell $hold $::eco_mend_hold_target]
+        break
+      }
+      set kept $cell
+    }
+    if {$kept ne [get_name [$inst cell]]} {
+      replace_cell $inst [lindex [get_lib_cells */$kept] 0]
+    }
+    if {$kept ne $original} {
+      incr swapped
+      puts "eco mend: $driver from $original to $kept against slew"
+    }
+  }
+  puts "eco mend: $swapped drivers swapped for a faster flavour, no wire changed, [sta::max_slew_violation_count] pins over their slew limit left"
+  return $swapped
+}
+
+eco_mend_hold [expr {[eco_mend_setup] + [eco_mend_slew]}]
