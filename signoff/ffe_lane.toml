@@ -58,6 +58,22 @@ to = ["u_reset.u_ring_sync.stage1"]
 modes = ["func"]
 reason = "ring-domain reset pin, asynchronous, into its own two-flop synchronizer"
 
+# the shift mode leaves scan_en free, so each synchronizer's first stage
+# takes its reset pin on the functional input there too
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_compute_sync.stage1"]
+modes = ["shift"]
+reason = "compute-domain reset pin, asynchronous, into its own two-flop synchronizer, whose first stage the shift mode times on its functional input as well as its scan input"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_reset.u_ring_sync.stage1"]
+modes = ["shift"]
+reason = "ring-domain reset pin, asynchronous, into its own two-flop synchronizer, whose first stage the shift mode times on its functional input as well as its scan input"
+
 [[crossing]]
 scheme = "reset"
 from = ["u_reset.u_compute_sync.sync_out", "u_reset.u_ring_sync.sync_out"]
