@@ -26,6 +26,15 @@ set_propagated_clock [all_clocks]
 # scan_en is freed, so that the view carries its checks and the shift
 # paths for the user's shift mode; the functional mode holds it low there
 unset_case_analysis [get_ports scan_en]
+
+# scan_en also reaches the ring_clk chain. In the shift mode both clocks run
+# together at 100 MHz, so those checks are written against ring_clk alone,
+# not across from clk at the functional periods, which put 7 ns of the two
+# clocks' edge relation into each arc
+if {[llength [get_clocks -quiet ring_clk]]} {
+  set_input_delay 0 -clock ring_clk -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+}
 set_clock_latency -source 0 [all_clocks]
 report_parasitic_annotation
 set model $folder/${design}_$corner.lib
