@@ -160,9 +160,10 @@ test:
 signoff:
 	$(MAKE) tile-views
 	$(MAKE) lane-final
-	signoff run signoff/ffe_tile.toml -j $(NUM_CORES); tile=$$?; \
-	signoff run signoff/ffe_lane.toml -j $(NUM_CORES); lane=$$?; \
-	scripts/own_checks.sh; own=$$?; \
+	tile=0; lane=0; own=0; \
+	signoff run signoff/ffe_tile.toml -j $(NUM_CORES) || tile=$$?; \
+	signoff run signoff/ffe_lane.toml -j $(NUM_CORES) || lane=$$?; \
+	scripts/own_checks.sh || own=$$?; \
 	[ $$tile -eq 0 ] && [ $$lane -eq 0 ] && [ $$own -eq 0 ]
 
 # layout pictures of the routed levels for the README and the records
