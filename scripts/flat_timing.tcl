@@ -209,8 +209,8 @@ if {$mode eq "shift"} {
   }
   set enables [concat {*}$enables]
   set untimed {}
-  set worst(max) ""
-  set worst(min) ""
+  set enable_worst(max) ""
+  set enable_worst(min) ""
   foreach pin $enables {
     foreach side {max min} {
       set slack [get_property $pin slack_$side]
@@ -218,8 +218,8 @@ if {$mode eq "shift"} {
         lappend untimed [get_full_name $pin]
         break
       }
-      if {$worst($side) eq "" || $slack < $worst($side)} {
-        set worst($side) $slack
+      if {$enable_worst($side) eq "" || $slack < $enable_worst($side)} {
+        set enable_worst($side) $slack
       }
     }
   }
@@ -228,10 +228,10 @@ if {$mode eq "shift"} {
   } elseif {[llength $untimed]} {
     lappend misses "[llength $untimed] of [llength $enables] SE pins untimed, first [lrange $untimed 0 2]"
   } else {
-    puts "flat $session: scan_en to [llength $enables] SE pins, setup $worst(max) ps, hold $worst(min) ps"
+    puts "flat $session: scan_en to [llength $enables] SE pins, setup $enable_worst(max) ps, hold $enable_worst(min) ps"
     foreach side {max min} {
-      if {$worst($side) < 0} {
-        lappend misses "scan_en slack_$side $worst($side) ps"
+      if {$enable_worst($side) < 0} {
+        lappend misses "scan_en slack_$side $enable_worst($side) ps"
       }
     }
     report_checks -from [get_ports scan_en] -path_delay min_max -format full_clock_expanded -fields {fanout cap slew} -digits 1
