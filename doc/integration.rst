@@ -7,52 +7,57 @@ integration receives it as the views that ``make -j 3 handoff`` writes to
 ``build/handoff/`` from the final databases of both levels. The manifest
 there gives the commit of the checkout that wrote the views, the checksum
 of each level's database with the run named on make's command line, and
-every file's size and checksum. The databases of ``full_build_2`` have the checksums
-``588e829db8a543ae`` (tile) and ``3ab9b38d8e566613`` (top), the first 16
-digits of sha256. ``scripts/check_handoff.sh`` reads the
-views back (see `Read-back checks`_).
+every file's size and checksum. The databases of ``tile_route_5`` and
+``lane_route_18`` have the checksums ``a9d366b7df604703`` (tile) and ``2fc0f74a7f45316f``
+(top), the first 16 digits of sha256. ``scripts/check_handoff.sh`` reads
+the views back (see `Read-back checks`_).
 
-The macro is signed off at the typical corner: both levels end ``SIGNOFF
-PASS`` with the release bars in run ``release_2`` (``runs/release_2.rst``)
-on the databases of ``full_build_2``, and the project's own checks pass
-(``own_checks_9``). The partial-load power ratio at the slow corner stays
-open (see `Open items`_). The figures below name their run:
-``full_build_2`` for both levels, ``own_checks_9`` for the project's own
-checks and ``handoff_7`` for the hand-off views. A figure from an earlier
-run says so, and the records of all runs are in ``runs/``. A figure that
-rests on the memory's typical-only timing view or on a timing abstract of
-the tile is marked as an estimate.
+Both levels end ``SIGNOFF PASS`` with the release bars in run
+``release_3`` (``runs/release_3.rst``) on the databases of ``tile_route_5``
+and ``lane_route_18``. The project's own checks (``own_checks_10``) pass 7 of 9,
+and three of their items stay open (see `Open items`_). The figures below name their run:
+``tile_route_5`` and ``lane_route_18`` for the levels, ``own_checks_10``
+for the project's own checks and ``handoff_9`` for the hand-off views. A
+figure from an earlier run says so, and the records of all runs are in
+``runs/``. A figure that rests on the memory's typical-only timing view or
+on a timing abstract of the tile is marked as an estimate.
 
 .. list-table:: Sign-off figures
    :header-rows: 1
 
    * - Figure
-     - ``ffe_tile`` (``full_build_2``)
-     - ``ffe_lane`` (``full_build_2``)
+     - ``ffe_tile`` (``tile_route_5``)
+     - ``ffe_lane`` (``lane_route_18``)
    * - setup at SS
-     - +22.7 ps
-     - +10.4 ps; flat, with the tiles, +10.4 ps
+     - +22.0 ps
+     - +12.4 ps; flat, with the tiles, +12.4 ps
    * - hold at FF
-     - +6.2 ps
-     - +14.7 ps (+11.9 ps at TT); flat, with the tiles, +5.6 ps (+1.1 ps in the shift mode)
+     - +6.3 ps
+     - +5.8 ps (+8.8 ps at TT); flat, with the tiles, +5.8 ps (+5.8 ps in the shift mode)
+   * - shift mode, ``scan_en`` to every SE pin
+     - 1,926 pins: setup +3.985 ns at SS, hold +19.2 ps at FF
+     - 2,648 pins: setup +1.985 ns at SS, hold +17.7 ps at FF; flat, with the tiles, 18,048 SE pins of the macro, setup +1.958 ns at SS, hold +47.1 ps at FF
+   * - shift mode, worst of all paths
+     - setup +2.752 ns at SS, hold +6.3 ps at FF
+     - setup +113.6 ps at SS (``rst_n`` into its synchronizer, bounded to 1,000 ps), hold +5.8 ps at FF
    * - ``clk`` port skew at SS (limit 50 ps)
-     - 41.6 ps
-     - 40.2 ps
+     - 42.1 ps
+     - 24.8 ps
    * - clock slew at TT (limit 60 ps)
-     - 36.2 ps
-     - 39.1 ps
+     - 34.8 ps
+     - 47.2 ps
    * - signal slew at SS (limit 0.32 ns)
-     - 0 pins over, worst 0.241 ns
-     - 0 pins over, worst 0.283 ns
+     - 0 pins over, worst 0.279 ns
+     - 0 pins over, worst 0.271 ns
    * - static IR drop
-     - 0.30% ``VDD``, 0.28% ``VSS`` (limit 0.7%)
+     - 0.30% ``VDD``, 0.27% ``VSS`` (limit 0.7%)
      - 1.02% ``VDD``, 1.28% ``VSS`` (limit 2.3%)
    * - outline
      - 5,445.9 um2
      - 55,684.5 um2
    * - cells, fill and taps aside (``scripts/measure_cells.sh``)
-     - 24,298
-     - 16,172 of the top's own, 210,556 in the macro
+     - 24,302
+     - 13,431 of the top's own, 207,847 in the macro
 
 The top's timing and IR drop figures are estimates, because every path
 through a memory is timed on its typical-only view, the memories' power
@@ -106,8 +111,8 @@ the user's side cannot reach them. OpenROAD's ``write_timing_model`` leaves
 every derate out, so ``flow/common/view_arcs.tcl`` times each constraint
 arc again with the derates and writes that value in its place. It first
 checks that the same search without derates gives the model's own value for
-every constraint arc (1,080 in the top's model, 552 in the tile's,
-``handoff_7``). The user must therefore derate the macro's cell delays by
+every constraint arc (1,088 in the top's model, 556 in the tile's,
+``handoff_9``). The user must therefore derate the macro's cell delays by
 5% and its constraint arcs not at all, as the committed constraints do.
 
 The tile's views that the top's own flow and sign-off read (``make
@@ -206,11 +211,14 @@ no driver, so the integrator's own driver and load apply.
      - 400 ps to the synchronizer, bounded to 1,000 ps in all, no hold
      - same
 
-Every ``clk`` port register is clocked within 40.2 ps of the mean arrival
-at the slow corner, 32.8 ps at the typical and 28.2 ps at the fast one,
+Every ``clk`` port register is clocked within 24.8 ps of the mean arrival
+at the slow corner, 30.6 ps at the typical and 35.4 ps at the fast one,
 against sign-off's limit of 50 ps, and every ``ring_clk`` port register
-within 40.7 ps at the slow corner (``full_build_2``). The budgets above
-therefore hold as given.
+within 40.3 ps at the slow corner (``lane_route_18``). The budgets above
+therefore hold as given. In the shift mode ``scan_en`` reaches every
+register, so all 2,168 ``clk`` registers of the top count as port
+registers there, within 42.9 ps of the mean at SS against the shift
+mode's bound of 500 ps.
 
 Clocks
 ------
@@ -228,43 +236,40 @@ the integrator balances the lane's clock to the macro's pin only.
      - typical
      - fast
    * - ``clk``, every register of top and tiles
-     - 398.1 ps
-     - 302.7 ps
-     - 247.5 ps
+     - 410.1 ps
+     - 314.0 ps
+     - 258.2 ps
    * - ``ring_clk``
-     - 194.4 ps
-     - 143.6 ps
-     - 114.7 ps
+     - 194.7 ps
+     - 143.3 ps
+     - 114.0 ps
 
 These come from ``scripts/check_handoff.sh`` on the hand-off netlists and
-SPEF files of ``full_build_2`` (``handoff_7``), with no driver at the clock
-pin. They are estimates, because the memories' clock pins load the tree
-through their typical-only model. Flat timing with sign-off's own
-parasitics and a ``BUFx2_ASAP7_75t_R`` at the pin (``own_checks_9``) has
-the tiles' registers clocked 16.8 ps after the top's mean at the slow
-corner (425.3 against 408.5 ps) and 31.2 ps after it at the fast one. In
-``lane_route_14``, with an offset of 10 ps and the tile's insertion from its
-own sign-off run, they were 12.4 ps ahead at SS and 2.8 ps ahead at FF.
+SPEF files of ``lane_route_18`` (``handoff_9``), with no driver at the
+clock pin. They are estimates, because the memories' clock pins load the
+tree through their typical-only model. Flat timing with sign-off's own
+parasitics and a ``BUFx2_ASAP7_75t_R`` at the pin (``own_checks_10``) has
+the top's 2,168 ``clk`` registers clocked from 390.4 to 451.4 ps at SS
+(mean 408.4 ps), a range of 61.0 ps that is over the clock plan's bound of
+50 ps and open, and the tiles' 14,680 from 419.7 to 498.7 ps (mean
+438.9 ps), 30.4 ps after the top's mean at SS and 35.3 ps after it at FF.
 
 The top's own registers stand in the bands around the tile row, so its
-clock tree follows them. A trunk leaves the ``clk`` port both ways along the
-line through the centres of the south band, the west band, the north band
-above the tiles and the memory channel of the east column, with a
-``BUFx12f_ASAP7_75t_L`` repeater every 80 um. Each clock gate, and each
-cluster of up to 12 free registers within 10 um of one another, is a branch
-on the trunk net that passes its point of the ring. Branches within 25 um of
-one another on a trunk net share a line of ``BUFx2_ASAP7_75t_R`` delay
-cells, and each branch takes its clock from the point of that line that
-brings the mean arrival at its registers to one target. The target is the
-later of the latest branch without delay and the tiles' registers (their
-clock pins' arrival and the tile's insertion delay at SS, the
-``max_clock_tree_path`` of its slow view, 280.8 ps) less 40 ps. The clock gates' own trees are the tree builder's. The tiles have a
-trunk of their own from the port, with one buffer for each half of the row
-and one at each tile pin. A pitch of 50 um made the latest branch 476 ps
-at SS on the placement of ``lane_route_8``, with 682 delay cells, and a
-pitch of 120 um made it 446 ps on longer wires; 80 um gave 431 to 444 ps.
+clock tree follows them, as the specification's Clock plan gives it. A
+trunk leaves the ``clk`` port both ways along the line through the centres
+of the south band, the west band, the north band above the tiles and the
+memory channel of the east column, with a ``BUFx12f_ASAP7_75t_L`` repeater
+every 80 um. Each clock gate, each cluster of free registers and each
+memory is a branch on the trunk net that passes its point of the ring, and
+each branch takes its clock through a line of ``BUFx2_ASAP7_75t_L`` delay
+cells that brings the mean arrival at its registers to one target. A clock
+gate whose own tree would spread its registers over more than 10 ps is
+split into clusters with a copy of the gate each. Each memory hangs on the
+line of the gate that clocks most of its feeding registers, 30 ps ahead of
+it. The tiles have a trunk of their own from the port, with one buffer for
+each half of the row and one at each tile pin.
 
-.. list-table:: Clock tree of ``full_build_2`` (tree stage, SS, placement estimates)
+.. list-table:: Clock tree of ``lane_route_18`` (tree stage, SS, placement estimates)
    :header-rows: 1
 
    * - Item
@@ -272,22 +277,18 @@ pitch of 120 um made it 446 ps on longer wires; 80 um gave 431 to 444 ps.
    * - trunk repeaters
      - 10 (5 each way)
    * - branches
-     - 71 (48 clock gates, 23 clusters of 98 free registers)
+     - 100 in 35 groups: 73 clock gates (6 split into 25 more), 23 clusters
+       of 98 free registers, 4 memories
    * - delay cells
-     - 238 ``BUFx2_ASAP7_75t_R`` in 33 lines
+     - 346 ``BUFx2_ASAP7_75t_L`` in 35 lines
    * - target
-     - 443.1 ps, the latest branch without delay (the tiles' term 439.5 ps:
-       clock pins at 198.7 ps, 280.8 ps inside, 40 ps offset)
+     - 442.9 ps, the latest branch without delay (the tiles' term 435.5 ps:
+       clock pins at 196.6 ps, 278.9 ps inside, 40 ps offset)
    * - branch means against the target
-     - -26.0 to +28.1 ps
-   * - mean arrival at the top's ``clk`` registers
-     - 454.8 ps free, 437.8 ps behind clock gates
-
-Routed, with sign-off's parasitics and a ``BUFx2_ASAP7_75t_R`` at the pin,
-the top's 2,168 ``clk`` registers are clocked from 377.2 to 477.5 ps at SS
-(mean 408.5 ps) and the tiles' 14,680 from 408.3 to 484.7 ps (mean
-425.3 ps), by flat timing of ``full_build_2`` (``own_checks_9``). These are
-estimates for the reason given above.
+     - -10.1 to +13.3 ps
+   * - the top's 2,168 ``clk`` registers
+     - 430.7 to 456.2 ps, a range of 25.5 ps (bound 50 ps); mean 444.5 ps
+       free, 443.3 ps behind clock gates
 
 ``ring_clk`` is asynchronous to ``clk`` and runs at 125 MHz. Configuration
 crosses from ``ring_clk`` to ``clk`` as held data with a request toggle, and
@@ -302,7 +303,7 @@ Resets
 
 Both reset pins are active low and may change at any time, because each
 enters only a two-flop synchronizer in its own domain. The figures of this
-section are the RTL's at commit ``4b624df``, from the block specification's
+section are the RTL's at commit ``992ce65``, from the block specification's
 register equations. Edges are ``clk`` edges, and ``e0`` is the first edge
 that sees ``rst_n`` high.
 
@@ -367,20 +368,23 @@ length shifts it out true.
    * - two in each tile ``t``
      - ``scan_in[2t+1:2t]``, ``scan_out[2t+1:2t]``
      - ``clk``
-     - 1,835 a tile, 917 and 918 a chain (``full_build_2``)
+     - 1,835 a tile, 917 and 918 a chain
    * - top, two chains
      - ``scan_in[17:16]``, ``scan_out[17:16]``
      - ``clk``
-     - 1,084 a chain (``full_build_2``)
+     - 1,084 a chain
    * - top, ring chain
      - ``scan_in[18]``, ``scan_out[18]``
      - ``ring_clk``
-     - 385 (``full_build_2``)
+     - 385
 
-The scan shift simulation of ``own_checks_9`` traced and flushed all 19
-chains of the final top of ``full_build_2`` with its eight tiles, 17,233
-flops (1,835 in each tile, 2,553 at the top), every flop on a chain. It
-flushed the two chains of the final tile on their own as well.
+The top's chains are stitched again after the clock tree, cluster by
+cluster in the order of the fast corner's clock arrival (specification,
+Clock plan). The scan shift simulation of ``own_checks_10`` traced
+and flushed all 19 chains of the final top of ``lane_route_18`` with its
+eight tiles, 17,233 flops (1,835 in each tile, 2,553 at the top), every
+flop on a chain. It flushed the two chains of the final tile of
+``tile_route_5`` on their own as well.
 
 Power grid
 ----------
@@ -405,13 +409,13 @@ above the M9 pins is outside that budget.
      - Run
    * - ``ffe_tile``
      - 0.7%
-     - 0.30% on ``VDD`` and 0.28% on ``VSS``
-     - ``full_build_2``
+     - 0.30% on ``VDD`` and 0.27% on ``VSS``
+     - ``tile_route_5``
    * - ``ffe_lane``
      - 2.3%
      - 1.28% on ``VSS`` and 1.02% on ``VDD``, with 2 mW a memory
        (estimate)
-     - ``full_build_2``
+     - ``lane_route_18``
 
 Routing over the macro
 ----------------------
@@ -426,15 +430,14 @@ Power
 -----
 
 Standard-cell power of the whole macro comes from three windows of the same
-testbench on the final netlists of ``full_build_2``, with sign-off's
-parasitics of each level (``own_checks_9``). One zero-delay simulation of
-the netlists gives the activity (SAIF, every one of 745,986 pins
-annotated). The slow corner reads the same activity with the kit's SS
-Liberty and the SS parasitics (``scripts/power_ratios.sh --liberty-corner
-SS --saif-from``); its split by class is that of ``power_ss_1``, the same
-run on the equal databases of ``full_build_4``, which gave the same totals.
-The memories' power comes from their typical-only model and is an estimate
-at both corners.
+testbench on the final netlists of ``tile_route_5`` and ``lane_route_18``,
+with sign-off's parasitics of each level (``own_checks_10``). One
+zero-delay simulation of the netlists gives the activity (SAIF, every one
+of 740,505 pins annotated). The slow corner reads the same activity with
+the kit's SS Liberty and the SS parasitics (``scripts/power_ratios.sh
+--liberty-corner SS --saif-from``, run ``power_slow_2``). The memories'
+power comes from their typical-only model and is an estimate at both
+corners.
 
 .. list-table::
    :header-rows: 1
@@ -445,34 +448,33 @@ at both corners.
      - Slow corner: standard cells (clock tree, clock gates, flops, logic; leakage)
      - Share of full load, slow
    * - workload (full load), 38,399 ns
-     - 89.702 mW (14.774, 0.967, 21.343, 52.719), memories 4.654 mW
+     - 85.981 mW (14.811, 1.053, 21.186, 48.953), memories 4.654 mW
      - 100%
-     - 77.846 mW (12.012, 0.765, 17.795, 47.393; leakage 4.146), memories 4.654 mW
+     - 69.881 mW (12.050, 0.832, 17.409, 39.632; leakage 1.381), memories 4.654 mW
      - 100%
    * - idle (ADC valid low, state kept), 3,184 ns
-     - 5.291 mW (3.615, 0.293, 0.491, 0.896), memories 0
-     - 5.9% (limit 15%)
-     - 9.594 mW (3.024, 0.247, 0.813, 5.511; leakage 6.087)
-     - 12.3%
+     - 4.999 mW (3.993, 0.302, 0.479, 0.216), memories 0
+     - 5.8% (limit 15%)
+     - 5.703 mW (3.336, 0.255, 0.718, 1.394; leakage 1.882)
+     - 8.2%
    * - partial (taps 7 to 10 disabled, adaptation frozen), 4,538 ns
-     - 62.545 mW (11.384, 0.759, 14.731, 35.675), memories 0
+     - 59.951 mW (11.456, 0.846, 14.609, 33.049), memories 0
      - 69.73% (limit 70%)
-     - 55.985 mW (9.286, 0.605, 12.419, 33.631; leakage 5.045)
-     - 71.9%, over the limit
+     - 49.265 mW (9.352, 0.673, 12.105, 27.175; leakage 1.615)
+     - 70.50%, over the limit
 
 The project judges the ratios at the typical corner, the corner of
 sign-off's power check. There the partial case is 0.27 points under its
-limit (66.3% with the memories, an estimate). The ring tree's trunk and
+limit (66.1% with the memories, an estimate). The ring tree's trunk and
 delay lines, and the tiles' trees above their clock gates, are clocked in
 every case, so they weigh on the partial case as on the workload. At the
-slow corner the cells leak about 6 times as much, the same few milliwatts
-in every case, which takes the partial case over its limit; it is listed
-as open. On the databases of release 1.0 (``lane_route_14``,
-``own_checks_8``) the partial case read 70.12% at the typical corner and
-72.2% at the slow one.
+slow corner the partial case is 0.50 points over its limit, and it is
+listed as open. The tile's ECO stage gives every cell with 25 ps of setup
+room a slower threshold flavour, which took the workload's leakage at SS
+from 4.146 mW in release 1.1 to 1.381 mW.
 
-Sign-off's own power check reads 108.3 mW for the top at the typical
-corner (``full_build_2``). It counts each tile at the 9.99 mW of the
+Sign-off's own power check reads 104.5 mW for the top at the typical
+corner (``lane_route_18``). It counts each tile at the 9.549 mW of the
 tile's own sign-off run, so it is an estimate and is not compared with the
 table above.
 
@@ -485,8 +487,8 @@ Estimates and abstractions
 - The top's flow and sign-off time the tiles through their timing models,
   which carry derated setup and hold arcs and no output load, so the top's
   own slack leaves out paths inside the tiles. Only flat timing
-  (``scripts/flat_timing.sh``) sees them, and it passes in both modes at
-  both corners on ``full_build_2``.
+  (``scripts/flat_timing.sh``) sees them. Setup and hold pass there in
+  both modes at both corners on ``tile_route_5`` and ``lane_route_18``.
 - The top's hand-off models are written against the tile's hand-off
   models, not the tile's netlist.
 - The three SPEF files of a level come from the kit's one set of extraction
@@ -495,9 +497,8 @@ Estimates and abstractions
 Open items
 ----------
 
-The slow-corner power item is listed as pending in ``signoff/pending``.
-Flat timing of the whole macro, the top's hold at the fast corner and the
-partial-load ratio at the typical corner are closed on ``full_build_2``.
+Three items of the project's own checks are listed as pending in
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -505,27 +506,27 @@ partial-load ratio at the typical corner are closed on ``full_build_2``.
    * - Item
      - Figure
      - Run
+   * - the top's ``clk`` register range, flat
+     - 61.0 ps at SS and 57.8 ps at FF against the clock plan's bound of
+       50 ps (25.5 ps at the tree stage on placement estimates); setup and
+       hold pass flat in both modes at both corners
+     - ``own_checks_10``
+   * - the top's utilization
+     - 48.5% of its rows against the own check's window of 49 to 60%
+     - ``own_checks_10``
    * - partial-load power, slow corner
-     - 71.9% of the workload's standard-cell power (55.985 of 77.846 mW)
-       against 70%; the ratios are judged at the typical corner. A trial
-       of threshold-flavour swaps, not in the flow, reads 70.5%
-       (``runs/leakage_1.rst``)
-     - ``own_checks_9``, ``leakage_1``
+     - 70.50% of the workload's standard-cell power (49.265 of
+       69.881 mW) against 70%; 69.73% at the typical corner
+     - ``power_slow_2``
    * - surviving mutants
-     - both levels meet the bars; the survivors are listed in the README,
-       and the reasons why no bench at the ports can catch them are in
-       ``runs/mutants_1.rst``
-     - ``release_2``
-   * - design review R30 and R31
-     - the memories' clock source and the spread of the top's register
-       clocks, found after the top was built (``doc/design_review.rst``);
-       sign-off and flat timing pass with each of them
-     - ``full_build_2``
+     - both levels meet the bars; the survivors are listed in the README
+       and ``runs/release_3.rst``
+     - ``release_3``
    * - thinnest margins
-     - flat hold +1.1 ps in the shift mode at FF on the output budget of
-       ``dec_data[49]``; the tile's hold +6.2 ps at FF; the top's setup
-       +10.4 ps at SS into the capture unit's result gate
-     - ``own_checks_9``, ``full_build_2``
+     - the top's hold +5.8 ps at FF in both modes (the feeder's scan link
+       from ``u_feeder.sample_sign[3]``), the tile's hold +6.3 ps at FF,
+       the top's setup +12.4 ps at SS into the capture unit's result gate
+     - ``lane_route_18``, ``tile_route_5``
 
 Read-back checks
 ----------------
@@ -546,8 +547,9 @@ user would, and fails when a check fails or cannot run:
   derates of the committed constraints, which scale the model's delay arcs
   as they would in the lane's timing.
 
-On the views of ``full_build_2`` (``handoff_7``) every check passes, as
-it did on the earlier views of ``handoff_4`` to ``handoff_6``:
+On the views of ``tile_route_5`` and ``lane_route_18`` (``handoff_9``)
+every check passes, as it did on the earlier views of ``handoff_4`` to
+``handoff_8``:
 
 .. list-table::
    :header-rows: 1
@@ -559,14 +561,14 @@ it did on the earlier views of ``handoff_4`` to ``handoff_6``:
      - Difference
    * - setup, ``adc_data[0]``
      - slow, typical, fast
-     - -141.64, -125.66, -110.43 ps
-     - -141.64, -125.66, -110.43 ps
+     - -163.26, -139.87, -121.59 ps
+     - -163.26, -139.87, -121.59 ps
      - 0, 0, 0 ps
    * - clock to output, ``dec_data[0]``
      - slow, typical, fast
-     - 588.80, 401.30, 295.23 ps
-     - 589.39, 401.89, 295.82 ps
-     - -0.59, -0.59, -0.59 ps
+     - 570.27, 401.84, 304.43 ps
+     - 570.64, 402.20, 304.81 ps
+     - -0.37, -0.36, -0.38 ps
 
 The views of ``handoff_3``, written before the constraint arcs carried the
 derates and with the constraints' loads in the arrivals, fail this check at
@@ -578,4 +580,4 @@ swapped in the top's LEF (order and DEF check), ``dec_data[5]`` removed from
 the top's typical model (port check), and the setup arc of ``adc_data[0]``
 moved by 40 ps in the slow model (arc check, ``handoff_3``) and by 6 ps
 (``handoff_4``). These cases were not repeated on the views of
-``handoff_6`` or ``handoff_7``.
+``handoff_6`` to ``handoff_9``.

@@ -82,3 +82,9 @@ window_hold_1,ffe_tile,"tree to final stage in a separate work folder: gates of 
 tile_threshold_2,ffe_tile,"ECO, final and view stages on full_build_2's routed tile with the threshold step taking every cell with 25 ps of room (7,184 cells a tile, 465 of them flops); sign-off timing PASS; with release 1.1's top: partial-load ratio 69.58% at TT and 70.42% at SS (FAIL), workload 86.325 mW at TT and 70.273 mW at SS; SLVT 3.8% of the tile",11,"24,298",3213.7,60.9,22.7,0,6.3,,,tile_threshold_2.rst
 lane_route_17,ffe_lane,"ECO and final stages of lane_route_16 again with the round on 8 threads: clean-up routes 2, 4, 6 and 8 violations (not converging); sign-off timing PASS (setup +11.0 ps SS, hold +7.4 ps FF, port skew 36.7 ps, clock slew 50.2 ps TT); 1,786 hold buffers; flat timing of the clk registers 378.9 to 425.6 ps at SS and 215.2 to 258.0 ps at FF; utilization 48.6%",11,"13,355",1954.1,48.6,11.0,0,7.4,0,8,lane_route_17.rst
 power_combined_1,both,"power ratios of lane_route_17's top with tile_threshold_2's tile (trial, the top's route ends with 8 violations): partial-load ratio 69.74% at TT and 70.39% at SS (FAIL), idle 5.8% and 8.2%; workload 86.024 mW at TT and 70.146 mW at SS",11,"207,739",,,,,,,,power_combined_1.rst
+tile_route_5,ffe_tile,"synthesis to views in the work folder with the shift mode's scan_en free and the threshold step: route clean after 13 passes (49 minutes); ECO kept the routed database and swapped 7,224 cells to slower flavours; sign-off PASS 27 (record), setup +22.0 ps SS, hold +6.3 ps FF, 9,506 endpoints timed",11,"24,302",3214.0,60.9,22.0,0,6.3,,0,tile_route_5.rst
+lane_route_18,ffe_lane,"synthesis to GDS against tile_route_5 with the mended ring slice: tree stage range 25.5 ps at SS, 1,417 hold buffers; route clean in 6 passes; first ECO round failed sign-off (12 slew pins to 324.5 ps, scan_en port unbuffered); second round with the port buffer and slew repair clean (fresh route 5 passes), setup +12.4 ps SS, hold +5.8 ps FF; 1,839 hold buffers",11,"13,431",1950.7,48.5,12.4,0,5.8,0,0,lane_route_18.rst
+release_3,both,"signoff run --release on tile_route_5 and lane_route_18: SIGNOFF PASS (tile 28, top 30)",11,,,,,,,,0,release_3.rst
+handoff_9,both,"make -j 3 handoff and make handoff-check on tile_route_5 and lane_route_18, the views with scan_en's checks: read-back checks PASS",11,,,,,,,,,handoff_9.rst
+own_checks_10,both,"own checks on tile_route_5 and lane_route_18: 7 of 9 pass; top utilization 48.5% and flat clk range 61.0 ps at SS (bound 50) fail; partial-load power 69.73% at TT, 70.50% at SS (power_slow_2, open); flat setup +12.4 ps at SS, hold +5.8 ps at FF in both modes; scan_en to 18,048 SE pins",11,"207,847",,48.5,12.4,0,5.8,,,own_checks_10.rst
+power_slow_2,both,"scripts/power_ratios.sh at the slow corner on own_checks_10's activity: partial 70.50% (FAIL), idle 8.2%; workload 69.881 mW",11,"207,847",,,,,,,,own_checks_10.rst
