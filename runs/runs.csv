@@ -88,3 +88,4 @@ release_3,both,"signoff run --release on tile_route_5 and lane_route_18: SIGNOFF
 handoff_9,both,"make -j 3 handoff and make handoff-check on tile_route_5 and lane_route_18, the views with scan_en's checks: read-back checks PASS",11,,,,,,,,,handoff_9.rst
 own_checks_10,both,"own checks on tile_route_5 and lane_route_18: 7 of 9 pass; top utilization 48.5% and flat clk range 61.0 ps at SS (bound 50) fail; partial-load power 69.73% at TT, 70.50% at SS (power_slow_2, open); flat setup +12.4 ps at SS, hold +5.8 ps at FF in both modes; scan_en to 18,048 SE pins",11,"207,847",,48.5,12.4,0,5.8,,,own_checks_10.rst
 power_slow_2,both,"scripts/power_ratios.sh at the slow corner on own_checks_10's activity: partial 70.50% (FAIL), idle 8.2%; workload 69.881 mW",11,"207,847",,,,,,,,own_checks_10.rst
+full_build_5,both,"make signoff NUM_CORES=8 in a clean checkout of 3f81ca6, fast-forwarded to each flow mend as it landed: databases equal tile_route_5's and lane_route_18's by sha256; SIGNOFF PASS tile 28, top 30; own checks (run again at 9ed9ec2) 7 of 9, as own_checks_10",11,"207,847",,48.5,12.4,0,5.8,0,0,full_build_5.rst

@@ -16,43 +16,52 @@ once and placed eight times.
 
 ![ffe_lane routed: eight tiles in a row, the engine above the memories in the east column, crossing and reset logic in the west band, feeder and gather along the south edge](doc/pictures/ffe_lane_routed.png)
 
-The picture is the routed top of run `full_build_2`, drawn by
-`make pictures` from its database, which equals that of `full_build_4`.
-The routed tile of the same run is in `doc/pictures/ffe_tile_routed.png`,
-with its four equalizers, tap integrators, slicers, window slots and
-configuration. Cells are coloured by unit, as the legend under each picture
-gives. A cell that keeps its RTL name takes the unit from the name, and any
-other cell takes the unit held by most of the registers that its output
-reaches, or the clock tree when it drives clock pins. The other pictures in
-`doc/pictures` belong to the floorplan records that name them
-(`lane_floorplan_3`, `lane_floorplan_4`, `tile_grt_4`).
+The picture is the routed top of run `lane_route_18`, drawn by
+`make pictures` from its database. The routed tile of `tile_route_5` is in
+`doc/pictures/ffe_tile_routed.png`, with its four equalizers, tap
+integrators, slicers, window slots and configuration. Cells are coloured by
+unit, as the legend under each picture gives. A cell that keeps its RTL
+name takes the unit from the name, and any other cell takes the unit held
+by most of the registers that its output reaches, or the clock tree when it
+drives clock pins. The other pictures in `doc/pictures` belong to the
+floorplan records that name them (`lane_floorplan_3`, `lane_floorplan_4`,
+`tile_grt_4`).
 
-**Status: release 1.1 is signed off at the typical corner, and release
-1.2 is in preparation (see below).** In release 1.1 both levels end
-`SIGNOFF PASS` with the release bars (`runs/release_2.rst`): the tile on
-the database of run `full_build_2` (28 checks pass) and the top on that of
-the same run (30 pass). Flat timing of the whole macro passes at both
-corners in both modes, and the project's own checks pass, 9 of 9
-(`own_checks_9`), the partial-load power ratio among them at 69.73% of
-the workload against 70%. Measured at the slow corner, the partial-load
-ratio is 71.9%, over the limit; the project judges the ratios at the
-typical corner, the corner of sign-off's power check, and lists the
-slow-corner figure as open in `signoff/pending` (see Open). Release 1.1 is
-made from these databases. The RTL is frozen at commit `4b624df`.
-One uninterrupted `make signoff` in a clean checkout of `8905df6` on a new
-machine (`runs/full_build_4.rst`) built the same databases again, equal by
-sha256, ended `SIGNOFF PASS` on both levels (tile 27 checks, top 29) and
-passed the own checks, 9 of 9, with exit status 0 in 184 minutes.
+**Status: the macro built at commit `089488d` passes sign-off on both
+levels with the release bars; three of the project's own checks stay
+open (see Open). Release 1.1 (tag `v1.1`, commit `2f87d4b`) remains the last
+release.** The build is the tile of run `tile_route_5` and the top of run
+`lane_route_18`, both from synthesis, with the flow, RTL and constraints of
+`089488d`. Its sign-off runs with `--release` (`runs/release_3.rst`)
+end `SIGNOFF PASS` on both levels: the tile with 28 checks passed and the
+top with 30. The project's own checks (`own_checks_10`) pass
+7 of 9: the top's utilization (48.5%, window 49 to 60%) and the routed
+range of its `clk` registers in flat timing (61.0 ps at SS, bound 50 ps)
+fail, and the partial-load ratio, 69.73% at TT, is 70.50% at SS, over the
+limit. All three are listed in `signoff/pending`. Figures of the top rest
+on the memory's typical-only timing view and are estimates.
 
-Tile and top figures come from run `full_build_2` (a clean checkout of
-`cc3b8a0`, with the ECO stage's setup mend of `0d7a9d2`), its recorded
-sign-off runs (figures committed at `ab47397`), own checks from `own_checks_9` and
-hand-off views from `handoff_7`, unless the table says otherwise; run
-`full_build_4` (a clean checkout of `8905df6`, figures committed at
-`290ec79`) gave the same databases and figures, and `handoff_8` the
-same hand-off read-back. Figures
-of the top rest on the memory's typical-only timing view and are
-estimates.
+The build carries four mends since release 1.1, besides release 1.2's
+clock plan and threshold step below:
+
+- A readback select that the ring slice drops because it sees the compute
+  domain in reset now leaves register 11 at 0 with status bit 2 set, as an
+  abandoned readback does (`rtl/ffe_ring_slice.sv`; bench case
+  `rst_compute`, which fails on the earlier ring slice).
+- The shift mode's constraints leave `scan_en` free, because the timer
+  passes no clock edge through a clock gate whose SE pin is held at 1:
+  every register of both levels is now timed in the shift mode (9,506
+  endpoints in the tile against 7,580), and `scan_en` is timed to every
+  scan flop and clock gate SE pin against its 40% budget at 100 MHz. The
+  functional mode holds it low. The tile's views for the top and the
+  hand-off Liberty views carry its checks. Its port now meets a buffer of
+  its own (the top's ECO round), and the reset pins' crossings are listed
+  for the shift mode as well.
+- The flow repairs `scan_en`'s hold with the rest, and leaves out only its
+  setup at the functional clock.
+- CI runs the top's early check on the placed top
+  (`build/ffe_lane/place/3_place.odb`), where the chains are stitched,
+  instead of its synthesized netlist.
 
 The top's flow blocks M2 to M6 over the tile row, so that the nets between
 the bands cross on M7, with 16x drivers set before the global route
@@ -60,19 +69,17 @@ the bands cross on M7, with 16x drivers set before the global route
 global route call, since the installed global router blocks M7 over an
 instance of class BLOCK (`runs/lane_route_12.rst`). The ECO round routes
 the die afresh along its guides, with the crossing nets held from its
-repairs, and ends with two mends that swap threshold flavours without a
+repairs. On the top it always repairs slew with its 30% margin, since every
+wire changes. It ends with mends that swap threshold flavours without a
 wire change: setup on paths into clock gates, which the round's setup
-repair does not take as endpoints, and hold.
+repair does not take as endpoints, slew, and hold. Routing violations that
+remain are routed again, with the nets whose guides pass within 1 um of
+them (`flow/common/route_cleanup.tcl`).
 
-## Release 1.2 in preparation
+## Release 1.2 work in this build
 
-The flow on `main` has moved past release 1.1 and is not yet built end to
-end. Release 1.1 is rebuilt from its own commit: `git checkout 2f87d4b`,
-`build/` emptied or linked to an empty folder, then `make signoff`. Its
-testbench and limits are the locked ones of today.
-
-Two changes are in the flow, each built so far on the other level of
-release 1.1:
+Release 1.2 (power and area recovery) is not released. Two of its changes
+are in the flow and in this build:
 
 - The top's clock plan (specification, Clock plan; design review R30 to
   R38). Clock gates whose own tree spreads their registers over more than
@@ -81,42 +88,19 @@ release 1.1:
   delay lines use `BUFx2_ASAP7_75t_L`, each memory hangs on the delay line
   of the gate that feeds it, 30 ps ahead of it (R30), and the scan chains
   are stitched again after the tree, cluster by cluster in the order of the
-  fast corner's arrival. The top's `clk` registers span 23.7 ps at SS and
-  44.4 ps at FF at the tree stage against a bound of 50 ps at both
-  corners (117.4 ps at SS in `full_build_2`, `runs/clock_plan_2.rst`).
-  Routed (`runs/lane_route_16.rst`), the top holds 1,786 hold buffers
-  against a bound of 2,000 (4,625 in `full_build_2`; 249 drive only scan
-  inputs, against 2,071), 13,292 cells against 16,172, and 470 delay
-  cells against 238. On its ECO round's database (`runs/lane_route_17.rst`)
-  sign-off timing passes (setup +11.0 ps at SS, hold +7.4 ps at FF, port
-  skew 36.7 ps), and flat timing with the tile of `tile_threshold_2`
-  passes in both modes at both corners, the `clk` registers within
-  46.7 ps at SS and 42.7 ps at FF (100.3 ps at SS in release 1.1) and
-  shift hold +5.8 ps at FF (+1.1 ps).
-  The round's clean-up routes do not converge and leave 8 routing
-  violations, so the rest of sign-off was not run.
+  fast corner's arrival. In `lane_route_18` the top's `clk` registers span
+  25.5 ps at SS at the tree stage against a bound of 50 ps (117.4 ps in
+  release 1.1), but 61.0 ps at SS and 57.8 ps at FF routed, in flat
+  timing, which is over the bound and open. The top holds 1,839 hold
+  buffers against the specification's bound of 2,000 (4,625 in release
+  1.1).
 - The tile's ECO stage gives every cell and flop with 25 ps of setup room
-  a slower threshold flavour, without a wire change
-  (`runs/tile_threshold_2.rst`): 7,184 cells a tile, the tile's SLVT share
-  3.8% (25.1% in release 1.1), its sign-off timing unchanged (setup
-  +22.7 ps, hold +6.3 ps). With release 1.1's top, the workload draws
-  86.325 mW at TT and 70.273 mW at SS (89.702 and 77.846 in release 1.1),
-  and the partial-load ratio is 69.58% at TT and 70.42% at SS.
+  a slower threshold flavour, without a wire change: 7,224 cells a tile in
+  `tile_route_5`, with its sign-off timing as before.
 
-With both new levels together (`runs/power_combined_1.rst`, a trial on the
-top of `lane_route_17`), the workload draws 86.024 mW at TT and 70.146 mW
-at SS, and the partial-load ratio is 69.74% at TT and 70.39% at SS: the
-new top's gate copies and delay cells take back at TT what its removed hold
-buffers saved.
-
-A trial that clocked the tile's window registers straight from their gates
-removed 181 hold buffers a tile but broke the clock slew limit and was
-taken out again (`runs/window_hold_1.rst`). What stays open for the
-release is listed under Open below.
-
-The specification's clock plan describes the top as release 1.2 will
-build it, while `doc/integration.rst`, the targets table and the hand-off
-views describe release 1.1.
+The routed range of the top's registers, the partial-load ratio at the
+slow corner and the top's utilization stay open (see Open), and release
+1.2 has not been tagged.
 
 ## RTL freeze
 
@@ -141,8 +125,12 @@ partial-load power (91.3%, `own_checks_2`):
   tap of any sub-channel converges to zero. The partial-load case disables
   taps 7 to 10.
 
-A later RTL change names the report, review finding or failing test that
-calls for it in its commit message.
+One change followed, at `992ce65`: a readback select that the ring slice
+drops during a compute reset clocks the return registers, so that register
+11 reads 0 with the refused bit, called for by a readback that returned a
+stale word as valid (now part of bench case `rst_compute`). A later RTL
+change names the report, review finding or failing test that calls for it
+in its commit message.
 
 The top's floorplan is the compact one (`runs/lane_floorplan_4.rst`):
 333.72 x 166.86 um (2:1), regions of rows sized from the cells (south band
@@ -150,32 +138,34 @@ of 12 rows for the feeder and gather, west band for the crossing, ring and
 reset logic, the engine above the memories in the east column, capture
 logic between the memory columns, islands of 2 rows along the tiles' north
 edges for the beat registers and repeaters), a south channel of 32 rows and
-a north channel of 22. Measured cell areas: the tile's cells 3,213.7 um2 and
-taps 40.7 um2 in a core of 5,345.1 um2 (60.9%), and the top's own cells
-2,167.3 um2 and taps 76.4 um2 in rows of 4,176 um2 (53.7%), both in run
-`full_build_2` (`own_checks_9`).
+a north channel of 22. Measured cell areas: the tile's cells 3,214.0 um2 and
+taps 40.7 um2 in a core of 5,345.1 um2 (60.9%, `tile_route_5`), and the
+top's own cells 1,950.7 um2 and taps 76.4 um2 in rows of 4,176 um2 (48.5%,
+`lane_route_18`), from `own_checks_10`.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| port skew | at most 50 ps at every corner | top 40.2 ps at SS, 32.8 at TT, 28.2 at FF; tile 41.6, 32.3, 27.3 | `full_build_2` |
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | tile setup +22.7 ps, hold +6.2 ps; top setup +10.4 ps (SS), hold +11.9 ps (TT; +14.7 at FF); flat setup +10.4 ps (SS), hold +5.6 ps (FF; +1.1 ps in the shift mode) | `full_build_2`, flat in `own_checks_9` |
-| throughput | 32 symbols per cycle | 32 | bench `workload` in `full_build_2` |
-| ADC to decision latency | at most 11 cycles | 8 | bench `workload` in `full_build_2` (`scripts/latency.sh`) |
-| adaptation round | at most 1,536 cycles | 1,536 | bench `workload` in `full_build_2` |
-| size | about 206,000 placed cells | 210,556 (8 x 24,298 + 16,172) | `full_build_2` (`scripts/measure_cells.sh`) |
-| outline | tile at most 5,700 um2, top at most 58,000 um2 | tile 5,445.9; top 55,684.5 | `full_build_2` |
+| port skew | at most 50 ps at every corner | top 24.8 ps at SS, 30.6 at TT, 35.4 at FF; tile 42.1, 32.8, 27.7 | `lane_route_18`, `tile_route_5` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | tile setup +22.0 ps, hold +6.3 ps; top setup +12.4 ps (SS), hold +5.8 ps (FF); flat setup +12.4 ps (SS), hold +5.8 ps (FF), shift hold +5.8 ps (FF) | `tile_route_5`, `lane_route_18`, flat in `own_checks_10` |
+| shift mode | every flop timed, `scan_en` within its 40% budget | tile: 1,926 SE pins, `scan_en` setup +3.985 ns, hold +19.2 ps; top: 2,648 SE pins, setup +1.985 ns, hold +17.7 ps; all paths: tile hold +6.3 ps, top setup +113.6 ps and hold +5.8 ps | `tile_route_5`, `lane_route_18` |
+| throughput | 32 symbols per cycle | 32 | bench `workload` in `lane_route_18` |
+| ADC to decision latency | at most 11 cycles | 8 | bench `workload` in `lane_route_18` (`scripts/latency.sh`) |
+| adaptation round | at most 1,536 cycles | 1,536 | bench `workload` in `lane_route_18` |
+| size | about 206,000 placed cells | 207,847 (8 x 24,302 + 13,431) | `own_checks_10` (`scripts/measure_cells.sh`) |
+| outline | tile at most 5,700 um2, top at most 58,000 um2 | tile 5,445.9; top 55,684.5 | `tile_route_5`, `lane_route_18` |
 | taps per equalizer | 8 to 12 | 11 | `runs/taps_choice.rst` |
-| tile utilization | starts at 58% | 60.9% routed with the taps (60.1% without) | `full_build_2` |
-| top utilization | starts at 52% | 53.7% routed (own check window 49 to 60%) | `full_build_2` |
-| SLVT share | at most 32% of cells | 23.7% of the macro (tile 25.1%, top 7.9%) | `full_build_2` (`scripts/measure_cells.sh`) |
-| flops behind clock gates | at least 90% | 97.9% of the macro (tile 98.4%, top 95.5%) | `full_build_2` (`scripts/measure_cells.sh`) |
-| idle power | at most 15% of full load | 5.9% of the workload's 89.7 mW of standard cells at TT with sign-off's parasitics (5.6% with the memories, an estimate), 12.3% at SS | `own_checks_9` on `full_build_2` |
-| partial-load power | at most 70% of full load | 69.73% at TT (62.545 of 89.702 mW; 66.3% with the memories, an estimate on their typical-only model); 71.9% at SS, over the limit and open | `own_checks_9` on `full_build_2` |
-| static IR drop | 0.7% tile, 2.3% top | tile 0.30%, top 1.28% | `full_build_2` |
-| bench coverage | 90% of lines and branches | 100% and 100% on both levels | `full_build_2` |
-| bench mutants | 85% of 30, 70% of 20 in control | top 86.7% (26 of 30), 80% (16 of 20); tile 93.3% (28 of 30), 75% (15 of 20) with the tile bench, 86.7% and 70% by the lane bench alone | `full_build_2`, `release_2`, `runs/mutants_1.rst` |
+| tile utilization | starts at 58% | 60.9% routed with the taps (60.1% without) | `own_checks_10` |
+| top utilization | starts at 52% | 48.5% routed, under the own check's window of 49 to 60% and open | `own_checks_10` |
+| top hold buffers | at most 2,000 (specification, Clock plan) | 1,839 (242 drive only scan inputs) | `own_checks_10` |
+| SLVT share | at most 32% of cells | 4.1% of the macro (tile 3.9%, top 7.3%) | `own_checks_10` (`scripts/measure_cells.sh`) |
+| flops behind clock gates | at least 90% | 97.9% of the macro (tile 98.4%, top 95.5%) | `own_checks_10` (`scripts/measure_cells.sh`) |
+| idle power | at most 15% of full load | 5.8% of the workload's 85.981 mW of standard cells at TT with sign-off's parasitics (5.5% with the memories, an estimate), 8.2% at SS | `own_checks_10` |
+| partial-load power | at most 70% of full load | 69.73% at TT (59.951 of 85.981 mW; 66.1% with the memories, an estimate on their typical-only model); 70.50% at SS (49.265 of 69.881 mW), over the limit and open | `own_checks_10`, `power_slow_2` |
+| static IR drop | 0.7% tile, 2.3% top | tile 0.30%, top 1.28% | `tile_route_5`, `lane_route_18` |
+| bench coverage | 90% of lines and branches | 100% and 100% on both levels | `release_3` |
+| bench mutants | 85% of 30, 70% of 20 in control | top 86.7% (26 of 30), 75% (15 of 20); tile 86.7% (26 of 30), 70% (14 of 20) | `release_3` |
 
 ## Release 1.1
 
@@ -202,8 +192,9 @@ names a sign-off item.
 Hand-off views: `make -j 3 handoff` and `make handoff-check` (run
 `handoff_7`) build and read back the GDS, netlist, SPEF at three corners,
 SDC of both modes, LEF abstract and Liberty views at three corners of both
-levels, and the pin order; `doc/integration.rst` is the integration
-reference. Power, IR drop and every path through a memory rest on the
+levels, and the pin order; the integration notes of the tag describe
+them. `doc/integration.rst` now describes the views of the present build
+(`handoff_9`). Power, IR drop and every path through a memory rest on the
 memory's typical-only model and are estimates.
 
 Release 1.0 (`v1.0` at `148c3bf`, `runs/release_1.rst`) was made from the
@@ -231,18 +222,21 @@ NumPy.
     make tile-leakage-trial lane-leakage-trial  # threshold-swap trial netlists (runs/leakage_1.rst), not in the flow
     python3 model/gen_cases.py  # regenerate the bench cases from the model
 
-`make test` took 12.4 minutes on a clean checkout of `d2e486f` (CI, 9 of
-9 passed), the top starting from the tile's floorplan views
-(`views_floorplan`) while the tile places. `make signoff NUM_CORES=8`
-took 213 minutes in a clean checkout of the release 1.0 flow
-(`runs/full_build_1.rst`): the tile to its views 48 minutes, the top to
-GDS 68, the tile's `signoff run` 12 minutes, the top's 23, and the own
-checks 62, most of them the power simulation. With the flow of release
-1.1 the two levels took 86 minutes to GDS (`runs/full_build_2.rst`: the
-tile to its views 36, the top 50) and the own checks 49. One uninterrupted
-`make signoff NUM_CORES=8` of the same flow took 184 minutes in a clean
-checkout of `8905df6` (`runs/full_build_4.rst`): 95 to GDS, 29 for the two
-`signoff run` calls and 60 for the own checks.
+`make test` took about 10 minutes on a clean checkout of `089488d` (CI, 9
+of 9 passed), the top starting from the tile's floorplan views
+(`views_floorplan`) while the tile places, and the top's early check
+reading its placed database. With the present flow on 8 threads, the tile
+took 88 minutes from synthesis to its views (`tile_route_5`: detailed
+route 49, the ECO stage's threshold step 17) and the top's ECO round about
+30 minutes, most of it its fresh route (`lane_route_18`); the two
+`signoff run` calls take 10 and 20 minutes and the own checks about 50.
+`make signoff NUM_CORES=8` took 184 minutes with release 1.1's flow in a
+clean checkout of `8905df6` (`runs/full_build_4.rst`). A clean checkout of the present
+flow (`runs/full_build_5.rst`), which took each flow mend of this build as
+it landed, built the same databases as `tile_route_5` and `lane_route_18`,
+equal by sha256, ended `SIGNOFF PASS` on both levels and gave the own
+checks of `own_checks_10`; it is not one uninterrupted `make signoff` of a
+single commit.
 `build/` receives every database, and each stage reruns only when the
 content of one of its inputs changes.
 
@@ -255,7 +249,7 @@ sign-off runs) cover what the signoff command does not measure:
 | `scripts/four_state.sh` | Icarus run of the RTL from all-X: no control output unknown after reset |
 | `scripts/rtl_checks.sh` | the testbench's twelve runs on the RTL with checks bound inside the design: no tile transfer in reset, reset values of the tile configuration, synchronizers and correlators, no clock edge on a held window slot or an inactive product register, no readback result loaded one edge after its select (the constraints' two-period paths) |
 | `scripts/measure_cells.sh` | SLVT share, flops behind clock gates, utilization and cell area per level |
-| `scripts/flat_timing.sh` | both netlists and every SPEF read flat, both modes, slow and fast corners |
+| `scripts/flat_timing.sh` | both netlists and every SPEF read flat, both modes, slow and fast corners; in the shift mode `scan_en` to every SE pin of both levels, a pin without a check failing |
 | `scripts/power_ratios.sh` | idle and partial-load standard-cell power against the workload's, at the typical corner (`--liberty-corner SS` with `--saif-from` gives the slow corner from the same activity) |
 | `scripts/latency.sh` | ADC-to-decision latency from the bench's workload run |
 
@@ -267,11 +261,13 @@ database checksum and run (`HANDOFF_TILE_RUN`, `HANDOFF_LANE_RUN`; `build`
 by default), and each file's size and checksum.
 The setup and hold arcs of the Liberty views carry the constraints' 5%
 derates, and their delay arcs are nominal for the user's own derates.
-`scripts/check_handoff.sh` reads them back (`runs/handoff_7.rst`). On the
-views of `full_build_2` the pins and ports read back equal to the DEF, the
-pin order file and the netlists, the top's setup arcs from `adc_data[0]`
-equal flat timing at all three corners, and its clock-to-output arcs agree
-within 0.6 ps. The tile's views for the top's own flow and sign-off
+The Liberty views leave `scan_en` free, so that they carry its checks and
+the shift paths for the user's shift mode. `scripts/check_handoff.sh` reads
+them back (`runs/handoff_9.rst`). On the views of `tile_route_5` and
+`lane_route_18` the pins and ports read back equal to the DEF, the pin
+order file and the netlists, the top's setup arcs from `adc_data[0]` equal
+flat timing at all three corners, and its clock-to-output arcs agree within
+0.4 ps. The tile's views for the top's own flow and sign-off
 (`make tile-views`) time their constraint arcs with the derates in the same
 way (`flow/common/view_arcs.tcl`). `doc/integration.rst` holds the
 integration notes.
@@ -290,114 +286,76 @@ integration notes.
 
 ## Closed
 
-- Specification, interface and design review (findings R1 to R29);
+- Specification, interface and design review (findings R1 to R38);
   reference model and twelve bench cases; full-size RTL of both levels,
-  frozen at `4b624df`; a self-checking testbench that passes all twelve
-  runs and the three locked bench goals.
-- `SIGNOFF PASS` on both levels with the release bars (`release_2`, on the
-  databases of `full_build_2`). The antenna check is not applicable at
-  either level, because the kit has no antenna rules.
+  frozen at `4b624df` with one later change (`992ce65`); a self-checking
+  testbench that passes all twelve runs and the three locked bench goals.
+- `SIGNOFF PASS` on both levels with the release bars (`release_3`, on the
+  databases of `tile_route_5` and `lane_route_18`). The antenna check is
+  not applicable at either level, because the kit has no antenna rules.
+- A readback select dropped during a compute reset returns 0 with status
+  bit 2 set (`rtl/ffe_ring_slice.sv`), stated in the specification's
+  register equations and the interface, taken by the reference model, and
+  tested by bench case `rst_compute`, which fails on the earlier ring slice
+  (1,905 mismatching rows).
+- Shift-mode timing: every flop of both levels is timed in the shift mode,
+  and `scan_en` is timed to every SE pin against its budget, by sign-off on
+  each level and by flat timing (18,048 SE pins). The hand-off carries the
+  SDC of both modes and Liberty views with the checks of `scan_en`.
+- CI's early check of the top reads the placed top.
 - Partial-load power at the typical corner: 69.73% of the workload's
-  standard-cell power (`own_checks_9`), from 70.12% on `lane_route_14`.
-  The tile's clock tree is built without dummy loads and with its clock
-  gates clustered up to eight on a leaf buffer
-  (`runs/tile_tree_trials_1.rst`), and the top's ring tree keeps its
-  registers 40 ps ahead of the latest tile register that the tile's view
-  gives, with delay lines of `BUFx2_ASAP7_75t_R` (238 cells drawing
-  0.419 mW in `full_build_2`, against 320 drawing 0.865 mW in
-  `lane_route_14`), which closes design review findings R28 and R29. The
-  tiles' clock trees draw 2.35 mW less in the workload and 1.92 mW less
-  in the partial case (`own_checks_9` against `own_checks_8`).
+  standard-cell power (`own_checks_10`), with the workload down from
+  89.702 to 85.981 mW at TT and from 77.846 to 69.881 mW at SS against
+  release 1.1.
 - Outline goals: tile 5,445.9 um2 (goal 5,700), top 55,684.5 um2 (goal
-  58,000) with the compact floorplan of `runs/lane_floorplan_4.rst`, the
-  top's own cells at 53.7% of their rows (`full_build_2`).
-- Flat timing of the whole macro in both modes at both corners (setup
-  +10.4 ps at SS, hold +5.6 ps at FF, +1.1 ps in the shift mode,
-  `own_checks_9`). The tile views for the top carry the constraints'
-  derates on their setup and hold arcs (`runs/lane_route_14.rst`).
-- Setup and hold after the ECO round: the round ends with two mends that
-  swap threshold flavours without a wire change
-  (`flow/ffe_lane/eco_mend.tcl`): setup on paths into clock gates, which
-  the round's setup repair does not take as endpoints (-29.7 to +10.4 ps
-  in `full_build_2`), and hold (`runs/lane_route_13.rst`).
+  58,000), with the compact floorplan of `runs/lane_floorplan_4.rst`.
+- The top's hold buffers: 1,839 against the specification's bound of 2,000
+  (4,625 in release 1.1), from release 1.2's clock plan (design review R30
+  to R38).
 - Slew of the nets across the tile row: M2 to M6 are blocked over the row,
-  so those nets cross on M7 with 16x drivers (worst 0.283 ns at SS in
-  `full_build_2`, against 0.3595 ns in `lane_route_11`).
-- Clock trees: the top's tree along the ring of bands
-  (`flow/ffe_lane/ring_tree.tcl`) with shared delay lines that bring every
-  branch to one target arrival; port skew 40.2 ps at SS (97.2 ps in
-  `lane_route_6`), clock slew 39.1 ps at TT (`full_build_2`).
+  so those nets cross on M7 with 16x drivers.
 - The readback multiplexer's two-period paths, with the bench assertion
-  `tb/readback_cycles_check.sv` (268 readbacks in the twelve runs, seen to
-  fail on a damaged copy).
+  `tb/readback_cycles_check.sv` (seen to fail on a damaged copy).
 - An ECO stage on each level's routed database, which both final stages
-  read (`runs/eco_1.rst`, `runs/lane_route_11.rst`, `runs/full_build_2.rst`).
+  read. On the top it routes the die afresh, ended at 0 violations in
+  `lane_route_18`, and its clean-up routes, which now free the nets beside
+  a violation as well, were not needed.
 - Coverage at 100% of lines and branches on both levels, and mutants at or
-  above both bars on both levels (`release_2`).
+  above both bars on both levels (`release_3`).
 - Scan shift through every chain of the final tile and of the final top
-  with its tiles, the four-state simulation, SLVT share, flops behind clock
-  gates and utilization (`own_checks_9`).
-- A clean checkout builds both levels: `full_build_1` rebuilt release
-  1.0's databases exactly with one `make signoff`; `full_build_2` built
-  release 1.1's from a clean checkout of `cc3b8a0`, its ECO and final
-  stages run again in the same folder after the setup mend; and
-  `full_build_3`, one `make signoff` in a clean checkout of `ab47397`,
-  built them again, equal by sha256, in 91 minutes to GDS, and was cut
-  off by a machine stop in the top's sign-off run; `full_build_4`, one
-  uninterrupted `make signoff` in a clean checkout of `8905df6` on a new
-  machine, built them again, equal by sha256, ended `SIGNOFF PASS` on both
-  levels and passed the own checks (exit status 0, 184 minutes).
-- Hand-off views of `full_build_2` and their read-back checks
-  (`runs/handoff_7.rst`), built again in `full_build_4`'s clean checkout
-  after its `make signoff` (`runs/handoff_8.rst`, read-back PASS), and the
-  integration notes.
+  with its tiles (19 chains, 17,233 flops), the four-state simulation, the
+  RTL checks, SLVT share and flops behind clock gates (`own_checks_10`).
+- Hand-off views of `tile_route_5` and `lane_route_18` and their read-back
+  checks (`runs/handoff_9.rst`), and the integration notes.
 
 ## Open
 
-- Partial-load power at the slow corner: 71.9% of the workload's
-  standard-cell power in release 1.1 (`own_checks_9`), listed in
-  `signoff/pending`. At SS the cells leak about 6 times as much as at TT,
-  and more in the partial case than in the workload. The fifth attempt,
-  the tile's threshold step now in the flow (`tile_threshold_2`), takes
-  two thirds of the leakage and 9.7% of the workload's power away at SS
-  and reads 70.42% with release 1.1's top (69.58% at TT). Without leakage
-  the same figures would give 69.4%. By class (`runs/power_ss_1.rst`),
-  the partial case's clock tree is 77% of the workload's at both corners,
-  since the buffers above the clock gates run in every case. A variant
-  that kept the cells that the partial load holds still in their fast
-  flavours read 69.95% (`tile_threshold_1`); the flow does not take it,
-  since it keeps the full load's power up only to hold the ratio down.
-- Release 1.2's top: the ECO round's clean-up routes do not converge on
-  the new top (2, 4, 6 violations on 6 threads in `lane_route_16`; 2, 4, 6
-  and 8 on 8 threads in `lane_route_17`), so its database ends with 8
-  routing violations; the record names the next trials. The scan shift of
-  the reordered chains and the rest of sign-off have not run on it. Its
-  cells fill 48.6% of the top's rows, under the own check's window of 49
-  to 60%, because the removed hold buffers took 220 um2 of cells (listed in
-  `signoff/pending`); the regions are still sized for release 1.1's cells.
-- Design review findings R35 (setup into the memory pins with the 30 ps
-  lead, met by the flow's repairs, not yet read at the pins) and R37 (the
-  tiles' offset to be stated as a range at SS and FF from flat timing).
-- The thinnest margins: flat hold +1.1 ps in the shift mode at FF on the
-  output budget of `dec_data[49]` (flat timing drives the clock pin
-  through a `BUFx2_ASAP7_75t_R`; sign-off's own hold is +14.7 ps there),
-  the tile's hold +6.2 ps at FF, and setup +10.4 ps at SS, after the
-  setup mend, on the compute reset's path into the capture unit's result
-  gate (flat figures from `own_checks_9`, the others from
-  `full_build_2`).
-- Surviving mutants of `release_2`, the same as in `release_1`. The top keeps 4 of 30 and 4 of 20: a
-  window slot's `needed` term, a window slot's reset term, a tile's step
-  reset, the readback acknowledge synchronizer's reset, and four
-  product-register terms. The tile, by the lane bench alone, keeps 4 of 30
-  and 6 of 20. The tile bench `tb/ffe_tile_tb.sv` drives the tile on its
-  own ports and also catches the freeze write's valid term, the level 3
-  reset value and the slicer reset (`runs/mutants_1.rst`). It leaves a
-  product clock gate's test enable, three window slot gate terms, two
-  reset values of a product register's `live` bit and a product's
-  zero-operand term. Each survivor is a power feature whose extra load or
-  lost clear is overwritten before it is read, or a reset value that the
-  first transfer or a minimum-length reset always replaces, so no bench at
-  the ports can show it. The checks that `scripts/rtl_checks.sh` binds
-  inside the design fail on copies patched like five of six survivors
-  tried (all but the readback acknowledge synchronizer's reset), which the
-  sign-off mutant check cannot count.
+- The top's `clk` registers span 61.0 ps at SS and 57.8 ps at FF in flat
+  timing, against the clock plan's bound of 50 ps (25.5 ps at the tree
+  stage on placement estimates), so `scripts/flat_timing.sh` fails
+  (`signoff/pending`, `flat_timing`). Setup and hold pass flat in both
+  modes at both corners. The tree stage balances on placement estimates,
+  and the ECO round's fresh route gives the clock nets new wires; a
+  register of the tile resets alone on its ring leaf is the latest.
+- The top's utilization is 48.5%, under the own check's window of 49 to
+  60% (`utilization_ffe_lane`): the regions are still sized for release
+  1.1's cells.
+- Partial-load power at the slow corner: 70.50% of the workload's
+  standard-cell power (`power_slow_2`, 49.265 of 69.881 mW), 71.9% in
+  release 1.1. The tile's threshold step took most of the leakage away
+  (1.38 mW in the workload at SS against 4.15 mW); the clock tree above
+  the gates, clocked in every case, keeps the partial case at 78% of the
+  workload's clock-tree power (`signoff/pending`, `power_partial_slow`).
+- Release 1.2 is not released: the two items above and the slow corner's
+  ratio are its open work.
+- Surviving mutants of `release_3`: the top keeps 4 of 30 (a window slot's
+  `needed` term, a tile's step reset, the readback acknowledge
+  synchronizer's reset, a window slot's reset term) and 5 of 20, all terms
+  of product registers. The tile keeps 4 of 30 and 6 of 20, among them the
+  freeze write's valid term, a level reset value and the slicer reset,
+  which the tile bench `tb/ffe_tile_tb.sv` caught in `release_2`'s count;
+  this run's mutant check counted none of the tile bench's catches, and why
+  has not been found (`runs/release_3.rst`). The other survivors are power
+  features whose extra load or lost clear is overwritten before it is read,
+  or reset values that the first transfer or a minimum-length reset always
+  replaces (`runs/mutants_1.rst`).
